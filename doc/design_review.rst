@@ -1,0 +1,64 @@
+Design review
+=============
+
+The plan was reviewed once before design work, from the requirements and the plan alone, by reviewers who had no part in it. Each finding below came with a concrete failing case, and the plan was fixed before the RTL was written. The last column names the testbench run (``+test=NAME``), flow run or script that covers the finding in this repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With one capture register per bank, a beat captured while the node-512 stage reads a word every cycle replaced the decoder's word on the macro output, so a word was lost or swapped.
+     - critical
+     - Each requester (combiner, decoder, register port) has its own read-data register, loaded at the edge after each of its own reads whatever the freeze. The decoder's port adds a hold register for a word that lands at a frozen edge. The combiner writes with the read enable low, so the output holds.
+     - bench runs ``steal`` (beats every fourth cycle into the bank in the node-512 stage and in the Viterbi reorder pass, bit exact) and ``workload``
+   * - R2
+     - The combiner could not write in the cycle after its read, so a freeze of two consecutive edges let the decoder's next access meet the write and be dropped.
+     - critical
+     - The read is at edge ``c + 1`` and the write at ``c + 3``. The freeze covers exactly those two edges and the decoder may use ``c + 2``.
+     - bench run ``steal``, which checks ``stolen`` against two edges per beat and ``cycles - stolen`` against the model
+   * - R3
+     - Beats for a slot whose job was queued were discarded, so a job queued before its data never became ready and the queue hung behind it.
+     - critical
+     - A slot is locked from the write of its ``llr_end`` beat until its job completes, and only beats for a locked slot are discarded. An abort removes a head job whose transmission was cut off.
+     - bench run ``queue`` (jobs queued before their data, an aborted head job, beats to a locked slot counted in ``DISCARDS``)
+   * - R4
+     - The stall was computed against the job running when the beat was captured but acted up to three edges later, so a job that started inside a read-modify-write read a stale word, and a job on the other bank was frozen for the first job's beats. A slot also became ready before its last word was written.
+     - major
+     - A slot becomes ready at the write edge of its ``llr_end`` beat. A job starts only where its bank has no read-modify-write in flight. The freeze pipeline carries the beat's bank and freezes only the job that owns the decoder at that edge.
+     - bench run ``alternate`` (back-to-back jobs on alternating banks with beats into both, checking each job's cycles and stolen edges)
+   * - R5
+     - A reset of one domain alone broke the toggle handshake: a core reset during an access gave a false acknowledge, an idle core reset replayed the last access, and a configuration reset invented an access in the core.
+     - major
+     - Either domain's reset clears both ends of the crossing. A request pending over a core reset is kept and carried out after it, and request edges are blocked during a configuration reset.
+     - bench runs ``core_reset`` and ``cfg_reset`` (each reset alone in mid-traffic at both toggle parities, with an access in the first cycle after the reset ends)
+   * - R6
+     - Two mirrored 128-word tables per bank could not hold an ordinary queue of PBCH and SIB1 PDCCH jobs at several aggregation levels, and rewriting a table under a queued job corrupted it.
+     - major
+     - Tables take ``8 + K/2`` words at the descriptor's base word in the slot's bank, at least four fit in a bank, and jobs may share one. A table rewrite under a queued job is the master's responsibility and its outcome is stated in the interface.
+     - bench run ``queue`` (PBCH and two SIB1 PDCCH configurations queued together with their tables in one bank)
+   * - R7
+     - The polar cycle budget left out one sort cycle per information bit and two node starts, and the final reordering pass did not fit. With a registered sort the decode reached 2,276 cycles at ``K = 128``.
+     - major
+     - ``K`` is at most 96 for NR, the sort closes in one cycle from the registered leaf LLR, and each bit is written at its original index when decided.
+     - bench run ``workload``, whose ``nr_decode_cycles`` figure is held to the 2,200-cycle goal at ``K = 96``
+   * - R8
+     - The stall budget of 4.8 ns from the ``llr_*`` pins ignored uncertainty, setup and OCV (about 3.8 ns remain), and the 512x64 read margin was 0.55 ns rather than 0.9 ns, with no bound on the skew between a bank's clock pin and its capture flops.
+     - minor
+     - Budgets restated. The freeze register sits beside the pins with a small cone, and each bank's clock pin and capture flops are held within 0.2 ns.
+     - placed and routed timing at the slow corner (``runs/``), and the bank skew script in ``scripts/``
+   * - R9
+     - Every driven SRAM input misses hold at both corners by 0.3 to 0.8 ns, about 1,300 delay cells that the cell estimate left out.
+     - minor
+     - Added to the estimates, and counted before ``ACS_UNITS`` is chosen.
+     - hold at the fast and slow corners in sign-off, and the cell counts of the first synthesis and after routing in ``runs/``
+   * - R10
+     - The cell-area estimate was below the area of the plan's own scan flops and copy multiplexers (about 750,000 um2 rather than 600,000). A core reset alone could also cut a result packet so that the mailbox merged it with the next.
+     - minor
+     - The estimate and outline are derived from the first synthesis. The header word is marked by ``res_first``, and a cut packet is specified.
+     - the floorplan script's utilization figure and ``scripts/check_floorplan.py``, and bench run ``core_reset`` (a core reset between a header and its payload)
