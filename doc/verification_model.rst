@@ -1,0 +1,193 @@
+Verification model
+==================
+
+The reference model, ``model/bcd_model.py``, computes what Lahti-BCD returns for a job from the beats and tables that the block receives. It models the LLR combiner, the channel LLRs that the polar decoder reads, the list-of-four polar decoder, the LTE reorder and the tail-biting Viterbi decoder bit for bit as the *Interface* document defines them, and it states the unstalled cycle count of every job. It uses only the Python 3.11 standard library. The same module contains the encoders, the rate matching and an AWGN channel, which ``model/gen_cases.py`` uses to write the test cases in ``tests/cases``.
+
+Functions
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Function
+     - Result
+   * - ``ingest(slot_words, slot_cfg, beats)``
+     - the 64 slot words after a list of beats ``(start, end, llr_data)``
+   * - ``nr_channel_llrs(slot_words, slot_cfg)``
+     - the 512 channel LLRs of an NR job, in codeword order, with punctured positions at 0 and shortened positions at +127
+   * - ``polar_decode(llrs, mask_bits, entries, syndrome)``
+     - ``PolarResult(verdict, path, metric, bits)``
+   * - ``lte_reorder(slot_words, slot_cfg, K)``
+     - the ``K`` triples ``(L0, L1, L2)`` of the trellis steps
+   * - ``viterbi_decode(triples, K, syndrome)``
+     - ``ViterbiResult(verdict, bits)``
+   * - ``decode_job(job_type, K, syndrome, slot_words, slot_cfg, table_words)``
+     - verdict, path, metric, bits and payload words of one job
+   * - ``unstalled_cycles(job_type, K, acs_units=64)``
+     - ``cycles - stolen`` of the job's header
+   * - ``nr_word(n)``, ``nr_position(d)``, ``nr_interleave_index(n)``
+     - slot word of circular-buffer position ``n``, circular-buffer position of codeword position ``d``, and its inverse
+   * - ``build_table(mask_bits, entries)``, ``parse_table(words, K)``
+     - conversion between a job table and the mask and entry lists
+
+A slot configuration may be passed as the 32-bit ``SLOT_CFG`` value or as a ``SlotConfig`` object. The constants of ``unstalled_cycles`` are kept together at the top of the module.
+
+Conventions
+-----------
+
+The ``K`` bits of a job are handled in their original order ``c(0)`` to ``c(K - 1)``. For NR this is the payload ``a`` followed by the 24 CRC parity bits ``p``, and for LTE the payload followed by the 16 parity bits. The model returns them as one integer ``bits`` in which bit ``q`` is ``c(q)``, and payload word ``m`` holds bits ``64m`` to ``64m + 63``. A positive LLR favours bit 0, and the channel maps bit 0 to +1. CRC parity bits are written most significant first, so the first parity bit is bit 23 (NR) or bit 15 (LTE) of the remainder.
+
+NR positions are named as in the interface. The kernel output index is the codeword position ``d``, with no bit reversal, and the kernel follows *The implementation challenges of polar codes*, section II. The circular buffer holds the sub-block interleaved codeword, so position ``n`` carries codeword position ``16 P(n / 16) + n mod 16``.
+
+CRC columns and the syndrome
+----------------------------
+
+For NR the syndrome of the received bits ``c`` is ``S(c) = R(a) XOR p``, where ``R(a)`` is the remainder of the zero-initialised CRC24C over ``a`` as a 24-bit number. ``S`` is linear, so the table's column for original index ``q`` is ``S(e_q)`` for the unit vector ``e_q``. This is ``R(e_q)`` for a payload bit and ``2^(23 - j)`` for parity bit ``j``. The decoder XORs the columns of the bits it decides as 1, and a clean codeword gives the following expected syndromes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Job
+     - Expected syndrome
+   * - NR PBCH
+     - 0, because the CRC starts at 0 and is not scrambled
+   * - NR PDCCH
+     - ``R(1^24 0^(K - 24)) XOR RNTI``, with the RNTI in bits 15:0. The first term comes from the 24 leading ones of the ones-initialised CRC and depends on ``K``
+   * - LTE PBCH
+     - the antenna mask (0x0000, 0xFFFF or 0x5555)
+   * - LTE PDCCH
+     - the RNTI
+
+The model function ``nr_pdcch_syndrome(K, rnti)`` gives the NR PDCCH value.
+
+Stand-in tables
+---------------
+
+Two tables of the NR polar code are not reproduced in the model, and stand-ins are used instead. The information set is chosen by the polarization weight with beta = 2^(1/4) in place of the standard's reliability sequence, after the positions that rate matching freezes have been removed (the punctured or shortened positions, and for puncturing the low positions below ``ceil(3N/4 - E/2)`` or ``ceil(9N/16 - E/4)``). The CRC interleaver is a Fisher-Yates permutation driven by ``random.Random(K).random()``, so the ``i``-th set bit of the mask carries original index ``pattern[i]``. The block takes both as table data (the mask and the original index of every entry), so its hardware is unaffected by the choice. The model computes every table word from whichever construction is in use. Vectors from a real NR capture need the standard's reliability sequence and CRC interleaver to build their tables.
+
+Making cases
+------------
+
+Each case draws its payload and its noise from ``random.Random(seed)``, using only ``random()``, whose sequence is kept stable across Python versions. The payload is random, the CRC is attached and scrambled, and the bits are encoded and rate matched. NR rate matching uses repetition for ``E >= 512``, puncturing for ``K/E <= 7/16`` and shortening otherwise. LTE collects the three interleaved streams without dummies and repeats or truncates the ``3K``-bit buffer to ``E`` bits. The slot configuration follows from the mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``lap_start``
+     - ``lap_length``
+     - ``fill_end``
+     - ``lte``
+   * - NR repetition
+     - 0
+     - 512
+     - 512
+     - 0
+   * - NR puncturing
+     - ``512 - E``
+     - ``E``
+     - 512
+     - 0
+   * - NR shortening
+     - 0
+     - ``E``
+     - ``E``
+     - 0
+   * - LTE
+     - 0
+     - ``3K``
+     - ``min(E, 3K)``
+     - 1
+
+Every bit is sent as BPSK over AWGN with noise variance ``σ² = 1 / (2 Es/N0)``. The LLR ``4 · 2y / σ²`` is rounded and clipped to the 6-bit range -32 to +31. A transmission is cut into laps of ``lap_length`` positions and every lap into beats of eight lanes, so a lap always starts on a new beat and the last beat of a lap is padded with zeros. The first beat carries ``llr_start`` and the last ``llr_end``. A combined case sends a second transmission of the same codeword with fresh noise and ``keep`` set.
+
+The expected result is computed by ``ingest`` and ``decode_job`` from an all-zero slot. The result does not depend on the slot's earlier contents, because the first lap overwrites every received position and the decoders never read the others. The generator checks every verdict against its case list and every passing result against the transmitted bits.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Purpose
+   * - ``nr_pbch_k56_e864_*``
+     - NR PBCH at four noise levels: a clean codeword, a pass with errors, a pass on path 1 and a CRC failure
+   * - ``nr_pdcch_k64_al4_e432``, ``_al8_e864``, ``_al16_e1728``
+     - SIB1 PDCCH at aggregation levels 4, 8 and 16 (puncturing and repetition)
+   * - ``nr_pdcch_k61_al8_e864``, ``nr_pdcch_k67_al4_e432``
+     - two further tables, to be placed together in one bank
+   * - ``nr_pdcch_k96_e864``
+     - the longest NR job
+   * - ``nr_pdcch_k64_al4_e432_2tx``
+     - two combined transmissions, where the first alone fails
+   * - ``nr_hwpath_shorten_k96_e200``
+     - shortening with ``N = 512``
+   * - ``nr_hwpath_noise_k64_e1728_2tx``
+     - random bits in place of a codeword, so that the LLR sums and all four path metrics saturate
+   * - ``lte_pbch_k40_e480``, ``lte_pbch_k40_e480_fail``
+     - LTE PBCH with four laps of 120, passing and failing
+   * - ``lte_pdcch_k43_e72``, ``_e144``, ``_e576``
+     - LTE PDCCH with fewer bits than the buffer, with a partial second lap and with repetition
+   * - ``lte_pdcch_k43_e72_ties_fail``
+     - a failing decode in which many metrics tie, so that the tie rules of the add-compare-select and of the start state decide the payload
+   * - ``lte_pdcch_k64_e288``
+     - the longest LTE job
+
+The ``nr_hwpath`` cases are not standard configurations. NR would choose ``N = 256`` for ``K = 96`` and ``E = 200``, and no legal case with ``K <= 96`` shortens at ``N = 512``, yet the block must decode the shortened positions correctly whatever table it is given.
+
+Case file format
+----------------
+
+A case file describes one job in plain text, one record per line, with tokens separated by single spaces. Hex numbers have a fixed width, use lower case and carry no ``0x`` prefix. Lines that start with ``#`` are comments and are allowed only at the top of the file. The testbench reads the files with ``$fopen`` and ``$fscanf``, so the records appear exactly in the order below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Record
+     - Format
+     - Meaning
+   * - ``case <name>``
+     - text
+     - case name, equal to the file name without ``.case``
+   * - ``type <t>``
+     - decimal, 0 to 3
+     - job type: 0 NR PBCH, 1 NR PDCCH, 2 LTE PBCH, 3 LTE PDCCH
+   * - ``k <K>``
+     - decimal
+     - information bits with CRC
+   * - ``syndrome <s>``
+     - 6 hex digits
+     - the descriptor's 24-bit expected syndrome
+   * - ``table <n>``
+     - decimal
+     - number of table lines that follow, ``8 + ceil(K/2)`` for NR and 0 for LTE
+   * - table line
+     - 16 hex digits
+     - table word ``j``, written at bank word ``table_base + j``
+   * - ``tx <cfg> <m>``
+     - 8 hex digits, decimal
+     - ``SLOT_CFG`` value of one transmission and the number of beat lines that follow
+   * - beat line ``<start> <end> <data>``
+     - 0 or 1, 0 or 1, 12 hex digits
+     - ``llr_start``, ``llr_end`` and ``llr_data[47:0]`` of one beat
+   * - ``result <v> <p> <m> <w>``
+     - decimal
+     - expected verdict, path and metric, and the number ``w = ceil(K/64)`` of payload lines that follow
+   * - payload line
+     - 16 hex digits
+     - expected payload word
+   * - ``unstalled <c>``
+     - decimal
+     - expected ``cycles - stolen`` of the header
+   * - ``end``
+     -
+     - end of the case
+
+A case holds one or more ``tx`` blocks. Before each block the testbench writes ``SLOT_CFG`` of its slot with the block's value, and before every block but the first it also writes the slot's ``CONTROL.unlock`` bit, because the previous block's ``llr_end`` locked the slot. The testbench chooses the slot, the tag and the table base itself, fills the header's tag, slot and type fields, and compares verdict, path, metric, payload and ``cycles - stolen`` with the case.
+
+The files are written only by the generator, and each one says so in its first comment line. ``make cases`` (from ``model/model.mk``) regenerates them, and ``make model-test`` runs the model's own tests, which include a check that the files on disk equal a fresh generation.

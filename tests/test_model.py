@@ -1,0 +1,298 @@
+import random
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import bcd_model as model  # noqa: E402
+import gen_cases  # noqa: E402
+
+CASE_DIR = ROOT / "tests" / "cases"
+
+
+def value_of(bits):
+    return sum(bit << i for i, bit in enumerate(bits))
+
+
+def nr_job(K, E, rnti, snr, seed, slot_words=None):
+    rng = random.Random(seed)
+    mask_bits, entries = model.nr_table(K, E)
+    bits = model.nr_attach_crc(model.random_bits(K - 24, rng), rnti)
+    syndrome = 0 if rnti is None else model.nr_pdcch_syndrome(K, rnti)
+    cfg = model.nr_slot_config(K, E)
+    llrs = model.awgn_llrs(model.nr_encode(bits, E, mask_bits, entries), snr, rng)
+    words = model.ingest(slot_words or [0] * 64, cfg, model.make_beats(llrs, cfg.lap_length))
+    return bits, syndrome, words, cfg, model.build_table(mask_bits, entries)
+
+
+def lte_job(K, E, scramble, snr, seed, slot_words=None):
+    rng = random.Random(seed)
+    bits = model.lte_attach_crc(model.random_bits(K - 16, rng), scramble)
+    cfg = model.lte_slot_config(K, E)
+    llrs = model.awgn_llrs(model.lte_encode(bits, E), snr, rng)
+    words = model.ingest(slot_words or [0] * 64, cfg, model.make_beats(llrs, cfg.lap_length))
+    return bits, scramble, words, cfg
+
+
+# polar round trips
+
+@pytest.mark.parametrize("K, E, rnti", [
+    (56, 864, None),
+    (32, 512, None),
+    (64, 432, 0xFFFF),
+    (64, 1728, 0xFFFF),
+    (67, 432, 0x1234),
+    (96, 864, 0x4601),
+    (96, 200, None),
+])
+def test_nr_round_trip(K, E, rnti):
+    bits, syndrome, words, cfg, table = nr_job(K, E, rnti, 4.0, K + E)
+    result = model.decode_job(model.JOB_NR_PDCCH, K, syndrome, words, cfg, table)
+    assert result.verdict == model.VERDICT_PASS
+    assert result.bits == value_of(bits)
+    assert result.payload == model.payload_words(value_of(bits), K)
+
+
+def test_nr_clean_codeword_has_expected_syndrome():
+    K, E = 64, 864
+    mask_bits, entries = model.nr_table(K, E)
+    columns = dict(entries)
+    rng = random.Random(5)
+    for rnti in (None, 0xFFFF, 0x4601):
+        bits = model.nr_attach_crc(model.random_bits(K - 24, rng), rnti)
+        syndrome = 0
+        for q, bit in enumerate(bits):
+            if bit:
+                syndrome ^= columns[q]
+        expected = 0 if rnti is None else model.nr_pdcch_syndrome(K, rnti)
+        assert syndrome == expected
+
+
+def test_nr_table_layout():
+    K, E = 61, 864
+    mask_bits, entries = model.nr_table(K, E)
+    table = model.build_table(mask_bits, entries)
+    assert len(table) == 8 + (K + 1) // 2
+    assert sum(bin(word).count("1") for word in table[:8]) == K
+    assert sorted(q for q, _ in entries) == list(range(K))
+    assert model.parse_table(table, K) == (mask_bits, entries)
+
+
+# polar decoder against a direct recursion
+
+def direct_leaf_llr(llrs, decided):
+    if len(llrs) == 1:
+        return llrs[0]
+    m = len(llrs) // 2
+    if len(decided) < m:
+        return direct_leaf_llr([model.f_min_sum(a, b) for a, b in zip(llrs[:m], llrs[m:])], decided)
+    left = model.polar_transform(decided[:m])
+    right = [model.g_sum(a, b, x) for a, b, x in zip(llrs[:m], llrs[m:], left)]
+    return direct_leaf_llr(right, decided[m:])
+
+
+def direct_list_decode(llrs, mask_bits, entries, syndrome):
+    # (decided kernel bits, metric, original-order bits, syndrome) per path
+    paths = [([], metric, 0, 0) for metric in (0, 4095, 4095, 4095)]
+    info = 0
+    for u in range(len(llrs)):
+        leaves = [direct_leaf_llr(llrs, path[0]) for path in paths]
+        if not mask_bits[u]:
+            paths = [(decided + [0], min(4095, metric - min(llr, 0)), bits, crc)
+                     for (decided, metric, bits, crc), llr in zip(paths, leaves)]
+            continue
+
+        q, column = entries[info]
+        info += 1
+        candidates = []
+        for p, (path, llr) in enumerate(zip(paths, leaves)):
+            for bit in (0, 1):
+                cost = abs(llr) if bit != (llr < 0) else 0
+                candidates.append((min(4095, path[1] + cost), 2 * p + bit))
+        survivors = []
+        for metric, index in sorted(candidates)[:4]:
+            decided, _, bits, crc = paths[index // 2]
+            bit = index & 1
+            survivors.append((decided + [bit], metric, bits | bit << q, crc ^ (column if bit else 0)))
+        paths = survivors
+
+    matching = [p for p in range(4) if paths[p][3] == syndrome]
+    chosen = min(matching or range(4), key=lambda p: (paths[p][1], p))
+    verdict = model.VERDICT_PASS if matching else model.VERDICT_FAIL
+    return model.PolarResult(verdict, chosen, paths[chosen][1], paths[chosen][2])
+
+
+@pytest.mark.parametrize("seed", range(8))
+def test_polar_decoder_matches_direct_recursion(seed):
+    rng = random.Random(seed)
+    if seed < 6:
+        N, K = 64, 20
+        positions = sorted(rng.sample(range(N), K))
+        llrs = [rng.randrange(-127, 128) for _ in range(N)]
+    else:
+        # a full-scale codeword with ones on the long frozen tail drives the metrics past 4095
+        N, K = 512, 8
+        positions = sorted(rng.sample(range(N // 8), K))
+        kernel_bits = [int(rng.random() * 2) for _ in range(N)]
+        llrs = [-127 if bit else 127 for bit in model.polar_transform(kernel_bits)]
+    mask_bits = [1 if u in positions else 0 for u in range(N)]
+
+    # narrow columns for odd seeds, so that several paths can match the syndrome
+    width = 2 if seed % 2 else 24
+    entries = [(q, rng.randrange(1 << width)) for q in rng.sample(range(K), K)]
+    syndrome = rng.randrange(1 << width)
+    assert model.polar_decode(llrs, mask_bits, entries, syndrome) == \
+        direct_list_decode(llrs, mask_bits, entries, syndrome)
+
+
+# ingest
+
+def test_nr_word_mapping_is_bijection():
+    words = sorted(model.nr_word(n) for n in range(0, 512, 8))
+    assert words == list(range(64))
+    for n in range(512):
+        d = model.nr_interleave_index(n)
+        assert model.nr_position(d) == n
+        assert (d // 8, d % 8) == (model.nr_word(n), n % 8)
+
+
+def test_nr_ingest_places_every_position():
+    cfg = model.SlotConfig(0, 512, 512, 0, 0)
+    values = [(n * 7) % 63 - 31 for n in range(512)]
+    words = model.ingest([0] * 64, cfg, model.make_beats(values, 512))
+    llrs = model.nr_channel_llrs(words, cfg)
+    assert llrs == [values[model.nr_position(d)] for d in range(512)]
+
+
+def test_ingest_overwrite_keep_and_saturation():
+    cfg = model.SlotConfig(0, 8, 8, 1, 0)
+    stale = [0x7F7F7F7F7F7F7F7F] * 64
+    beat = model.make_beats([31] * 8, 8)
+    words = model.ingest(stale, cfg, beat)
+    assert [model.lane(words[0], j) for j in range(8)] == [31] * 8
+
+    repeated = model.make_beats([31] * 40, 8)
+    words = model.ingest(stale, cfg, repeated)
+    assert [model.lane(words[0], j) for j in range(8)] == [127] * 8
+
+    cfg.keep = 1
+    words = model.ingest([0xE0] * 64, cfg, model.make_beats([-31] * 8, 8))
+    assert model.lane(words[0], 0) == -63
+    assert model.lane(words[0], 1) == -31
+
+
+def test_ingest_partial_lap_pads_with_zeros():
+    K = 43
+    cfg = model.lte_slot_config(K, 144)
+    beats = model.make_beats([5] * 144, cfg.lap_length)
+    assert len(beats) == 17 + 2
+    words = model.ingest([0] * 64, cfg, beats)
+    lanes = [model.lane(words[n // 8], n % 8) for n in range(3 * K)]
+    assert lanes == [10] * 15 + [5] * (3 * K - 15)
+
+
+@pytest.mark.parametrize("job", ["nr", "lte"])
+def test_result_ignores_stale_slot_contents(job):
+    rng = random.Random(9)
+    stale = [int(rng.random() * 2 ** 32) << 32 | int(rng.random() * 2 ** 32) for _ in range(64)]
+    results = []
+    for slot_words in (None, stale):
+        if job == "nr":
+            _, syndrome, words, cfg, table = nr_job(64, 432, 0xFFFF, -3.0, 3, slot_words)
+            results.append(model.decode_job(model.JOB_NR_PDCCH, 64, syndrome, words, cfg, table))
+        else:
+            _, syndrome, words, cfg = lte_job(43, 72, 0xFFFF, 1.0, 3, slot_words)
+            results.append(model.decode_job(model.JOB_LTE_PDCCH, 43, syndrome, words, cfg))
+    assert results[0] == results[1]
+
+
+# viterbi
+
+@pytest.mark.parametrize("K", [24, 40, 43, 57, 64])
+def test_viterbi_recovers_clean_codeword(K):
+    rng = random.Random(K)
+    bits = model.lte_attach_crc(model.random_bits(K - 16, rng), 0xFFFF)
+    streams = model.conv_encode(bits)
+    triples = [tuple(-40 if streams[i][t] else 40 for i in range(3)) for t in range(K)]
+    result = model.viterbi_decode(triples, K, 0xFFFF)
+    assert result.verdict == model.VERDICT_PASS
+    assert result.bits == value_of(bits)
+
+
+def unbounded_viterbi(triples, K):
+    metrics = [0] * 64
+    decisions = []
+    for step in range(3 * K):
+        llr = triples[step % K]
+        new_metrics, bits = [], []
+        for s in range(64):
+            sums = []
+            for predecessor in (2 * (s % 32), 2 * (s % 32) + 1):
+                outputs = model.conv_outputs((s >> 5) << 6 | predecessor)
+                branch = sum(min(abs(x), 63) for x, o in zip(llr, outputs) if o != (x < 0))
+                sums.append(metrics[predecessor] + branch)
+            bits.append(1 if sums[1] < sums[0] else 0)
+            new_metrics.append(min(sums))
+        metrics = new_metrics
+        decisions.append(bits)
+    state = metrics.index(min(metrics))
+    decoded = 0
+    for step in range(3 * K - 1, K - 1, -1):
+        if step < 2 * K:
+            decoded |= (state >> 5) << (step - K)
+        state = 2 * (state % 32) + decisions[step][state]
+    return decoded, max(metrics)
+
+
+@pytest.mark.parametrize("seed, span", [(0, 127), (1, 127), (2, 127), (3, 1), (4, 1), (5, 2)])
+def test_viterbi_matches_unbounded_metrics(seed, span):
+    # wide noise wraps the metrics around 4096 several times, narrow noise makes many ties
+    K = 64
+    rng = random.Random(seed)
+    triples = [tuple(rng.randrange(-span, span + 1) for _ in range(3)) for _ in range(K)]
+    decoded, largest = unbounded_viterbi(triples, K)
+    assert largest >= 4096 or span < 100
+    assert model.viterbi_decode(triples, K, 0).bits == decoded
+
+
+@pytest.mark.parametrize("K, E", [(40, 480), (43, 72), (43, 144), (64, 288)])
+def test_lte_round_trip(K, E):
+    bits, syndrome, words, cfg = lte_job(K, E, 0x5555, 4.0, K + E)
+    result = model.decode_job(model.JOB_LTE_PBCH, K, syndrome, words, cfg)
+    assert result.verdict == model.VERDICT_PASS
+    assert result.bits == value_of(bits)
+
+
+# corrupted syndromes
+
+@pytest.mark.parametrize("flip", [1, 1 << 15, 1 << 23])
+def test_nr_wrong_syndrome_fails(flip):
+    bits, syndrome, words, cfg, table = nr_job(64, 864, 0xFFFF, 6.0, 1)
+    result = model.decode_job(model.JOB_NR_PDCCH, 64, syndrome ^ flip, words, cfg, table)
+    assert result.verdict == model.VERDICT_FAIL
+
+
+@pytest.mark.parametrize("flip", [1, 1 << 15])
+def test_lte_wrong_syndrome_fails(flip):
+    bits, syndrome, words, cfg = lte_job(43, 144, 0xFFFF, 6.0, 1)
+    result = model.decode_job(model.JOB_LTE_PDCCH, 43, syndrome ^ flip, words, cfg)
+    assert result.verdict == model.VERDICT_FAIL
+
+
+# cycle budget
+
+def test_longest_nr_job_within_budget():
+    assert model.unstalled_cycles(model.JOB_NR_PDCCH, 96) <= 2200
+
+
+# committed case files
+
+def test_case_files_match_generator(tmp_path):
+    names = gen_cases.write_cases(tmp_path)
+    on_disk = sorted(path.name for path in CASE_DIR.glob("*.case"))
+    assert on_disk == names
+    for name in names + ["index.txt"]:
+        assert (CASE_DIR / name).read_text() == (tmp_path / name).read_text(), name
