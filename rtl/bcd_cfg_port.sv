@@ -1,0 +1,115 @@
+module bcd_cfg_port (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        toggle_rst_n,
+
+  input  logic        cfg_clk,
+  input  logic        cfg_rst_n,
+  input  logic        cfg_req,
+  input  logic        cfg_write,
+  input  logic [11:0] cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  output logic        cfg_ack,
+  output logic [31:0] cfg_rdata,
+
+  output logic        creq_valid,
+  output logic        creq_write,
+  output logic [11:0] creq_addr,
+  output logic [31:0] creq_wdata,
+  input  logic        creq_done,
+  input  logic [31:0] creq_rdata
+);
+
+  // front end, its reset also carries the core reset so that a pending request is sent again
+  logic        req_toggle;
+  logic        ack_sync;
+  logic        waiting;
+  logic        held_write;
+  logic [11:0] held_addr;
+  logic [31:0] held_wdata;
+  logic        ack_toggle;
+  logic [31:0] rdata_hold;
+
+  bcd_sync u_ack_sync (
+    .clk      (cfg_clk),
+    .rst_n    (cfg_rst_n),
+    .async_in (ack_toggle),
+    .sync_out (ack_sync)
+  );
+
+  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      req_toggle <= 1'b0;
+      waiting    <= 1'b0;
+      cfg_ack    <= 1'b0;
+      cfg_rdata  <= '0;
+      held_write <= 1'b0;
+      held_addr  <= '0;
+      held_wdata <= '0;
+    end else if (cfg_ack) begin
+      if (!cfg_req) begin
+        cfg_ack   <= 1'b0;
+        cfg_rdata <= '0;
+      end
+    end else if (waiting) begin
+      if (ack_sync == req_toggle) begin
+        waiting   <= 1'b0;
+        cfg_ack   <= 1'b1;
+        cfg_rdata <= held_write ? '0 : rdata_hold;
+      end
+    end else if (cfg_req) begin
+      req_toggle <= ~req_toggle;
+      waiting    <= 1'b1;
+      held_write <= cfg_write;
+      held_addr  <= cfg_addr;
+      held_wdata <= cfg_wdata;
+    end
+  end
+
+  // core end, its toggle state cleared and blocked by either reset
+  logic req_sync;
+  logic req_seen;
+  logic accept;
+
+  bcd_sync u_req_sync (
+    .clk      (clk),
+    .rst_n    (toggle_rst_n),
+    .async_in (req_toggle),
+    .sync_out (req_sync)
+  );
+
+  assign accept = ~creq_valid & (req_sync != req_seen);
+
+  // the acknowledge carries the parity of the request that was taken, so an
+  // access that outlives a configuration reset acknowledges nothing
+  always_ff @(posedge clk or negedge toggle_rst_n) begin
+    if (!toggle_rst_n) begin
+      req_seen   <= 1'b0;
+      ack_toggle <= 1'b0;
+    end else begin
+      if (accept)
+        req_seen <= req_sync;
+      if (creq_done)
+        ack_toggle <= req_seen;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      creq_valid <= 1'b0;
+      creq_write <= 1'b0;
+      creq_addr  <= '0;
+      creq_wdata <= '0;
+      rdata_hold <= '0;
+    end else if (accept) begin
+      creq_valid <= 1'b1;
+      creq_write <= held_write;
+      creq_addr  <= held_addr;
+      creq_wdata <= held_wdata;
+    end else if (creq_done) begin
+      creq_valid <= 1'b0;
+      rdata_hold <= creq_rdata;
+    end
+  end
+
+endmodule

@@ -1,0 +1,292 @@
+module bcd_sched (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         creq_valid,
+  input  logic         creq_write,
+  input  logic [11:0]  creq_addr,
+  input  logic [31:0]  creq_wdata,
+  output logic         reg_done,
+  output logic [31:0]  reg_rdata,
+
+  output logic [255:0] slot_cfg,
+  output logic [7:0]   slot_lock,
+  input  logic [1:0]   beat_read,
+  input  logic [1:0]   beat_mid,
+  input  logic         slot_set,
+  input  logic [2:0]   slot_set_index,
+  input  logic         discard,
+  input  logic         freeze,
+  output logic         own_next,
+  output logic         bank_next,
+
+  output logic         job_start,
+  output logic [1:0]   job_type,
+  output logic [2:0]   job_slot,
+  output logic [6:0]   job_k,
+  output logic [8:0]   job_table,
+  output logic [23:0]  job_syndrome,
+  output logic [9:0]   slot_lap_start,
+  output logic [9:0]   slot_lap_length,
+  output logic [9:0]   slot_fill_end,
+  output logic         job_clear,
+  input  logic         eng_done,
+  input  logic [1:0]   eng_verdict,
+  input  logic [1:0]   eng_path,
+  input  logic [11:0]  eng_metric,
+
+  input  logic         packet_empty,
+  output logic         packet_load,
+  output logic [63:0]  packet_header,
+  output logic [1:0]   packet_words
+);
+
+  localparam logic [31:0] ID = 32'h42434431;
+  localparam logic [1:0]  VERDICT_ABORTED = 2'd2;
+
+  // register access
+  logic reg_write;
+  logic write_control;
+  logic write_discards;
+  logic write_desc_lo;
+  logic write_desc_hi;
+  logic write_slot;
+
+  assign reg_done = creq_valid & ~creq_addr[11];
+  assign reg_write = reg_done & creq_write;
+  assign write_control = reg_write & (creq_addr == 12'h002);
+  assign write_discards = reg_write & (creq_addr == 12'h003);
+  assign write_desc_lo = reg_write & (creq_addr == 12'h004);
+  assign write_desc_hi = reg_write & (creq_addr == 12'h005);
+  assign write_slot = reg_write & (creq_addr[11:3] == 9'h001);
+
+  // queue, entry 0 is the head and the running job
+  typedef struct packed {
+    logic [23:0] syndrome;
+    logic [8:0]  table_base;
+    logic [6:0]  k;
+    logic [1:0]  job_type;
+    logic [2:0]  slot;
+    logic [7:0]  tag;
+  } job_t;
+
+  job_t [7:0]  queue;
+  logic [3:0]  count;
+  logic [28:0] desc_lo;
+  logic [23:0] desc_hi;
+  job_t        pushed;
+  logic        push;
+  logic        pop;
+  logic        overflow;
+  logic [3:0]  count_after_pop;
+
+  assign pushed = {creq_wdata[23:0], desc_lo};
+  assign push = write_desc_hi & (count != 4'd8);
+  assign count_after_pop = count - {3'b000, pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue <= '0;
+      count <= '0;
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        if (push && count_after_pop == 4'(i))
+          queue[i] <= pushed;
+        else if (pop && i < 7)
+          queue[i] <= queue[i+1];
+      end
+      count <= count_after_pop + {3'b000, push};
+    end
+  end
+
+  // slot configuration, descriptor staging and status bits
+  logic [7:0][31:0] slot_word;
+  logic [15:0]      discards;
+  logic [7:0]       slot_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_word <= '0;
+      desc_lo   <= '0;
+      desc_hi   <= '0;
+      overflow  <= 1'b0;
+      discards  <= '0;
+    end else begin
+      if (write_slot)
+        slot_word[creq_addr[2:0]] <= creq_wdata;
+      if (write_desc_lo)
+        desc_lo <= creq_wdata[28:0];
+      if (write_desc_hi)
+        desc_hi <= creq_wdata[23:0];
+      if (write_desc_hi && count == 4'd8)
+        overflow <= 1'b1;
+      else if (write_control && creq_wdata[1])
+        overflow <= 1'b0;
+      if (write_discards)
+        discards <= '0;
+      else if (discard && discards != 16'hffff)
+        discards <= discards + 16'd1;
+    end
+  end
+
+  assign slot_cfg = slot_word;
+
+  // start and completion
+  job_t head;
+  logic head_valid;
+  logic running;
+  logic start_now;
+  logic complete_now;
+
+  assign head = queue[0];
+  assign head_valid = count != 4'd0;
+  assign start_now = head_valid & ~running & slot_ready[head.slot]
+                   & ~beat_read[head.slot[2]] & ~beat_mid[head.slot[2]];
+  assign complete_now = running & eng_done & ~freeze & packet_empty;
+  assign own_next = start_now | (running & ~complete_now);
+  assign bank_next = head.slot[2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      running <= 1'b0;
+    else
+      running <= own_next;
+  end
+
+  assign job_start = start_now;
+  assign job_clear = complete_now;
+  assign job_type = head.job_type;
+  assign job_slot = head.slot;
+  assign job_k = head.k;
+  assign job_table = head.table_base;
+  assign job_syndrome = head.syndrome;
+
+  // abort, held while the packet register is busy
+  logic abort_pending;
+  logic abort_wanted;
+  logic abort_now;
+
+  assign abort_wanted = (abort_pending | (write_control & creq_wdata[0])) & head_valid & ~running & ~start_now;
+  assign abort_now = abort_wanted & packet_empty;
+  assign pop = complete_now | abort_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      abort_pending <= 1'b0;
+    else
+      abort_pending <= abort_wanted & ~packet_empty;
+  end
+
+  // ready and lock flags
+  logic [7:0] flag_set;
+  logic [7:0] flag_clear;
+
+  always_comb begin
+    flag_set = '0;
+    flag_set[slot_set_index] = slot_set;
+    flag_clear = write_control ? creq_wdata[15:8] : 8'h00;
+    flag_clear[head.slot] = flag_clear[head.slot] | pop;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_ready <= '0;
+      slot_lock  <= '0;
+    end else begin
+      slot_ready <= (slot_ready & ~flag_clear) | flag_set;
+      slot_lock  <= (slot_lock & ~flag_clear) | flag_set;
+    end
+  end
+
+  // slot fields of the head job, frozen while it runs
+  logic [2:0]  next_head_slot;
+  logic [29:0] next_slot_word;
+
+  always_comb begin
+    if (count_after_pop == 4'd0)
+      next_head_slot = pushed.slot;
+    else if (pop)
+      next_head_slot = queue[1].slot;
+    else
+      next_head_slot = head.slot;
+    if (write_slot && creq_addr[2:0] == next_head_slot)
+      next_slot_word = creq_wdata[29:0];
+    else
+      next_slot_word = slot_word[next_head_slot][29:0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_lap_start  <= '0;
+      slot_lap_length <= '0;
+      slot_fill_end   <= '0;
+    end else if (!own_next) begin
+      slot_lap_start  <= next_slot_word[9:0];
+      slot_lap_length <= next_slot_word[19:10];
+      slot_fill_end   <= next_slot_word[29:20];
+    end
+  end
+
+  // cycle and steal counters, cycles already counts the edge it is read at
+  logic [15:0] cycles;
+  logic [15:0] stolen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycles <= '0;
+      stolen <= '0;
+    end else if (start_now) begin
+      cycles <= 16'd1;
+      stolen <= '0;
+    end else if (running) begin
+      if (cycles != 16'hffff)
+        cycles <= cycles + 16'd1;
+      if (freeze && stolen != 16'hffff)
+        stolen <= stolen + 16'd1;
+    end
+  end
+
+  // packet handed to the result unit
+  assign packet_load = pop;
+
+  always_comb begin
+    packet_header = '0;
+    packet_header[7:0] = head.tag;
+    packet_header[10:8] = head.slot;
+    packet_header[12:11] = head.job_type;
+    if (running) begin
+      packet_header[14:13] = eng_verdict;
+      packet_header[16:15] = eng_path;
+      packet_header[28:17] = eng_metric;
+      packet_header[47:32] = cycles;
+      packet_header[63:48] = stolen;
+      packet_words = head.k > 7'd64 ? 2'd3 : 2'd2;
+    end else begin
+      packet_header[14:13] = VERDICT_ABORTED;
+      packet_words = 2'd1;
+    end
+  end
+
+  // register reads
+  logic [31:0] status;
+
+  assign status = {8'h00, slot_lock, slot_ready, 1'b0, overflow, count == 4'd8, running, count};
+
+  always_comb begin
+    reg_rdata = '0;
+    if (reg_done) begin
+      case (creq_addr)
+        12'h000: reg_rdata = ID;
+        12'h001: reg_rdata = status;
+        12'h003: reg_rdata = {16'h0000, discards};
+        12'h004: reg_rdata = {3'b000, desc_lo};
+        12'h005: reg_rdata = {8'h00, desc_hi};
+        default: begin
+          if (creq_addr[11:3] == 9'h001)
+            reg_rdata = slot_word[creq_addr[2:0]];
+        end
+      endcase
+    end
+  end
+
+endmodule
