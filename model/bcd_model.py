@@ -15,12 +15,16 @@ import math
 import random
 from dataclasses import dataclass, field
 
-# unstalled cycle schedule, placeholders until the rtl schedule is settled
-C_NR_FIXED = 2000
-C_LTE_FIXED = 40
-C_LTE_REORDER_PER_POSITION = 1
-C_LTE_ACS_STEP_EXTRA = 2
-C_LTE_TRACEBACK_PER_STEP = 1
+# unstalled schedule of the rtl: engine length plus one edge from done to completion
+C_NR_ENGINE = 1870
+C_LTE_REORDER_PER_WORD = 9
+C_LTE_FOLD_STEPS = 6
+C_LTE_TRACEBACK_PER_STEP = 2
+C_LTE_ENGINE_FIXED = 17
+C_COMPLETION = 1
+
+# the design's add-compare-select array size
+ACS_UNITS = 32
 
 N_POLAR = 512
 METRIC_MAX = 4095
@@ -48,12 +52,12 @@ CRC24C_POLY = 0x1B2B117
 CRC16_POLY = 0x11021
 
 
-def unstalled_cycles(job_type, K, acs_units=64):
+def unstalled_cycles(job_type, K, acs_units=ACS_UNITS):
     if job_type < JOB_LTE_PBCH:
-        return C_NR_FIXED + K
-    acs_step = -(-64 // acs_units) + C_LTE_ACS_STEP_EXTRA
-    return (C_LTE_FIXED + C_LTE_REORDER_PER_POSITION * 3 * K + acs_step * 3 * K
-            + C_LTE_TRACEBACK_PER_STEP * 2 * K)
+        return C_NR_ENGINE + K + C_COMPLETION
+    reorder = C_LTE_REORDER_PER_WORD * -(-3 * K // 8)
+    trellis = (3 * K + C_LTE_FOLD_STEPS) * (64 // acs_units)
+    return reorder + trellis + C_LTE_TRACEBACK_PER_STEP * K + C_LTE_ENGINE_FIXED + C_COMPLETION
 
 
 # slot configuration

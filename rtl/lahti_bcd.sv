@@ -29,7 +29,8 @@ module lahti_bcd (
   output logic [7:0]  scan_out
 );
 
-  localparam int ACS_UNITS = 64;
+  // 32 units came nearer the cell estimate at the first synthesis (55,067 cells against 58,748)
+  localparam int ACS_UNITS = 32;
 
   // scan chains are stitched after synthesis
   assign scan_out = '0;
