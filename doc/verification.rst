@@ -1,0 +1,125 @@
+Verification
+============
+
+The top-level testbench ``lahti_bcd_tb`` drives ``lahti_bcd`` through its ports only and checks every output against the *Interface* document. It is built once with Verilator (``--binary --timing``) together with the RTL, the kit's SRAM models (with ``FUNCTIONAL`` defined) and the clock gate cell model, and is then run once for each line of ``tb/runs.txt``. ``make bench`` builds it into ``build/bench/`` and runs every line, and ``make bench-NAME`` runs the lines whose ``+test`` is ``NAME``. A run passes when its last line is ``BENCH PASS``. The first failed check prints ``BENCH FAIL`` with the core cycle and ends the run.
+
+Structure
+---------
+
+``clk`` runs at the period given by ``+period_ns`` (8.138 ns by default) and ``cfg_clk`` at 20 ns, with a phase offset of 3.3 ns so that the two drift against each other. Both resets start low and are released at a falling edge of their own clock, so that the pin always rises at least 1 ns away from a rising edge.
+
+The testbench has one driver or monitor for each port and a scoreboard of expected packets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Function
+   * - case loader
+     - reads ``tests/cases/index.txt`` and every ``<name>.case`` it lists (``+cases=DIR`` selects another directory). Without an index the known case names are used
+   * - beat driver
+     - one queue of beats in the order they were given, sent with at least four cycles between captures. Background streams keep beats flowing into slots that carry no job. Between beats ``llr_data``, ``llr_slot``, ``llr_start`` and ``llr_end`` carry random values
+   * - register master
+     - the four-phase handshake on ``cfg_clk``. One access at a time, a new request at the first edge after ``cfg_ack`` was seen low, and random values on ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` from the edge at which ``cfg_ack`` is seen high
+   * - job driver
+     - writes the job table when the slot's table area does not already hold it, writes ``SLOT_CFG`` before every transmission and ``CONTROL.unlock`` before every one but the first, pushes the descriptor before the last transmission and then queues its beats
+   * - result monitor
+     - takes words when ``res_ready`` is high (always, held low, random or stopped after a chosen header) and compares them with the scoreboard
+   * - front-end monitor
+     - checks the register port handshake at every ``cfg_clk`` edge
+
+Every job uses slot ``s`` and its own table area at bank word ``256 + 64 (s mod 4)`` of bank ``s / 4``. The testbench fills the tag, slot and type of each descriptor itself.
+
+Checks
+------
+
+The following checks run at every edge in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Output
+     - Check
+   * - ``res_valid``
+     - low while the core domain is in reset (from 1 ns after ``rst_n`` falls to the third rising edge after it rises), high only when a packet is due, never for a job whose data are incomplete or earlier than its unstalled cycle count after its slot became ready
+   * - ``res_data``, ``res_first``, ``res_last``
+     - unchanged and still offered until taken. ``res_first`` exactly on headers, ``res_last`` exactly on the last word of a packet
+   * - header
+     - tag, slot, type, verdict, path, metric and bits 31:29 as expected. An aborted job has verdict 2, path, metric, ``cycles`` and ``stolen`` 0 and ``res_last`` high
+   * - payload
+     - every word bit exact to the case
+   * - ``cycles - stolen``
+     - equal to the case's ``unstalled`` when ``res_ready`` was high from 16 cycles before the earliest possible start edge, at least ``unstalled`` otherwise
+   * - ``stolen``
+     - within the count predicted for the job's window (see below)
+   * - header latency
+     - the same number of edges from the completion edge to the first offer of the header for every job whose start edge is known and whose link was always ready
+   * - ``cfg_ack``
+     - rises only while ``cfg_req`` is high, once per request, never while ``rst_n`` is low, stays high while ``cfg_req`` is high and falls at the edge after ``cfg_req`` was seen low. Low during a configuration reset (from 1 ns after the pin falls to the third edge after it rises) and from the third ``cfg_clk`` edge of a core reset
+   * - ``cfg_rdata``
+     - 0 while ``cfg_ack`` is low and after a write, stable while ``cfg_ack`` is high, and the expected value wherever a read is checked
+   * - ``scan_out``
+     - 0
+
+Every run ends by reading ``STATUS`` (0 in bits 23:0 once the queue is idle), ``DISCARDS`` (the number of beats the testbench sent to locked slots) and ``ID``.
+
+Start edge and steal window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench records the edge at which each beat is captured and, for each register access to the bank window, the core cycle at which ``cfg_req`` rose and the one at which ``cfg_ack`` was seen high. From these it derives the start edge ``S`` of a job by the rule of the interface: the first edge after the completion edge of the job before it (``S`` plus ``cycles`` of that job), after the ready edge of its slot (the capture of its ``llr_end`` beat plus three) and after its descriptor push, at which no beat into its bank was captured at either of the two edges before. A job whose descriptor is pushed before its last ``llr_end`` therefore starts exactly four edges after that beat when the queue is idle. Where the push or an abort is not tied to one edge, every start edge within its access is tried.
+
+The completion edge is ``E = S + cycles``. The window is the edges after ``S`` up to and including ``E``. A beat captured at edge ``c`` into the job's bank is counted at ``c + 1`` and at ``c + 3`` where these lie in the window, so a beat captured at ``S`` or later counts two, a beat captured two edges before ``E`` counts one, and beats captured before ``S - 2`` count nothing. A register access to that bank counts one when its whole span lies in the window and may count one when it overlaps the window's boundary. Beats discarded for a locked slot may count or not. The header's ``stolen`` must lie in the resulting range for some start edge, and in the steal and alternate runs the start edge and the count must be exact.
+
+Decode figure
+~~~~~~~~~~~~~
+
+The workload run prints ``FIGURE nr_decode_cycles N``. ``N`` is the largest value, over the NR jobs with ``stolen`` 0 and a known start edge, of the edges from the start edge to the first edge at which ``res_valid`` is sampled high with the job's header. This equals ``cycles`` plus the edges from the completion edge until the header is offered. The run ends with the NR case of largest ``K`` decoded alone, so the figure always covers ``K = 96`` without stolen cycles.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 26
+
+   * - Run
+     - Stimulus and checks
+     - Covers
+   * - ``workload``
+     - every case at least once (24 jobs by default, ``+jobs=N``), up to four jobs in flight on slots 0, 1, 2, 4, 5 and 6 while background beats stream into slots 3 and 7, then the largest NR case alone. Prints the decoder's busy cycles and the decode figure
+     - bit-exact decoding, the cycle counts, power activity
+   * - ``steal``
+     - four jobs (the largest NR case, the largest LTE case twice and an NR PDCCH case), each queued before its data on an idle queue. Right behind the job's ``llr_end`` a burst of beats every fourth cycle goes into two other slots of its bank, starting at the start edge (32 beats for the NR node-512 stage, 64 for the LTE reorder pass). Register reads of the same bank and of the other bank and ``STATUS`` reads are made during the decode. For the two NR jobs a second burst of 48 beats spans the completion edge. The LTE jobs have none, so that a start one edge off changes their count. ``stolen`` must be exact
+     - R1, R2
+   * - ``alternate``
+     - eight jobs alternating between banks 0 and 1 and run back to back, with background beats into both banks. Every job's start edge and ``stolen`` must be exact
+     - R4
+   * - ``core_reset``
+     - a core reset during an NR decode while beats stream, with an even number of accesses before it and a ``SLOT_CFG`` write raised 2 ns before, which must take effect after the reset. Beats sent during the reset must leave their slot word unchanged and uncounted, and a beat captured at the third edge after the release must be written. After the reset ``STATUS``, ``DISCARDS`` and ``SLOT_CFG`` read 0 and the NR job decodes again from the table written before the reset. A second reset, after an odd number of accesses, falls between a header and its payload with ``res_ready`` low, with a read raised at the first ``cfg_clk`` edge after the release. The next packet must start with a header
+     - R5, R10
+   * - ``cfg_reset``
+     - four configuration resets while an NR job decodes: two during a ``SLOT_CFG`` write that the master holds across the reset (even and odd parity), two idle ones followed by a request sampled at the third edge after the release (even and odd parity). Every write must read back, the other registers and the queue are unchanged, the NR job and a job queued before a further reset complete bit exact
+     - R5
+   * - ``backpressure``
+     - six jobs with ``res_ready`` low for 9,000 cycles. No word may be taken and the offered word must stay unchanged. Then ``res_ready`` is random (30 % high) until every packet is taken, and two more jobs run with the link ready
+     - R3
+   * - ``queue``
+     - register map (``ID``, read-only writes, unlisted addresses, ``CONTROL`` reads 0, ``SLOT_CFG``, ``DESC_LO``, bank-window halves), eight descriptors with no data filling the queue, a ninth dropped with ``STATUS[6]``, ``clear_overflow`` and eight aborts, an abort on an empty queue, an aborted head job whose transmission stopped halfway, five beats into a locked slot counted in ``DISCARDS`` and a job queued after its data, three NR jobs on three tables of bank 1 (PBCH and two PDCCH configurations) queued before their data with an abort while the first runs, and two jobs sharing one table
+     - R3, R6
+   * - ``random``
+     - ten random cases on random slots with random beat spacing (4 to 7 cycles), random background streams, ``res_ready`` random for some jobs and random register reads. Run with ``+seed=1`` and ``+seed=2``
+     - all of the above at low intensity
+
+Every run has a watchdog of simulated time (1,000 µs for the workload, 300 µs for the others, ``+timeout_us=N``) that fails the run.
+
+Checks not done
+---------------
+
+* Scan mode and the scan chains are not exercised. ``scan_en``, ``scan_mode`` and ``scan_in`` are held low.
+* The order of a register-port write and a beat to the same bank word is not checked, because the interface leaves it free.
+* The synchronizer latencies are not checked beyond the third-edge rule, and the access time of the register port is not checked.
+* An abort on the edge at which the head job starts, a table rewritten under a queued job, and the saturation of ``cycles``, ``stolen`` and ``DISCARDS`` are not exercised.
+* ``STATUS`` is checked exactly only at points where the queue is quiet. In the random run only its consistency is checked.
+* The latency from the completion edge to the header is only compared between jobs, since the interface does not give it.

@@ -1,0 +1,1740 @@
+module lahti_bcd_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h001;
+  localparam logic [11:0] ADDR_CONTROL = 12'h002;
+  localparam logic [11:0] ADDR_DISCARDS = 12'h003;
+  localparam logic [11:0] ADDR_DESC_LO = 12'h004;
+  localparam logic [11:0] ADDR_DESC_HI = 12'h005;
+  localparam logic [11:0] ADDR_SLOT_CFG = 12'h008;
+  localparam logic [31:0] ID_VALUE = 32'h42434431;
+  localparam real CFG_HALF_NS = 10.0;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic llr_valid = 1'b0;
+  logic [47:0] llr_data = '0;
+  logic [2:0] llr_slot = '0;
+  logic llr_start = 1'b0;
+  logic llr_end = 1'b0;
+  logic res_valid;
+  logic res_first;
+  logic res_last;
+  logic [63:0] res_data;
+  logic res_ready = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic cfg_req = 1'b0;
+  logic cfg_write = 1'b0;
+  logic [11:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  lahti_bcd dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .llr_valid(llr_valid),
+    .llr_data(llr_data),
+    .llr_slot(llr_slot),
+    .llr_start(llr_start),
+    .llr_end(llr_end),
+    .res_valid(res_valid),
+    .res_first(res_first),
+    .res_last(res_last),
+    .res_data(res_data),
+    .res_ready(res_ready),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .cfg_req(cfg_req),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run options
+  string test_name = "workload";
+  string case_dir = "tests/cases";
+  real period_ns = 8.138;
+  int unsigned seed = 1;
+  int timeout_us = 300;
+  int workload_jobs = 24;
+  bit verbose = 1'b0;
+
+  // clocks stop at the end so that the verdict stays the last line, which $finish would not allow
+  bit clocks_on = 1'b1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.138;
+    while (clocks_on)
+      #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.3;
+    while (clocks_on)
+      #(CFG_HALF_NS) cfg_clk = ~cfg_clk;
+  end
+
+  // failure reporting
+  longint cycle = 0;
+  bit failed = 1'b0;
+
+  function automatic void fail(string message);
+    failed = 1'b1;
+    $display("BENCH FAIL: %s (cycle %0d, %0.3f ns)", message, cycle, $realtime);
+    $finish;
+  endfunction
+
+  // bench random numbers, reproducible from +seed
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  // test cases
+  class bench_case;
+    string name;
+    int kind;
+    int k;
+    logic [23:0] syndrome;
+    logic [63:0] table_words[$];
+    logic [31:0] tx_cfg[$];
+    int tx_beats[$];
+    bit beat_start[$];
+    bit beat_end[$];
+    logic [47:0] beat_data[$];
+    int verdict;
+    int path;
+    int metric;
+    logic [63:0] payload[$];
+    int unstalled;
+
+    function int block_first(int block);
+      int first = 0;
+      for (int b = 0; b < block; b++)
+        first += tx_beats[b];
+      return first;
+    endfunction
+  endclass
+
+  bench_case cases[$];
+
+  function automatic bench_case load_case(string name);
+    bench_case c = new;
+    string path = {case_dir, "/", name, ".case"};
+    string line;
+    string word;
+    int fd;
+    int count;
+    int a;
+    int b;
+    int p;
+    int m;
+    logic [63:0] value;
+    int state = 0;
+    int left = 0;
+    bit done = 1'b0;
+
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail({"cannot open ", path});
+      return null;
+    end
+    c.name = name;
+    c.k = -1;
+    c.unstalled = -1;
+    while (!done && $fgets(line, fd) > 0) begin
+      if (line.len() == 0 || line[0] == "#")
+        continue;
+      if (left > 0) begin
+        if (state == 1) begin
+          count = $sscanf(line, "%h", value);
+          c.table_words.push_back(value);
+        end else if (state == 2) begin
+          count = $sscanf(line, "%d %d %h", a, b, value);
+          if (count != 3)
+            fail({"bad beat line in ", path});
+          c.beat_start.push_back(a[0]);
+          c.beat_end.push_back(b[0]);
+          c.beat_data.push_back(value[47:0]);
+        end else begin
+          count = $sscanf(line, "%h", value);
+          c.payload.push_back(value);
+        end
+        left--;
+        continue;
+      end
+      count = $sscanf(line, "%s", word);
+      if (word == "type") begin
+        count = $sscanf(line, "%s %d", word, c.kind);
+      end else if (word == "k") begin
+        count = $sscanf(line, "%s %d", word, c.k);
+      end else if (word == "syndrome") begin
+        count = $sscanf(line, "%s %h", word, value);
+        c.syndrome = value[23:0];
+      end else if (word == "table") begin
+        count = $sscanf(line, "%s %d", word, left);
+        state = 1;
+      end else if (word == "tx") begin
+        count = $sscanf(line, "%s %h %d", word, value, left);
+        c.tx_cfg.push_back(value[31:0]);
+        c.tx_beats.push_back(left);
+        state = 2;
+      end else if (word == "result") begin
+        count = $sscanf(line, "%s %d %d %d %d", word, c.verdict, c.path, c.metric, left);
+        state = 3;
+      end else if (word == "unstalled") begin
+        count = $sscanf(line, "%s %d", word, c.unstalled);
+      end else if (word == "end") begin
+        done = 1'b1;
+      end
+    end
+    $fclose(fd);
+    if (!done || c.k < 0 || c.unstalled < 0 || c.tx_cfg.size() == 0
+        || c.payload.size() != (c.k + 63) / 64)
+      fail({"incomplete case file ", path});
+    return c;
+  endfunction
+
+  task automatic load_cases();
+    string names[$];
+    string line;
+    string name;
+    int fd;
+    int count;
+
+    fd = $fopen({case_dir, "/index.txt"}, "r");
+    if (fd != 0) begin
+      while ($fgets(line, fd) > 0) begin
+        count = $sscanf(line, "%s", name);
+        if (count == 1 && name.len() > 0 && name[0] != "#")
+          names.push_back(name);
+      end
+      $fclose(fd);
+    end else begin
+      // no index yet, so use the cases known to exist
+      names = '{"nr_pbch_k56_e864_clean", "nr_pbch_k56_e864_m11db",
+                "nr_pbch_k56_e864_m13db_path1", "nr_pbch_k56_e864_m13db_fail",
+                "nr_pdcch_k64_al4_e432", "nr_pdcch_k64_al8_e864", "nr_pdcch_k64_al16_e1728",
+                "nr_pdcch_k61_al8_e864", "nr_pdcch_k67_al4_e432", "nr_pdcch_k96_e864",
+                "nr_pdcch_k64_al4_e432_2tx", "nr_hwpath_shorten_k96_e200",
+                "nr_hwpath_noise_k64_e1728_2tx", "lte_pbch_k40_e480", "lte_pbch_k40_e480_fail",
+                "lte_pdcch_k43_e72", "lte_pdcch_k43_e144", "lte_pdcch_k43_e576",
+                "lte_pdcch_k64_e288"};
+    end
+    foreach (names[i])
+      cases.push_back(load_case(names[i]));
+    if (cases.size() == 0)
+      fail("no test cases");
+  endtask
+
+  // case selection
+  function automatic bench_case largest_case(bit lte);
+    bench_case best = null;
+    foreach (cases[i])
+      if ((cases[i].kind >= 2) == lte && cases[i].tx_cfg.size() == 1
+          && (best == null || cases[i].k > best.k))
+        best = cases[i];
+    if (best == null)
+      fail(lte ? "no LTE case" : "no NR case");
+    return best;
+  endfunction
+
+  function automatic bench_case find_case(int kind, int blocks, int lap_start_min, int beats_min);
+    foreach (cases[i])
+      if (cases[i].kind == kind && cases[i].tx_cfg.size() >= blocks
+          && int'(cases[i].tx_cfg[0][9:0]) >= lap_start_min && cases[i].tx_beats[0] >= beats_min)
+        return cases[i];
+    fail($sformatf("no case of type %0d with %0d blocks, lap start %0d, %0d beats",
+                   kind, blocks, lap_start_min, beats_min));
+    return null;
+  endfunction
+
+  function automatic bench_case other_table(bench_case c);
+    foreach (cases[i])
+      if (cases[i].kind == c.kind && cases[i].table_words.size() > 0 && !same_table(cases[i], c))
+        return cases[i];
+    fail($sformatf("no case of type %0d with a second table", c.kind));
+    return null;
+  endfunction
+
+  function automatic bit same_table(bench_case a, bench_case b);
+    if (a.table_words.size() != b.table_words.size())
+      return 1'b0;
+    foreach (a.table_words[i])
+      if (a.table_words[i] !== b.table_words[i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // scoreboard entries, one per pushed descriptor
+  class job_entry;
+    bench_case c;
+    int tag;
+    int slot;
+    int bank;
+    int table_base;
+    bit aborted;
+    bit exact;
+    bit finished;
+    bit dropped;
+    longint push_req = -1;
+    longint push_ack = -1;
+    longint abort_req = -1;
+    longint abort_ack = -1;
+    longint ready_edge = -1;
+    longint start_edge = -1;
+    longint header_seen = -1;
+    int cycles;
+    int stolen;
+  endclass
+
+  job_entry expected[$];
+  job_entry current_packet = null;
+  int words_left = 0;
+  int word_index = 0;
+  int next_tag = 1;
+  int figure_cycles = -1;
+  int header_latency = -1;
+  longint busy_cycles = 0;
+  int packets_done = 0;
+
+  // end edges of the job before the next one to start, in queue order
+  bit chain_valid = 1'b0;
+  longint chain_low = 0;
+  longint chain_high = 0;
+
+  // slots
+  bit slot_busy[8];
+  bit slot_locked[8];
+  job_entry slot_job[8];
+  logic [31:0] slot_cfg_value[8];
+  longint end_capture[8];
+  bench_case table_owner[8];
+  bit background_on[8];
+  int discards_expected = 0;
+  int dropped_in_reset = 0;
+
+  // beats
+  typedef struct {
+    int slot;
+    bit start;
+    bit last;
+    logic [47:0] data;
+    int gap;
+    int seq;
+  } beat_t;
+
+  beat_t beat_queue[$];
+  beat_t flight;
+  bit beat_driven = 1'b0;
+  bit beat_hold = 1'b0;
+  bit armed_valid = 1'b0;
+  beat_t armed_beat;
+  int beat_gap = 4;
+  int beat_seq = 0;
+  int beat_done_seq = -1;
+  longint last_capture = -100;
+  byte bank0_beats[longint];
+  byte bank1_beats[longint];
+
+  // register-port accesses to the bank window, for the steal count
+  typedef struct {
+    int bank;
+    longint req;
+    longint ack;
+  } access_t;
+
+  access_t bank_accesses[$];
+
+  // result link
+  int ready_mode = READY_HIGH;
+  int ready_percent = 50;
+  int stall_after_header_tag = -1;
+  bit stalled_after_header = 1'b0;
+  longint last_ready_low = -1000000;
+
+  // register port state
+  int cfg_since = 0;
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  bit previous_req = 1'b0;
+  bit previous_ack = 1'b0;
+  logic [31:0] previous_rdata = '0;
+  bit acked_this_request = 1'b0;
+  bit access_is_write = 1'b0;
+  int accesses_since_reset = 0;
+  bit port_busy = 1'b0;
+  int push_turn = 0;
+  int next_ticket = 0;
+
+  // core domain reset tracking
+  int core_since = 0;
+  bit core_sample_reset = 1'b1;
+  bit core_accepts = 1'b0;
+  bit core_reset_seen = 1'b0;
+
+  function automatic int beat_kind_at(int bank, longint edge_index);
+    if (bank == 0)
+      return bank0_beats.exists(edge_index) ? int'(bank0_beats[edge_index]) : 0;
+    return bank1_beats.exists(edge_index) ? int'(bank1_beats[edge_index]) : 0;
+  endfunction
+
+  function automatic int queue_beat(int slot, bit start, bit last, logic [47:0] data, int gap);
+    beat_t b;
+    b.slot = slot;
+    b.start = start;
+    b.last = last;
+    b.data = data;
+    b.gap = gap < 4 ? 4 : gap;
+    b.seq = beat_seq;
+    beat_seq++;
+    beat_queue.push_back(b);
+    return b.seq;
+  endfunction
+
+  function automatic logic [47:0] random_beat();
+    return {random_next(), random_next()};
+  endfunction
+
+  // beat capture bookkeeping
+  function automatic void capture_beat(beat_t b);
+    int bank = b.slot / 4;
+    byte kind;
+
+    last_capture = cycle;
+    beat_done_seq = b.seq;
+    if (!core_accepts) begin
+      dropped_in_reset++;
+      return;
+    end
+    if (slot_locked[b.slot]) begin
+      discards_expected++;
+      kind = 2;
+    end else begin
+      kind = 1;
+      if (b.last) begin
+        slot_locked[b.slot] = 1'b1;
+        end_capture[b.slot] = cycle;
+        if (slot_job[b.slot] != null && slot_job[b.slot].ready_edge < 0)
+          slot_job[b.slot].ready_edge = cycle + 3;
+      end
+    end
+    if (bank == 0)
+      bank0_beats[cycle] = kind;
+    else
+      bank1_beats[cycle] = kind;
+  endfunction
+
+  // start, end and steal count of a finished job
+  function automatic bit start_blocked(int bank, longint edge_index, int with_discards);
+    int before1 = beat_kind_at(bank, edge_index - 1);
+    int before2 = beat_kind_at(bank, edge_index - 2);
+    if (before1 == 1 || before2 == 1)
+      return 1'b1;
+    return with_discards != 0 && (before1 == 2 || before2 == 2);
+  endfunction
+
+  function automatic void frozen_range(int bank, longint start_edge, longint end_edge,
+                                       output int low, output int high);
+    int read_kind;
+    int write_kind;
+    longint ack;
+
+    low = 0;
+    high = 0;
+    for (longint e = start_edge + 1; e <= end_edge; e++) begin
+      read_kind = beat_kind_at(bank, e - 1);
+      write_kind = beat_kind_at(bank, e - 3);
+      if (read_kind == 1 || write_kind == 1) begin
+        low++;
+        high++;
+      end else if (read_kind == 2 || write_kind == 2) begin
+        high++;
+      end
+    end
+    foreach (bank_accesses[i]) begin
+      if (bank_accesses[i].bank != bank)
+        continue;
+      ack = bank_accesses[i].ack < 0 ? cycle : bank_accesses[i].ack;
+      if (bank_accesses[i].req >= start_edge && ack <= end_edge + 1) begin
+        low++;
+        high++;
+      end else if (bank_accesses[i].req + 1 <= end_edge && ack - 1 >= start_edge + 1) begin
+        high++;
+      end
+    end
+  endfunction
+
+  function automatic void check_timing(job_entry j, int cycles, int stolen);
+    longint low_bound;
+    longint high_bound;
+    longint start_edge;
+    longint end_edge;
+    longint starts[$];
+    longint end_low = 0;
+    longint end_high = 0;
+    longint found_start = -1;
+    int low;
+    int high;
+    int fits = 0;
+    bit strict;
+    bit exact_window = 1'b1;
+    string detail = "";
+
+    low_bound = j.ready_edge + 1;
+    high_bound = j.ready_edge + 1;
+    if (j.push_req + 1 > low_bound)
+      low_bound = j.push_req + 1;
+    if ((j.push_ack < 0 ? cycle : j.push_ack) > high_bound)
+      high_bound = j.push_ack < 0 ? cycle : j.push_ack;
+    if (chain_valid) begin
+      if (chain_low + 1 > low_bound)
+        low_bound = chain_low + 1;
+      if (chain_high + 1 > high_bound)
+        high_bound = chain_high + 1;
+    end
+    if (high_bound < low_bound)
+      high_bound = low_bound;
+
+    // unstalled count, exact while the result link took every word
+    strict = last_ready_low < low_bound - 16;
+    if (strict ? (cycles - stolen != j.c.unstalled) : (cycles - stolen < j.c.unstalled))
+      fail($sformatf("job tag %0d (%s): cycles %0d - stolen %0d = %0d, expected %s%0d",
+                     j.tag, j.c.name, cycles, stolen, cycles - stolen, strict ? "" : "at least ",
+                     j.c.unstalled));
+
+    if (high_bound - low_bound > 2000) begin
+      chain_valid = 1'b0;
+      if (j.exact)
+        fail($sformatf("job tag %0d: start edge not known to the bench", j.tag));
+      return;
+    end
+
+    for (longint x = low_bound; x <= high_bound; x++) begin
+      for (int with_discards = 0; with_discards < 2; with_discards++) begin
+        start_edge = x;
+        while (start_blocked(j.bank, start_edge, with_discards))
+          start_edge++;
+        if (starts.size() > 0 && starts[$] >= start_edge)
+          continue;
+        starts.push_back(start_edge);
+        end_edge = start_edge + cycles;
+        frozen_range(j.bank, start_edge, end_edge, low, high);
+        if (low != high)
+          exact_window = 1'b0;
+        if (stolen >= low && stolen <= high) begin
+          if (fits == 0 || end_edge < end_low)
+            end_low = end_edge;
+          if (fits == 0 || end_edge > end_high)
+            end_high = end_edge;
+          fits++;
+          found_start = start_edge;
+        end else if (detail.len() < 200) begin
+          detail = {detail, $sformatf(" start %0d end %0d expects %0d..%0d;", start_edge, end_edge,
+                                      low, high)};
+        end
+      end
+    end
+    if (fits == 0)
+      fail($sformatf("job tag %0d (%s) bank %0d: stolen %0d (cycles %0d) fits no start edge:%s",
+                     j.tag, j.c.name, j.bank, stolen, cycles, detail));
+    if (j.exact && (starts.size() != 1 || !exact_window))
+      fail($sformatf("job tag %0d: steal window not exact (%0d start edges)", j.tag, starts.size()));
+    chain_valid = 1'b1;
+    chain_low = end_low;
+    chain_high = end_high;
+    if (starts.size() == 1)
+      j.start_edge = found_start;
+  endfunction
+
+  // result words
+  function automatic void finish_packet(job_entry j);
+    j.finished = 1'b1;
+    packets_done++;
+    slot_busy[j.slot] = 1'b0;
+    slot_locked[j.slot] = 1'b0;
+    if (slot_job[j.slot] == j)
+      slot_job[j.slot] = null;
+  endfunction
+
+  function automatic void take_word();
+    job_entry j;
+    logic [63:0] word = res_data;
+    int figure;
+
+    if (words_left == 0) begin
+      j = expected.pop_front();
+      if (word[7:0] != j.tag[7:0] || word[10:8] != j.slot[2:0] || word[12:11] != j.c.kind[1:0])
+        fail($sformatf("header %016h: tag, slot or type differ from tag %0d slot %0d type %0d",
+                       word, j.tag, j.slot, j.c.kind));
+      if (word[31:29] != 0)
+        fail($sformatf("header %016h: bits 31:29 not 0", word));
+      j.cycles = word[47:32];
+      j.stolen = word[63:48];
+      if (verbose)
+        $display("header %016h tag %0d %s slot %0d: ready edge %0d, pushed %0d..%0d, seen %0d",
+                 word, j.tag, j.c.name, j.slot, j.ready_edge, j.push_req, j.push_ack,
+                 j.header_seen);
+      if (j.aborted) begin
+        if (word[14:13] != 2 || word[28:15] != 0 || word[63:32] != 0)
+          fail($sformatf("aborted job tag %0d: header %016h", j.tag, word));
+        if (!res_last)
+          fail("aborted job header without res_last");
+        if (j.abort_req >= 0) begin
+          chain_valid = 1'b1;
+          chain_low = j.abort_req + 1;
+          chain_high = j.abort_ack < 0 ? cycle : j.abort_ack;
+        end
+        finish_packet(j);
+        return;
+      end
+      if (word[14:13] != j.c.verdict[1:0] || word[16:15] != j.c.path[1:0]
+          || word[28:17] != j.c.metric[11:0])
+        fail($sformatf("job tag %0d (%s): verdict %0d path %0d metric %0d, expected %0d %0d %0d",
+                       j.tag, j.c.name, word[14:13], word[16:15], word[28:17], j.c.verdict,
+                       j.c.path, j.c.metric));
+      if (res_last)
+        fail($sformatf("job tag %0d: header marked last", j.tag));
+      check_timing(j, j.cycles, j.stolen);
+      busy_cycles += j.cycles;
+      if (j.start_edge >= 0 && j.header_seen <= j.start_edge + j.cycles)
+        fail($sformatf("job tag %0d: header offered at %0d, before its completion edge %0d", j.tag,
+                       j.header_seen, j.start_edge + j.cycles));
+
+      // with the link always ready every job should show its header equally late
+      if (j.start_edge >= 0 && last_ready_low < j.start_edge - 16) begin
+        if (header_latency < 0)
+          header_latency = int'(j.header_seen - j.start_edge - j.cycles);
+        else if (j.header_seen - j.start_edge - j.cycles != header_latency)
+          fail($sformatf("job tag %0d: header %0d edges after the completion edge, %0d before",
+                         j.tag, j.header_seen - j.start_edge - j.cycles, header_latency));
+      end
+      if (j.c.kind < 2 && j.stolen == 0 && j.start_edge >= 0) begin
+        figure = int'(j.header_seen - j.start_edge);
+        if (figure > figure_cycles)
+          figure_cycles = figure;
+      end
+      current_packet = j;
+      words_left = j.c.payload.size();
+      word_index = 0;
+      if (stall_after_header_tag == j.tag)
+        stalled_after_header = 1'b1;
+    end else begin
+      j = current_packet;
+      if (res_first)
+        fail($sformatf("job tag %0d: payload word %0d marked first", j.tag, word_index));
+      if (word !== j.c.payload[word_index])
+        fail($sformatf("job tag %0d (%s): payload word %0d is %016h, expected %016h", j.tag,
+                       j.c.name, word_index, word, j.c.payload[word_index]));
+      words_left--;
+      word_index++;
+      if (res_last != (words_left == 0))
+        fail($sformatf("job tag %0d: res_last wrong on payload word %0d", j.tag, word_index - 1));
+      if (words_left == 0) begin
+        current_packet = null;
+        finish_packet(j);
+      end
+    end
+  endfunction
+
+  // core clock: checks, beats and res_ready
+  bit previous_hold = 1'b0;
+  logic [63:0] previous_data;
+  logic previous_first;
+  logic previous_last;
+
+  always @(posedge clk) begin
+    job_entry head;
+
+    cycle++;
+    if (!rst_n)
+      core_since = 0;
+    else if (core_since < 1000)
+      core_since++;
+    core_sample_reset = !rst_n || core_since <= 3;
+    core_accepts = rst_n && core_since >= 3;
+
+    if (scan_out !== 8'h00)
+      fail($sformatf("scan_out is %02h", scan_out));
+
+    // result link
+    if (core_sample_reset) begin
+      if (res_valid !== 1'b0)
+        fail("res_valid high while the core domain is in reset");
+    end else begin
+      if (previous_hold && !core_reset_seen
+          && (res_valid !== 1'b1 || res_data !== previous_data || res_first !== previous_first
+              || res_last !== previous_last))
+        fail($sformatf("result word %016h withdrawn or changed before it was taken",
+                       previous_data));
+      if (res_valid === 1'b1) begin
+        if (words_left == 0) begin
+          if (res_first !== 1'b1)
+            fail($sformatf("packet starts without res_first (word %016h)", res_data));
+          if (expected.size() == 0)
+            fail($sformatf("res_valid with no packet due (word %016h)", res_data));
+          head = expected[0];
+          if (head.header_seen < 0)
+            head.header_seen = cycle;
+          if (head.aborted && head.abort_req < 0)
+            fail("aborted header before the abort");
+          if (!head.aborted && (head.ready_edge < 0 || cycle <= head.ready_edge + head.c.unstalled))
+            fail($sformatf("job tag %0d (%s): header %016h offered before it can have been decoded (ready edge %0d, unstalled %0d)",
+                           head.tag, head.c.name, res_data, head.ready_edge, head.c.unstalled));
+        end
+        if (res_ready)
+          take_word();
+      end else if (res_valid !== 1'b0) begin
+        fail("res_valid unknown");
+      end
+    end
+    if (!res_ready)
+      last_ready_low = cycle;
+    previous_hold = res_valid === 1'b1 && !res_ready;
+    previous_data = res_data;
+    previous_first = res_first;
+    previous_last = res_last;
+    core_reset_seen = 1'b0;
+
+    // beats
+    if (beat_driven) begin
+      capture_beat(flight);
+      beat_driven = 1'b0;
+    end
+    if (armed_valid && rst_n && core_since == 2) begin
+      if (cycle + 1 - last_capture < 4)
+        fail("bench: armed beat too close to the previous beat");
+      flight = armed_beat;
+      armed_valid = 1'b0;
+      beat_driven = 1'b1;
+    end else if (!beat_hold && !armed_valid && beat_queue.size() > 0
+                 && cycle + 1 - last_capture >= beat_queue[0].gap) begin
+      flight = beat_queue.pop_front();
+      beat_driven = 1'b1;
+    end
+    if (beat_driven) begin
+      llr_valid <= 1'b1;
+      llr_slot <= flight.slot[2:0];
+      llr_start <= flight.start;
+      llr_end <= flight.last;
+      llr_data <= flight.data;
+    end else begin
+      llr_valid <= 1'b0;
+      llr_slot <= random_next() % 8;
+      llr_start <= random_next() % 2;
+      llr_end <= random_next() % 2;
+      llr_data <= random_beat();
+    end
+
+    // res_ready
+    if (stalled_after_header)
+      res_ready <= 1'b0;
+    else if (ready_mode == READY_HIGH)
+      res_ready <= 1'b1;
+    else if (ready_mode == READY_LOW)
+      res_ready <= 1'b0;
+    else
+      res_ready <= random_range(0, 99) < ready_percent;
+  end
+
+  // asynchronous reset assertion
+  always @(negedge rst_n) begin
+    core_reset_seen = 1'b1;
+    foreach (expected[i])
+      expected[i].dropped = 1'b1;
+    expected.delete();
+    if (current_packet != null)
+      current_packet.dropped = 1'b1;
+    current_packet = null;
+    words_left = 0;
+    chain_valid = 1'b0;
+    stalled_after_header = 1'b0;
+    for (int s = 0; s < 8; s++) begin
+      slot_busy[s] = 1'b0;
+      slot_locked[s] = 1'b0;
+      slot_job[s] = null;
+      slot_cfg_value[s] = 0;
+    end
+    discards_expected = 0;
+    accesses_since_reset = 0;
+  end
+
+  always @(negedge rst_n) begin
+    #1;
+    if (res_valid !== 1'b0)
+      fail("res_valid not low 1 ns after rst_n fell");
+  end
+
+  always @(negedge cfg_rst_n) begin
+    accesses_since_reset = 0;
+    #1;
+    if (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0)
+      fail("cfg_ack or cfg_rdata not low 1 ns after cfg_rst_n fell");
+  end
+
+  // register port front end checks
+  always @(posedge cfg_clk) begin
+    bit core_quiet;
+
+    if (!cfg_rst_n)
+      cfg_since = 0;
+    else if (cfg_since < 1000)
+      cfg_since++;
+    if (!rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      core_low_edges = 0;
+      if (core_high_edges < 1000)
+        core_high_edges++;
+    end
+    core_quiet = rst_n && core_high_edges > 4;
+
+    if ((!cfg_rst_n || cfg_since <= 3) && (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0))
+      fail("cfg_ack or cfg_rdata not low while the configuration domain is in reset");
+    if (cfg_ack !== 1'b1 && cfg_rdata !== 32'h0)
+      fail($sformatf("cfg_rdata %08h while cfg_ack is low", cfg_rdata));
+    if (!rst_n && core_low_edges >= 3 && cfg_ack !== 1'b0)
+      fail("cfg_ack high during a core reset");
+    if (cfg_ack === 1'b1 && !previous_ack) begin
+      if (!previous_req)
+        fail("cfg_ack rose without a request");
+      if (acked_this_request)
+        fail("cfg_ack rose twice for one request");
+      if (!rst_n)
+        fail("cfg_ack rose while rst_n is low");
+      acked_this_request = 1'b1;
+    end
+    if (previous_ack && !previous_req && cfg_ack !== 1'b0)
+      fail("cfg_ack still high after cfg_req was seen low");
+    if (previous_ack && previous_req && cfg_ack !== 1'b1 && core_quiet && cfg_rst_n)
+      fail("cfg_ack dropped while cfg_req is high");
+    if (previous_ack && cfg_ack === 1'b1 && cfg_rdata !== previous_rdata)
+      fail("cfg_rdata changed while cfg_ack is high");
+    if (cfg_ack === 1'b1 && access_is_write && cfg_rdata !== 32'h0)
+      fail($sformatf("cfg_rdata %08h after a write", cfg_rdata));
+    if (cfg_req && !previous_req)
+      acked_this_request = 1'b0;
+    previous_req = cfg_req;
+    previous_ack = cfg_ack === 1'b1;
+    previous_rdata = cfg_rdata;
+  end
+
+  // register port master
+  function automatic logic [11:0] bank_address(int bank, int word, int half);
+    return 12'h800 | 12'(bank << 10) | 12'(word << 1) | 12'(half);
+  endfunction
+
+  task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output longint req_at,
+                            output longint ack_at);
+    int waited;
+    int record = -1;
+    access_t a;
+
+    while (port_busy)
+      @(posedge cfg_clk);
+    port_busy = 1'b1;
+    @(posedge cfg_clk);
+    cfg_req <= 1'b1;
+    cfg_write <= write;
+    cfg_addr <= address;
+    cfg_wdata <= data;
+    access_is_write = write;
+    req_at = cycle;
+    if (address[11]) begin
+      a.bank = address[10];
+      a.req = cycle;
+      a.ack = -1;
+      bank_accesses.push_back(a);
+      record = bank_accesses.size() - 1;
+    end
+
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+      if (waited > 3000)
+        fail($sformatf("no cfg_ack for the access to %03h", address));
+    end while (cfg_ack !== 1'b1);
+    read_data = cfg_rdata;
+    ack_at = cycle;
+    if (record >= 0)
+      bank_accesses[record].ack = cycle;
+    accesses_since_reset++;
+
+    // once the acknowledge is seen the other request lines are free to change
+    cfg_req <= 1'b0;
+    cfg_write <= random_next() % 2;
+    cfg_addr <= random_next() % 4096;
+    cfg_wdata <= random_next();
+
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+      if (waited > 100)
+        fail($sformatf("cfg_ack stuck high after the access to %03h", address));
+    end while (cfg_ack !== 1'b0);
+    port_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    longint req_at;
+    longint ack_at;
+    reg_access(1'b1, address, data, unused, req_at, ack_at);
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    longint req_at;
+    longint ack_at;
+    reg_access(1'b0, address, 32'h0, data, req_at, ack_at);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] value,
+                            input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register %03h reads %08h, expected %08h (mask %08h)", what, address,
+                     data, value, mask));
+  endtask
+
+  task automatic write_slot_cfg(int slot, logic [31:0] value);
+    reg_write(ADDR_SLOT_CFG + 12'(slot), value);
+    slot_cfg_value[slot] = value;
+  endtask
+
+  task automatic unlock_slot(int slot);
+    reg_write(ADDR_CONTROL, 32'h1 << (8 + slot));
+    slot_locked[slot] = 1'b0;
+  endtask
+
+  task automatic make_parity(int parity);
+    if (accesses_since_reset % 2 != parity)
+      reg_expect(ADDR_ID, ID_VALUE, '1, "parity read");
+  endtask
+
+  // jobs
+  function automatic job_entry new_job(bench_case c, int slot);
+    job_entry j = new;
+    j.c = c;
+    j.slot = slot;
+    j.bank = slot / 4;
+    j.table_base = c.kind < 2 ? 256 + 64 * (slot % 4) : 0;
+    j.tag = next_tag % 256;
+    next_tag++;
+    return j;
+  endfunction
+
+  task automatic load_table(bench_case c, int slot);
+    int bank = slot / 4;
+    int base = 256 + 64 * (slot % 4);
+    if (c.kind >= 2 || (table_owner[slot] != null && same_table(table_owner[slot], c)))
+      return;
+    table_owner[slot] = null;
+    foreach (c.table_words[i]) begin
+      reg_write(bank_address(bank, base + i, 0), c.table_words[i][31:0]);
+      reg_write(bank_address(bank, base + i, 1), c.table_words[i][63:32]);
+    end
+    table_owner[slot] = c;
+  endtask
+
+  task automatic push_job(job_entry j, int ticket);
+    logic [31:0] low;
+    logic [31:0] unused;
+
+    if (ticket >= 0)
+      while (push_turn != ticket)
+        @(posedge cfg_clk);
+    while (expected.size() >= 8)
+      @(posedge cfg_clk);
+    low = {3'b000, 9'(j.table_base), 7'(j.c.k), 2'(j.c.kind), 3'(j.slot), 8'(j.tag)};
+    reg_write(ADDR_DESC_LO, low);
+    expected.push_back(j);
+    reg_access(1'b1, ADDR_DESC_HI, {8'h00, j.c.syndrome}, unused, j.push_req, j.push_ack);
+    if (ticket >= 0)
+      push_turn++;
+  endtask
+
+  // a short tail of beats into other slots of the bank can follow the data without a gap
+  int tail_count = 0;
+  int tail_slots[2];
+
+  task automatic run_job(bench_case c, int slot, int ticket, output job_entry j,
+                         input int beats_limit = -1, input bit exact = 1'b0);
+    int last_seq = -1;
+    int first;
+    int blocks = c.tx_cfg.size();
+    int count;
+
+    j = new_job(c, slot);
+    j.exact = exact;
+    slot_busy[slot] = 1'b1;
+    load_table(c, slot);
+    for (int b = 0; b < blocks; b++) begin
+      write_slot_cfg(slot, c.tx_cfg[b]);
+      if (b > 0) begin
+        while (cycle < end_capture[slot] + 4)
+          @(posedge clk);
+        unlock_slot(slot);
+      end
+      if (b == blocks - 1) begin
+        slot_job[slot] = j;
+        push_job(j, ticket);
+      end
+      first = c.block_first(b);
+      count = c.tx_beats[b];
+      if (beats_limit >= 0 && b == blocks - 1)
+        count = beats_limit;
+      for (int i = 0; i < count; i++)
+        last_seq = queue_beat(slot, c.beat_start[first + i], c.beat_end[first + i],
+                              c.beat_data[first + i], beat_gap);
+      if (b == blocks - 1) begin
+        for (int i = 0; i < tail_count; i++)
+          void'(queue_beat(tail_slots[i % 2], i < 2, 1'b0, random_beat(), 4));
+        tail_count = 0;
+      end
+      while (beat_done_seq < last_seq)
+        @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_job(job_entry j, int limit = 20000);
+    int waited = 0;
+    while (!j.finished && !j.dropped) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("job tag %0d (%s) gave no result", j.tag, j.c.name));
+    end
+  endtask
+
+  task automatic wait_idle(int limit = 40000);
+    int waited = 0;
+    while (expected.size() > 0 || current_packet != null) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("%0d packets still due", expected.size()));
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_beats_done();
+    while (beat_queue.size() > 0 || beat_driven)
+      @(posedge clk);
+    @(posedge clk);
+  endtask
+
+  // background beats into slots that carry no job
+  task automatic background(int slot);
+    bit first = 1'b1;
+    while (background_on[slot]) begin
+      if (beat_queue.size() < 2) begin
+        void'(queue_beat(slot, first, 1'b0, random_beat(), beat_gap));
+        first = 1'b0;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic start_background(int slot);
+    write_slot_cfg(slot, {1'b1, 1'b0, 10'd512, 10'd512, 10'd0});
+    if (!background_on[slot]) begin
+      background_on[slot] = 1'b1;
+      fork
+        background(slot);
+      join_none
+    end
+  endtask
+
+  task automatic stop_background();
+    for (int s = 0; s < 8; s++)
+      background_on[s] = 1'b0;
+    wait_beats_done();
+  endtask
+
+  // slot choice for a job, preferring a slot whose table area already holds the table
+  task automatic allocate_slot(bench_case c, input int slots[$], output int slot);
+    slot = -1;
+    while (slot < 0) begin
+      foreach (slots[i])
+        if (!slot_busy[slots[i]] && table_owner[slots[i]] != null && c.kind < 2
+            && same_table(table_owner[slots[i]], c))
+          slot = slots[i];
+      if (slot < 0)
+        foreach (slots[i])
+          if (!slot_busy[slots[i]] && slot < 0)
+            slot = slots[i];
+      if (slot < 0)
+        @(posedge clk);
+    end
+    slot_busy[slot] = 1'b1;
+  endtask
+
+  task automatic launch_job(bench_case c, int slot, bit exact = 1'b0);
+    int ticket = next_ticket;
+    next_ticket++;
+    fork
+      begin
+        job_entry j;
+        run_job(c, slot, ticket, j, -1, exact);
+      end
+    join_none
+  endtask
+
+  // resets
+  task automatic pulse_core_reset(int low_cycles, bit arm, int arm_slot, logic [47:0] arm_data,
+                                  bit at_once = 1'b0);
+    if (!at_once)
+      @(negedge clk);
+    rst_n = 1'b0;
+    repeat (low_cycles - 5)
+      @(negedge clk);
+    beat_hold = 1'b1;
+    repeat (5)
+      @(negedge clk);
+    if (arm) begin
+      armed_beat.slot = arm_slot;
+      armed_beat.start = 1'b1;
+      armed_beat.last = 1'b0;
+      armed_beat.data = arm_data;
+      armed_beat.gap = 4;
+      armed_beat.seq = beat_seq;
+      beat_seq++;
+      armed_valid = 1'b1;
+    end
+    rst_n = 1'b1;
+    repeat (4)
+      @(posedge clk);
+    if (armed_valid)
+      fail("bench: armed beat not sent");
+    beat_hold = 1'b0;
+  endtask
+
+  task automatic pulse_cfg_reset(int low_cycles);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    repeat (low_cycles)
+      @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic bench_init();
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (3)
+      @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    repeat (2)
+      @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4)
+      @(posedge cfg_clk);
+    ready_mode = READY_HIGH;
+  endtask
+
+  task automatic final_checks();
+    stop_background();
+    wait_idle();
+    wait_cycles(40);
+    reg_expect(ADDR_STATUS, 32'h0, 32'h00ff_ffff, "idle status");
+    reg_expect(ADDR_DISCARDS, 32'(discards_expected), '1, "discard count");
+    reg_expect(ADDR_ID, ID_VALUE, '1, "ID");
+  endtask
+
+  function automatic logic [63:0] sign_extend_beat(logic [47:0] data);
+    logic [63:0] word;
+    for (int lane = 0; lane < 8; lane++)
+      word[8 * lane +: 8] = {{2{data[6 * lane + 5]}}, data[6 * lane +: 6]};
+    return word;
+  endfunction
+
+  task automatic expect_bank_word(int bank, int word, logic [63:0] value, string what);
+    reg_expect(bank_address(bank, word, 0), value[31:0], '1, what);
+    reg_expect(bank_address(bank, word, 1), value[63:32], '1, what);
+  endtask
+
+  task automatic write_bank_word(int bank, int word, logic [63:0] value);
+    reg_write(bank_address(bank, word, 0), value[31:0]);
+    reg_write(bank_address(bank, word, 1), value[63:32]);
+  endtask
+
+  // workload
+  task automatic test_workload();
+    int job_slots[$] = '{0, 4, 1, 5, 2, 6};
+    bench_case order[$];
+    bench_case by_kind[4][$];
+    bench_case solo;
+    int slot;
+    job_entry j;
+    longint first_cycle;
+
+    foreach (cases[i])
+      by_kind[cases[i].kind].push_back(cases[i]);
+    for (int kind = 0; kind < 4; kind++)
+      if (by_kind[kind].size() == 0)
+        fail($sformatf("no case of type %0d for the workload", kind));
+
+    // every case at least once, the types interleaved
+    for (int round = 0; round < cases.size(); round++)
+      for (int kind = 0; kind < 4; kind++)
+        if (round < by_kind[kind].size())
+          order.push_back(by_kind[kind][round]);
+    for (int i = 0; order.size() < workload_jobs; i++)
+      order.push_back(order[i]);
+
+    start_background(3);
+    start_background(7);
+    first_cycle = cycle;
+    foreach (order[i]) begin
+      allocate_slot(order[i], job_slots, slot);
+      launch_job(order[i], slot);
+      while (next_ticket - packets_done > 4)
+        @(posedge clk);
+    end
+    wait_idle(100000);
+
+    // longest NR job with no other traffic, for the decode figure
+    stop_background();
+    solo = largest_case(1'b0);
+    run_job(solo, 0, -1, j);
+    wait_job(j);
+    if (j.stolen != 0 || j.start_edge < 0)
+      fail("solo NR job was stalled or its start is unknown");
+    $display("workload: %0d jobs, decoder busy %0d of %0d cycles", order.size() + 1, busy_cycles,
+             cycle - first_cycle);
+    $display("FIGURE nr_decode_cycles %0d", figure_cycles);
+  endtask
+
+  // beats and register reads stealing from a running job
+  task automatic steal_job(bench_case c, int slot, int head_beats, int reads, bit end_burst);
+    int bank = slot / 4;
+    int others[2];
+    int other_bank = 1 - bank;
+    longint start_edge;
+    longint end_estimate;
+    job_entry j;
+    logic [31:0] data;
+
+    others[0] = bank * 4 + (slot % 4 + 1) % 4;
+    others[1] = bank * 4 + (slot % 4 + 2) % 4;
+    write_slot_cfg(others[0], {1'b1, 1'b0, 10'd512, 10'd512, 10'd0});
+    write_slot_cfg(others[1], {1'b1, 1'b1, 10'd0, 10'd192, 10'd0});
+    load_table(c, slot);
+    wait_idle();
+
+    tail_count = head_beats;
+    tail_slots[0] = others[0];
+    tail_slots[1] = others[1];
+    run_job(c, slot, -1, j);
+    j.exact = 1'b1;
+    start_edge = j.ready_edge + 1;
+    end_estimate = start_edge + c.unstalled + 2 * head_beats + reads;
+
+    // register-port reads inside the job, some of them among the burst
+    while (cycle < start_edge + 10)
+      @(posedge clk);
+    for (int i = 0; i < reads; i++) begin
+      if (cycle > end_estimate - 200)
+        fail("bench: steal reads too late");
+      if (c.kind < 2)
+        reg_expect(bank_address(bank, j.table_base + i % 8, i % 2),
+                   i % 2 ? c.table_words[i % 8][63:32] : c.table_words[i % 8][31:0], '1,
+                   "table read during decode");
+      else
+        reg_read(bank_address(bank, 64 * (slot % 4) + i % 24, i % 2), data);
+      reg_expect(ADDR_STATUS, (32'h0001_0100 << slot) | 32'h11, 32'h00ff_ff3f,
+                 "status during decode");
+      reg_read(bank_address(other_bank, i, 0), data);
+    end
+
+    // beats across the completion edge, left out for LTE so that a start one edge off changes the count
+    if (end_burst) begin
+      while (cycle < end_estimate - 64)
+        @(posedge clk);
+      for (int i = 0; i < 48; i++)
+        void'(queue_beat(others[i % 2], 1'b0, 1'b0, random_beat(), 4));
+    end
+    wait_job(j);
+    wait_beats_done();
+  endtask
+
+  task automatic test_steal();
+    bench_case nr = largest_case(1'b0);
+    bench_case lte = largest_case(1'b1);
+    bench_case pdcch = find_case(1, 1, 0, 0);
+    steal_job(nr, 0, 32, 6, 1'b1);
+    steal_job(lte, 5, 64, 4, 1'b0);
+    steal_job(pdcch, 6, 33, 5, 1'b1);
+    steal_job(lte, 2, 7, 3, 1'b0);
+  endtask
+
+  // back-to-back jobs on alternating banks
+  task automatic test_alternate();
+    bench_case nr = largest_case(1'b0);
+    bench_case lte = largest_case(1'b1);
+    bench_case lte_short = find_case(3, 1, 0, 0);
+    bench_case list[$];
+    int slots[$] = '{0, 4, 1, 5, 2, 6, 0, 4};
+    job_entry jobs[$];
+
+    list = '{lte, lte_short, nr, lte, lte_short, nr, lte, lte};
+    foreach (list[i])
+      load_table(list[i], slots[i]);
+    start_background(3);
+    start_background(7);
+    for (int i = 0; i < 6; i++)
+      launch_job(list[i], slots[i], 1'b1);
+    while (packets_done < 2)
+      @(posedge clk);
+    for (int i = 6; i < 8; i++) begin
+      int slot;
+      int choice[$];
+      choice.push_back(slots[i]);
+      allocate_slot(list[i], choice, slot);
+      launch_job(list[i], slot, 1'b1);
+    end
+    wait_idle(60000);
+    if (!chain_valid)
+      fail("alternate run lost the start edge");
+  endtask
+
+  // core reset in mid-traffic
+  task automatic test_core_reset();
+    bench_case nr = largest_case(1'b0);
+    bench_case lte = largest_case(1'b1);
+    job_entry j;
+    logic [63:0] pattern0 = 64'h0123_4567_89ab_cdef;
+    logic [63:0] pattern1 = 64'hfedc_ba98_7654_3210;
+    logic [47:0] first_beat = 48'h8a3_1c5_f07_b2e;
+    logic [47:0] second_beat = 48'h15c_e39_0ad_742;
+    logic [31:0] data;
+    int dropped_before;
+
+    write_bank_word(0, 128, pattern0);
+    write_bank_word(1, 128, pattern1);
+    start_background(7);
+
+    // during a decode, even parity, a write pending across the reset
+    run_job(nr, 0, -1, j);
+    while (cycle < j.ready_edge + 700)
+      @(posedge clk);
+    make_parity(0);
+    dropped_before = dropped_in_reset;
+    fork
+      reg_write(ADDR_SLOT_CFG + 12'd5, 32'h4c03_0000);
+      begin
+        // the core cannot have seen the request 2 ns after the front end took it
+        while (!cfg_req)
+          @(posedge cfg_clk);
+        #2;
+        void'(queue_beat(6, 1'b1, 1'b0, second_beat, 4));
+        void'(queue_beat(6, 1'b1, 1'b0, second_beat, 4));
+        pulse_core_reset(30, 1'b1, 2, first_beat, 1'b1);
+      end
+    join
+    if (dropped_in_reset < dropped_before + 2)
+      fail("bench: beats meant for the reset were not sent during it");
+    if (!j.dropped)
+      fail("bench: job survived the reset in the scoreboard");
+    reg_expect(ADDR_SLOT_CFG + 12'd5, 32'h4c03_0000, '1, "write pending across a core reset");
+    slot_cfg_value[5] = 32'h4c03_0000;
+    reg_expect(ADDR_STATUS, 32'h0, 32'h00ff_ffff, "status after a core reset");
+    reg_expect(ADDR_DISCARDS, 32'h0, '1, "discards after a core reset");
+    reg_expect(ADDR_SLOT_CFG, 32'h0, '1, "slot configuration after a core reset");
+    reg_expect(ADDR_SLOT_CFG + 12'd7, 32'h0, '1, "slot configuration after a core reset");
+    expect_bank_word(0, 128, sign_extend_beat(first_beat), "beat in the first cycle after reset");
+    expect_bank_word(1, 128, pattern1, "beat during reset");
+
+    // the table written before the reset is used again without rewriting it
+    start_background(7);
+    run_job(nr, 0, -1, j);
+    wait_job(j);
+
+    // between a header and its payload, odd parity, an access right after the reset
+    make_parity(1);
+    run_job(lte, 4, -1, j);
+    stall_after_header_tag = j.tag;
+    while (!stalled_after_header)
+      @(posedge clk);
+    wait_cycles(20);
+    if (res_valid !== 1'b1 || res_first !== 1'b0)
+      fail("payload word not offered after the header");
+    fork
+      pulse_core_reset(12, 1'b1, 2, second_beat);
+      begin
+        @(posedge rst_n);
+        reg_expect(ADDR_ID, ID_VALUE, '1, "access raised as the core reset ends");
+      end
+    join
+    stall_after_header_tag = -1;
+    expect_bank_word(0, 128, sign_extend_beat(second_beat), "beat in the first cycle after reset");
+    reg_expect(ADDR_STATUS, 32'h0, 32'h00ff_ffff, "status after a core reset");
+    start_background(7);
+    run_job(lte, 4, -1, j);
+    wait_job(j);
+    run_job(nr, 1, -1, j);
+    wait_job(j);
+  endtask
+
+  // configuration reset in mid-traffic
+  task automatic test_cfg_reset();
+    bench_case nr = largest_case(1'b0);
+    bench_case lte = largest_case(1'b1);
+    job_entry first;
+    job_entry second;
+    job_entry queued;
+    logic [31:0] value;
+
+    start_background(7);
+    run_job(nr, 0, -1, first);
+    while (cycle < first.ready_edge + 200)
+      @(posedge clk);
+
+    for (int phase = 0; phase < 4; phase++) begin
+      value = 32'h4000_0000 | 32'(phase * 8 + 3);
+      make_parity(phase % 2);
+      if (phase < 2) begin
+        // master holds the request across the reset and it is taken again after it
+        fork
+          write_slot_cfg(5, value);
+          begin
+            while (!cfg_req)
+              @(posedge cfg_clk);
+            repeat (phase + 1)
+              @(posedge cfg_clk);
+            if (acked_this_request)
+              fail("bench: access acknowledged before the configuration reset");
+            pulse_cfg_reset(4);
+          end
+        join
+      end else begin
+        // request sampled at the first edge that the domain accepts
+        pulse_cfg_reset(5);
+        @(posedge cfg_clk);
+        write_slot_cfg(5, value);
+      end
+      reg_expect(ADDR_SLOT_CFG + 12'd5, value, '1, "slot configuration across a configuration reset");
+      reg_expect(ADDR_SLOT_CFG, slot_cfg_value[0], '1, "slot configuration kept");
+      if (phase == 1)
+        run_job(lte, 4, -1, queued);
+    end
+    reg_expect(ADDR_DISCARDS, 32'h0, '1, "discards kept");
+    wait_job(first);
+    wait_job(queued);
+
+    // a descriptor queued before a reset, its data after it
+    second = new_job(lte, 6);
+    slot_busy[6] = 1'b1;
+    write_slot_cfg(6, lte.tx_cfg[0]);
+    slot_job[6] = second;
+    push_job(second, -1);
+    pulse_cfg_reset(3);
+    reg_expect(ADDR_STATUS, 32'h1, 32'h0000_003f, "queue kept across a configuration reset");
+    for (int i = 0; i < lte.tx_beats[0]; i++)
+      void'(queue_beat(6, lte.beat_start[i], lte.beat_end[i], lte.beat_data[i], 4));
+    wait_job(second);
+  endtask
+
+  // result link held off
+  task automatic test_backpressure();
+    bench_case nr = largest_case(1'b0);
+    bench_case lte = largest_case(1'b1);
+    bench_case lte_short = find_case(3, 1, 0, 0);
+    bench_case list[$];
+    int slots[$] = '{4, 0, 5, 1, 6, 2};
+    job_entry j;
+    longint hold_until;
+
+    list = '{lte, nr, lte_short, lte, nr, lte_short};
+    foreach (list[i])
+      load_table(list[i], slots[i]);
+    ready_mode = READY_LOW;
+    start_background(3);
+    foreach (list[i])
+      launch_job(list[i], slots[i]);
+    hold_until = cycle + 9000;
+    while (cycle < hold_until)
+      @(posedge clk);
+    if (packets_done != 0 || res_valid !== 1'b1)
+      fail("result link held off but no word offered or a word was taken");
+    reg_expect(ADDR_STATUS, 32'h0, 32'h0000_0020, "queue not full");
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 30;
+    wait_idle(60000);
+    ready_mode = READY_HIGH;
+    run_job(lte, 4, -1, j);
+    wait_job(j);
+    run_job(nr, 0, -1, j);
+    wait_job(j);
+  endtask
+
+  // job queue, aborts, discards and the register map
+  task automatic test_queue();
+    bench_case nr = largest_case(1'b0);
+    bench_case lte = largest_case(1'b1);
+    bench_case pbch = find_case(0, 1, 0, 0);
+    bench_case pdcch_a = find_case(1, 1, 0, 0);
+    bench_case pdcch_b;
+    bench_case cut = find_case(1, 1, 0, 64);
+    job_entry jobs[$];
+    job_entry j;
+    logic [31:0] data;
+
+    // register map
+    reg_expect(ADDR_ID, ID_VALUE, '1, "ID");
+    reg_write(ADDR_ID, 32'h0);
+    reg_expect(ADDR_ID, ID_VALUE, '1, "ID after a write");
+    reg_expect(ADDR_STATUS, 32'h0, 32'h00ff_ffff, "status after reset");
+    reg_write(ADDR_STATUS, 32'hffff_ffff);
+    reg_expect(ADDR_STATUS, 32'h0, 32'h00ff_ffff, "status after a write");
+    reg_expect(ADDR_CONTROL, 32'h0, '1, "CONTROL read");
+    reg_expect(12'h006, 32'h0, '1, "unlisted address");
+    reg_expect(12'h007, 32'h0, '1, "unlisted address");
+    reg_expect(12'h010, 32'h0, '1, "unlisted address");
+    reg_write(12'h011, 32'hffff_ffff);
+    reg_expect(12'h011, 32'h0, '1, "unlisted address after a write");
+    reg_expect(12'h7ff, 32'h0, '1, "unlisted address");
+    reg_expect(ADDR_DISCARDS, 32'h0, '1, "discards after reset");
+    for (int s = 0; s < 8; s++)
+      write_slot_cfg(s, 32'h9e5a_3c00 ^ 32'(s * 32'h0101_0108));
+    for (int s = 0; s < 8; s++)
+      reg_expect(ADDR_SLOT_CFG + 12'(s), slot_cfg_value[s], '1, "slot configuration");
+    reg_write(ADDR_DESC_LO, 32'h1abc_de5f);
+    reg_expect(ADDR_DESC_LO, 32'h1abc_de5f, 32'h1fff_ffff, "DESC_LO");
+    write_bank_word(0, 200, 64'h1111_2222_3333_4444);
+    write_bank_word(1, 255, 64'h5555_6666_7777_8888);
+    reg_write(bank_address(0, 200, 1), 32'h9999_aaaa);
+    expect_bank_word(0, 200, 64'h9999_aaaa_3333_4444, "bank 0 high half write");
+    reg_write(bank_address(1, 255, 0), 32'hbbbb_cccc);
+    expect_bank_word(1, 255, 64'h5555_6666_bbbb_cccc, "bank 1 low half write");
+    reg_expect(ADDR_STATUS, 32'h0, 32'h00ff_ffff, "status after the register map");
+
+    // queue overflow with no slot ready
+    for (int i = 0; i < 8; i++) begin
+      j = new_job(i % 2 ? lte : nr, 3);
+      push_job(j, -1);
+      jobs.push_back(j);
+      reg_expect(ADDR_STATUS, 32'(i + 1) | (i == 7 ? 32'h20 : 32'h0), 32'h00ff_ffff,
+                 "queue filling");
+    end
+    j = new_job(nr, 3);
+    reg_write(ADDR_DESC_LO, {3'b000, 9'(j.table_base), 7'(nr.k), 2'(nr.kind), 3'd3, 8'(j.tag)});
+    reg_write(ADDR_DESC_HI, 32'h0);
+    reg_expect(ADDR_STATUS, 32'h68, 32'h00ff_ffff, "overflow");
+    reg_write(ADDR_CONTROL, 32'h2);
+    reg_expect(ADDR_STATUS, 32'h28, 32'h00ff_ffff, "overflow cleared");
+    foreach (jobs[i]) begin
+      jobs[i].aborted = 1'b1;
+      jobs[i].abort_req = cycle;
+      reg_write(ADDR_CONTROL, 32'h1);
+      jobs[i].abort_ack = cycle;
+    end
+    foreach (jobs[i])
+      wait_job(jobs[i]);
+    reg_write(ADDR_CONTROL, 32'h1);
+    wait_cycles(100);
+    reg_expect(ADDR_STATUS, 32'h0, 32'h00ff_ffff, "queue drained by aborts");
+    jobs.delete();
+
+    // head job whose transmission was cut off before llr_end
+    run_job(cut, 1, -1, j, cut.tx_beats[0] / 2);
+    wait_cycles(50);
+    reg_expect(ADDR_STATUS, 32'h1, 32'h00ff_ffff, "head job waiting for its data");
+    j.aborted = 1'b1;
+    j.abort_req = cycle;
+    reg_write(ADDR_CONTROL, 32'h1);
+    j.abort_ack = cycle;
+    wait_job(j);
+    reg_expect(ADDR_STATUS, 32'h0, 32'h00ff_ffff, "aborted head removed");
+    run_job(cut, 1, -1, j);
+    wait_job(j);
+
+    // beats for a locked slot, then its job queued after the data
+    load_table(pbch, 2);
+    write_slot_cfg(2, pbch.tx_cfg[0]);
+    for (int i = 0; i < pbch.tx_beats[0]; i++)
+      void'(queue_beat(2, pbch.beat_start[i], pbch.beat_end[i], pbch.beat_data[i], 4));
+    for (int i = 0; i < 5; i++)
+      void'(queue_beat(2, i == 0, 1'b0, random_beat(), 5));
+    wait_beats_done();
+    reg_expect(ADDR_STATUS, 32'h0004_0400, 32'h00ff_ffff, "slot ready and locked");
+    reg_expect(ADDR_DISCARDS, 32'(discards_expected), '1, "discarded beats");
+    if (discards_expected != 5)
+      fail("bench: discards not sent to a locked slot");
+    j = new_job(pbch, 2);
+    slot_busy[2] = 1'b1;
+    j.ready_edge = end_capture[2] + 3;
+    push_job(j, -1);
+    wait_job(j);
+    reg_write(ADDR_DISCARDS, 32'h1234);
+    discards_expected = 0;
+    reg_expect(ADDR_DISCARDS, 32'h0, '1, "discards cleared");
+
+    // three tables in one bank, all queued before their data
+    pdcch_b = other_table(pdcch_a);
+    if (same_table(pbch, pdcch_a) || same_table(pbch, pdcch_b))
+      fail("bench: PBCH and PDCCH cases share a table");
+    load_table(pbch, 4);
+    load_table(pdcch_a, 5);
+    load_table(pdcch_b, 6);
+    write_slot_cfg(4, pbch.tx_cfg[0]);
+    write_slot_cfg(5, pdcch_a.tx_cfg[0]);
+    write_slot_cfg(6, pdcch_b.tx_cfg[0]);
+    jobs = '{new_job(pbch, 4), new_job(pdcch_a, 5), new_job(pdcch_b, 6)};
+    foreach (jobs[i]) begin
+      slot_busy[jobs[i].slot] = 1'b1;
+      slot_job[jobs[i].slot] = jobs[i];
+      push_job(jobs[i], -1);
+    end
+    reg_expect(ADDR_STATUS, 32'h3, 32'h00ff_ffff, "three jobs waiting for data");
+    foreach (jobs[i]) begin
+      bench_case c = jobs[i].c;
+      for (int b = 0; b < c.tx_beats[0]; b++)
+        void'(queue_beat(jobs[i].slot, c.beat_start[b], c.beat_end[b], c.beat_data[b], 4));
+    end
+    wait_beats_done();
+    wait_cycles(100);
+    if (jobs[0].finished)
+      fail("first job finished too early for the status check");
+    reg_expect(ADDR_STATUS, 32'h0070_7013, 32'h00ff_ffff, "three jobs queued, one running");
+    reg_write(ADDR_CONTROL, 32'h1);
+    foreach (jobs[i])
+      wait_job(jobs[i]);
+
+    // two jobs sharing one table
+    write_slot_cfg(0, pdcch_a.tx_cfg[0]);
+    write_slot_cfg(1, pdcch_a.tx_cfg[0]);
+    jobs = '{new_job(pdcch_a, 0), new_job(pdcch_a, 1)};
+    jobs[0].table_base = 256 + 64 * 1;
+    jobs[1].table_base = 256 + 64 * 1;
+    load_table(pdcch_a, 1);
+    foreach (jobs[i]) begin
+      slot_busy[jobs[i].slot] = 1'b1;
+      slot_job[jobs[i].slot] = jobs[i];
+      push_job(jobs[i], -1);
+      for (int b = 0; b < pdcch_a.tx_beats[0]; b++)
+        void'(queue_beat(jobs[i].slot, pdcch_a.beat_start[b], pdcch_a.beat_end[b],
+                         pdcch_a.beat_data[b], 4));
+    end
+    foreach (jobs[i])
+      wait_job(jobs[i]);
+  endtask
+
+  // random mix at low intensity
+  task automatic test_random();
+    int job_slots[$] = '{0, 1, 2, 4, 5, 6};
+    int slot;
+    bench_case c;
+    logic [31:0] data;
+
+    if (random_range(0, 1))
+      start_background(3);
+    if (random_range(0, 1))
+      start_background(7);
+    for (int i = 0; i < 10; i++) begin
+      c = cases[random_range(0, cases.size() - 1)];
+      beat_gap = random_range(4, 7);
+      ready_mode = random_range(0, 2) == 0 ? READY_RANDOM : READY_HIGH;
+      ready_percent = random_range(20, 90);
+      allocate_slot(c, job_slots, slot);
+      launch_job(c, slot);
+      repeat (random_range(0, 3)) begin
+        slot = random_range(0, 7);
+        case (random_range(0, 2))
+          0: reg_expect(ADDR_ID, ID_VALUE, '1, "ID");
+          1: if (table_owner[slot] != null)
+            reg_expect(bank_address(slot / 4, 256 + 64 * (slot % 4), 0),
+                       table_owner[slot].table_words[0][31:0], '1, "table read");
+          default: begin
+            reg_read(ADDR_STATUS, data);
+            if (data[3:0] > 8 || data[5] != (data[3:0] == 8) || data[31:24] != 0)
+              fail($sformatf("status %08h inconsistent", data));
+          end
+        endcase
+      end
+      while (next_ticket - packets_done > random_range(1, 4))
+        @(posedge clk);
+    end
+    ready_mode = READY_HIGH;
+    wait_idle(100000);
+  endtask
+
+  // watchdog
+  initial begin
+    string name;
+    if ($value$plusargs("test=%s", name) && name == "workload")
+      timeout_us = 1000;
+    void'($value$plusargs("timeout_us=%d", timeout_us));
+    for (int elapsed = 0; clocks_on; elapsed++) begin
+      if (elapsed >= timeout_us)
+        fail($sformatf("watchdog: %0d us elapsed", timeout_us));
+      #1000;
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_dir));
+    void'($value$plusargs("jobs=%d", workload_jobs));
+    verbose = $test$plusargs("verbose");
+    if ($value$plusargs("seed=%d", seed))
+      random_state = seed * 32'h9e37_79b9 ^ 32'h5bd1_e995;
+    if (random_state == 0)
+      random_state = 1;
+    for (int s = 0; s < 8; s++)
+      end_capture[s] = -100;
+    load_cases();
+    bench_init();
+    case (test_name)
+      "workload": test_workload();
+      "steal": test_steal();
+      "alternate": test_alternate();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "backpressure": test_backpressure();
+      "queue": test_queue();
+      "random": test_random();
+      default: fail({"unknown test ", test_name});
+    endcase
+    final_checks();
+    if (!failed)
+      $display("BENCH PASS");
+    clocks_on = 1'b0;
+  end
+
+endmodule
