@@ -8,6 +8,8 @@ Structure
 
 ``clk`` runs at the period given by ``+period_ns`` (8.138 ns by default) and ``cfg_clk`` at 20 ns, with a phase offset of 3.3 ns so that the two drift against each other. Both resets start low and are released at a falling edge of their own clock, so that the pin always rises at least 1 ns away from a rising edge.
 
+Both clocks are made by one process. Just before it raises a clock it samples the outputs of the block and the inputs that the checks read, and every check and driver acting at that edge uses only these samples. Inputs are decided at a rising edge and change at the next falling edge of their clock. The results therefore do not depend on the order in which the simulator runs the processes of one time step, which differs between the RTL, the flattened RTL and gate netlists, nor on a clock that reaches the flops a few delta cycles after the pin.
+
 The testbench has one driver or monitor for each port and a scoreboard of expected packets.
 
 .. list-table::

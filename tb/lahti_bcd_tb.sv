@@ -11,6 +11,7 @@ module lahti_bcd_tb;
   localparam logic [11:0] ADDR_SLOT_CFG = 12'h008;
   localparam logic [31:0] ID_VALUE = 32'h42434431;
   localparam real CFG_HALF_NS = 10.0;
+  localparam real CFG_PHASE_NS = 3.3;
 
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
@@ -77,22 +78,6 @@ module lahti_bcd_tb;
   int workload_jobs = 24;
   bit verbose = 1'b0;
 
-  // clocks stop at the end so that the verdict stays the last line, which $finish would not allow
-  bit clocks_on = 1'b1;
-
-  initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 8.138;
-    while (clocks_on)
-      #(period_ns / 2.0) clk = ~clk;
-  end
-
-  initial begin
-    #3.3;
-    while (clocks_on)
-      #(CFG_HALF_NS) cfg_clk = ~cfg_clk;
-  end
-
   // failure reporting
   longint cycle = 0;
   bit failed = 1'b0;
@@ -102,6 +87,108 @@ module lahti_bcd_tb;
     $display("BENCH FAIL: %s (cycle %0d, %0.3f ns)", message, cycle, $realtime);
     $finish;
   endfunction
+
+  // port values just before the latest rising edge of each clock
+  typedef struct {
+    logic rst_n;
+    logic res_valid;
+    logic res_first;
+    logic res_last;
+    logic [63:0] res_data;
+    logic res_ready;
+    logic [7:0] scan_out;
+  } clk_sample_t;
+
+  typedef struct {
+    logic rst_n;
+    logic cfg_rst_n;
+    logic cfg_req;
+    logic cfg_ack;
+    logic [31:0] cfg_rdata;
+  } cfg_sample_t;
+
+  clk_sample_t at_clk;
+  cfg_sample_t at_cfg_clk;
+
+  // input values decided at a rising edge and driven at the falling edge after it
+  typedef struct {
+    logic llr_valid;
+    logic [47:0] llr_data;
+    logic [2:0] llr_slot;
+    logic llr_start;
+    logic llr_end;
+    logic res_ready;
+  } clk_drive_t;
+
+  typedef struct {
+    logic cfg_req;
+    logic cfg_write;
+    logic [11:0] cfg_addr;
+    logic [31:0] cfg_wdata;
+  } cfg_drive_t;
+
+  clk_drive_t clk_drive = '{1'b0, '0, '0, 1'b0, 1'b0, 1'b0};
+  cfg_drive_t cfg_drive = '{1'b0, 1'b0, '0, '0};
+
+  // clocks stop at the end so that the verdict stays the last line, which $finish would not allow
+  bit clocks_on = 1'b1;
+
+  // Both clocks come from this one process. It takes the samples and counts the cycle before it
+  // raises a clock, and it changes the inputs when it lowers one. Every process woken by an edge
+  // then sees the same values in whatever order the simulator runs them, and the block sees no
+  // input change at a rising edge even where its clock arrives a few delta cycles late.
+  initial begin
+    longint clk_half_ps;
+    longint clk_next_ps;
+    longint cfg_half_ps = longint'(CFG_HALF_NS * 1000.0);
+    longint cfg_next_ps = longint'((CFG_PHASE_NS + CFG_HALF_NS) * 1000.0);
+    longint now_ps = 0;
+    longint next_ps;
+    bit clk_edge;
+    bit cfg_edge;
+
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.138;
+    clk_half_ps = longint'(period_ns * 500.0);
+    clk_next_ps = clk_half_ps;
+    while (clocks_on) begin
+      next_ps = clk_next_ps < cfg_next_ps ? clk_next_ps : cfg_next_ps;
+      #((next_ps - now_ps) / 1000.0);
+      now_ps = next_ps;
+      clk_edge = clk_next_ps == now_ps;
+      cfg_edge = cfg_next_ps == now_ps;
+
+      if (clk_edge && !clk) begin
+        cycle++;
+        at_clk = '{rst_n, res_valid, res_first, res_last, res_data, res_ready, scan_out};
+      end
+      if (cfg_edge && !cfg_clk)
+        at_cfg_clk = '{rst_n, cfg_rst_n, cfg_req, cfg_ack, cfg_rdata};
+      if (clk_edge && clk) begin
+        llr_valid = clk_drive.llr_valid;
+        llr_data = clk_drive.llr_data;
+        llr_slot = clk_drive.llr_slot;
+        llr_start = clk_drive.llr_start;
+        llr_end = clk_drive.llr_end;
+        res_ready = clk_drive.res_ready;
+      end
+      if (cfg_edge && cfg_clk) begin
+        cfg_req = cfg_drive.cfg_req;
+        cfg_write = cfg_drive.cfg_write;
+        cfg_addr = cfg_drive.cfg_addr;
+        cfg_wdata = cfg_drive.cfg_wdata;
+      end
+
+      if (clk_edge) begin
+        clk = ~clk;
+        clk_next_ps += clk_half_ps;
+      end
+      if (cfg_edge) begin
+        cfg_clk = ~cfg_clk;
+        cfg_next_ps += cfg_half_ps;
+      end
+    end
+  end
 
   // bench random numbers, reproducible from +seed
   int unsigned random_state = 32'h1234_5678;
@@ -586,7 +673,7 @@ module lahti_bcd_tb;
 
   function automatic void take_word();
     job_entry j;
-    logic [63:0] word = res_data;
+    logic [63:0] word = at_clk.res_data;
     int figure;
 
     if (words_left == 0) begin
@@ -605,7 +692,7 @@ module lahti_bcd_tb;
       if (j.aborted) begin
         if (word[14:13] != 2 || word[28:15] != 0 || word[63:32] != 0)
           fail($sformatf("aborted job tag %0d: header %016h", j.tag, word));
-        if (!res_last)
+        if (!at_clk.res_last)
           fail("aborted job header without res_last");
         if (j.abort_req >= 0) begin
           chain_valid = 1'b1;
@@ -620,7 +707,7 @@ module lahti_bcd_tb;
         fail($sformatf("job tag %0d (%s): verdict %0d path %0d metric %0d, expected %0d %0d %0d",
                        j.tag, j.c.name, word[14:13], word[16:15], word[28:17], j.c.verdict,
                        j.c.path, j.c.metric));
-      if (res_last)
+      if (at_clk.res_last)
         fail($sformatf("job tag %0d: header marked last", j.tag));
       check_timing(j, j.cycles, j.stolen);
       busy_cycles += j.cycles;
@@ -648,14 +735,14 @@ module lahti_bcd_tb;
         stalled_after_header = 1'b1;
     end else begin
       j = current_packet;
-      if (res_first)
+      if (at_clk.res_first)
         fail($sformatf("job tag %0d: payload word %0d marked first", j.tag, word_index));
       if (word !== j.c.payload[word_index])
         fail($sformatf("job tag %0d (%s): payload word %0d is %016h, expected %016h", j.tag,
                        j.c.name, word_index, word, j.c.payload[word_index]));
       words_left--;
       word_index++;
-      if (res_last != (words_left == 0))
+      if (at_clk.res_last != (words_left == 0))
         fail($sformatf("job tag %0d: res_last wrong on payload word %0d", j.tag, word_index - 1));
       if (words_left == 0) begin
         current_packet = null;
@@ -673,33 +760,32 @@ module lahti_bcd_tb;
   always @(posedge clk) begin
     job_entry head;
 
-    cycle++;
-    if (!rst_n)
+    if (!at_clk.rst_n)
       core_since = 0;
     else if (core_since < 1000)
       core_since++;
-    core_sample_reset = !rst_n || core_since <= 3;
-    core_accepts = rst_n && core_since >= 3;
+    core_sample_reset = !at_clk.rst_n || core_since <= 3;
+    core_accepts = at_clk.rst_n && core_since >= 3;
 
-    if (scan_out !== 8'h00)
-      fail($sformatf("scan_out is %02h", scan_out));
+    if (at_clk.scan_out !== 8'h00)
+      fail($sformatf("scan_out is %02h", at_clk.scan_out));
 
     // result link
     if (core_sample_reset) begin
-      if (res_valid !== 1'b0)
+      if (at_clk.res_valid !== 1'b0)
         fail("res_valid high while the core domain is in reset");
     end else begin
       if (previous_hold && !core_reset_seen
-          && (res_valid !== 1'b1 || res_data !== previous_data || res_first !== previous_first
-              || res_last !== previous_last))
+          && (at_clk.res_valid !== 1'b1 || at_clk.res_data !== previous_data
+              || at_clk.res_first !== previous_first || at_clk.res_last !== previous_last))
         fail($sformatf("result word %016h withdrawn or changed before it was taken",
                        previous_data));
-      if (res_valid === 1'b1) begin
+      if (at_clk.res_valid === 1'b1) begin
         if (words_left == 0) begin
-          if (res_first !== 1'b1)
-            fail($sformatf("packet starts without res_first (word %016h)", res_data));
+          if (at_clk.res_first !== 1'b1)
+            fail($sformatf("packet starts without res_first (word %016h)", at_clk.res_data));
           if (expected.size() == 0)
-            fail($sformatf("res_valid with no packet due (word %016h)", res_data));
+            fail($sformatf("res_valid with no packet due (word %016h)", at_clk.res_data));
           head = expected[0];
           if (head.header_seen < 0)
             head.header_seen = cycle;
@@ -707,20 +793,21 @@ module lahti_bcd_tb;
             fail("aborted header before the abort");
           if (!head.aborted && (head.ready_edge < 0 || cycle <= head.ready_edge + head.c.unstalled))
             fail($sformatf("job tag %0d (%s): header %016h offered before it can have been decoded (ready edge %0d, unstalled %0d)",
-                           head.tag, head.c.name, res_data, head.ready_edge, head.c.unstalled));
+                           head.tag, head.c.name, at_clk.res_data, head.ready_edge,
+                           head.c.unstalled));
         end
-        if (res_ready)
+        if (at_clk.res_ready)
           take_word();
-      end else if (res_valid !== 1'b0) begin
+      end else if (at_clk.res_valid !== 1'b0) begin
         fail("res_valid unknown");
       end
     end
-    if (!res_ready)
+    if (!at_clk.res_ready)
       last_ready_low = cycle;
-    previous_hold = res_valid === 1'b1 && !res_ready;
-    previous_data = res_data;
-    previous_first = res_first;
-    previous_last = res_last;
+    previous_hold = at_clk.res_valid === 1'b1 && !at_clk.res_ready;
+    previous_data = at_clk.res_data;
+    previous_first = at_clk.res_first;
+    previous_last = at_clk.res_last;
     core_reset_seen = 1'b0;
 
     // beats
@@ -728,7 +815,7 @@ module lahti_bcd_tb;
       capture_beat(flight);
       beat_driven = 1'b0;
     end
-    if (armed_valid && rst_n && core_since == 2) begin
+    if (armed_valid && at_clk.rst_n && core_since == 2) begin
       if (cycle + 1 - last_capture < 4)
         fail("bench: armed beat too close to the previous beat");
       flight = armed_beat;
@@ -740,28 +827,28 @@ module lahti_bcd_tb;
       beat_driven = 1'b1;
     end
     if (beat_driven) begin
-      llr_valid <= 1'b1;
-      llr_slot <= flight.slot[2:0];
-      llr_start <= flight.start;
-      llr_end <= flight.last;
-      llr_data <= flight.data;
+      clk_drive.llr_valid = 1'b1;
+      clk_drive.llr_slot = flight.slot[2:0];
+      clk_drive.llr_start = flight.start;
+      clk_drive.llr_end = flight.last;
+      clk_drive.llr_data = flight.data;
     end else begin
-      llr_valid <= 1'b0;
-      llr_slot <= random_next() % 8;
-      llr_start <= random_next() % 2;
-      llr_end <= random_next() % 2;
-      llr_data <= random_beat();
+      clk_drive.llr_valid = 1'b0;
+      clk_drive.llr_slot = random_next() % 8;
+      clk_drive.llr_start = random_next() % 2;
+      clk_drive.llr_end = random_next() % 2;
+      clk_drive.llr_data = random_beat();
     end
 
     // res_ready
     if (stalled_after_header)
-      res_ready <= 1'b0;
+      clk_drive.res_ready = 1'b0;
     else if (ready_mode == READY_HIGH)
-      res_ready <= 1'b1;
+      clk_drive.res_ready = 1'b1;
     else if (ready_mode == READY_LOW)
-      res_ready <= 1'b0;
+      clk_drive.res_ready = 1'b0;
     else
-      res_ready <= random_range(0, 99) < ready_percent;
+      clk_drive.res_ready = random_range(0, 99) < ready_percent;
   end
 
   // asynchronous reset assertion
@@ -801,13 +888,15 @@ module lahti_bcd_tb;
 
   // register port front end checks
   always @(posedge cfg_clk) begin
+    cfg_sample_t sample;
     bit core_quiet;
 
-    if (!cfg_rst_n)
+    sample = at_cfg_clk;
+    if (!sample.cfg_rst_n)
       cfg_since = 0;
     else if (cfg_since < 1000)
       cfg_since++;
-    if (!rst_n) begin
+    if (!sample.rst_n) begin
       core_low_edges++;
       core_high_edges = 0;
     end else begin
@@ -815,36 +904,37 @@ module lahti_bcd_tb;
       if (core_high_edges < 1000)
         core_high_edges++;
     end
-    core_quiet = rst_n && core_high_edges > 4;
+    core_quiet = sample.rst_n && core_high_edges > 4;
 
-    if ((!cfg_rst_n || cfg_since <= 3) && (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0))
+    if ((!sample.cfg_rst_n || cfg_since <= 3)
+        && (sample.cfg_ack !== 1'b0 || sample.cfg_rdata !== 32'h0))
       fail("cfg_ack or cfg_rdata not low while the configuration domain is in reset");
-    if (cfg_ack !== 1'b1 && cfg_rdata !== 32'h0)
-      fail($sformatf("cfg_rdata %08h while cfg_ack is low", cfg_rdata));
-    if (!rst_n && core_low_edges >= 3 && cfg_ack !== 1'b0)
+    if (sample.cfg_ack !== 1'b1 && sample.cfg_rdata !== 32'h0)
+      fail($sformatf("cfg_rdata %08h while cfg_ack is low", sample.cfg_rdata));
+    if (!sample.rst_n && core_low_edges >= 3 && sample.cfg_ack !== 1'b0)
       fail("cfg_ack high during a core reset");
-    if (cfg_ack === 1'b1 && !previous_ack) begin
+    if (sample.cfg_ack === 1'b1 && !previous_ack) begin
       if (!previous_req)
         fail("cfg_ack rose without a request");
       if (acked_this_request)
         fail("cfg_ack rose twice for one request");
-      if (!rst_n)
+      if (!sample.rst_n)
         fail("cfg_ack rose while rst_n is low");
       acked_this_request = 1'b1;
     end
-    if (previous_ack && !previous_req && cfg_ack !== 1'b0)
+    if (previous_ack && !previous_req && sample.cfg_ack !== 1'b0)
       fail("cfg_ack still high after cfg_req was seen low");
-    if (previous_ack && previous_req && cfg_ack !== 1'b1 && core_quiet && cfg_rst_n)
+    if (previous_ack && previous_req && sample.cfg_ack !== 1'b1 && core_quiet && sample.cfg_rst_n)
       fail("cfg_ack dropped while cfg_req is high");
-    if (previous_ack && cfg_ack === 1'b1 && cfg_rdata !== previous_rdata)
+    if (previous_ack && sample.cfg_ack === 1'b1 && sample.cfg_rdata !== previous_rdata)
       fail("cfg_rdata changed while cfg_ack is high");
-    if (cfg_ack === 1'b1 && access_is_write && cfg_rdata !== 32'h0)
-      fail($sformatf("cfg_rdata %08h after a write", cfg_rdata));
-    if (cfg_req && !previous_req)
+    if (sample.cfg_ack === 1'b1 && access_is_write && sample.cfg_rdata !== 32'h0)
+      fail($sformatf("cfg_rdata %08h after a write", sample.cfg_rdata));
+    if (sample.cfg_req && !previous_req)
       acked_this_request = 1'b0;
-    previous_req = cfg_req;
-    previous_ack = cfg_ack === 1'b1;
-    previous_rdata = cfg_rdata;
+    previous_req = sample.cfg_req;
+    previous_ack = sample.cfg_ack === 1'b1;
+    previous_rdata = sample.cfg_rdata;
   end
 
   // register port master
@@ -863,10 +953,7 @@ module lahti_bcd_tb;
       @(posedge cfg_clk);
     port_busy = 1'b1;
     @(posedge cfg_clk);
-    cfg_req <= 1'b1;
-    cfg_write <= write;
-    cfg_addr <= address;
-    cfg_wdata <= data;
+    cfg_drive = '{1'b1, write, address, data};
     access_is_write = write;
     req_at = cycle;
     if (address[11]) begin
@@ -883,18 +970,18 @@ module lahti_bcd_tb;
       waited++;
       if (waited > 3000)
         fail($sformatf("no cfg_ack for the access to %03h", address));
-    end while (cfg_ack !== 1'b1);
-    read_data = cfg_rdata;
+    end while (at_cfg_clk.cfg_ack !== 1'b1);
+    read_data = at_cfg_clk.cfg_rdata;
     ack_at = cycle;
     if (record >= 0)
       bank_accesses[record].ack = cycle;
     accesses_since_reset++;
 
     // once the acknowledge is seen the other request lines are free to change
-    cfg_req <= 1'b0;
-    cfg_write <= random_next() % 2;
-    cfg_addr <= random_next() % 4096;
-    cfg_wdata <= random_next();
+    cfg_drive.cfg_req = 1'b0;
+    cfg_drive.cfg_write = random_next() % 2;
+    cfg_drive.cfg_addr = random_next() % 4096;
+    cfg_drive.cfg_wdata = random_next();
 
     waited = 0;
     do begin
@@ -902,7 +989,7 @@ module lahti_bcd_tb;
       waited++;
       if (waited > 100)
         fail($sformatf("cfg_ack stuck high after the access to %03h", address));
-    end while (cfg_ack !== 1'b0);
+    end while (at_cfg_clk.cfg_ack !== 1'b0);
     port_busy = 1'b0;
   endtask
 
@@ -1038,13 +1125,15 @@ module lahti_bcd_tb;
     end
   endtask
 
+  // launched jobs still loading their table have no scoreboard entry yet, so they are waited for too
   task automatic wait_idle(int limit = 40000);
     int waited = 0;
-    while (expected.size() > 0 || current_packet != null) begin
+    while (push_turn < next_ticket || expected.size() > 0 || current_packet != null) begin
       @(posedge clk);
       waited++;
       if (waited > limit)
-        fail($sformatf("%0d packets still due", expected.size()));
+        fail($sformatf("%0d packets still due, %0d jobs not yet queued", expected.size(),
+                       next_ticket - push_turn));
     end
   endtask
 
@@ -1358,7 +1447,7 @@ module lahti_bcd_tb;
       reg_write(ADDR_SLOT_CFG + 12'd5, 32'h4c03_0000);
       begin
         // the core cannot have seen the request 2 ns after the front end took it
-        while (!cfg_req)
+        while (!at_cfg_clk.cfg_req)
           @(posedge cfg_clk);
         #2;
         void'(queue_beat(6, 1'b1, 1'b0, second_beat, 4));
@@ -1391,7 +1480,7 @@ module lahti_bcd_tb;
     while (!stalled_after_header)
       @(posedge clk);
     wait_cycles(20);
-    if (res_valid !== 1'b1 || res_first !== 1'b0)
+    if (at_clk.res_valid !== 1'b1 || at_clk.res_first !== 1'b0)
       fail("payload word not offered after the header");
     fork
       pulse_core_reset(12, 1'b1, 2, second_beat);
@@ -1432,11 +1521,11 @@ module lahti_bcd_tb;
         fork
           write_slot_cfg(5, value);
           begin
-            while (!cfg_req)
+            while (!at_cfg_clk.cfg_req)
               @(posedge cfg_clk);
             repeat (phase + 1)
               @(posedge cfg_clk);
-            if (acked_this_request)
+            if (acked_this_request || at_cfg_clk.cfg_ack === 1'b1)
               fail("bench: access acknowledged before the configuration reset");
             pulse_cfg_reset(4);
           end
@@ -1489,7 +1578,7 @@ module lahti_bcd_tb;
     hold_until = cycle + 9000;
     while (cycle < hold_until)
       @(posedge clk);
-    if (packets_done != 0 || res_valid !== 1'b1)
+    if (packets_done != 0 || at_clk.res_valid !== 1'b1)
       fail("result link held off but no word offered or a word was taken");
     reg_expect(ADDR_STATUS, 32'h0, 32'h0000_0020, "queue not full");
 
