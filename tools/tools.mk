@@ -21,3 +21,6 @@ run_equivalence = rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/golde
     -e "s|@LIBS@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS),'$(lib)'))|" \
     $(EQUIVALENCE_JOB) > $(EQUIVALENCE_DIR)/job.yaml && \
   cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml > run.log 2>&1
+
+# simulation: one call compiles and runs four-state; $(1) file list, $(2) top, $(3) plusargs, $(4) log
+run_simulation = poppy sim -f $(1) +define+FUNCTIONAL --top $(2) $(3) > $(4) 2>&1
