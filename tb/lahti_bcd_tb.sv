@@ -18,7 +18,7 @@ module lahti_bcd_tb;
   localparam int READY_RANDOM = 2;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic llr_valid = 1'b0;
   logic [47:0] llr_data = '0;
   logic [2:0] llr_slot = '0;
@@ -30,7 +30,7 @@ module lahti_bcd_tb;
   logic [63:0] res_data;
   logic res_ready = 1'b0;
   logic cfg_clk = 1'b0;
-  logic cfg_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b1;
   logic cfg_req = 1'b0;
   logic cfg_write = 1'b0;
   logic [11:0] cfg_addr = '0;
@@ -1242,6 +1242,8 @@ module lahti_bcd_tb;
   endtask
 
   task automatic bench_init();
+    // both resets fall after time zero, so that a four-state simulator sees the edge that clears the flops
+    #1;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     repeat (3)

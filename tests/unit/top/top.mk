@@ -1,7 +1,6 @@
-top_root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
-top_build := $(top_root)/build/unit/top
+top_build := build/unit/top
 top_kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-top_rtl := $(addprefix $(top_root)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(top_root)/design.json"))["files"]))'))
+top_rtl := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # functional models of the srams and the clock gate cell
 top_models := \
@@ -15,9 +14,8 @@ top_models := \
 .PHONY: unit-top
 
 unit-top:
+	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
 	@mkdir -p $(top_build)
-	verilator --binary --timing -j 4 --top-module top_tb +define+FUNCTIONAL \
-		-Wno-SPECIFYIGN -Wno-INITIALDLY -Wno-TIMESCALEMOD \
-		--Mdir $(top_build)/obj_dir -o top_tb \
-		$(top_rtl) $(top_models) $(top_root)/tests/unit/top/top_tb.sv
-	$(top_build)/obj_dir/top_tb
+	@printf '%s\n' $(top_rtl) $(top_models) tests/unit/top/top_tb.sv > $(top_build)/files.f
+	$(call run_simulation,$(top_build)/files.f,top_tb,,$(top_build)/run.log) || { tail -20 $(top_build)/run.log; exit 1; }
+	@grep -v 'warning' $(top_build)/run.log | tail -1
