@@ -1,0 +1,175 @@
+SHELL = /bin/bash
+TOP = lahti_bcd
+BUILD ?= build/flow
+THREADS ?= 8
+SYNTH_THREADS ?= 4
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_SNAPSHOT = $(addprefix $(BUILD)/rtl/,$(notdir $(RTL_FILES)))
+
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+STDCELL_SLOW_LIB = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW_LIBS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+TECH_LEF = $(PLATFORM)/lef/sg13g2_tech.lef
+STDCELL_LEF = $(PLATFORM)/lef/sg13g2_stdcell.lef
+SRAM_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM)/lef/$(sram).lef)
+SDC_HELPER_DIR = /opt/signoff
+FUNC_SDC = constraints/lahti_bcd_func.sdc
+SHIFT_SDC = constraints/lahti_bcd_shift.sdc
+SETTINGS = flow/settings.tcl tools/layout_hooks.tcl
+SIGNOFF_CONFIG = signoff/lahti_bcd.toml
+
+comma = ,
+
+.DEFAULT_GOAL := place
+.PHONY: synth die-size floorplan place check equivalence images ci-flow early cts route gds views signoff clean unit ci FORCE
+FORCE:
+
+include tools/tools.mk
+
+# a stage reruns only when the content of its inputs changes, whatever the file dates
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.inputs: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS) $(TECH_LEF) FORCE
+	$(stamp)
+
+# synthesis and the equivalence reference read one copy of the RTL, whatever changes in the work tree meanwhile
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
+	rm -rf $(BUILD)/rtl
+	mkdir -p $(BUILD)/rtl
+	cp $(RTL_FILES) $(BUILD)/rtl/
+	$(run_synthesis)
+	python3 scripts/die_size.py $@ > $(BUILD)/synth_cells.txt
+
+$(RTL_SNAPSHOT): $(BUILD)/synth.v ;
+
+die-size: $(BUILD)/synth.v
+	python3 scripts/die_size.py $<
+
+# floorplan, scan flops and power grid
+floorplan: $(BUILD)/3_pdn.odb
+
+$(BUILD)/floorplan.inputs: $(BUILD)/synth.v $(FUNC_SDC) $(SETTINGS) flow/floorplan.tcl FORCE
+	$(stamp)
+
+$(BUILD)/1_floorplan.odb: $(BUILD)/floorplan.inputs
+	$(call run_layout,flow/floorplan.tcl,1_floorplan)
+
+$(BUILD)/scan.inputs: $(BUILD)/1_floorplan.def $(SETTINGS) flow/scan_swap.tcl FORCE
+	$(stamp)
+
+$(BUILD)/2_scan.odb: $(BUILD)/scan.inputs
+	$(call run_layout,flow/scan_swap.tcl,2_scan)
+
+$(BUILD)/pdn.inputs: $(BUILD)/2_scan.def $(SETTINGS) flow/pdn.tcl FORCE
+	$(stamp)
+
+$(BUILD)/3_pdn.odb: $(BUILD)/pdn.inputs
+	$(call run_layout,flow/pdn.tcl,3_pdn)
+
+$(BUILD)/%.def: $(BUILD)/%.odb ;
+
+# placement with the scan chains stitched
+place: $(BUILD)/placed.def
+
+$(BUILD)/place.inputs: $(BUILD)/3_pdn.def $(FUNC_SDC) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl FORCE
+	$(stamp)
+
+$(BUILD)/placed.def: $(BUILD)/place.inputs
+	$(call run_layout,flow/place.tcl,4_place)
+
+# checks of the placed design
+check: $(BUILD)/check.pass
+
+$(BUILD)/check.inputs: $(BUILD)/placed.def $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) flow/check.tcl scripts/check_floorplan.py FORCE
+	$(stamp)
+
+$(BUILD)/check.pass: $(BUILD)/check.inputs
+	rm -f $@
+	CHECK_STAGE=4_place CHECK_MODE=func $(call run_layout,flow/check.tcl,check_func)
+	CHECK_STAGE=4_place CHECK_MODE=shift $(call run_layout,flow/check.tcl,check_shift)
+	python3 scripts/check_floorplan.py $(BUILD)/placed.def | tee $(BUILD)/check_floorplan.txt; exit $${PIPESTATUS[0]}
+	touch $@
+
+equivalence: $(BUILD)/equivalence.pass
+
+$(BUILD)/equivalence.inputs: $(BUILD)/placed.def $(RTL_SNAPSHOT) $(EQUIVALENCE_JOB) scripts/remove_port.py FORCE
+	$(stamp)
+
+$(BUILD)/equivalence.pass: $(BUILD)/equivalence.inputs
+	rm -f $@
+	$(call run_equivalence,$(BUILD)/placed.v)
+	touch $@
+
+images: $(BUILD)/3_pdn.png $(BUILD)/placed.png
+
+$(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ openroad -exit -no_splash -threads $(THREADS) \
+	  -log $(BUILD)/image_$*.log flow/image.tcl > /dev/null
+
+ci-flow:
+	$(MAKE) check
+	$(MAKE) equivalence
+	$(MAKE) early
+
+early: $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out build/signoff/early
+
+# clock tree, routing and the finished layout
+$(BUILD)/cts.inputs: $(BUILD)/placed.def $(FUNC_SDC) $(SETTINGS) flow/cts.tcl scripts/clock_report.tcl FORCE
+	$(stamp)
+
+cts: $(BUILD)/5_cts.odb
+
+$(BUILD)/5_cts.odb: $(BUILD)/cts.inputs
+	$(call run_layout,flow/cts.tcl,5_cts)
+
+route: $(BUILD)/6_route.odb
+
+$(BUILD)/route.inputs: $(BUILD)/5_cts.def $(FUNC_SDC) $(SETTINGS) flow/route.tcl FORCE
+	$(stamp)
+
+$(BUILD)/6_route.odb: $(BUILD)/route.inputs
+	$(call run_layout,flow/route.tcl,6_route)
+
+gds: $(BUILD)/final.gds
+
+$(BUILD)/finish.inputs: $(BUILD)/6_route.def $(SETTINGS) flow/finish.tcl scripts/merge_gds.py FORCE
+	$(stamp)
+
+$(BUILD)/final.gds: $(BUILD)/finish.inputs
+	$(call run_layout,flow/finish.tcl,7_finish)
+	python3 scripts/merge_gds.py $(BUILD)/final.def $@
+
+views: gds
+	VIEW_CORNER=slow $(call run_layout,flow/views.tcl,views_slow)
+	VIEW_CORNER=fast $(call run_layout,flow/views.tcl,views_fast)
+
+signoff: views
+	signoff run $(SIGNOFF_CONFIG)
+
+# unit benches of the engines and the top
+unit:
+	$(MAKE) unit-polar
+	$(MAKE) unit-viterbi
+	$(MAKE) unit-top
+
+# continuous integration: model, benches, the sign-off bench checks with mutants, and the flow through global placement
+ci:
+	$(MAKE) model-test
+	$(MAKE) unit
+	$(MAKE) bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) ci-flow
+
+clean:
+	rm -rf $(BUILD) build/signoff/early
+
+-include tb/bench.mk model/model.mk $(wildcard tests/unit/*/*.mk)

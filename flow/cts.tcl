@@ -1,0 +1,57 @@
+source flow/settings.tcl
+open_stage 4_place {slow fast}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -global -left $place_padding -right $place_padding
+
+# the scan enable stays free in the flow so that shift paths get hold repair too
+unset_case_analysis [get_ports scan_en]
+
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -max_skew $cts_max_skew
+
+# port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $func_sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# the tree balances the banks apart from their capture flops, so a bank clock pin that comes early is
+# delayed by buffers until it lies within reach of them
+source scripts/clock_report.tcl
+foreach bank {u_llr_bank0 u_llr_bank1} {
+  set macro [[block] findInst $bank.u_macro]
+  set clock_pin [get_pins $bank.u_macro/A_CLK]
+  set flops [capture_flops $macro]
+  for {set step 0} {$step < 6} {incr step} {
+    set arrivals [lmap flop $flops { late_arrival [get_pins $flop/CLK] }]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$mean - [late_arrival $clock_pin] < $bank_skew_target} break
+    insert_buffer -load_pins $clock_pin -buffer_cell $bank_delay_buffer \
+      -buffer_name ${bank}_clock_delay -net_name ${bank}_clock_delay
+    estimate_parasitics -placement
+  }
+}
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+source scripts/clock_report.tcl
+report_design_area
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage 5_cts

@@ -1,0 +1,9 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach name {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+  read_lef $platform/lef/$name.lef
+}
+read_def $::env(IMAGE_DEF)
+
+save_image -resolution 1.5 $::env(IMAGE_FILE)

@@ -1,0 +1,132 @@
+set design lahti_bcd
+set build_dir $::env(BUILD_DIR)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# libraries
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set sram_names {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set sram_lefs [lmap name $sram_names { string cat $platform/lef/$name.lef }]
+# the platform's SRAM views give A_DOUT a load limit of 6.4e-14 pF, so the kit's own views, equal but for that
+# limit of 0.064 pF, are read instead
+set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set slow_libs [concat $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  [lmap name $sram_names { string cat $sram_lib_dir/${name}_slow_1p08V_125C.lib }]]
+set fast_libs [concat $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  [lmap name $sram_names { string cat $sram_lib_dir/${name}_fast_1p32V_m55C.lib }]]
+set func_sdc constraints/lahti_bcd_func.sdc
+set shift_sdc constraints/lahti_bcd_shift.sdc
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_sdfbbp_1}
+
+# floorplan
+# die from make die-size, held fixed once the design is counted
+set die_size {2388.96 1194.48}
+set core_margin 7.56
+set macro_halo 20.0
+set channel_height 80.0
+set survivor_gap 200.0
+
+# pins
+set west_pins {clk rst_n llr_*}
+set east_result_pins {res_*}
+set east_register_pins {cfg_*}
+set south_pins {scan_*}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# power grid
+set rail_width 0.44
+set core_strap_width 2.2
+set core_strap_pitch 50.4
+set sram_strap_width 2.0
+set sram_strap_pitch 15.0
+
+# scan
+set scan_flops {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_chain_clocks {clk clk clk clk clk clk clk cfg_clk}
+# first stages of bcd_sync and bcd_reset_sync
+set sync_first_stage {^(.*\.)?stage1(\\?\[[0-9]+\\?\])?\$}
+
+# placement
+set place_density 0.60
+set place_padding 1
+# sign-off extracts at the maximum RC, about 11 % above the flow's estimates
+set cap_margin 15
+set slew_margin 10
+
+# clock tree
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_max_skew 0.4
+set bank_skew_target 0.08
+set bank_delay_buffer sg13g2_buf_1
+# setup is repaired past zero because sign-off times the routed wires at the maximum RC
+set setup_margin 0.15
+set hold_margin 0.1
+
+# routing
+set signal_layers Metal1-Metal5
+set clock_layers Metal3-Metal5
+set routing_adjustment 0.3
+set antenna_margin 30
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# finishing
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# steps that only some layout tools have come from a hook file, and are skipped where it has no such step
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+proc hook {name} {
+  if {[info commands hook_$name] ne ""} {
+    hook_$name
+  }
+}
+
+proc read_libraries {{corners slow}} {
+  global slow_libs fast_libs
+  if {$corners eq "slow"} {
+    foreach lib $slow_libs { read_liberty $lib }
+    return
+  }
+  define_corners {*}$corners
+  foreach lib $slow_libs { read_liberty -corner slow $lib }
+  foreach lib $fast_libs { read_liberty -corner fast $lib }
+}
+
+proc open_stage {name {corners slow}} {
+  global build_dir func_sdc dont_use_cells platform
+  read_libraries $corners
+  read_db $build_dir/$name.odb
+  read_sdc $func_sdc
+  source $platform/setRC.tcl
+  hook estimates
+  set_dont_use $dont_use_cells
+}
+
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+  write_def $build_dir/$name.def
+}
+
+proc block {} {
+  return [[[ord::get_db] getChip] getBlock]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[block] getDbUnitsPerMicron])}]
+}
