@@ -15,7 +15,7 @@ The plan was reviewed once before design work, from the requirements and the pla
    * - R1
      - With one capture register per bank, a beat captured while the node-512 stage reads a word every cycle replaced the decoder's word on the macro output, so a word was lost or swapped.
      - critical
-     - Each requester (combiner, decoder, register port) has its own read-data register, loaded at the edge after each of its own reads whatever the freeze. The decoder's port adds a hold register for a word that lands at a frozen edge. The combiner writes with the read enable low, so the output holds.
+     - The decoder has its own capture register, loaded at the edge after each of its reads whatever the freeze, and a hold register for a word that lands at a frozen edge. The combiner and the register port share a second capture register, which is safe because the register port never takes a bank edge that a beat uses or the edge between a beat's read and write. The combiner writes with the read enable low, so the output holds.
      - bench runs ``steal`` (beats every fourth cycle into the bank in the node-512 stage and in the Viterbi reorder pass, bit exact) and ``workload``
    * - R2
      - The combiner could not write in the cycle after its read, so a freeze of two consecutive edges let the decoder's next access meet the write and be dropped.
@@ -45,7 +45,7 @@ The plan was reviewed once before design work, from the requirements and the pla
    * - R7
      - The polar cycle budget left out one sort cycle per information bit and two node starts, and the final reordering pass did not fit. With a registered sort the decode reached 2,276 cycles at ``K = 128``.
      - major
-     - ``K`` is at most 96 for NR, the sort closes in one cycle from the registered leaf LLR, and each bit is written at its original index when decided.
+     - ``K`` is at most 96 for NR, and each bit is written at its original index when decided. The leaf cycle computes the leaf LLR, the eight candidate metrics and their 28 comparisons, and the one sort cycle of each information bit ranks them and applies the copy selects, so the decode takes 1871 + ``K`` unstalled cycles (1967 at ``K = 96``).
      - bench run ``workload``, whose ``nr_decode_cycles`` figure is held to the 2,200-cycle goal at ``K = 96``
    * - R8
      - The stall budget of 4.8 ns from the ``llr_*`` pins ignored uncertainty, setup and OCV (about 3.8 ns remain), and the 512x64 read margin was 0.55 ns rather than 0.9 ns, with no bound on the skew between a bank's clock pin and its capture flops.

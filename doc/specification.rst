@@ -18,7 +18,7 @@ Units
      - input register, slot state, rate dematching and sub-block deinterleaving by address, eight saturating adders, read-modify-write sequencer, the freeze register
    * - LLR bank port
      - ``bcd_llr_port`` (x2)
-     - arbiter between ingest, register port and decoder, one read-data register for each requester
+     - arbiter between ingest, register port and decoder, a read-data register shared by the combiner and the register port, and the decoder's capture and hold registers
    * - polar engine
      - ``bcd_polar``
      - ``bcd_polar_ctrl``, four ``bcd_polar_path`` (each with four ``bcd_polar_pe``), ``bcd_list_sort`` and ``bcd_path_ptr``
@@ -43,7 +43,7 @@ The top level ``lahti_bcd`` instantiates every unit and all seven SRAM wrappers,
 Internal interfaces
 -------------------
 
-All internal signals are on ``clk`` except the front end of ``bcd_cfg_port``. Every core register is reset by the synchronized core reset ``rst_core_n``.
+All internal signals are on ``clk`` except the front end of ``bcd_cfg_port``. Every core register is reset by the synchronized core reset ``rst_core_n``, except the core end of the register-port crossing (see *Reset of one domain*).
 
 Freeze
 ~~~~~~
@@ -65,14 +65,486 @@ The engines' own SRAMs (path memories and survivor memory) are frozen with the r
 Register access in the core domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``bcd_cfg_port`` presents a request in the core domain as ``creq_valid`` (level), ``creq_write``, ``creq_addr`` and ``creq_wdata``, held until ``creq_done`` returns for one cycle with ``creq_rdata``. Addresses below 0x800 are served by the scheduler in one cycle. Bank-window addresses are served by the bank port of bank ``creq_addr[10]``, which takes an edge that no beat uses, and is not the edge between a beat's read and write, and returns read data from its own capture register.
+``bcd_cfg_port`` presents a request in the core domain as ``creq_valid`` (level), ``creq_write``, ``creq_addr`` and ``creq_wdata``, held until ``creq_done`` returns for one cycle with ``creq_rdata``. Addresses below 0x800 are served by the scheduler in one cycle. Bank-window addresses are served by the bank port of bank ``creq_addr[10]``, which takes an edge that no beat uses, and is not the edge between a beat's read and write. Read data return through the capture register that the register port shares with the combiner (see *Ingest combiner and bank ports*).
 
 Beat pipeline
 ~~~~~~~~~~~~~
 
 A beat captured at edge ``c`` reads its bank word at ``c + 1``, lands the word in the combiner's capture register at ``c + 2``, and writes the saturated sum at ``c + 3`` with the read enable low, so the macro output keeps the last word read. The pipeline carries the beat's bank. A slot's ``llr_end`` beat sets its ready and lock flags at ``c + 3``.
 
-Clocking
---------
+Micro-architecture
+------------------
 
-Clock gates are ``sg13g2_slgcp_1`` behind ``bcd_clock_gate``, with the test enable on ``scan_en``. The engines gate their large register groups with enables that include ``!freeze``. Each reset is released through ``bcd_reset_sync``, which ``scan_mode`` bypasses. The register-port crossing uses two-stage ``bcd_sync`` synchronizers for the request toggle, the acknowledge toggle and each reset that crosses. Address and data cross as held data qualified by the synchronized toggle.
+Ingest combiner and bank ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``bcd_ingest`` computes the next slot word of each slot from its registered position ahead of the pins, through the sub-block pattern for an NR slot, so the path from the ``llr_*`` pins to the input register is a select by ``llr_slot``. The input register loads on each beat, discarded ones too, which keeps the lock lookup out of its enable. This is safe because beats come at least four cycles apart and only the registered read, capture and write strobes carry the lock. The slot position advances at the read edge. The combiner sign-extends the eight lanes, adds them to the captured word and saturates each sum to -127..+127, or passes the lane through in a first lap without ``keep``.
+
+Each ``bcd_llr_port`` drives its macro from registered requests in a fixed priority: a beat's read or write, then a register-port access planned by ``bcd_ingest`` one edge ahead (``cfg_go``), then the running engine's request when the job is in this bank and the edge is not frozen. A register-port write drives both halves of the data bus with the word and selects the half with the bit mask. Read data are kept in three registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Register
+     - Loaded
+     - Read by
+   * - ``capture``
+     - at the edge after a beat's read or a register-port read
+     - the combiner's adders, the register port's read data
+   * - ``engine_capture``
+     - at the edge after each engine read, whatever the freeze
+     - ``eng_rdata`` when the previous edge was not frozen
+   * - ``engine_hold``
+     - from ``engine_capture`` at a frozen edge that follows an unfrozen one
+     - ``eng_rdata`` when the previous edge was frozen
+
+The combiner and the register port share ``capture``. Their reads never fall on the same edge, because a register-port access is never planned at a beat's read edge or at the edge after it, and each value is used before the other requester can load the register again. The register port samples its word at the same edge at which a later beat's read may reload the register, so it always takes the old value.
+
+Polar engine
+~~~~~~~~~~~~
+
+The polar engine has four paths of four processing elements (``bcd_polar_pe``, min-sum ``f`` and saturating ``g`` on 8-bit LLRs). The channel LLRs of node size 512 are read from the job's LLR bank. Each path keeps the LLRs of node sizes 256 down to 32 in its own 64x64 path memory and node sizes 16 down to 2 in 240 bits of flops. A path memory word holds four operand pairs (``L[i]`` in bytes 0 to 3, ``L[i + m]`` in bytes 4 to 7), so one read feeds the four processing elements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node size
+     - Path memory words
+   * - 256
+     - 0 to 31
+   * - 128
+     - 32 to 47
+   * - 64
+     - 48 to 55
+   * - 32
+     - 56 to 59
+
+``bcd_polar_ctrl`` walks the tree and issues one operation at each unfrozen edge into a pipeline of three stages: issue, capture and execute. All four path memories are read at one address in lock step. In the node-512 stage the slot words are read in pairs (``w``, then ``w + 32``) and the processing elements follow two edges behind, writing node 256 as half words straight from the execute stage. In the path-memory stages an operation is two reads, each giving one ``f`` or ``g`` of four pairs, and the write of the word that the previous operation produced. Node size 16 takes two operations and node sizes 8 and 4 one each. A leaf (node size 2) takes one edge and an information leaf adds one sort edge. The schedule does not depend on the data or on which positions are frozen, only on ``K``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Part
+     - Edges
+     - Composition
+   * - node 512, bank to path memory
+     - 138
+     - two visits, each of 64 reads and 5 edges of pipeline
+   * - nodes 256, 128 and 64, path memory in and out
+     - 560
+     - 188, 188 and 184 (two reads an operation, and in a third edge the write of the word that the previous operation produced)
+   * - node 32, path memory in, flops out
+     - 144
+     - 32 visits of four reads, and the last write of each node-64 visit
+   * - nodes 16, 8 and 4, flops
+     - 512
+     - 128, 128 and 256
+   * - leaves
+     - 512
+     - one a position, with the metric update of a frozen position
+   * - sorts
+     - ``K``
+     - one for each information position
+   * - choice and pipeline drain
+     - 4
+     - the choice issued, then three edges to ``eng_done``
+   * - total
+     - 1870 + ``K``
+     - from the start edge to the edge that sets ``eng_done``
+
+The completion edge is at the earliest one edge later, so an NR job takes ``1871 + K`` unstalled cycles. At ``K = 96`` this is 1,967 cycles, 233 under the specification's limit of 2,200. The testbench's workload run prints 1,969 (``make bench-workload``), which adds the two edges from the completion edge to the offer of the header.
+
+The cycle budget set before the RTL was about 2,116 cycles at ``K = 96``. It held 124 cycles for read-pipeline bubbles at 62 node starts and about 40 cycles for job start, choice and result, and the built schedule has neither. The sequencer issues the first read of the next node at the edge after a leaf or sort, and the request, the SRAM access and the capture of that read overlap the execution of the leaf and the sort. The partial sums that a ``g`` operation needs are updated by the sort one edge before the operation executes. Table words are prefetched in idle bank cycles, each decided bit is written at its original index, and the choice takes one edge. The node-512 and node-32 stages cost 10 and 16 cycles more than budgeted, for the pipeline fill of each node-512 visit and the last write of each node-64 visit, and the stages of node sizes 256 to 64 cost 16 fewer.
+
+Sort and copy
+^^^^^^^^^^^^^
+
+At an information leaf the execute stage forms the leaf LLR of each path from its node-2 flops and partial sum, the eight candidate metrics (saturating at 4095) and the 28 pairwise comparisons of ``bcd_list_sort``, and registers the candidates and comparisons. At the sort edge each candidate's rank is the number of candidates that beat it (ties to the lower index), and the candidates of rank 0 to 3 become paths 0 to 3. The rank's parent (``sel``) and bit (``decision``) steer the copy at that same edge. Every path loads its small-node LLRs, partial sums with the new bit folded in, decided bits, syndrome and path pointers from its parent through a four-way multiplexer, and takes the candidate's metric. At a frozen leaf each path takes candidate ``2p`` at the leaf edge and there is no sort edge.
+
+The loop from a partial-sum flop through the leaf ``f`` or ``g``, the metric addition and the 28 comparators to the comparison registers was the worst path of the unmapped timing in run R01 (-0.77 ns), and it is the one to watch at placement.
+
+Path pointers
+^^^^^^^^^^^^^
+
+``bcd_path_ptr`` holds, for each path and each of the node sizes 32, 64, 128 and 256, the index of the path memory that holds that path's LLRs. When the engine writes a node size, the pointer of each path for that size returns to the path itself, because the four paths write their own memories in lock step. At a sort each path takes its parent's pointers. At the execute stage each path takes the capture register of the memory that its pointer names, which the sort has already updated. A path copy therefore moves eight pointer bits a path and no memory word.
+
+Channel loader and table prefetch
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The channel loader and the table prefetch share the engine's bank request. As a slot word arrives, the loader sets punctured lanes (position below ``lap_start``) to 0 and shortened lanes (position at or above ``fill_end``) to +127, and pairs it with its partner word. In the bank cycles that the loader leaves free, the prefetch reads the next mask word, one ahead of the word in use, which is swapped in at each leaf with ``u mod 64 = 0``, or the next entry word, keeping at most two entry words in hand. Each sort consumes one entry. Its 8-bit index selects the decided bit that the path sets, and its 24-bit column is XORed into the path's syndrome, so the decided bits are already in transmitted order when the decode ends. At the choice edge path 0 takes the chosen path's decided bits and metric, and the payload is read from path 0.
+
+Viterbi engine
+~~~~~~~~~~~~~~
+
+``bcd_viterbi`` runs a job in three phases: reorder, trellis and traceback.
+
+The reorder pass reads each word of the circular buffer and writes its eight LLRs one at a time, with a byte mask, into the trellis-order copy at slot words 32 to 63. A buffer word takes nine request slots (lanes 0 to 4, the read of the next word, lanes 5 to 7), and the next word is captured at the edge of the last write that still needs the current one. The interleaver address is counted by stream, column and row, with the column pattern taken as the bit reversal of the column index with its lowest bit inverted and the ``32R - K`` dummy positions skipped. Positions at or above ``fill_end`` are written as 0.
+
+``ACS_UNITS`` instances of ``bcd_acs`` serve the 64 states. With 32 units, unit ``u`` serves state ``u`` in the first cycle of a step and ``u + 32`` in the second, so a trellis step takes two cycles. Both halves have the same predecessors, and all three generators tap ``c(t)``, so the branch metrics of the second half are those of the first with the hard decisions inverted. The first half's new metrics wait in a partial register until the second half has read the old ones. A step passes through six stages: request, bank, capture, LLR, branch metrics and add-compare-select. The eight branch metrics are registered and broadcast to every unit, and each unit takes the sign of the modulo difference straight from its four operands, so the compare does not wait for the two sums. Each step's 64 decisions are written to survivor memory word ``t`` in two halves under the bit mask.
+
+After the ``3K`` steps the engine runs six more steps with zero branch metrics. Each of them keeps for each state the smaller of its two predecessors, ties to the even one, so after six steps state 0 holds the smallest final metric and its decisions lead back to the best final state, the lowest one among ties. The traceback therefore starts at state 0 after step ``3K + 5`` and needs no search. It reads one survivor word an edge, ``2K + 6`` words down to step ``K``. The bits of steps ``2K - 1`` down to ``K`` are ``c(K - 1)`` down to ``c(0)``, in reverse order. They are shifted into the payload register, and the CRC is accumulated in the same order with a running power of ``x``. A bit ``c(q)`` that is 1 adds ``x^(K-1-q) mod g(x)``, so the final sum is the remainder of the whole received word, which equals the CRC of the payload XOR the received parity, and is compared with ``syndrome[15:0]``.
+
+An LTE job takes ``9 ceil(3K/8) + (3K + 6) 64 / ACS_UNITS + 2K + 17`` engine edges to ``eng_done``, where the 17 edges are the fill and drain of the three phases, and one more edge to the completion edge. At ``K = 64`` with 32 units this is 758 unstalled cycles.
+
+``ACS_UNITS`` was set to 32 at the first synthesis (run R01). The rule fixed before the RTL takes the value whose cell count, with about 1,300 hold cells added, comes nearest the 30,000-cell estimate, and 32 units give about 56,400 cells against about 60,000 at 64 units.
+
+Scheduler and result unit
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``bcd_sched`` keeps the queue as eight entries with the head, which is also the running job, in entry 0. ``job_start`` is raised before edge ``e`` when the queue is not empty, no job owns the decoder, the head's slot is ready and no beat into the head's bank was captured at ``e - 1`` or ``e - 2``. ``job_clear`` is raised for the completion edge, the first edge at which the job owns the decoder, ``eng_done`` is high, ``freeze`` is low and the result unit's packet register is empty. The head slot's ``lap_start``, ``lap_length`` and ``fill_end`` are copied from its ``SLOT_CFG`` at each edge after which no job owns the decoder, taking a write to that register at the same edge, so they stay fixed while the job runs. ``cycles`` is set to 1 at the start edge and counts every later edge while the job runs, and ``stolen`` counts the frozen ones. The header is assembled from the head entry and the engine outputs and loaded into the packet register at the completion edge. An abort waits while the packet register is busy.
+
+``bcd_result`` moves one word an edge from its three-word packet register into the four-word output buffer while the buffer has room, and ``res_*`` are driven from the buffer's oldest entry. The header is offered two edges after the completion edge when the buffer is empty.
+
+Register port
+~~~~~~~~~~~~~
+
+A request at the front end toggles ``req_toggle`` and holds ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` in registers until it is acknowledged. The core end sees the toggle through ``u_req_sync``. When it is idle and the synchronized toggle differs from ``req_seen``, it loads ``creq_*`` from the held registers and records the toggle in ``req_seen``. At ``creq_done`` it drops ``creq_valid``, keeps ``creq_rdata`` in ``rdata_hold`` and copies ``req_seen`` into ``ack_toggle``. The front end raises ``cfg_ack`` when the acknowledge, synchronized by ``u_ack_sync``, equals its own toggle, and drives ``cfg_rdata`` from ``rdata_hold``, or 0 after a write. Because the acknowledge carries the parity of the request that was taken, an access that outlives a configuration reset acknowledges nothing.
+
+Sizes
+-----
+
+The cell counts of the first synthesis (run R01, slow corner, before scan insertion) are the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ACS_UNITS``
+     - Cells
+     - Logic cells
+     - Flops
+     - Cell area (um2)
+   * - 64
+     - 58,748
+     - 55,087
+     - 8,021
+     - 878,123
+   * - 32
+     - 55,067
+     - 51,232
+     - 8,375
+     - 854,938
+
+The estimate made before the RTL was about 30,000 cells with about 6,500 flops and 750,000 um2 of cell area. The count is about twice the estimate. The polar engine alone is about 36,300 cells, of which about 10,000 are the four-way copy multiplexers on about 870 bits of flops a path (511 partial sums, 240 bits of small-node LLRs, 96 decided bits and a 24-bit syndrome) that the list decoder needs. The design was neither padded nor cut to meet the estimate. The sign-off configuration sets 60,000 cells, and its size check allows 1.5 times that, 90,000 synthesized cells. The design has about 8,400 flops, of which 8,370 become scan flops.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is 2:1 and is derived from the first synthesis. The core area is the standard-cell area after synthesis plus the macros' area, divided by the starting utilization of 52 %.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Quantity
+     - Value
+     - Origin
+   * - standard-cell area, 32 units
+     - 854,938 um2
+     - run R01
+   * - macro area (two 512x64, one 256x64, four 64x64)
+     - 595,342 um2
+     - kit LEF sizes
+   * - core area, (854,938 + 595,342) / 0.52
+     - 2,789,000 um2, about 2.79 mm2
+     - derived
+   * - core inset
+     - 7.56 um (two rows)
+     - chosen
+   * - die
+     - 2388.96 x 1194.48 um
+     - derived, frozen in ``flow/settings.tcl``
+   * - die area
+     - 2,853,565 um2
+     - derived
+   * - core
+     - 2373.60 x 1179.36 um, 312 rows
+     - derived
+
+``scripts/die_size.py`` (``make die-size``) solves ``(2h - 2 x 7.56)(h - 2 x 7.56) = 2,789,000 um2`` for the die height ``h`` (1192.24 um), rounds the core height up to 312 rows of 3.78 um (1179.36 um) and doubles the die height for the width. The core's left edge snaps to the 0.48 um site grid at 7.68 um. The instances of the synthesized netlist fill 51.8 % of the core (``make floorplan``), 56 % once the flops are swapped to scan flops, and 58.3 % after placement (``make check``). The netlist of a later synthesis (55,123 cells, 854,331 um2, ``make synth``) gives the same die.
+
+Macros
+~~~~~~
+
+The SRAMs have all their signal pins on one long edge, on Metal2, the south edge at R0. No macro is rotated. The macros stand in two columns against the core's west and east edges, so that the middle column and the bands between the macros hold the logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 16 22 10 18
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Lower-left corner (um)
+     - Orientation
+     - Pins face
+   * - ``u_llr_bank0``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 7.68, 995.58 (north-west corner)
+     - R0
+     - south, into the ingest band
+   * - ``u_survivor``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - 7.68, 676.80
+     - R0
+     - south, into the Viterbi band
+   * - ``u_llr_bank1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 7.68, 7.56 (south-west corner)
+     - MX
+     - north, into the Viterbi band
+   * - ``u_path_mem0``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - 1596.80, 1122.56 (north-east corner)
+     - R0
+     - south, into its channel
+   * - ``u_path_mem1``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - 1596.80, 978.20
+     - R0
+     - south, into the east band
+   * - ``u_path_mem2``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - 1596.80, 151.92
+     - MX
+     - north, into the east band
+   * - ``u_path_mem3``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - 1596.80, 7.56 (south-east corner)
+     - MX
+     - north, into its channel
+
+The macro instances are ``u_macro`` inside each wrapper. The corners follow from the outline and three chosen distances: a halo of 20 um around each macro, channels of 80 um between path memories 0 and 1 and between 2 and 3, which hold the registers of the outer memories, and a gap of 200 um between the survivor memory and bank 0 for the ingest band. The bands that follow are derived.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Extent
+   * - ingest band
+     - west column, 200 um between the survivor memory and bank 0, with the ``llr_*`` pins
+   * - Viterbi band
+     - west column, 477.90 um between bank 1 and the survivor memory
+   * - middle column
+     - 804.64 um between the macro columns (764.64 um outside the halos), for the polar core
+   * - east band
+     - 761.92 um between path memories 2 and 1, for the polar core and the logic behind the east pins
+
+No region is fenced for any unit, and the timing-driven placer is free within the core. In the placement of the frozen outline the polar paths settle in the middle column and the east band and the Viterbi engine in the west column, while the flops of the scheduler and the register port settle in the middle column rather than at the east edge.
+
+Pins and routing
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 12 18 32
+
+   * - Pins
+     - Edge
+     - Layer
+     - Span (um from the die's south-west corner)
+   * - ``clk``, ``rst_n``, ``llr_*``
+     - west
+     - Metal3
+     - y 815.58 to 975.58, facing the ingest band
+   * - ``res_*``
+     - east
+     - Metal3
+     - y 597.24 to 958.20, upper half of the east band
+   * - ``cfg_clk``, ``cfg_rst_n`` and the other ``cfg_*``
+     - east
+     - Metal3
+     - y 236.28 to 597.24, lower half of the east band
+   * - ``scan_*``
+     - south
+     - Metal2
+     - x 812.16 to 1576.80, between the macro columns, ``scan_in[i]`` beside ``scan_out[i]`` in chain order
+
+Pins keep a distance of at least two tracks. Signals route on Metal1 to Metal5 and the clock tree on Metal3 to Metal5. TopMetal1 carries the power grid and TopMetal2 is left to the chip.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Layer
+     - Shapes
+     - Purpose
+   * - Metal1
+     - 0.44 um rails along every row
+     - standard-cell supply
+   * - Metal5
+     - 2.0 um horizontal straps at a 15.0 um pitch over each SRAM (1 um halo)
+     - cross the SRAMs' vertical Metal4 supply pins and carry them up to TopMetal1
+   * - TopMetal1
+     - 2.2 um vertical straps at a 50.4 um pitch for each net, VDD and VSS 25.2 um apart
+     - the block's supply pins, connected down to the Metal1 rails and the Metal5 straps
+   * - TopMetal2
+     - none
+     - left to the chip
+
+The nets are ``VDD`` and ``VSS``, and the SRAM pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` join them. The static IR drop must stay within 3 % on each rail. Decap cells are not placed, because they break the Metal1 spacing rule. The strap widths and pitches are chosen and have not yet been checked against the IR-drop limit.
+
+Clocking and timing
+-------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 8.138 ns
+     - core, 4 x 30.72 MHz, functional mode
+   * - ``cfg_clk``
+     - 20 ns
+     - register-port front end, asynchronous to ``clk``, functional mode
+   * - both
+     - 40 ns
+     - scan shift mode (``scan_mode`` and ``scan_en`` high)
+
+Both modes use 0.25 ns setup and 0.05 ns hold uncertainty on all clocks and a 5 % derate (0.95 early, 1.05 late) on cells and nets. Functional mode holds ``scan_mode`` and ``scan_en`` low. The constraints are ``constraints/lahti_bcd_func.sdc`` and ``constraints/lahti_bcd_shift.sdc``.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``bcd_clock_gate`` (87 in the synthesized netlist), with the test enable on ``scan_en``. The engines gate their large register groups with enables that include ``!freeze``. Each reset is released through ``bcd_reset_sync``, which ``scan_mode`` bypasses. The request toggle and the acknowledge toggle of the register port cross through two-stage ``bcd_sync`` synchronizers. A reset that crosses is the AND of both reset pins, released by a separate ``bcd_reset_sync`` in the receiving domain. Address and data cross as held data qualified by the synchronized toggle.
+
+Clock tree
+~~~~~~~~~~
+
+The insertion delay on ``clk`` is capped at 2.7 ns and its skew at 0.6 ns, registers and macro clock pins alike, because the demodulator and the mailbox balance their clocks to the same latency. The tree is built from ``sg13g2_buf_16`` at the root and ``sg13g2_buf_2`` to ``sg13g2_buf_8`` below it, with clusters of at most eight sinks within 60 um and a skew target of 0.4 ns. ``scripts/clock_report.tcl`` checks both caps and the bank skew below. In the first run through routing, which used an earlier outline of 2404.08 x 1202.04 um, the clock-tree stage (``make cts``) gave 2.36 ns insertion delay and 0.49 ns skew on ``clk``.
+
+Port budgets
+~~~~~~~~~~~~
+
+External delays count from the mean clock arrival at the block's registers. The minimum is 0 ns everywhere. Inputs are driven by ``sg13g2_buf_2`` and outputs load 20 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 20 20
+
+   * - Ports
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+   * - ``llr_valid``, ``llr_data``, ``llr_slot``, ``llr_start``, ``llr_end``
+     - ``clk``
+     - 3.3
+     -
+   * - ``res_ready``
+     - ``clk``
+     - 4.1
+     -
+   * - ``res_valid``, ``res_first``, ``res_last``, ``res_data``
+     - ``clk``
+     -
+     - 4.1
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - ``cfg_clk``
+     - 8.0
+     -
+   * - ``cfg_ack``, ``cfg_rdata``
+     - ``cfg_clk``
+     -
+     - 8.0
+   * - ``scan_en``, ``scan_mode``, ``scan_in[6:0]``
+     - ``clk``
+     - 3.3
+     -
+   * - ``scan_in[7]``
+     - ``cfg_clk``
+     - 3.3
+     -
+   * - ``scan_out[6:0]``
+     - ``clk``
+     -
+     - 4.1
+   * - ``scan_out[7]``
+     - ``cfg_clk``
+     -
+     - 4.1
+
+Margins
+~~~~~~~
+
+The one-cycle budgets below are taken at the slow corner (1.08 V, 125 C) with the late derate on the data path, the setup uncertainty and a capture-flop setup of 0.3 ns.
+
+*512x64 read.* The banks' clock-to-data time is 6.4 to 6.7 ns, so ``8.138 - 1.05 x 6.7 - 0.25 - 0.3 = 0.55 ns`` remain for wire and skew. Each bank output therefore goes straight into a capture register, and each bank's clock pin and its 128 capture flops are held within 0.2 ns of each other. The clock-tree stage delays a bank clock pin that arrives early with ``sg13g2_buf_1`` cells until it lies within 0.08 ns of its capture flops' mean arrival. In the first run through routing the worst gaps were 0.060 ns (bank 0) and 0.118 ns (bank 1).
+
+*64x64 and 256x64 read.* The clock-to-data time is 5.15 to 5.46 ns, which leaves ``8.138 - 1.05 x 5.46 - 0.25 - 0.3 = 1.9 ns``. These outputs also go straight into capture registers.
+
+*Freeze.* The freeze flop's cone starts at the ``llr_*`` pins, so ``8.138 - 3.3 - 0.25 - 0.3 = 4.29 ns`` remain before the derate and the flop's place in the skew window. The derate takes about 0.2 ns, and the flop may be clocked up to half the 0.6 ns skew before the mean arrival that the input delay counts from, which leaves about 3.8 ns from the pins to the freeze flop. Its output then has a full cycle to the enables of both engines. No placement constraint holds the flop beside the pins. In the placement of the frozen outline it sits about 836 um from the west edge, at the west side of the middle column, and placed timing met the clock (``make place``).
+
+*SRAM hold.* The SRAM inputs need 0.34 to 1.05 ns of hold, while a flop's clock-to-output is 0.13 to 0.35 ns, so most driven SRAM inputs need delay cells at both corners. About 1,300 were estimated. In the first run through routing, hold repair inserted 562 buffers at the clock-tree stage and 102 before detailed routing, over all endpoints.
+
+Exceptions
+~~~~~~~~~~
+
+The register-port crossing is bounded by a maximum delay of one ``clk`` period (8.138 ns) in each direction, without clock latency and with no hold check. The request and acknowledge toggles pass through two-flop synchronizers, and the address, data and read data that they qualify are held until the handshake moves on, so these only need to settle within one core period, before the synchronized toggle is used. The paths from ``rst_n`` and ``cfg_rst_n`` carry the same bound and no hold check, because both resets assert asynchronously and are released only through two-flop synchronizers. The shift mode keeps both exceptions, since no chain mixes the two clocks. There are no other exceptions.
+
+Reset of one domain
+-------------------
+
+What each reset does at the ports is given in the section *Clocks and resets* of the interface document. Three ``bcd_reset_sync`` instances implement it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 20 48
+
+   * - Synchronizer
+     - Clock
+     - Asserted by
+     - Resets
+   * - ``u_core_reset`` (``rst_core_n``)
+     - ``clk``
+     - ``rst_n``
+     - every core register, including ``creq_*`` and ``rdata_hold`` of the register port
+   * - ``u_toggle_reset`` (``rst_toggle_n``)
+     - ``clk``
+     - ``rst_n`` or ``cfg_rst_n``
+     - the core end's toggle state: ``u_req_sync``, ``req_seen`` and ``ack_toggle``
+   * - ``u_cfg_reset`` (``rst_cfg_n``)
+     - ``cfg_clk``
+     - ``rst_n`` or ``cfg_rst_n``
+     - the front end: ``req_toggle``, ``waiting``, ``cfg_ack``, ``cfg_rdata``, the held request and ``u_ack_sync``
+
+A core reset alone clears both ends of the toggle handshake, so the front end forgets an access in flight. A request that the master still holds is taken again at the first ``cfg_clk`` edge after ``rst_cfg_n`` is released and carried out once the core end leaves reset. A configuration reset alone clears the front end and the core end's toggle state and holds the request synchronizer in reset, which blocks request edges while it lasts. It does not touch ``creq_*``, so an access already in the core completes there. Its completion copies the cleared ``req_seen`` into ``ack_toggle``, which leaves the acknowledge unchanged, so none reaches the front end. In scan mode all three synchronizers are bypassed and the registers follow the pins.
+
+Scan and test
+-------------
+
+Every flop except the first stages of the synchronizers is a scan flop. Synthesis maps plain flops, and after the floorplan each one is rebuilt under its own name as its scan twin (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``, and so on) with its scan enable on ``scan_en``. The five first stages stay plain and are on no chain: ``u_core_reset``, ``u_toggle_reset``, ``u_cfg_reset``, ``u_cfg_port.u_req_sync`` and ``u_cfg_port.u_ack_sync``.
+
+The chains are stitched by location after global placement. Chains 0 to 6 take the ``clk`` flops in seven columns of equal size ordered by x, and chain 7 takes the ``cfg_clk`` flops. Each chain runs up the west half of its column and down the east half, so that both of its ends lie near the south pins. No chain mixes clocks or ends on a synchronizer first stage, and ``scripts/check_floorplan.py`` checks this with the chain lengths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+   * - 0 to 6
+     - ``clk``
+     - 1,184
+   * - 7
+     - ``cfg_clk``
+     - 82
+
+These lengths are from ``make check`` on the placed design of the frozen outline, 8,370 scan flops in all. In shift mode ``scan_en`` opens all clock gates and ``scan_mode`` bypasses the reset synchronizers. The SRAMs are not in the chains. Their BIST ports are tied inactive and ``A_DLY`` is tied high in the wrappers.
