@@ -24,3 +24,7 @@ run_equivalence = rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/golde
 
 # simulation: one call compiles and runs four-state; $(1) file list, $(2) top, $(3) plusargs, $(4) log
 run_simulation = poppy sim -f $(1) +define+FUNCTIONAL --top $(2) $(3) > $(4) 2>&1
+
+# every run on at most four threads; gate-level netlists run with the cells' timing left out
+simulation_options = --threads 4
+gate_simulation_options = $(simulation_options) -nospecify
