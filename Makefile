@@ -110,6 +110,11 @@ $(BUILD)/equivalence.pass: $(BUILD)/equivalence.inputs
 
 images: $(BUILD)/3_pdn.png $(BUILD)/placed.png
 
+# the small picture that the README shows, made from the routed layout and committed
+doc/layout.png: $(BUILD)/final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=3 openroad -exit -no_splash \
+	  -threads $(THREADS) -log $(BUILD)/image_doc.log flow/image.tcl > /dev/null
+
 $(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ openroad -exit -no_splash -threads $(THREADS) \
 	  -log $(BUILD)/image_$*.log flow/image.tcl > /dev/null
@@ -152,8 +157,12 @@ views: gds
 	VIEW_CORNER=slow $(call run_layout,flow/views.tcl,views_slow)
 	VIEW_CORNER=fast $(call run_layout,flow/views.tcl,views_fast)
 
+# the whole sign-off run, then the project's own checks on the same layout and parasitics
 signoff: views
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) signoff-scripts || status=1; \
+	exit $$status
 
 # unit benches of the engines and the top
 unit:
@@ -172,4 +181,4 @@ ci:
 clean:
 	rm -rf $(BUILD) build/signoff/early
 
--include tb/bench.mk model/model.mk $(wildcard tests/unit/*/*.mk)
+-include tb/bench.mk model/model.mk $(wildcard tests/unit/*/*.mk) scripts/checks.mk

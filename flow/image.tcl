@@ -6,4 +6,8 @@ foreach name {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM
 }
 read_def $::env(IMAGE_DEF)
 
-save_image -resolution 1.5 $::env(IMAGE_FILE)
+set resolution 1.5
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE_FILE)

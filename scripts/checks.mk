@@ -1,0 +1,116 @@
+CHECKS_BUILD := build/checks
+CHECKS := scan-shift xcheck clock-report utilization
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_MODELS := \
+	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+SCAN_NETLIST ?= build/flow/final.v
+XCHECK_NETLIST ?= build/flow/final.v
+CLOCK_DEF ?= build/flow/final.def
+CLOCK_SPEF_DIR ?= build/signoff/lahti_bcd/parasitics
+CLOCK_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+CLOCK_INSERTION_LIMIT ?=
+CLOCK_SKEW_LIMIT ?=
+BANK_SKEW_LIMIT ?=
+UTILIZATION_NETLIST ?= build/flow/synth.v
+UTILIZATION_TARGET ?= 52.0
+UTILIZATION_TOLERANCE ?= 0.5
+
+.PHONY: signoff-scripts $(CHECKS) check-models
+
+check-models:
+	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)/scan $(CHECKS_BUILD)/xcheck $(CHECKS_BUILD)/clock
+
+# scan shift through every chain of the routed netlist, lengths traced from the netlist
+scan-shift: check-models
+	@rm -f $(CHECKS_BUILD)/scan-shift.summary
+	@python3 scripts/scan_chains.py $(SCAN_NETLIST) --plusargs $(CHECKS_BUILD)/scan/plusargs.txt \
+	  | tee $(CHECKS_BUILD)/scan/chains.txt; exit $${PIPESTATUS[0]}
+	@printf '%s\n' $(SCAN_NETLIST) $(CHECK_MODELS) tests/scan/scan_shift_tb.sv > $(CHECKS_BUILD)/scan/files.f
+	@$(call run_simulation,$(CHECKS_BUILD)/scan/files.f,scan_shift_tb,$(gate_simulation_options) \
+	  $$(cat $(CHECKS_BUILD)/scan/plusargs.txt),$(CHECKS_BUILD)/scan/shift.log) \
+	  || { grep -v ': warning' $(CHECKS_BUILD)/scan/shift.log | tail -20; exit 1; }
+	@grep '^chain [0-9]* on' $(CHECKS_BUILD)/scan/shift.log
+	@grep -q '^SCAN PASS' $(CHECKS_BUILD)/scan/shift.log || { echo "scan-shift: no pass line"; exit 1; }
+	@echo "$$(grep -c ': pass$$' $(CHECKS_BUILD)/scan/shift.log) chains shifted, lengths" \
+	  "$$(sed -n 's/^chain [0-9]* on \([a-z_]*\): \([0-9]*\) flops.*/\2 (\1)/p' $(CHECKS_BUILD)/scan/shift.log | uniq -c \
+	    | awk '{printf "%s%s x %s %s", (NR > 1 ? ", " : ""), $$1, $$2, $$3}')" \
+	  > $(CHECKS_BUILD)/scan-shift.summary
+
+# no unknown control output after reset, on the RTL and on the routed netlist
+xcheck: check-models
+	@rm -f $(CHECKS_BUILD)/xcheck.summary
+	@printf '%s\n' $(CHECK_RTL) $(CHECK_MODELS) tests/xcheck/xcheck_tb.sv > $(CHECKS_BUILD)/xcheck/rtl.f
+	@printf '%s\n' $(XCHECK_NETLIST) $(CHECK_MODELS) tests/xcheck/xcheck_tb.sv > $(CHECKS_BUILD)/xcheck/netlist.f
+	@status=0; \
+	for view in rtl netlist; do \
+	  options='$(simulation_options)'; \
+	  [ $$view = rtl ] || options='$(gate_simulation_options)'; \
+	  log=$(CHECKS_BUILD)/xcheck/$$view.log; \
+	  if $(call run_simulation,$(CHECKS_BUILD)/xcheck/$$view.f,xcheck_tb,$$options,$$log) \
+	    && grep -q '^XCHECK PASS' $$log; then \
+	    echo "xcheck $$view: $$(grep '^XCHECK PASS' $$log)"; \
+	  else \
+	    echo "xcheck $$view: FAIL"; \
+	    grep -v ': warning' $$log | tail -15; \
+	    status=1; \
+	  fi; \
+	done; \
+	[ $$status = 0 ] && echo "rtl and routed netlist free of unknown controls over $$(grep -o '[0-9]* edges' \
+	  $(CHECKS_BUILD)/xcheck/netlist.log) each" > $(CHECKS_BUILD)/xcheck.summary; \
+	exit $$status
+
+# insertion delay and skew of clk and the bank skew at each corner, three corners side by side on one thread each
+clock-report: check-models
+	@rm -f $(CHECKS_BUILD)/clock-report.summary
+	@for corner in $(CLOCK_CORNERS); do \
+	  BUILD_DIR=$(BUILD) CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
+	    CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	    BANK_SKEW_LIMIT=$(BANK_SKEW_LIMIT) \
+	    openroad -exit -no_splash -threads 1 -log $(CHECKS_BUILD)/clock/$$corner.log scripts/clock_check.tcl \
+	    > /dev/null 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in $(CLOCK_CORNERS); do \
+	  grep '^corner \|^clock \|^bank ' $(CHECKS_BUILD)/clock/$$corner.log \
+	    || echo "corner $$corner: no report, see $(CHECKS_BUILD)/clock/$$corner.log"; \
+	done; \
+	[ $$status = 0 ] && echo "limits met at $(words $(CLOCK_CORNERS)) corners, worst insertion" \
+	  "$$(cat $(foreach corner,$(CLOCK_CORNERS),$(CHECKS_BUILD)/clock/$(corner).log) \
+	    | sed -n 's/.*insertion delay \([0-9.]*\) ns max.*/\1/p' | sort -n | tail -1) ns, worst skew" \
+	  "$$(cat $(foreach corner,$(CLOCK_CORNERS),$(CHECKS_BUILD)/clock/$(corner).log) \
+	    | sed -n 's/.*, skew \([0-9.]*\) ns.*/\1/p' | sort -n | tail -1) ns" \
+	  "$$(grep -q "no extracted parasitics" $(CHECKS_BUILD)/clock/*.log && echo "(estimated wires)")" | sed "s/ *$$//" \
+	  > $(CHECKS_BUILD)/clock-report.summary; \
+	exit $$status
+
+utilization: check-models
+	@rm -f $(CHECKS_BUILD)/utilization.summary
+	@python3 scripts/utilization.py $(UTILIZATION_NETLIST) --target $(UTILIZATION_TARGET) \
+	  --tolerance $(UTILIZATION_TOLERANCE) | tee $(CHECKS_BUILD)/utilization.txt; exit $${PIPESTATUS[0]}
+	@tail -1 $(CHECKS_BUILD)/utilization.txt > $(CHECKS_BUILD)/utilization.summary
+
+# every check runs, whatever the one before it gave
+signoff-scripts:
+	@mkdir -p $(CHECKS_BUILD)
+	@passed=0; failed=0; \
+	for check in $(CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(CHECKS_BUILD)/$$check.log 2>&1; then \
+	    passed=$$((passed + 1)); result=pass; \
+	  else \
+	    failed=$$((failed + 1)); result=FAIL; \
+	  fi; \
+	  printf '%-5s %-13s %s\n' $$result $$check "$$(cat $(CHECKS_BUILD)/$$check.summary 2>/dev/null \
+	    || echo "see $(CHECKS_BUILD)/$$check.log")"; \
+	done; \
+	echo "signoff-scripts: $$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
