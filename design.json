@@ -66,7 +66,9 @@
       "+test=backpressure",
       "+test=queue",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=test_mode",
+      "+test=lte_memory"
     ]
   },
   "spec": "doc/specification.rst",

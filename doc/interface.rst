@@ -131,7 +131,7 @@ Ports
      -
      - scan chain outputs
 
-Every input named with a clock is sampled on the rising edge of that clock. The scan ports are read and driven only by the scan chains, which are inserted after synthesis. In the RTL ``scan_out`` is driven low and ``scan_in`` is unread.
+Every input named with a clock is sampled on the rising edge of that clock. The scan ports are read and driven only by the scan chains, which are inserted after synthesis. In the RTL ``scan_out`` is driven low and ``scan_in`` is unread. Once the chains are inserted, ``scan_out[i]`` shows the last flop of chain ``i``, and its value carries no meaning while ``scan_en`` is low.
 
 Clocks and resets
 -----------------

@@ -45,7 +45,7 @@ The following checks run at every edge in every run.
    * - Output
      - Check
    * - ``res_valid``
-     - low while the core domain is in reset (from 1 ns after ``rst_n`` falls to the third rising edge after it rises), high only when a packet is due, never for a job whose data are incomplete or earlier than its unstalled cycle count after its slot became ready
+     - low while the core domain is in reset (from 1 ns after ``rst_n`` falls to the third rising edge after it rises, the first in test mode), high only when a packet is due, never for a job whose data are incomplete or earlier than its unstalled cycle count after its slot became ready
    * - ``res_data``, ``res_first``, ``res_last``
      - unchanged and still offered until taken. ``res_first`` exactly on headers, ``res_last`` exactly on the last word of a packet
    * - header
@@ -59,11 +59,11 @@ The following checks run at every edge in every run.
    * - header latency
      - the same number of edges from the completion edge to the first offer of the header for every job whose start edge is known and whose link was always ready
    * - ``cfg_ack``
-     - rises only while ``cfg_req`` is high, once per request, never while ``rst_n`` is low, stays high while ``cfg_req`` is high and falls at the edge after ``cfg_req`` was seen low. Low during a configuration reset (from 1 ns after the pin falls to the third edge after it rises) and from the third ``cfg_clk`` edge of a core reset
+     - rises only while ``cfg_req`` is high, once per request, never while ``rst_n`` is low, stays high while ``cfg_req`` is high and falls at the edge after ``cfg_req`` was seen low. Low during a configuration reset (from 1 ns after the pin falls to the third edge after it rises, the first in test mode) and from the third ``cfg_clk`` edge of a core reset
    * - ``cfg_rdata``
      - 0 while ``cfg_ack`` is low and after a write, stable while ``cfg_ack`` is high, and the expected value wherever a read is checked
    * - ``scan_out``
-     - 0
+     - never unknown. Its value is not checked, because after scan insertion each bit shows the last flop of its chain
 
 Every run ends by reading ``STATUS`` (0 in bits 23:0 once the queue is idle), ``DISCARDS`` (the number of beats the testbench sent to locked slots) and ``ID``.
 
@@ -90,7 +90,7 @@ Runs
      - Stimulus and checks
      - Covers
    * - ``workload``
-     - every case at least once (24 jobs by default, ``+jobs=N``), up to four jobs in flight on slots 0, 1, 2, 4, 5 and 6 while background beats stream into slots 3 and 7, then the largest NR case alone. Prints the decoder's busy cycles and the decode figure
+     - every case at least once (at least 24 jobs, ``+jobs=N``), up to four jobs in flight on slots 0, 1, 2, 4, 5 and 6 while background beats stream into slots 3 and 7, then the largest NR case alone. Prints the decoder's busy cycles and the decode figure
      - bit-exact decoding, the cycle counts, power activity
    * - ``steal``
      - four jobs (the largest NR case, the largest LTE case twice and an NR PDCCH case), each queued before its data on an idle queue. Right behind the job's ``llr_end`` a burst of beats every fourth cycle goes into two other slots of its bank, starting at the start edge (32 beats for the NR node-512 stage, 64 for the LTE reorder pass). Register reads of the same bank and of the other bank and ``STATUS`` reads are made during the decode. For the two NR jobs a second burst of 48 beats spans the completion edge. The LTE jobs have none, so that a start one edge off changes their count. ``stolen`` must be exact
@@ -99,29 +99,78 @@ Runs
      - eight jobs alternating between banks 0 and 1 and run back to back, with background beats into both banks. Every job's start edge and ``stolen`` must be exact
      - R4
    * - ``core_reset``
-     - a core reset during an NR decode while beats stream, with an even number of accesses before it and a ``SLOT_CFG`` write raised 2 ns before, which must take effect after the reset. Beats sent during the reset must leave their slot word unchanged and uncounted, and a beat captured at the third edge after the release must be written. After the reset ``STATUS``, ``DISCARDS`` and ``SLOT_CFG`` read 0 and the NR job decodes again from the table written before the reset. A second reset, after an odd number of accesses, falls between a header and its payload with ``res_ready`` low, with a read raised at the first ``cfg_clk`` edge after the release. The next packet must start with a header
-     - R5, R10
+     - a core reset during an NR decode while beats stream, with an even number of accesses before it and a ``SLOT_CFG`` write raised 2 ns before, which must take effect after the reset. Beats sent during the reset must leave their slot word unchanged and uncounted, and a beat captured at the third edge after the release must be written. After the reset ``STATUS``, ``DISCARDS`` and ``SLOT_CFG`` read 0 and the NR job decodes again from the table written before the reset. A second reset, after an odd number of accesses, falls between a header and its payload with ``res_ready`` low, with a read raised at the first ``cfg_clk`` edge after the release. The next packet must start with a header. Four further core resets follow at both request-toggle parities, two right after a ``DESC_HI`` write and two with a ``DESC_HI`` write pending, with the request lines held at that write. A job slot that gets no data keeps the pushed jobs waiting, so ``STATUS[3:0]`` counts the pushes the core carried out. It must read 0 after a reset that followed a completed push and 1 after a reset across a pending push
+     - R5, R10, M6
    * - ``cfg_reset``
-     - four configuration resets while an NR job decodes: two during a ``SLOT_CFG`` write that the master holds across the reset (even and odd parity), two idle ones followed by a request sampled at the third edge after the release (even and odd parity). Every write must read back, the other registers and the queue are unchanged, the NR job and a job queued before a further reset complete bit exact
-     - R5
+     - four configuration resets while an NR job decodes: two during a ``SLOT_CFG`` write that the master holds across the reset (even and odd parity), two idle ones followed by a request sampled at the third edge after the release (even and odd parity). Every write must read back, the other registers and the queue are unchanged, the NR job and a job queued before a further reset complete bit exact. Then a reset sweep: a write is raised and a configuration reset falls 0 to 19 ``clk`` cycles after ``cfg_req`` rises, one write per step, with both parities. The master gives the write up and offers other address and data lines (``SLOT_CFG[0]``, ``DESC_LO``, word 0 of a bank) with ``cfg_req`` low. The target must read either its old value or exactly the new one, never at step 0, and every watched register and bank word must be unchanged. The sweep is made once for ``SLOT_CFG[3]`` and once for a bank-window half, and ends early once a write was acknowledged before its reset. At least one write must land
+     - R5, M2
    * - ``backpressure``
-     - six jobs with ``res_ready`` low for 9,000 cycles. No word may be taken and the offered word must stay unchanged. Then ``res_ready`` is random (30 % high) until every packet is taken, and two more jobs run with the link ready
-     - R3
+     - six jobs with ``res_ready`` low for 9,000 cycles. No word may be taken and the offered word must stay unchanged. Then ``res_ready`` is random (30 % high) until every packet is taken, and two more jobs run with the link ready. Finally, with ``res_ready`` low, three LTE jobs of two words each fill the output buffer and the packet register. A job queued before its data is then aborted. After ``res_ready`` rises the aborted header must follow the three packets, the slot must be neither ready nor locked, and the job's data sent afterwards must lock the slot and start no job
+     - R3, M5
    * - ``queue``
      - register map (``ID``, read-only writes, unlisted addresses, ``CONTROL`` reads 0, ``SLOT_CFG``, ``DESC_LO``, bank-window halves), eight descriptors with no data filling the queue, a ninth dropped with ``STATUS[6]``, ``clear_overflow`` and eight aborts, an abort on an empty queue, an aborted head job whose transmission stopped halfway, five beats into a locked slot counted in ``DISCARDS`` and a job queued after its data, three NR jobs on three tables of bank 1 (PBCH and two PDCCH configurations) queued before their data with an abort while the first runs, and two jobs sharing one table
      - R3, R6
    * - ``random``
      - ten random cases on random slots with random beat spacing (4 to 7 cycles), random background streams, ``res_ready`` random for some jobs and random register reads. Run with ``+seed=1`` and ``+seed=2``
      - all of the above at low intensity
+   * - ``test_mode``
+     - ``scan_mode`` high and ``scan_en`` low throughout. See *Test mode* below
+     - M3
+   * - ``lte_memory``
+     - three LTE cases with different slot configurations (the longest first) on slots 5, 2 and 7. Before each job every slot word that the job does not define is filled with a fence pattern, as are words 0, 31, 32 and 63 of the other three slots in the bank and bank words 256, 383 and 511. After the job all 64 slot words are read. The received part of the circular buffer and the trellis copy must equal the case's ``slot`` record, lanes 3 and 7 of the copy and the unused half of its last word for odd ``K`` excepted, and every fence must be unchanged
+     - M4
 
-Every run has a watchdog of simulated time (1,000 µs for the workload, 300 µs for the others, ``+timeout_us=N``) that fails the run.
+Every run has a watchdog of simulated time (2,000 µs for the workload, 300 µs for the others, ``+timeout_us=N``) that fails the run.
+
+Test mode
+~~~~~~~~~
+
+The ``test_mode`` run holds ``scan_mode`` high from time zero, so both reset synchronizers are bypassed and each domain acts at the first rising edge after its reset pin rises. The reset checks of the other runs then use the first edge in place of the third. Because no synchronizer follows a reset pin in this mode, the testbench releases ``rst_n`` at least 1 ns away from every ``cfg_clk`` edge and ``cfg_rst_n`` at least 1 ns away from every ``clk`` edge.
+
+The run checks the following.
+
+* The access time is measured over eight accesses with both domains running, as the ``cfg_clk`` edges from the first edge that samples ``cfg_req`` high to the edge that sees ``cfg_ack`` high. It may vary by one edge with the phase of the two clocks, so the shortest time ``T`` is kept and the spread must not exceed one edge.
+* Three configuration resets are released at the same falling edge of ``cfg_clk`` at which a ``SLOT_CFG`` write is raised. The write must be acknowledged at most ``T + 1`` edges after the first edge following the release, and must read back. Without the bypass it would be taken two edges later.
+* Two core resets, at both request-toggle parities, with a beat into slot 6 sent during the reset, a ``SLOT_CFG[5]`` write raised during the reset and a beat into slot 2 captured at the first ``clk`` edge after the release. The write must be acknowledged at most ``T + 1`` edges after the first ``cfg_clk`` edge following the release. The beat of the first cycle must be written (bank 0 word 128), the beat during the reset must leave bank 1 word 128 unchanged, and ``STATUS`` and ``SLOT_CFG[0]`` must read 0.
+* An LTE and an NR job decode bit exact.
+
+Mutation check
+~~~~~~~~~~~~~~
+
+The mutation check of the sign-off flow alters the RTL and expects some run to fail. The checks below answer mutants that once passed every run. They are named by their effect at the ports, which is what the checks observe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Name
+     - Surviving behaviour
+     - Checked by
+   * - M1
+     - the list decoder's path pointers, partial sums, path-3 leaf arithmetic or schedule go wrong only when the chosen path descends from paths other than 0
+     - the ``nr_list`` cases, run in ``workload`` and drawn in ``random``
+   * - M2
+     - after a configuration reset the core end carries out an access in flight with the front end's address and data
+     - the reset sweep of ``cfg_reset``
+   * - M3
+     - the reset synchronizers are not bypassed in test mode
+     - ``test_mode``
+   * - M4
+     - the Viterbi decoder writes the bank outside its reorder pass
+     - ``lte_memory``
+   * - M5
+     - an abort is lost or misplaced while the result path is full
+     - the last part of ``backpressure``
+   * - M6
+     - the core's request edge detector is not cleared by a core reset, so an access is replayed
+     - the last part of ``core_reset``
 
 Checks not done
 ---------------
 
-* Scan mode and the scan chains are not exercised. ``scan_en``, ``scan_mode`` and ``scan_in`` are held low.
+* The scan chains are not exercised. ``scan_en`` and ``scan_in`` are held low, and ``scan_mode`` is high only in the ``test_mode`` run.
 * The order of a register-port write and a beat to the same bank word is not checked, because the interface leaves it free.
-* The synchronizer latencies are not checked beyond the third-edge rule, and the access time of the register port is not checked.
+* The synchronizer latencies are not checked beyond the third-edge rule (the first-edge rule in test mode), and the access time of the register port is checked only against itself in the ``test_mode`` run.
 * An abort on the edge at which the head job starts, a table rewritten under a queued job, and the saturation of ``cycles``, ``stolen`` and ``DISCARDS`` are not exercised.
 * ``STATUS`` is checked exactly only at points where the queue is quiet. In the random run only its consistency is checked.
 * The latency from the completion edge to the header is only compared between jobs, since the interface does not give it.

@@ -20,6 +20,8 @@ Functions
      - ``PolarResult(verdict, path, metric, bits)``
    * - ``lte_reorder(slot_words, slot_cfg, K)``
      - the ``K`` triples ``(L0, L1, L2)`` of the trellis steps
+   * - ``lte_trellis_words(slot_words, slot_cfg, K)``
+     - slot words 32 to ``32 + ceil(K/2) - 1`` as the reorder pass writes them, with lanes 3 and 7 left at 0
    * - ``viterbi_decode(triples, K, syndrome)``
      - ``ViterbiResult(verdict, bits)``
    * - ``decode_job(job_type, K, syndrome, slot_words, slot_cfg, table_words)``
@@ -103,7 +105,7 @@ Each case draws its payload and its noise from ``random.Random(seed)``, using on
 
 Every bit is sent as BPSK over AWGN with noise variance ``σ² = 1 / (2 Es/N0)``. The LLR ``4 · 2y / σ²`` is rounded and clipped to the 6-bit range -32 to +31. A transmission is cut into laps of ``lap_length`` positions and every lap into beats of eight lanes, so a lap always starts on a new beat and the last beat of a lap is padded with zeros. The first beat carries ``llr_start`` and the last ``llr_end``. A combined case sends a second transmission of the same codeword with fresh noise and ``keep`` set.
 
-The expected result is computed by ``ingest`` and ``decode_job`` from an all-zero slot. The result does not depend on the slot's earlier contents, because the first lap overwrites every received position and the decoders never read the others. The generator checks every verdict against its case list and every passing result against the transmitted bits.
+The expected result is computed by ``ingest`` and ``decode_job`` from an all-zero slot. The result does not depend on the slot's earlier contents, because the first lap overwrites every received position and the decoders never read the others. The generator checks every verdict against its case list and every passing result against the transmitted bits, and for the ``nr_list`` cases also the chosen path.
 
 Cases
 -----
@@ -124,6 +126,8 @@ Cases
      - the longest NR job
    * - ``nr_pdcch_k64_al4_e432_2tx``
      - two combined transmissions, where the first alone fails
+   * - ``nr_list_*``
+     - NR PBCH and PDCCH at low signal-to-noise ratio (-6 to -14 dB Es/N0), with ``K`` of 32, 56, 64 and 96 on five tables. Their seeds were chosen so that the list matters: passes on paths 1, 2 and 3, whose history runs through other paths, a pass on path 0 where plain successive cancellation (always the hard decision) fails, and CRC failures. A failing job always reports path 0, because path 0 has the lowest metric after every sort
    * - ``nr_hwpath_shorten_k96_e200``
      - shortening with ``N = 512``
    * - ``nr_hwpath_noise_k64_e1728_2tx``
@@ -184,10 +188,18 @@ A case file describes one job in plain text, one record per line, with tokens se
    * - ``unstalled <c>``
      - decimal
      - expected ``cycles - stolen`` of the header
+   * - ``slot <n>``
+     - decimal
+     - LTE only: the number of slot word lines that follow
+   * - slot word line ``<w> <value>``
+     - decimal, 16 hex digits
+     - slot word ``w`` after the job, from an all-zero slot
    * - ``end``
      -
      - end of the case
 
 A case holds one or more ``tx`` blocks. Before each block the testbench writes ``SLOT_CFG`` of its slot with the block's value, and before every block but the first it also writes the slot's ``CONTROL.unlock`` bit, because the previous block's ``llr_end`` locked the slot. The testbench chooses the slot, the tag and the table base itself, fills the header's tag, slot and type fields, and compares verdict, path, metric, payload and ``cycles - stolen`` with the case.
+
+The ``slot`` record of an LTE case lists the words that the job defines. These are words 0 to ``ceil(fill_end / 8) - 1``, which the first lap overwrites, and the trellis copy in words 32 to ``32 + ceil(K/2) - 1`` from ``lte_trellis_words``. The interface does not define lanes 3 and 7 of the copy, nor lanes 4 to 7 of its last word for odd ``K``, so the model writes 0 there and the testbench ignores them.
 
 The files are written only by the generator, and each one says so in its first comment line. ``make cases`` (from ``model/model.mk``) regenerates them, and ``make model-test`` runs the model's own tests, which include a check that the files on disk equal a fresh generation.

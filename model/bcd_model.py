@@ -325,6 +325,15 @@ def lte_reorder(slot_words, slot_cfg, K):
     return [tuple(triple) for triple in triples]
 
 
+def lte_trellis_words(slot_words, slot_cfg, K):
+    """Slot words 32 .. 32 + ceil(K/2) - 1 after the reorder pass, lanes 3 and 7 left at 0."""
+    words = [0] * -(-K // 2)
+    for t, triple in enumerate(lte_reorder(slot_words, slot_cfg, K)):
+        for i, value in enumerate(triple):
+            words[t // 2] |= (value & 0xFF) << (8 * (4 * (t % 2) + i))
+    return words
+
+
 def _parity(value):
     return bin(value).count("1") & 1
 

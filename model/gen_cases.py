@@ -33,6 +33,7 @@ class CaseSpec:
     hardware_path: str = ""
     random_bits: bool = False
     first_alone: int | None = None
+    path: int | None = None
 
 
 PASS = model.VERDICT_PASS
@@ -58,6 +59,32 @@ CASES = [
     CaseSpec("nr_pdcch_k96_e864", NR_PDCCH, 96, 864, (-6.0,), 26, PASS, C_RNTI),
     CaseSpec("nr_pdcch_k64_al4_e432_2tx", NR_PDCCH, 64, 432, (-8.0, -8.0), 1, PASS, SI_RNTI,
              first_alone=FAIL),
+
+    # nr list decoding at low snr, where the chosen path descends from paths other than 0
+    CaseSpec("nr_list_pbch_k56_e864_sc_fails", NR_PBCH, 56, 864, (-12.0,), 103, PASS, path=0),
+    CaseSpec("nr_list_pbch_k56_e864_path2", NR_PBCH, 56, 864, (-14.0,), 433, PASS, path=2),
+    CaseSpec("nr_list_pbch_k56_e864_path3", NR_PBCH, 56, 864, (-14.0,), 552, PASS, path=3),
+    CaseSpec("nr_list_pbch_k56_e864_fail", NR_PBCH, 56, 864, (-14.0,), 100, FAIL),
+    CaseSpec("nr_list_pdcch_k32_al2_e216_path1", NR_PDCCH, 32, 216, (-9.5,), 225, PASS, SI_RNTI,
+             path=1),
+    CaseSpec("nr_list_pdcch_k32_al2_e216_path2", NR_PDCCH, 32, 216, (-8.0,), 213, PASS, SI_RNTI,
+             path=2),
+    CaseSpec("nr_list_pdcch_k32_al2_e216_path3", NR_PDCCH, 32, 216, (-10.0,), 625, PASS, SI_RNTI,
+             path=3),
+    CaseSpec("nr_list_pdcch_k32_al2_e216_fail", NR_PDCCH, 32, 216, (-10.0,), 410, FAIL, SI_RNTI),
+    CaseSpec("nr_list_pdcch_k64_al4_e432_path2", NR_PDCCH, 64, 432, (-9.0,), 403, PASS, SI_RNTI,
+             path=2),
+    CaseSpec("nr_list_pdcch_k64_al4_e432_path3", NR_PDCCH, 64, 432, (-9.0,), 418, PASS, SI_RNTI,
+             path=3),
+    CaseSpec("nr_list_pdcch_k64_al4_e432_fail", NR_PDCCH, 64, 432, (-8.5,), 206, FAIL, SI_RNTI),
+    CaseSpec("nr_list_pdcch_k64_al8_e864_path1", NR_PDCCH, 64, 864, (-11.0,), 229, PASS, SI_RNTI,
+             path=1),
+    CaseSpec("nr_list_pdcch_k96_e432_path1", NR_PDCCH, 96, 432, (-6.0,), 213, PASS, C_RNTI, path=1),
+    CaseSpec("nr_list_pdcch_k96_e432_path2", NR_PDCCH, 96, 432, (-6.5,), 580, PASS, C_RNTI, path=2),
+    CaseSpec("nr_list_pdcch_k96_e432_fail", NR_PDCCH, 96, 432, (-7.0,), 207, FAIL, C_RNTI),
+    CaseSpec("nr_list_pbch_k96_e1728_path2", NR_PBCH, 96, 1728, (-13.0,), 201, PASS, path=2),
+    CaseSpec("nr_list_pbch_k96_e1728_path3", NR_PBCH, 96, 1728, (-13.5,), 564, PASS, path=3),
+    CaseSpec("nr_list_pbch_k96_e1728_fail", NR_PBCH, 96, 1728, (-13.0,), 204, FAIL),
 
     # nr hardware paths
     CaseSpec("nr_hwpath_shorten_k96_e200", NR_PBCH, 96, 200, (1.0,), 31, PASS,
@@ -160,6 +187,8 @@ def build_case(spec):
         raise ValueError("{}: verdict {} instead of {}".format(spec.name, result.verdict, spec.verdict))
     if result.verdict == PASS and result.bits != bits_value(bits):
         raise ValueError("{}: passed with wrong bits".format(spec.name))
+    if spec.path is not None and result.path != spec.path:
+        raise ValueError("{}: chosen path {} instead of {}".format(spec.name, result.path, spec.path))
     if spec.first_alone is not None and results[0].verdict != spec.first_alone:
         raise ValueError("{}: first transmission alone gives verdict {}".format(
             spec.name, results[0].verdict))
@@ -168,6 +197,14 @@ def build_case(spec):
                                              len(result.payload)))
     lines += [hex_word(word, 16) for word in result.payload]
     lines.append("unstalled {}".format(model.unstalled_cycles(spec.job_type, K)))
+
+    # lte slot words that the job defines: the received part of the buffer and the trellis copy
+    if not nr:
+        received = -(-cfg.fill_end // 8)
+        copy = model.lte_trellis_words(words, cfg, K)
+        lines.append("slot {}".format(received + len(copy)))
+        lines += ["{} {}".format(w, hex_word(words[w], 16)) for w in range(received)]
+        lines += ["{} {}".format(32 + w, hex_word(word, 16)) for w, word in enumerate(copy)]
     lines.append("end")
     return "\n".join(lines) + "\n", result
 

@@ -12,6 +12,8 @@ module lahti_bcd_tb;
   localparam logic [31:0] ID_VALUE = 32'h42434431;
   localparam real CFG_HALF_NS = 10.0;
   localparam real CFG_PHASE_NS = 3.3;
+  localparam longint CFG_PERIOD_PS = 20000;
+  localparam longint CFG_RISE_PS = 13300;
 
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
@@ -80,6 +82,7 @@ module lahti_bcd_tb;
 
   // failure reporting
   longint cycle = 0;
+  longint cfg_cycle = 0;
   bit failed = 1'b0;
 
   function automatic void fail(string message);
@@ -162,8 +165,10 @@ module lahti_bcd_tb;
         cycle++;
         at_clk = '{rst_n, res_valid, res_first, res_last, res_data, res_ready, scan_out};
       end
-      if (cfg_edge && !cfg_clk)
+      if (cfg_edge && !cfg_clk) begin
+        cfg_cycle++;
         at_cfg_clk = '{rst_n, cfg_rst_n, cfg_req, cfg_ack, cfg_rdata};
+      end
       if (clk_edge && clk) begin
         llr_valid = clk_drive.llr_valid;
         llr_data = clk_drive.llr_data;
@@ -221,6 +226,8 @@ module lahti_bcd_tb;
     int metric;
     logic [63:0] payload[$];
     int unstalled;
+    int slot_index[$];
+    logic [63:0] slot_words[$];
 
     function int block_first(int block);
       int first = 0;
@@ -270,9 +277,15 @@ module lahti_bcd_tb;
           c.beat_start.push_back(a[0]);
           c.beat_end.push_back(b[0]);
           c.beat_data.push_back(value[47:0]);
-        end else begin
+        end else if (state == 3) begin
           count = $sscanf(line, "%h", value);
           c.payload.push_back(value);
+        end else begin
+          count = $sscanf(line, "%d %h", a, value);
+          if (count != 2 || a < 0 || a > 63)
+            fail({"bad slot word line in ", path});
+          c.slot_index.push_back(a);
+          c.slot_words.push_back(value);
         end
         left--;
         continue;
@@ -298,13 +311,16 @@ module lahti_bcd_tb;
         state = 3;
       end else if (word == "unstalled") begin
         count = $sscanf(line, "%s %d", word, c.unstalled);
+      end else if (word == "slot") begin
+        count = $sscanf(line, "%s %d", word, left);
+        state = 4;
       end else if (word == "end") begin
         done = 1'b1;
       end
     end
     $fclose(fd);
     if (!done || c.k < 0 || c.unstalled < 0 || c.tx_cfg.size() == 0
-        || c.payload.size() != (c.k + 63) / 64)
+        || c.payload.size() != (c.k + 63) / 64 || (c.kind >= 2) != (c.slot_index.size() > 0))
       fail({"incomplete case file ", path});
     return c;
   endfunction
@@ -478,8 +494,17 @@ module lahti_bcd_tb;
   bit access_is_write = 1'b0;
   int accesses_since_reset = 0;
   bit port_busy = 1'b0;
+  bit hold_lines = 1'b0;
   int push_turn = 0;
   int next_ticket = 0;
+
+  // first edge at which a domain acts after its reset pin rises, 1 in test mode
+  int reset_edges = 3;
+
+  // cfg_clk edge numbers of the latest access, from the first sample of the request to the acknowledge
+  longint last_req_edge = 0;
+  longint last_ack_edge = 0;
+  longint core_release_edge = 0;
 
   // core domain reset tracking
   int core_since = 0;
@@ -764,10 +789,11 @@ module lahti_bcd_tb;
       core_since = 0;
     else if (core_since < 1000)
       core_since++;
-    core_sample_reset = !at_clk.rst_n || core_since <= 3;
-    core_accepts = at_clk.rst_n && core_since >= 3;
+    core_sample_reset = !at_clk.rst_n || core_since <= reset_edges;
+    core_accepts = at_clk.rst_n && core_since >= reset_edges;
 
-    if (at_clk.scan_out !== 8'h00)
+    // after scan insertion each bit shows its chain's last flop, so only an unknown value is wrong
+    if ($isunknown(at_clk.scan_out))
       fail($sformatf("scan_out is %02h", at_clk.scan_out));
 
     // result link
@@ -815,7 +841,7 @@ module lahti_bcd_tb;
       capture_beat(flight);
       beat_driven = 1'b0;
     end
-    if (armed_valid && at_clk.rst_n && core_since == 2) begin
+    if (armed_valid && at_clk.rst_n == (reset_edges > 1) && core_since == reset_edges - 1) begin
       if (cycle + 1 - last_capture < 4)
         fail("bench: armed beat too close to the previous beat");
       flight = armed_beat;
@@ -906,7 +932,7 @@ module lahti_bcd_tb;
     end
     core_quiet = sample.rst_n && core_high_edges > 4;
 
-    if ((!sample.cfg_rst_n || cfg_since <= 3)
+    if ((!sample.cfg_rst_n || cfg_since <= reset_edges)
         && (sample.cfg_ack !== 1'b0 || sample.cfg_rdata !== 32'h0))
       fail("cfg_ack or cfg_rdata not low while the configuration domain is in reset");
     if (sample.cfg_ack !== 1'b1 && sample.cfg_rdata !== 32'h0)
@@ -938,13 +964,24 @@ module lahti_bcd_tb;
   end
 
   // register port master
+  function automatic longint clk_half_ps();
+    return longint'(period_ns * 500.0);
+  endfunction
+
+  function automatic bit clear_of_edges(longint at_ps, longint first_ps, longint period_ps);
+    longint offset = (at_ps - first_ps) % period_ps;
+    if (offset < 0)
+      offset += period_ps;
+    return offset >= 1000 && offset <= period_ps - 1000;
+  endfunction
+
   function automatic logic [11:0] bank_address(int bank, int word, int half);
     return 12'h800 | 12'(bank << 10) | 12'(word << 1) | 12'(half);
   endfunction
 
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output longint req_at,
-                            output longint ack_at);
+                            output longint ack_at, input int reset_before = 0);
     int waited;
     int record = -1;
     access_t a;
@@ -952,10 +989,26 @@ module lahti_bcd_tb;
     while (port_busy)
       @(posedge cfg_clk);
     port_busy = 1'b1;
+
+    // optional configuration reset whose release edge also raises the request
+    if (reset_before > 0) begin
+      @(negedge cfg_clk);
+      cfg_rst_n = 1'b0;
+      repeat (reset_before - 1)
+        @(negedge cfg_clk);
+      while (!clear_of_edges(longint'($realtime * 1000.0) + CFG_PERIOD_PS, clk_half_ps(),
+                             2 * clk_half_ps()))
+        @(negedge cfg_clk);
+    end
     @(posedge cfg_clk);
     cfg_drive = '{1'b1, write, address, data};
     access_is_write = write;
     req_at = cycle;
+    last_req_edge = cfg_cycle + 1;
+    if (reset_before > 0) begin
+      @(negedge cfg_clk);
+      cfg_rst_n = 1'b1;
+    end
     if (address[11]) begin
       a.bank = address[10];
       a.req = cycle;
@@ -973,15 +1026,18 @@ module lahti_bcd_tb;
     end while (at_cfg_clk.cfg_ack !== 1'b1);
     read_data = at_cfg_clk.cfg_rdata;
     ack_at = cycle;
+    last_ack_edge = cfg_cycle;
     if (record >= 0)
       bank_accesses[record].ack = cycle;
     accesses_since_reset++;
 
     // once the acknowledge is seen the other request lines are free to change
     cfg_drive.cfg_req = 1'b0;
-    cfg_drive.cfg_write = random_next() % 2;
-    cfg_drive.cfg_addr = random_next() % 4096;
-    cfg_drive.cfg_wdata = random_next();
+    if (!hold_lines) begin
+      cfg_drive.cfg_write = random_next() % 2;
+      cfg_drive.cfg_addr = random_next() % 4096;
+      cfg_drive.cfg_wdata = random_next();
+    end
 
     waited = 0;
     do begin
@@ -1205,6 +1261,17 @@ module lahti_bcd_tb;
   endtask
 
   // resets
+  function automatic void arm_beat(int slot, logic [47:0] data);
+    armed_beat.slot = slot;
+    armed_beat.start = 1'b1;
+    armed_beat.last = 1'b0;
+    armed_beat.data = data;
+    armed_beat.gap = 4;
+    armed_beat.seq = beat_seq;
+    beat_seq++;
+    armed_valid = 1'b1;
+  endfunction
+
   task automatic pulse_core_reset(int low_cycles, bit arm, int arm_slot, logic [47:0] arm_data,
                                   bit at_once = 1'b0);
     if (!at_once)
@@ -1213,19 +1280,23 @@ module lahti_bcd_tb;
     repeat (low_cycles - 5)
       @(negedge clk);
     beat_hold = 1'b1;
-    repeat (5)
+    repeat (3)
       @(negedge clk);
-    if (arm) begin
-      armed_beat.slot = arm_slot;
-      armed_beat.start = 1'b1;
-      armed_beat.last = 1'b0;
-      armed_beat.data = arm_data;
-      armed_beat.gap = 4;
-      armed_beat.seq = beat_seq;
-      beat_seq++;
-      armed_valid = 1'b1;
-    end
+
+    // with the synchronizers bypassed the release must also keep clear of cfg_clk edges
+    while (reset_edges == 1 && !clear_of_edges(longint'($realtime * 1000.0) + 4 * clk_half_ps(),
+                                               CFG_RISE_PS, CFG_PERIOD_PS))
+      @(negedge clk);
+
+    // the armed beat is decided at the last edge before the first one that may accept it
+    @(negedge clk);
+    if (arm && reset_edges == 1)
+      arm_beat(arm_slot, arm_data);
+    @(negedge clk);
+    if (arm && reset_edges > 1)
+      arm_beat(arm_slot, arm_data);
     rst_n = 1'b1;
+    core_release_edge = cfg_cycle + 1;
     repeat (4)
       @(posedge clk);
     if (armed_valid)
@@ -1237,6 +1308,9 @@ module lahti_bcd_tb;
     @(negedge cfg_clk);
     cfg_rst_n = 1'b0;
     repeat (low_cycles)
+      @(negedge cfg_clk);
+    while (reset_edges == 1 && !clear_of_edges(longint'($realtime * 1000.0), clk_half_ps(),
+                                               2 * clk_half_ps()))
       @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
   endtask
@@ -1499,6 +1573,127 @@ module lahti_bcd_tb;
     wait_job(j);
     run_job(nr, 1, -1, j);
     wait_job(j);
+    reset_push_count();
+  endtask
+
+  // Descriptor pushes count the accesses the core carries out around a core reset. The pushed jobs
+  // name slots that get no data, so they wait until the next reset empties the queue.
+  task automatic reset_push_count();
+    logic [31:0] low = {3'b000, 9'd0, 7'd40, 2'd2, 3'd3, 8'd0};
+    int expected_jobs;
+
+    hold_lines = 1'b1;
+    for (int pending = 0; pending < 2; pending++)
+      for (int parity = 0; parity < 2; parity++) begin
+        pulse_core_reset(12, 1'b0, 0, '0);
+        reg_write(ADDR_DESC_LO, low);
+        reg_expect(ADDR_STATUS, 32'h0, 32'h0000_003f, "queue empty after a core reset");
+        if (parity == 0)
+          reg_expect(ADDR_ID, ID_VALUE, '1, "parity read");
+        reg_write(ADDR_DESC_HI, 32'h0);
+        if (accesses_since_reset % 2 != parity)
+          fail("bench: push parity wrong");
+        if (pending) begin
+          // the request is taken by the front end 2 ns before the reset, so it is still pending
+          fork
+            reg_write(ADDR_DESC_HI, 32'h0);
+            begin
+              while (!at_cfg_clk.cfg_req)
+                @(posedge cfg_clk);
+              #2;
+              pulse_core_reset(16, 1'b0, 0, '0, 1'b1);
+            end
+          join
+          expected_jobs = 1;
+        end else begin
+          pulse_core_reset(16, 1'b0, 0, '0);
+          expected_jobs = 0;
+        end
+        wait_cycles(20);
+        reg_expect(ADDR_STATUS, 32'(expected_jobs), 32'h0000_003f,
+                   $sformatf("jobs after a core reset (parity %0d, %s)", parity,
+                             pending ? "push pending" : "no request pending"));
+      end
+    pulse_core_reset(12, 1'b0, 0, '0);
+    hold_lines = 1'b0;
+  endtask
+
+  // a write that the master gives up when a configuration reset hits it, with other lines offered after
+  task automatic abandoned_write(input logic [11:0] address, input logic [31:0] data, input int delay,
+                                 input logic [11:0] decoy_address, input logic [31:0] decoy_data,
+                                 output bit acked);
+    while (port_busy)
+      @(posedge cfg_clk);
+    port_busy = 1'b1;
+    @(posedge cfg_clk);
+    cfg_drive = '{1'b1, 1'b1, address, data};
+    access_is_write = 1'b1;
+    @(posedge cfg_req);
+    repeat (delay)
+      @(negedge clk);
+    acked = cfg_ack === 1'b1;
+    cfg_rst_n = 1'b0;
+    @(posedge cfg_clk);
+    cfg_drive = '{1'b0, 1'b1, decoy_address, decoy_data};
+    repeat (3)
+      @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    repeat (4)
+      @(posedge cfg_clk);
+    port_busy = 1'b0;
+  endtask
+
+  // configuration reset swept across the core's handling of a write, one clk cycle per step
+  task automatic reset_sweep(bit bank_target);
+    logic [11:0] target;
+    logic [11:0] decoy;
+    logic [11:0] watched[$];
+    logic [31:0] known[logic [11:0]];
+    logic [31:0] value;
+    logic [31:0] data;
+    int landed = 0;
+    bit acked;
+
+    target = bank_target ? bank_address(1, 300, 0) : ADDR_SLOT_CFG + 12'd3;
+    watched = '{ADDR_SLOT_CFG, ADDR_SLOT_CFG + 12'd2, ADDR_SLOT_CFG + 12'd4, ADDR_DESC_LO,
+                bank_address(0, 0, 0), bank_address(0, 0, 1), bank_address(1, 0, 0),
+                bank_address(1, 0, 1), bank_address(1, 300, 0), bank_address(1, 300, 1),
+                bank_address(1, 301, 0), ADDR_SLOT_CFG + 12'd3};
+    foreach (watched[i]) begin
+      known[watched[i]] = 32'hc3a5_0000 ^ (32'(watched[i]) * 32'h0001_0f01);
+      reg_write(watched[i], known[watched[i]]);
+      if (watched[i] == ADDR_DESC_LO)
+        known[watched[i]] &= 32'h1fff_ffff;
+    end
+
+    for (int delay = 0; delay < 20; delay++) begin
+      value = 32'h6d00_0000 ^ (32'(delay) << 12) ^ (bank_target ? 32'h0000_0b5e : 32'h0000_1c47);
+      decoy = watched[delay % 8];
+      make_parity(delay % 2);
+      abandoned_write(target, value, delay, decoy, 32'h9e00_0000 | 32'(delay), acked);
+      reg_read(target, data);
+      if (data !== value && data !== known[target])
+        fail($sformatf("write cut by a configuration reset %0d cycles in: %03h reads %08h, expected %08h or %08h",
+                       delay, target, data, value, known[target]));
+      if (data === value)
+        landed++;
+      if (delay == 0 && data === value)
+        fail("write landed although the configuration reset came before its request was sampled");
+      known[target] = data;
+      foreach (watched[i])
+        if (watched[i] != target)
+          reg_expect(watched[i], known[watched[i]], '1,
+                     $sformatf("register untouched by a write cut %0d cycles in", delay));
+      if (acked)
+        break;
+    end
+    if (landed == 0)
+      fail("no write landed in the configuration reset sweep");
+    if (!bank_target)
+      slot_cfg_value[3] = known[target];
+    slot_cfg_value[0] = known[ADDR_SLOT_CFG];
+    slot_cfg_value[2] = known[ADDR_SLOT_CFG + 12'd2];
+    slot_cfg_value[4] = known[ADDR_SLOT_CFG + 12'd4];
   endtask
 
   // configuration reset in mid-traffic
@@ -1558,6 +1753,9 @@ module lahti_bcd_tb;
     for (int i = 0; i < lte.tx_beats[0]; i++)
       void'(queue_beat(6, lte.beat_start[i], lte.beat_end[i], lte.beat_data[i], 4));
     wait_job(second);
+
+    reset_sweep(1'b0);
+    reset_sweep(1'b1);
   endtask
 
   // result link held off
@@ -1592,6 +1790,57 @@ module lahti_bcd_tb;
     wait_job(j);
     run_job(nr, 0, -1, j);
     wait_job(j);
+    abort_behind_full_link();
+  endtask
+
+  // abort of a head job that waits for its data while the output buffer and packet register are full
+  task automatic abort_behind_full_link();
+    bench_case lte = largest_case(1'b1);
+    bench_case waiting = find_case(3, 1, 0, 0);
+    job_entry j;
+    logic [31:0] data;
+    int waited = 0;
+    int last_seq = -1;
+    int packets_before = packets_done;
+
+    if (lte.payload.size() != 1)
+      fail("bench: the largest LTE case does not fill the buffer with two packets");
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 3; i++)
+      launch_job(lte, 4 + i);
+    do begin
+      wait_cycles(100);
+      reg_read(ADDR_STATUS, data);
+      waited += 100;
+      if (waited > 20000)
+        fail("three jobs not handed to the result unit");
+    end while (push_turn < next_ticket || data[3:0] != 0);
+    if (packets_done != packets_before || at_clk.res_valid !== 1'b1)
+      fail("result link held off but no word offered or a word was taken");
+
+    j = new_job(waiting, 1);
+    slot_busy[1] = 1'b1;
+    write_slot_cfg(1, waiting.tx_cfg[0]);
+    slot_job[1] = j;
+    push_job(j, -1);
+    reg_expect(ADDR_STATUS, 32'h1, 32'h00ff_ff3f, "head job waiting for its data");
+    j.aborted = 1'b1;
+    j.abort_req = cycle;
+    reg_write(ADDR_CONTROL, 32'h1);
+    j.abort_ack = cycle;
+    wait_cycles(300);
+    ready_mode = READY_HIGH;
+    wait_job(j);
+    reg_expect(ADDR_STATUS, 32'h0, 32'h00ff_ffff, "aborted job removed");
+
+    // the data arrive after the abort, lock the slot and start nothing
+    for (int i = 0; i < waiting.tx_beats[0]; i++)
+      last_seq = queue_beat(1, waiting.beat_start[i], waiting.beat_end[i], waiting.beat_data[i], 4);
+    while (beat_done_seq < last_seq)
+      @(posedge clk);
+    wait_cycles(waiting.unstalled + 200);
+    reg_expect(ADDR_STATUS, 32'h0002_0200, 32'h00ff_ffff, "slot of the aborted job");
+    unlock_slot(1);
   endtask
 
   // job queue, aborts, discards and the register map
@@ -1785,11 +2034,175 @@ module lahti_bcd_tb;
     wait_idle(100000);
   endtask
 
+  // lanes of an LTE slot word that the interface defines
+  function automatic logic [63:0] lte_word_mask(int k, int word);
+    logic [63:0] mask = '1;
+    if (word >= 32) begin
+      mask[31:24] = 8'h00;
+      mask[63:56] = 8'h00;
+      if (k % 2 && word == 32 + k / 2)
+        mask[63:32] = '0;
+    end
+    return mask;
+  endfunction
+
+  localparam int SAMPLED_WORDS[4] = '{0, 31, 32, 63};
+
+  function automatic logic [63:0] fence_value(int bank, int word);
+    return 64'h5e5e_0f0f_a1a1_3c3c ^ (64'(bank * 512 + word) * 64'h0001_0003_0005_0007);
+  endfunction
+
+  // an LTE job must write its slot only with the trellis copy, and nothing else in its bank
+  task automatic lte_memory_job(bench_case c, int slot);
+    int bank = slot / 4;
+    int base = 64 * (slot % 4);
+    int others[$];
+    logic [63:0] expected_word[64];
+    logic [63:0] mask[64];
+    bit defined[64];
+    logic [31:0] data;
+    job_entry j;
+
+    for (int w = 0; w < 64; w++) begin
+      defined[w] = 1'b0;
+      mask[w] = '1;
+    end
+    foreach (c.slot_index[i]) begin
+      defined[c.slot_index[i]] = 1'b1;
+      expected_word[c.slot_index[i]] = c.slot_words[i];
+      mask[c.slot_index[i]] = lte_word_mask(c.k, c.slot_index[i]);
+    end
+
+    // fences in the words the job leaves alone, in its own slot and sampled in the rest of the bank
+    for (int w = 0; w < 64; w++)
+      if (!defined[w]) begin
+        expected_word[w] = fence_value(bank, base + w);
+        write_bank_word(bank, base + w, expected_word[w]);
+      end
+    for (int s = 0; s < 4; s++)
+      if (s != slot % 4)
+        foreach (SAMPLED_WORDS[k])
+          others.push_back(64 * s + SAMPLED_WORDS[k]);
+    others.push_back(256);
+    others.push_back(383);
+    others.push_back(511);
+    foreach (others[i])
+      write_bank_word(bank, others[i], fence_value(bank, others[i]));
+
+    run_job(c, slot, -1, j);
+    wait_job(j);
+
+    for (int w = 0; w < 64; w++)
+      for (int half = 0; half < 2; half++) begin
+        reg_read(bank_address(bank, base + w, half), data);
+        if ((data & mask[w][32 * half +: 32]) !== (expected_word[w][32 * half +: 32] & mask[w][32 * half +: 32]))
+          fail($sformatf("%s on slot %0d: slot word %0d half %0d reads %08h, expected %08h (mask %08h, %s)",
+                         c.name, slot, w, half, data, expected_word[w][32 * half +: 32],
+                         mask[w][32 * half +: 32],
+                         !defined[w] ? "untouched" : w >= 32 ? "trellis copy" : "circular buffer"));
+      end
+    foreach (others[i])
+      expect_bank_word(bank, others[i], fence_value(bank, others[i]),
+                       $sformatf("bank %0d word %0d outside the slot of an LTE job", bank, others[i]));
+  endtask
+
+  task automatic test_lte_memory();
+    int slots[$] = '{5, 2, 7};
+    bench_case chosen[$];
+    bit seen;
+
+    // LTE cases with different slot configurations, the longest first
+    chosen.push_back(largest_case(1'b1));
+    foreach (cases[i]) begin
+      seen = 1'b0;
+      foreach (chosen[k])
+        if (chosen[k].tx_cfg[0] == cases[i].tx_cfg[0])
+          seen = 1'b1;
+      if (cases[i].kind >= 2 && cases[i].tx_cfg.size() == 1 && !seen && chosen.size() < slots.size())
+        chosen.push_back(cases[i]);
+    end
+    foreach (chosen[i])
+      lte_memory_job(chosen[i], slots[i]);
+  endtask
+
+  // test mode, where both domains act at the first edge after their reset pin rises
+  task automatic test_test_mode();
+    bench_case nr = find_case(1, 1, 0, 0);
+    bench_case lte = find_case(3, 1, 0, 0);
+    job_entry j;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [63:0] pattern = 64'h3c5a_9617_e2d4_0b88;
+    longint req_at;
+    longint ack_at;
+    int latency;
+    int fastest = 1000;
+    int slowest = 0;
+
+    // access time in cfg_clk edges with both domains running
+    for (int i = 0; i < 8; i++) begin
+      if (i % 2)
+        reg_expect(ADDR_ID, ID_VALUE, '1, "ID in test mode");
+      else
+        write_slot_cfg(i / 2, 32'h0a50_0400 | 32'(i));
+      latency = int'(last_ack_edge - last_req_edge);
+      if (latency < fastest)
+        fastest = latency;
+      if (latency > slowest)
+        slowest = latency;
+    end
+    if (slowest > fastest + 1)
+      fail($sformatf("access time spreads from %0d to %0d cfg_clk edges", fastest, slowest));
+
+    // configuration reset released together with a raised request, taken at the first edge
+    for (int i = 0; i < 3; i++) begin
+      value = 32'h8c30_1000 | 32'(i * 8 + 5);
+      reg_access(1'b1, ADDR_SLOT_CFG + 12'(i), value, data, req_at, ack_at, 2 + i);
+      slot_cfg_value[i] = value;
+      latency = int'(last_ack_edge - last_req_edge);
+      if (latency > fastest + 1)
+        fail($sformatf("request raised at the configuration reset release acknowledged after %0d edges, expected at most %0d",
+                       latency, fastest + 1));
+      reg_expect(ADDR_SLOT_CFG + 12'(i), value, '1, "write taken at the release edge");
+    end
+
+    // core reset with a request pending, a beat during the reset and one in the first cycle after it
+    write_bank_word(1, 128, pattern);
+    for (int i = 0; i < 2; i++) begin
+      value = 32'h4a07_2000 | 32'(i);
+      make_parity(i);
+      fork
+        pulse_core_reset(24 + 3 * i, 1'b1, 2, 48'h5a3_c61_0f9_2d7 ^ 48'(i), 1'b0);
+        begin
+          wait_cycles(3);
+          void'(queue_beat(6, 1'b1, 1'b0, 48'h2e1_7b4_c08_953, 4));
+          write_slot_cfg(5, value);
+        end
+      join
+      latency = int'(last_ack_edge - core_release_edge);
+      if (latency > fastest + 1)
+        fail($sformatf("request pending across a core reset acknowledged %0d edges after the release, expected at most %0d",
+                       latency, fastest + 1));
+      reg_expect(ADDR_SLOT_CFG + 12'd5, value, '1, "write pending across a core reset");
+      reg_expect(ADDR_SLOT_CFG, 32'h0, '1, "slot configuration after a core reset");
+      expect_bank_word(0, 128, sign_extend_beat(48'h5a3_c61_0f9_2d7 ^ 48'(i)),
+                       "beat in the first cycle after the core reset");
+      expect_bank_word(1, 128, pattern, "beat during the core reset");
+      reg_expect(ADDR_STATUS, 32'h0, 32'h00ff_ffff, "status after a core reset");
+    end
+
+    // decoding is unchanged
+    run_job(lte, 4, -1, j);
+    wait_job(j);
+    run_job(nr, 1, -1, j);
+    wait_job(j);
+  endtask
+
   // watchdog
   initial begin
     string name;
     if ($value$plusargs("test=%s", name) && name == "workload")
-      timeout_us = 1000;
+      timeout_us = 2000;
     void'($value$plusargs("timeout_us=%d", timeout_us));
     for (int elapsed = 0; clocks_on; elapsed++) begin
       if (elapsed >= timeout_us)
@@ -1810,6 +2223,10 @@ module lahti_bcd_tb;
     for (int s = 0; s < 8; s++)
       end_capture[s] = -100;
     load_cases();
+    if (test_name == "test_mode") begin
+      scan_mode = 1'b1;
+      reset_edges = 1;
+    end
     bench_init();
     case (test_name)
       "workload": test_workload();
@@ -1820,6 +2237,8 @@ module lahti_bcd_tb;
       "backpressure": test_backpressure();
       "queue": test_queue();
       "random": test_random();
+      "test_mode": test_test_mode();
+      "lte_memory": test_lte_memory();
       default: fail({"unknown test ", test_name});
     endcase
     final_checks();

@@ -258,6 +258,22 @@ def test_viterbi_matches_unbounded_metrics(seed, span):
     assert model.viterbi_decode(triples, K, 0).bits == decoded
 
 
+@pytest.mark.parametrize("K", [40, 43, 64])
+def test_lte_trellis_copy_holds_coded_bits(K):
+    rng = random.Random(K)
+    bits = model.lte_attach_crc(model.random_bits(K - 16, rng), 0)
+    cfg = model.lte_slot_config(K, 3 * K)
+    llrs = [-20 if bit else 20 for bit in model.lte_encode(bits, 3 * K)]
+    words = model.ingest([0] * 64, cfg, model.make_beats(llrs, cfg.lap_length))
+    copy = model.lte_trellis_words(words, cfg, K)
+    streams = model.conv_encode(bits)
+    assert len(copy) == (K + 1) // 2
+    for t in range(K):
+        for i in range(3):
+            assert model.lane(copy[t // 2], 4 * (t % 2) + i) == (-20 if streams[i][t] else 20)
+    assert all(model.lane(word, 3) == 0 and model.lane(word, 7) == 0 for word in copy)
+
+
 @pytest.mark.parametrize("K, E", [(40, 480), (43, 72), (43, 144), (64, 288)])
 def test_lte_round_trip(K, E):
     bits, syndrome, words, cfg = lte_job(K, E, 0x5555, 4.0, K + E)
