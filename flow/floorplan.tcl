@@ -60,7 +60,7 @@ set east_x [expr {$core_right - [macro_width u_path_mem0*]}]
 set bank0_y [expr {$core_top - [macro_height u_llr_bank0*]}]
 set survivor_y [expr {$bank0_y - $survivor_gap - [macro_height u_survivor*]}]
 put_macro u_llr_bank0* $core_left $bank0_y R0
-put_macro u_survivor* $core_left $survivor_y R0
+put_macro u_survivor* [expr {$core_left + $survivor_west_channel}] $survivor_y R0
 put_macro u_llr_bank1* $core_left $core_bottom MX
 
 # east column: two path memories in each corner, each pair facing across its own channel
@@ -69,8 +69,8 @@ set path_mem0_y [expr {$core_top - $path_height}]
 set path_mem1_y [expr {$path_mem0_y - $channel_height - $path_height}]
 set path_mem2_y [expr {$core_bottom + $path_height + $channel_height}]
 put_macro u_path_mem0* $east_x $path_mem0_y R0
-put_macro u_path_mem1* $east_x $path_mem1_y R0
-put_macro u_path_mem2* $east_x $path_mem2_y MX
+put_macro u_path_mem1* [expr {$east_x - $path_mem_east_channel}] $path_mem1_y R0
+put_macro u_path_mem2* [expr {$east_x - $path_mem_east_channel}] $path_mem2_y MX
 put_macro u_path_mem3* $east_x $core_bottom MX
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -4,7 +4,9 @@ open_stage 5_cts {slow fast}
 unset_case_analysis [get_ports scan_en]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+foreach {layer adjustment} $routing_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_placement_padding -global -left $place_padding -right $place_padding
 
 global_route -congestion_report_file $build_dir/congestion.rpt

@@ -25,6 +25,9 @@ set core_margin 7.56
 set macro_halo 20.0
 set channel_height 80.0
 set survivor_gap 200.0
+# channels beside the inner macros of each column for the wires that run past them along the die edge
+set survivor_west_channel 20.0
+set path_mem_east_channel 20.0
 
 # pins
 set west_pins {clk rst_n llr_*}
@@ -74,7 +77,8 @@ set hold_margin 0.1
 # routing
 set signal_layers Metal1-Metal5
 set clock_layers Metal3-Metal5
-set routing_adjustment 0.3
+# the upper layers carry the long runs past the macros, so they keep more of their tracks
+set routing_adjustment {Metal1 0.3 Metal2 0.2 Metal3 0.2 Metal4 0.15 Metal5 0.15}
 set antenna_margin 30
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 

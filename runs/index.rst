@@ -26,3 +26,23 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - not run
      - 854,938 (32 units)
      - ``r01_first_synthesis.rst``
+   * - R02
+     - ``6954156``
+     - routed, GDS and views
+     - +0.21
+     - 0.00
+     - +0.10
+     - 361 tracks at global route
+     - 0 (router)
+     - 854,331 after synthesis, 60.6% utilization after the tree
+     - ``r02_first_layout.rst``
+   * - R03
+     - ``6954156``
+     - routed, GDS and views
+     - +0.32
+     - 0.00
+     - +0.10
+     - 7 tracks before detailed routing
+     - 0 (router)
+     - 60.5% utilization after the tree
+     - ``r03_routing_overflow.rst``

@@ -188,10 +188,12 @@ def check_macros(design, settings, sizes, checker, core):
         for value in (x0, y0):
             if abs(round(value / MANUFACTURING_GRID) * MANUFACTURING_GRID - value) > 1e-6:
                 checker.fail(f"{instance}: origin ({x0}, {y0}) is off the manufacturing grid")
-        if column == "west" and abs(x0 - left) > TOLERANCE:
-            checker.fail(f"{instance}: west edge at {x0:.2f}, core edge at {left:.2f}")
-        if column == "east" and abs(x1 - right) > TOLERANCE:
-            checker.fail(f"{instance}: east edge at {x1:.2f}, core edge at {right:.2f}")
+        west_offset = float(settings.get("survivor_west_channel", 0)) if instance == "u_survivor" else 0.0
+        if column == "west" and abs(x0 - left - west_offset) > TOLERANCE:
+            checker.fail(f"{instance}: west edge at {x0:.2f}, expected {left + west_offset:.2f}")
+        east_offset = float(settings.get("path_mem_east_channel", 0)) if instance in ("u_path_mem1", "u_path_mem2") else 0.0
+        if column == "east" and abs(x1 - right + east_offset) > TOLERANCE:
+            checker.fail(f"{instance}: east edge at {x1:.2f}, expected {right - east_offset:.2f}")
         if corner == "top" and abs(y1 - top) > TOLERANCE:
             checker.fail(f"{instance}: top at {y1:.2f}, core top at {top:.2f}")
         if corner == "bottom" and abs(y0 - bottom) > TOLERANCE:
