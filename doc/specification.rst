@@ -291,7 +291,7 @@ The SRAMs have all their signal pins on one long edge, on Metal2, the south edge
    * - ``u_survivor``
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - 784.48 x 118.78
-     - 7.68, 676.80
+     - 27.68, 676.80
      - R0
      - south, into the Viterbi band
    * - ``u_llr_bank1``
@@ -309,13 +309,13 @@ The SRAMs have all their signal pins on one long edge, on Metal2, the south edge
    * - ``u_path_mem1``
      - RM_IHPSG13_1P_64x64_c2_bm_bist
      - 784.48 x 64.36
-     - 1596.80, 978.20
+     - 1576.80, 978.20
      - R0
      - south, into the east band
    * - ``u_path_mem2``
      - RM_IHPSG13_1P_64x64_c2_bm_bist
      - 784.48 x 64.36
-     - 1596.80, 151.92
+     - 1576.80, 151.92
      - MX
      - north, into the east band
    * - ``u_path_mem3``
@@ -325,7 +325,7 @@ The SRAMs have all their signal pins on one long edge, on Metal2, the south edge
      - MX
      - north, into its channel
 
-The macro instances are ``u_macro`` inside each wrapper. The corners follow from the outline and three chosen distances: a halo of 20 um around each macro, channels of 80 um between path memories 0 and 1 and between 2 and 3, which hold the registers of the outer memories, and a gap of 200 um between the survivor memory and bank 0 for the ingest band. The bands that follow are derived.
+The macro instances are ``u_macro`` inside each wrapper. The corners follow from the outline and three chosen distances: a halo of 20 um around each macro, channels of 80 um between path memories 0 and 1 and between 2 and 3, which hold the registers of the outer memories, and a gap of 200 um between the survivor memory and bank 0 for the ingest band. The survivor memory sits 20 um east of the core edge, and path memories 1 and 2 sit 20 um west of it, so that wires can pass between these inner macros and the die edge (run R03 in ``runs/``). The bands that follow are derived.
 
 .. list-table::
    :header-rows: 1
