@@ -170,12 +170,12 @@ unit:
 	$(MAKE) unit-viterbi
 	$(MAKE) unit-top
 
-# continuous integration: model, benches, the sign-off bench checks with mutants, and the flow through global placement
+# continuous integration: model, benches, the sign-off bench checks with coverage and mutants, and the flow through global placement
 ci:
 	$(MAKE) model-test
 	$(MAKE) unit
 	$(MAKE) bench
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) ci-flow
 
 clean:

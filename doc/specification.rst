@@ -548,3 +548,26 @@ The chains are stitched by location after global placement. Chains 0 to 6 take t
      - 82
 
 These lengths are from ``make check`` on the placed design of the frozen outline, 8,370 scan flops in all. In shift mode ``scan_en`` opens all clock gates and ``scan_mode`` bypasses the reset synchronizers. The SRAMs are not in the chains. Their BIST ports are tied inactive and ``A_DLY`` is tied high in the wrappers.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``6954156``, the last change to ``rtl/`` (``ACS_UNITS`` set to 32). The first whole sign-off runs found no fault in the RTL: the equivalence and RTL comparisons, structure, size and the bench passed, and the gate-simulation failure that they showed came from a testbench check of ``scan_out``, which was changed in the bench. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, written in its commit and in ``runs/``, and coverage is part of continuous integration.
+
+The outline is frozen with the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - die
+     - 2388.96
+     - 1194.48
+     - 2,853,564.94
+   * - core
+     - 2373.60
+     - 1179.36
+     - 2,799,328.90
