@@ -38,6 +38,8 @@ def read_case(path):
             words = int(fields[4])
             case["payload"] = [int(f[0], 16) for f in lines[index:index + words]]
             index += words
+        elif fields[0] == "slot":
+            index += int(fields[1])
         elif fields[0] == "unstalled":
             case["unstalled"] = int(fields[1])
         elif fields[0] == "end":
