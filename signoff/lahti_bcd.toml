@@ -29,3 +29,28 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.req_toggle", "u_cfg_port.ack_toggle"]
+reason = "request and acknowledge toggles of the register port's handshake, each through a two-flop bcd_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "both reset pins assert asynchronously and are released only through bcd_reset_sync chains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.held_write", "u_cfg_port.held_addr", "u_cfg_port.held_wdata"]
+reason = "the request is held stable in cfg_clk and taken in clk only after the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.rdata_hold"]
+reason = "read data are held stable in clk and taken in cfg_clk only after the synchronized acknowledge toggle changes"
+
+[decks]
+# over 10,000 cells the kit's extra rules are left out, as at a release
+extra_rules = false
