@@ -46,3 +46,13 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - 0 (router)
      - 60.5% utilization after the tree
      - ``r03_routing_overflow.rst``
+   * - R04
+     - ``531d9a3``
+     - whole sign-off: SIGNOFF PASS, own clock check missed
+     - +0.170
+     - 0.00
+     - +0.056
+     - 7 tracks before detailed routing
+     - 0 (DRC deck and router)
+     - 1,098,055 placed
+     - ``r04_first_signoff.rst``
