@@ -21,19 +21,21 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-# the tree balances the banks apart from their capture flops, so a bank clock pin that comes early is
-# delayed by buffers until it lies within reach of them
+# the tree balances the macros apart from the flops that capture their data, and leaves their clock pins
+# early, so each macro clock pin is delayed by buffers until the latest of its capture flops is within reach
 source scripts/clock_report.tcl
-foreach bank {u_llr_bank0 u_llr_bank1} {
-  set macro [[block] findInst $bank.u_macro]
-  set clock_pin [get_pins $bank.u_macro/A_CLK]
+set macro_names [lsort [lmap inst [[block] getInsts] { if {[[$inst getMaster] isBlock]} { $inst getName } else { continue } }]]
+foreach macro_name $macro_names {
+  set macro [[block] findInst $macro_name]
+  set clock_pin [get_pins $macro_name/A_CLK]
   set flops [capture_flops $macro]
-  for {set step 0} {$step < 6} {incr step} {
+  for {set step 0} {$step < 8} {incr step} {
     set arrivals [lmap flop $flops { late_arrival [get_pins $flop/CLK] }]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    if {$mean - [late_arrival $clock_pin] < $bank_skew_target} break
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    if {$latest - [late_arrival $clock_pin] < $bank_skew_target} break
+    set name [string map {. _} $macro_name]
     insert_buffer -load_pins $clock_pin -buffer_cell $bank_delay_buffer \
-      -buffer_name ${bank}_clock_delay -net_name ${bank}_clock_delay
+      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
     estimate_parasitics -placement
   }
 }
