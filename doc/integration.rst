@@ -82,7 +82,7 @@ There are 223 signal pins. Every input is modelled as driven by ``sg13g2_buf_2``
 Clocks and port timing
 ----------------------
 
-The chip must balance the demodulator's and the mailbox's clocks to the block's insertion delay on ``clk``. In the first run through routing (``make cts``, on an earlier outline of 2404.08 x 1202.04 um) this was 2.36 ns with 0.49 ns skew, against the caps of 2.7 ns and 0.6 ns. The figure will be restated from the sign-off run of the frozen outline. ``cfg_clk`` drives only the front end of the register port, and its tree is short.
+The chip must balance the demodulator's and the mailbox's clocks to the block's insertion delay on ``clk``. On the routed layout of run R05 (commit ``da1f8a3``, extracted parasitics) the mean insertion delay is 2.360 ns at the slow corner, 1.508 ns typical and 1.005 ns fast, with a maximum of 2.610 ns and a skew of 0.415 ns at the slow corner, against the caps of 2.7 ns and 0.6 ns. The Liberty views carry the same latency. ``cfg_clk`` drives only the front end of the register port, and its tree is short.
 
 The port budgets are the delays allowed outside the block, counted from the mean clock arrival at the block's registers. The chip may take up to 3.3 ns to the ``llr_*`` inputs and 4.1 ns at ``res_*`` in both directions on ``clk``, and 8.0 ns at ``cfg_*`` in both directions on ``cfg_clk``. The scan inputs allow 3.3 ns and the scan outputs 4.1 ns against their chain's clock. The block closes its own paths in the rest of the period, and the specification's section *Port budgets* lists every port.
 
@@ -119,4 +119,4 @@ The static IR drop limit is 3 % of the supply on each rail, and it is shared bet
 Status
 ------
 
-The block is not signed off. No whole sign-off run has passed yet, and DRC, LVS, IR drop and power had not been run when this was written. The frozen outline has been placed and checked (``make check``) and its placed netlist has been proved equal to the RTL with ``scan_en`` held low (``make equivalence``), but the routed netlist has not been proved. The views in ``build/flow/views/`` were last written from the first run through routing, on the earlier outline, and must be rebuilt with ``make views`` once the frozen outline is routed. In that run the layout tool's timing after extraction gave +0.18 ns worst setup slack and +0.13 ns worst hold slack.
+The whole sign-off run R05 (``runs/``, layout of commit ``da1f8a3``) ended in SIGNOFF PASS, and the project's own checks (scan shift, unknown values after reset, clock insertion delay and skew, bank clock skew, starting utilization) passed on the same layout. DRC ran the kit's main rules only, without its extra and density rules, and the SRAM macros are black boxes to DRC and LVS. In that run the worst setup slack was +0.116 ns (slow corner) and the worst hold slack +0.058 ns (fast corner), and the static IR drop was 0.046 % on the workload. The views in ``build/flow/views/`` are written by ``make views`` from the same routed layout.

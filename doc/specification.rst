@@ -429,7 +429,29 @@ Clock gates are ``sg13g2_slgcp_1`` behind ``bcd_clock_gate`` (87 in the synthesi
 Clock tree
 ~~~~~~~~~~
 
-The insertion delay on ``clk`` is capped at 2.7 ns and its skew at 0.6 ns, registers and macro clock pins alike, because the demodulator and the mailbox balance their clocks to the same latency. The tree is built from ``sg13g2_buf_16`` at the root and ``sg13g2_buf_2`` to ``sg13g2_buf_8`` below it, with clusters of at most eight sinks within 60 um and a skew target of 0.4 ns. ``scripts/clock_report.tcl`` checks both caps and the bank skew below. In the first run through routing, which used an earlier outline of 2404.08 x 1202.04 um, the clock-tree stage (``make cts``) gave 2.36 ns insertion delay and 0.49 ns skew on ``clk``.
+The insertion delay on ``clk`` is capped at 2.7 ns and its skew at 0.6 ns, registers and macro clock pins alike, because the demodulator and the mailbox balance their clocks to the same latency. The tree is built from ``sg13g2_buf_16`` at the root and ``sg13g2_buf_2`` to ``sg13g2_buf_8`` below it, with clusters of at most eight sinks within 60 um and a skew target of 0.4 ns. The tree builder balances the seven SRAM clock pins apart from the registers and leaves them early, so the clock-tree stage then delays each macro clock pin with ``sg13g2_buf_1`` cells until the latest of the flops that capture its data is within 0.08 ns. Without that step the survivor memory's pin arrived 0.26 ns before the earliest register after routing and the skew reached 0.706 ns (run R04). ``scripts/clock_report.tcl`` checks both caps and the bank skew below on the extracted routed layout (``make clock-report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay, max and mean (ns)
+     - Skew (ns)
+     - Bank 0 and bank 1 gap (ns)
+   * - slow 1.08 V, 125 C
+     - 2.610, 2.360
+     - 0.415
+     - 0.059, 0.102
+   * - typical 1.2 V, 25 C
+     - 1.717, 1.508
+     - 0.319
+     - 0.041, 0.105
+   * - fast 1.32 V, -40 C
+     - 1.180, 1.005
+     - 0.251
+     - 0.017, 0.090
+
+The figures are from the layout of commit ``da1f8a3`` (run R05 in ``runs/``), with the 1.05 late derate on the clock network.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -486,7 +508,7 @@ Margins
 
 The one-cycle budgets below are taken at the slow corner (1.08 V, 125 C) with the late derate on the data path, the setup uncertainty and a capture-flop setup of 0.3 ns.
 
-*512x64 read.* The banks' clock-to-data time is 6.4 to 6.7 ns, so ``8.138 - 1.05 x 6.7 - 0.25 - 0.3 = 0.55 ns`` remain for wire and skew. Each bank output therefore goes straight into a capture register, and each bank's clock pin and its 128 capture flops are held within 0.2 ns of each other. The clock-tree stage delays a bank clock pin that arrives early with ``sg13g2_buf_1`` cells until it lies within 0.08 ns of its capture flops' mean arrival. In the first run through routing the worst gaps were 0.060 ns (bank 0) and 0.118 ns (bank 1).
+*512x64 read.* The banks' clock-to-data time is 6.4 to 6.7 ns, so ``8.138 - 1.05 x 6.7 - 0.25 - 0.3 = 0.55 ns`` remain for wire and skew. Each bank output therefore goes straight into a capture register, and each bank's clock pin and its 128 capture flops are held within 0.2 ns of each other. The clock-tree stage delays each bank clock pin with ``sg13g2_buf_1`` cells until its latest capture flop is within 0.08 ns, and the routed layout of run R05 gives worst gaps of 0.059 ns (bank 0) and 0.102 ns (bank 1) at the slow corner.
 
 *64x64 and 256x64 read.* The clock-to-data time is 5.15 to 5.46 ns, which leaves ``8.138 - 1.05 x 5.46 - 0.25 - 0.3 = 1.9 ns``. These outputs also go straight into capture registers.
 

@@ -56,3 +56,23 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - 0 (DRC deck and router)
      - 1,098,055 placed
      - ``r04_first_signoff.rst``
+   * - R05
+     - ``da1f8a3``
+     - whole sign-off: SIGNOFF PASS, own checks pass
+     - +0.116
+     - 0.00
+     - +0.058
+     - 2 tracks before detailed routing
+     - 0 (DRC deck and router)
+     - 1,105,665 placed
+     - ``r05_macro_clock_pins.rst``
+   * - R06
+     - ``da1f8a3``
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS, own checks pass
+     - +0.116
+     - 0.00
+     - +0.058
+     - 2 tracks before detailed routing
+     - 0 (DRC deck and router)
+     - 1,105,665 placed
+     - ``r06_clean_rebuild.rst``

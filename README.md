@@ -4,37 +4,37 @@ Lahti-BCD is the broadcast channel decoder bank of a small-cell network-listen c
 
 ![Routed layout of lahti_bcd, 2388.96 x 1194.48 um](doc/layout.png)
 
-The picture is the routed layout at 3 um a pixel, made by `make doc/layout.png`. The LLR banks and the survivor memory form the west column, the four path memories the east column, and the polar core fills the middle.
+The picture is the routed layout of run R05 at 3 um a pixel, made by `make doc/layout.png`. The LLR banks and the survivor memory form the west column, the four path memories the east column, and the polar core fills the middle.
 
 ## Status
 
-**Not signed off.** The last whole sign-off run (R04 in `runs/`, on the layout of commit `531d9a3`) ended in SIGNOFF PASS with 29 checks passed, but the project's own clock check missed on the routed layout: the skew on `clk` and the clock-to-capture gap of LLR bank 1 are over their limits at the slow corner. That miss stands in `signoff/pending` with its figures, and the macro is not signed off until it is closed. DRC ran without the kit's extra and density rules.
+**Signed off.** The whole sign-off run R05 (in `runs/`, on the layout of commit `da1f8a3`) ended in SIGNOFF PASS with 29 checks passed, and the project's own checks (`make signoff-scripts`) passed on the same layout. Nothing stands in a pending list. DRC ran the kit's main rules only, without its extra and density rules, which the sign-off command leaves out above 10,000 cells, and the SRAM macros are black boxes to DRC and LVS. `make signoff` from a clean checkout of the same commit (R06) rebuilt every result and repeated those figures exactly, with SIGNOFF PASS and all own checks passing, so the macro is signed off at the specification's figures in the frozen outline.
 
-The RTL is frozen at commit `6954156` (see *RTL freeze* below). The figures below come from run R04 on commit `531d9a3` unless a row names another run.
+The RTL is frozen at commit `6954156` (see *RTL freeze* below). The figures below come from run R05 on commit `da1f8a3` unless a row names another run.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock 122.88 MHz, setup at 1.08 V, 125 C with 5% OCV | 8.138 ns, slack >= 0 | +0.170 ns worst setup slack (func, slow) | R04 |
-| Hold at the slow and fast corners | slack >= 0 | +0.231 ns slow, +0.056 ns fast | R04 |
-| Configuration clock 50 MHz, asynchronous | 20 ns, bounded crossing | timed, crossings listed and passing | R04 |
-| Scan shift at 25 MHz | 40 ns | +0.627 ns setup, +0.056 ns hold (shift mode) | R04 |
-| Uncertainty | 0.25 ns setup, 0.05 ns hold | in the SDC, sdc check passes | R04 |
-| Core insertion delay | <= 2.7 ns | 2.683 ns at slow, 1.767 ns typical, 1.226 ns fast | R04, `make clock-report` |
-| Core clock skew | <= 0.6 ns | **0.706 ns at slow (missed)**, 0.484 ns typical, 0.350 ns fast | R04, `make clock-report` |
-| Bank clock pin to its capture flops | <= 0.2 ns | bank 0 0.052 ns, **bank 1 0.341 ns at slow (missed)** | R04, `make clock-report` |
-| Input delay on `llr_*` | 3.3 ns | constrained from the mean clock arrival, met | R04 |
-| Input and output delay on `res_*` | 4.1 ns | constrained, met | R04 |
-| Input and output delay on `cfg_*` | 8 ns | constrained, met | R04 |
+| Core clock 122.88 MHz, setup at 1.08 V, 125 C with 5% OCV | 8.138 ns, slack >= 0 | +0.116 ns worst setup slack (func, slow) | R05 |
+| Hold at the slow and fast corners | slack >= 0 | +0.277 ns slow, +0.058 ns fast | R05 |
+| Configuration clock 50 MHz, asynchronous | 20 ns, bounded crossing | timed, crossings listed and passing | R05 |
+| Scan shift at 25 MHz | 40 ns | +0.590 ns setup, +0.058 ns hold (shift mode); all eight chains shift bit exact | R05 |
+| Uncertainty | 0.25 ns setup, 0.05 ns hold | in the SDC, sdc check passes | R05 |
+| Core insertion delay | <= 2.7 ns | 2.610 ns max (2.360 ns mean) at slow, 1.717 ns typical, 1.180 ns fast | R05, `make clock-report` |
+| Core clock skew | <= 0.6 ns | 0.415 ns at slow, 0.319 ns typical, 0.251 ns fast | R05, `make clock-report` |
+| Bank clock pin to its capture flops | <= 0.2 ns | bank 0 0.059 ns, bank 1 0.102 ns (slow corner, worst) | R05, `make clock-report` |
+| Input delay on `llr_*` | 3.3 ns | constrained from the mean clock arrival, met | R05 |
+| Input and output delay on `res_*` | 4.1 ns | constrained, met | R05 |
+| Input and output delay on `cfg_*` | 8 ns | constrained, met | R05 |
 | Outline and starting utilization | 2:1, 52% | 2388.96 x 1194.48 um, 51.79% | R01, `make utilization` |
 | Pin sides | `llr_*` west, `res_*` and `cfg_*` east | held by `scripts/check_floorplan.py` | R03 |
-| Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | routing check passes, no wire on TopMetal1 or TopMetal2 | R04 |
-| Static IR drop | <= 3% per rail | 0.038% (0.45 mV) on the workload | R04 |
-| NR decode of a 512-bit codeword, no stalls | <= 2,200 cycles | 1,967 unstalled cycles at K = 96, 1,969 to the header | R04 |
-| Bit-exact outputs with beats every fourth cycle, cycles plus exactly those stolen | bench | `steal`, `alternate` and `workload` runs pass | R04 |
-| Cell count | about 30,000 (limit 90,000 logic cells) | 55,116 after synthesis (51,455 logic), 69,709 placed: about twice the estimate | R01, R04 |
-| DRC and LVS | no marker, no waiver | pass (main rules; extra and density rules not run) | R04 |
-| Coverage | 90% lines and branches | 100% lines, 98.8% branches | R04 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 90% | R04 |
+| Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | routing check passes, no signal wire on TopMetal1 or TopMetal2 | R05 |
+| Static IR drop | <= 3% per rail | 0.046% (0.56 mV) on the workload, 30.0 mW | R05 |
+| NR decode of a 512-bit codeword, no stalls | <= 2,200 cycles | 1,967 unstalled cycles at K = 96, 1,969 to the header | R05 |
+| Bit-exact outputs with beats every fourth cycle, cycles plus exactly those stolen | bench | `steal`, `alternate` and `workload` runs pass, RTL and routed netlist | R05 |
+| Cell count | about 30,000 (limit 90,000 logic cells) | 55,116 after synthesis (51,455 logic), 70,133 placed: about twice the estimate | R01, R05 |
+| DRC and LVS | no marker, no waiver | pass (main rules; extra and density rules not run) | R05 |
+| Coverage | 90% lines and branches | 100% lines, 98.8% branches | R05 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 90% (six survivors, listed in `doc/verification.rst`) | R05 |
 
 ## Building and testing
 
