@@ -141,15 +141,15 @@ Clocks and resets
 A core reset (``rst_n`` low) does the following.
 
 * Every core register returns to its reset value: the job queue is emptied, every slot is unlocked and not ready, the slot configuration registers read 0, the discard counter reads 0 and any running job is dropped without a result.
-* Beats on the LLR port are discarded and not counted while the core domain is in reset.
+* Beats on the LLR port are discarded and not counted while the core domain is in reset. After it, every slot's accepting flag is clear, so the rest of a transmission that the reset cut is discarded and counted until the slot's next ``llr_start``.
 * ``res_valid`` is low while the core domain is in reset. A packet that was cut by the reset is not completed and the next packet starts with a header (``res_first`` high). The mailbox sees a packet that ends without ``res_last``.
-* The register port front end keeps running. The core reset, synchronized into ``cfg_clk``, resets the request toggle and holds ``cfg_ack`` low. A request that is pending (``cfg_req`` high and not yet acknowledged) is kept and is carried out once the core domain leaves reset.
+* The register port front end keeps running. The core reset, synchronized into ``cfg_clk``, resets both toggles of the crossing and the front end's handshake state and holds ``cfg_ack`` low. A request that is pending (``cfg_req`` high and not yet acknowledged) is kept and is carried out once the core domain leaves reset.
 * The contents of the SRAMs are kept.
 
 A configuration reset (``cfg_rst_n`` low) does the following.
 
 * ``cfg_ack`` is low and ``cfg_rdata`` reads 0 while the configuration domain is in reset. A request on ``cfg_req`` is not accepted during the reset and is taken at the first rising edge of ``cfg_clk`` after the reset ends at which ``cfg_req`` is high.
-* The reset, synchronized into ``clk``, clears the core end of the crossing (its acknowledge toggle and its request edge detector) and blocks request edges while it lasts. An access that was in flight in the core domain completes there, but no acknowledge for it reaches the front end.
+* The reset clears only the front end's handshake state (the wait for an acknowledge, ``cfg_ack`` and ``cfg_rdata``). It leaves the crossing's request and acknowledge toggles and the held request unchanged, and it does not reach the core domain. An access whose request toggle has been sent is carried out in the core with the address and data that the master gave, and its acknowledge is ignored. No access is added, lost or changed by the reset.
 * The core domain keeps decoding. Registers, the queue and the SRAMs are unchanged.
 
 LLR ingest
@@ -200,7 +200,9 @@ Slot ``s`` lives in LLR bank ``s / 4`` at bank words ``64 (s mod 4)`` to ``64 (s
 Ready, lock and discards
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A slot becomes ready and locked at the write edge of its ``llr_end`` beat (three edges after the beat is captured). It stays locked until the job that decodes it completes, when ready and lock clear. Writing a 1 to its bit of ``CONTROL.unlock`` also clears both. A beat for a locked slot is discarded and counted in ``DISCARDS``. A beat for a slot whose job is queued but not ready is accepted, so a job may be queued before its data.
+A slot becomes ready and locked at the write edge of its ``llr_end`` beat (three edges after the beat is captured). It stays locked until the job that decodes it completes, when ready and lock clear. Writing a 1 to its bit of ``CONTROL.unlock`` also clears both. A beat for a slot whose job is queued but not ready is accepted, so a job may be queued before its data.
+
+A transmission is taken whole or not at all. Each slot has an accepting flag, clear after a core reset. A beat is accepted when its slot is not locked and either it carries ``llr_start`` or the flag is set. An accepted ``llr_start`` sets the flag. Every ``llr_end`` beat clears it, accepted or not, and so does a discarded ``llr_start``. A beat that is not accepted is discarded and counted in ``DISCARDS``. It uses no bank edge, freezes no job, moves no write position and makes no slot ready. So a transmission whose first beat found its slot locked is dropped to its end, even if the slot unlocks in between.
 
 Register port
 -------------
@@ -236,7 +238,7 @@ Addresses are 32-bit word addresses on ``cfg_addr``. A write to a read-only regi
    * - 0x002
      - ``CONTROL``
      - WO
-     - [0] ``abort``: remove the head job if it has not started; [1] ``clear_overflow``; [15:8] ``unlock``: clear ready and lock of each slot whose bit is 1. Reads return 0
+     - [0] ``abort``: remove the head job if its tag equals ``abort_tag`` and it has not started; [1] ``clear_overflow``; [15:8] ``unlock``: clear ready and lock of each slot whose bit is 1; [23:16] ``abort_tag``. Reads return 0
    * - 0x003
      - ``DISCARDS``
      - RW
@@ -290,7 +292,7 @@ Descriptors and the queue
 
 The queue holds eight descriptors, the running job included. Jobs run in queue order. A write to ``DESC_HI`` when the queue is full is dropped and sets ``STATUS[6]``. The head job starts at the first edge after the completion edge of the job before it at which its slot is ready and no beat into its bank was captured at either of the two edges before, so that no read-modify-write is in flight in its bank. A job completes at the edge at which its packet is handed to the result unit, which is the first edge at which its decode has finished and the result unit's packet register is empty. The job is then removed from the queue and its slot's ready and lock flags clear.
 
-``CONTROL.abort`` removes the head job if it has not started: its header is handed to the result unit with the verdict ``aborted`` and no payload, and its slot's ready and lock flags clear. An abort while the head job is running, or with an empty queue, has no effect. The abort is meant for a transmission that was cut off before its ``llr_end``.
+``CONTROL.abort`` names a job by ``abort_tag`` and removes it only if it is the head job and has not started: its header is handed to the result unit with the verdict ``aborted`` and no payload, and its slot's ready and lock flags clear. An abort whose tag is not the head's, one while the head job is running, and one with an empty queue have no effect. The head can change between a read of ``STATUS`` and the abort's write, and the tag keeps a late abort from removing the job behind the one it was meant for. Tags must therefore be unique among the queued jobs. An abort that waits for the packet register compares the tag again at the edge at which it acts. The abort is meant for a transmission that was cut off before its ``llr_end``.
 
 Job tables
 ~~~~~~~~~~
@@ -332,7 +334,7 @@ The decoder walks the tree of node sizes 512 down to 1 in the usual successive-c
 LTE Viterbi decoding
 ~~~~~~~~~~~~~~~~~~~~
 
-The LTE code is the rate-1/3 tail-biting convolutional code of constraint length 7 with generators 133, 171 and 165 (octal). Its circular buffer of ``3K`` positions is ``lap_length``, and positions ``n >= fill_end`` read as 0.
+The LTE code is the rate-1/3 tail-biting convolutional code of constraint length 7 with generators 133, 171 and 165 (octal). Its circular buffer of ``3K`` positions is ``lap_length``, and positions ``n >= fill_end`` read as 0. When fewer than ``3K`` bits are sent (``E < 3K``), ``fill_end`` must be ``E``, because the slot words above it still hold the sums of an earlier transmission, and the reorder pass writes 0 for them.
 
 *Reorder.* The buffer position ``n`` holds coded bit ``d(i, t)`` of stream ``i`` (0 to 2) at trellis step ``t`` (0 to ``K - 1``) through the LTE sub-block interleaver for convolutional codes: 32 columns, ``R = ceil(K / 32)`` rows, ``32R - K`` dummy positions at the start of the first row, and the column pattern
 
@@ -384,7 +386,7 @@ Payload word ``m`` holds the decided bits of original indices ``64m`` to ``64m +
 Cycle counts
 ------------
 
-A beat into the bank of the running job freezes the job at two edges: the edge after its capture (the read) and the third edge after it (the write). A register-port access to that bank freezes the job at the one edge at which the bank carries it. At a frozen edge no state of the running job changes. ``stolen`` counts the frozen edges after the start edge up to and including the completion edge. ``cycles - stolen`` is the job's unstalled cycle count, which depends only on its type and ``K`` and, while the result link takes every word at once, equals:
+A beat into the bank of the running job freezes the job at two edges: the edge after its capture (the read) and the third edge after it (the write). A register-port access to that bank freezes the job at the one edge at which the bank carries it. At a frozen edge no state of the running job changes. A beat captured at the start edge itself freezes the job at its read and write edges like any later beat. ``stolen`` counts the frozen edges after the start edge up to and including the completion edge. ``cycles - stolen`` is the job's unstalled cycle count, which depends only on its type and ``K`` and, while the result link takes every word at once, equals:
 
 * NR: ``C_NR + K`` cycles, with ``C_NR`` the fixed schedule of the 512-bit kernel.
 * LTE: ``C_LTE(K)`` cycles, given by the reference model.
@@ -416,6 +418,12 @@ Where requests meet
      - dropped, ``STATUS[6]`` set
    * - an abort and the head job's start on one edge
      - the start wins and the abort has no effect
+   * - an abort and the completion of the job that it names
+     - the job completes with its result, and the abort then meets the next head, whose tag differs, and has no effect
+   * - a job start and a beat into its bank captured at the same edge
+     - the job starts, and the beat freezes it at the two later edges of its read and write, counted in ``stolen``
+   * - beats of a transmission whose ``llr_start`` was discarded, after the slot unlocks
+     - discarded and counted up to and including its ``llr_end``
    * - ``llr_end`` of a slot and the start of its job
      - the slot is ready at the write edge of the beat, and the job starts at a later edge
    * - a core reset during a register access

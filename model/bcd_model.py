@@ -120,15 +120,27 @@ def nr_interleave_index(n):
 class IngestState:
     pos: int = 0
     first_lap: bool = True
+    accepting: bool = False
+    discards: int = 0
 
 
-def ingest(slot_words, slot_cfg, beats, state=None):
-    """Apply beats (start, end, llr_data) to a slot and return the new words."""
+def ingest(slot_words, slot_cfg, beats, state=None, locked=False):
+    """Apply beats (start, end, llr_data) to a slot and return the new words.
+
+    A transmission is taken only from an accepted start: beats of one whose
+    start was discarded, or cut by a reset (a fresh state), are counted in
+    state.discards up to its end.
+    """
     cfg = _cfg(slot_cfg)
     words = list(slot_words)
     if state is None:
         state = IngestState()
-    for start, _end, data in beats:
+    for start, end, data in beats:
+        accepted = not locked and (start or state.accepting)
+        state.accepting = not end and (accepted or (state.accepting and not start))
+        if not accepted:
+            state.discards += 1
+            continue
         if start:
             state.pos = cfg.lap_start
             state.first_lap = True

@@ -194,6 +194,35 @@ def test_ingest_partial_lap_pads_with_zeros():
     assert lanes == [10] * 15 + [5] * (3 * K - 15)
 
 
+def test_transmission_with_discarded_start_is_dropped_whole():
+    cfg = model.nr_slot_config(56, 864)
+    old = model.make_beats([3] * 864, cfg.lap_length)
+    new = model.make_beats([-5] * 864, cfg.lap_length)
+    state = model.IngestState()
+    words = model.ingest([0] * 64, cfg, old, state)
+    held = list(words)
+
+    # the start and 40 beats meet a locked slot, the rest an unlocked one
+    words = model.ingest(words, cfg, new[:40], state, locked=True)
+    words = model.ingest(words, cfg, new[40:], state)
+    assert words == held
+    assert state.discards == len(new)
+    assert not state.accepting
+
+    words = model.ingest(words, cfg, new, state)
+    assert words != held
+    assert state.discards == len(new)
+
+
+def test_transmission_cut_by_reset_is_dropped_to_its_end():
+    cfg = model.nr_slot_config(56, 864)
+    beats = model.make_beats([7] * 864, cfg.lap_length)
+    state = model.IngestState()
+    words = model.ingest([0] * 64, cfg, beats[20:], state)
+    assert words == [0] * 64
+    assert state.discards == len(beats) - 20
+
+
 @pytest.mark.parametrize("job", ["nr", "lte"])
 def test_result_ignores_stale_slot_contents(job):
     rng = random.Random(9)
