@@ -43,7 +43,7 @@ The top level ``lahti_bcd`` instantiates every unit and all seven SRAM wrappers,
 Internal interfaces
 -------------------
 
-All internal signals are on ``clk`` except the front end of ``bcd_cfg_port``. Every core register is reset by the synchronized core reset ``rst_core_n``, except the core end of the register-port crossing (see *Reset of one domain*).
+All internal signals are on ``clk`` except the front end of ``bcd_cfg_port``. Every core register is reset by the synchronized core reset ``rst_core_n``, the core end of the register-port crossing included (see *Reset of one domain*).
 
 Freeze
 ~~~~~~
@@ -78,7 +78,7 @@ Micro-architecture
 Ingest combiner and bank ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``bcd_ingest`` computes the next slot word of each slot from its registered position ahead of the pins, through the sub-block pattern for an NR slot, so the path from the ``llr_*`` pins to the input register is a select by ``llr_slot``. The input register loads on each beat, discarded ones too, which keeps the lock lookup out of its enable. This is safe because beats come at least four cycles apart and only the registered read, capture and write strobes carry the lock. The slot position advances at the read edge. The combiner sign-extends the eight lanes, adds them to the captured word and saturates each sum to -127..+127, or passes the lane through in a first lap without ``keep``.
+``bcd_ingest`` computes the next slot word of each slot from its registered position ahead of the pins, through the sub-block pattern for an NR slot, so the path from the ``llr_*`` pins to the input register is a select by ``llr_slot``. The input register loads on each beat, discarded ones too, which keeps the lock lookup out of its enable. This is safe because beats come at least four cycles apart and only the registered read, capture and write strobes carry the decision to accept. A beat is accepted when its slot is not locked and it carries ``llr_start`` or the slot's ``accepting`` flag is set. The eight ``accepting`` flags load at each beat edge from the pins, so the decision is made at the capture edge for the whole transmission, and a transmission that lost its first beat to a lock or a core reset is dropped to its ``llr_end`` (the section *Ready, lock and discards* of the interface document). The slot position advances at the read edge. The combiner sign-extends the eight lanes, adds them to the captured word and saturates each sum to -127..+127, or passes the lane through in a first lap without ``keep``.
 
 Each ``bcd_llr_port`` drives its macro from registered requests in a fixed priority: a beat's read or write, then a register-port access planned by ``bcd_ingest`` one edge ahead (``cfg_go``), then the running engine's request when the job is in this bank and the edge is not frozen. A register-port write drives both halves of the data bus with the word and selects the half with the bit mask. Read data are kept in three registers.
 
@@ -193,14 +193,18 @@ An LTE job takes ``9 ceil(3K/8) + (3K + 6) 64 / ACS_UNITS + 2K + 17`` engine edg
 Scheduler and result unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``bcd_sched`` keeps the queue as eight entries with the head, which is also the running job, in entry 0. ``job_start`` is raised before edge ``e`` when the queue is not empty, no job owns the decoder, the head's slot is ready and no beat into the head's bank was captured at ``e - 1`` or ``e - 2``. ``job_clear`` is raised for the completion edge, the first edge at which the job owns the decoder, ``eng_done`` is high, ``freeze`` is low and the result unit's packet register is empty. The head slot's ``lap_start``, ``lap_length`` and ``fill_end`` are copied from its ``SLOT_CFG`` at each edge after which no job owns the decoder, taking a write to that register at the same edge, so they stay fixed while the job runs. ``cycles`` is set to 1 at the start edge and counts every later edge while the job runs, and ``stolen`` counts the frozen ones. The header is assembled from the head entry and the engine outputs and loaded into the packet register at the completion edge. An abort waits while the packet register is busy.
+``bcd_sched`` keeps the queue as eight entries with the head, which is also the running job, in entry 0. ``job_start`` is raised before edge ``e`` when the queue is not empty, no job owns the decoder, the head's slot is ready and no beat into the head's bank was captured at ``e - 1`` or ``e - 2``. ``job_clear`` is raised for the completion edge, the first edge at which the job owns the decoder, ``eng_done`` is high, ``freeze`` is low and the result unit's packet register is empty. The head slot's ``lap_start``, ``lap_length`` and ``fill_end`` are copied from its ``SLOT_CFG`` at each edge after which no job owns the decoder, taking a write to that register at the same edge, so they stay fixed while the job runs. ``cycles`` is set to 1 at the start edge and counts every later edge while the job runs, and ``stolen`` counts the frozen ones. The header is assembled from the head entry and the engine outputs and loaded into the packet register at the completion edge. A ``CONTROL`` write with ``abort`` set records ``abort_tag``, and the abort acts at the first edge at which the head's tag equals it, the head has not started and is not starting, and the packet register is empty. It waits while the packet register is busy and is dropped as soon as the head starts or its tag differs.
 
 ``bcd_result`` moves one word an edge from its three-word packet register into the four-word output buffer while the buffer has room, and ``res_*`` are driven from the buffer's oldest entry. The header is offered two edges after the completion edge when the buffer is empty.
 
 Register port
 ~~~~~~~~~~~~~
 
-A request at the front end toggles ``req_toggle`` and holds ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` in registers until it is acknowledged. The core end sees the toggle through ``u_req_sync``. When it is idle and the synchronized toggle differs from ``req_seen``, it loads ``creq_*`` from the held registers and records the toggle in ``req_seen``. At ``creq_done`` it drops ``creq_valid``, keeps ``creq_rdata`` in ``rdata_hold`` and copies ``req_seen`` into ``ack_toggle``. The front end raises ``cfg_ack`` when the acknowledge, synchronized by ``u_ack_sync``, equals its own toggle, and drives ``cfg_rdata`` from ``rdata_hold``, or 0 after a write. Because the acknowledge carries the parity of the request that was taken, an access that outlives a configuration reset acknowledges nothing.
+A request at the front end toggles ``req_toggle``. The held registers ``held_write``, ``held_addr`` and ``held_wdata`` follow ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` at every ``cfg_clk`` edge at which ``cfg_req`` is high and no access is outstanding (the synchronized acknowledge equals ``req_toggle``), which includes the edge at which a request is taken. They have no reset, and their enable does not depend on the take, so they stay stable from the toggle until the core has taken them, whatever either reset does, and a reset that lands on the take edge can only decide whether the toggle moves. The core end sees the toggle through ``u_req_sync``. When it is idle and the synchronized toggle differs from ``req_seen``, it loads ``creq_*`` from the held registers and records the toggle in ``req_seen``. At ``creq_done`` it drops ``creq_valid``, keeps ``creq_rdata`` in ``rdata_hold`` and copies ``req_seen`` into ``ack_toggle``. The front end raises ``cfg_ack`` when the acknowledge, synchronized by ``u_ack_sync``, equals its own toggle, and drives ``cfg_rdata`` from ``rdata_hold``, or 0 after a write.
+
+The two toggles and both synchronizers are reset only by the core reset, each in its own clock domain through a ``bcd_reset_sync``. The configuration reset clears only ``waiting``, ``cfg_ack`` and ``cfg_rdata``. It therefore never changes a signal that the core end samples, and no asynchronous reset meets the core end's load of ``creq_*``. An access whose toggle was sent before a configuration reset is carried out, and its acknowledge returns to a front end that is no longer waiting and ignores it. The next request toggles again, so it waits for its own acknowledge.
+
+A zero-delay simulation cannot show a reset that lands on the core's load edge, so the rule is checked on the netlist instead. ``make reset-reach`` traces every timing path from ``cfg_rst_n``, through logic and through the clear arcs of registers, and fails when one ends at a register on ``clk``. On the netlist of the RTL before this rule it found 85 such registers, among them every bit of ``creq_addr``, ``creq_wdata`` and ``creq_write``.
 
 Sizes
 -----
@@ -537,22 +541,22 @@ What each reset does at the ports is given in the section *Clocks and resets* of
    * - ``u_core_reset`` (``rst_core_n``)
      - ``clk``
      - ``rst_n``
-     - every core register, including ``creq_*`` and ``rdata_hold`` of the register port
-   * - ``u_toggle_reset`` (``rst_toggle_n``)
-     - ``clk``
-     - ``rst_n`` or ``cfg_rst_n``
-     - the core end's toggle state: ``u_req_sync``, ``req_seen`` and ``ack_toggle``
+     - every core register, including the core end of the register port (``u_req_sync``, ``req_seen``, ``ack_toggle``, ``creq_*`` and ``rdata_hold``)
+   * - ``u_link_reset`` (``rst_link_n``)
+     - ``cfg_clk``
+     - ``rst_n``
+     - the front end's toggle state: ``req_toggle`` and ``u_ack_sync``
    * - ``u_cfg_reset`` (``rst_cfg_n``)
      - ``cfg_clk``
      - ``rst_n`` or ``cfg_rst_n``
-     - the front end: ``req_toggle``, ``waiting``, ``cfg_ack``, ``cfg_rdata``, the held request and ``u_ack_sync``
+     - the front end's handshake: ``waiting``, ``cfg_ack`` and ``cfg_rdata``, and the take of a new request
 
-A core reset alone clears both ends of the toggle handshake, so the front end forgets an access in flight. A request that the master still holds is taken again at the first ``cfg_clk`` edge after ``rst_cfg_n`` is released and carried out once the core end leaves reset. A configuration reset alone clears the front end and the core end's toggle state and holds the request synchronizer in reset, which blocks request edges while it lasts. It does not touch ``creq_*``, so an access already in the core completes there. Its completion copies the cleared ``req_seen`` into ``ack_toggle``, which leaves the acknowledge unchanged, so none reaches the front end. In scan mode all three synchronizers are bypassed and the registers follow the pins.
+A core reset alone clears both ends of the toggle handshake, so the front end forgets an access in flight. A request that the master still holds is taken again at the first ``cfg_clk`` edge after ``rst_cfg_n`` is released and carried out once the core end leaves reset. A configuration reset alone clears the front end's handshake and blocks new requests while it lasts, but it reaches neither toggle, the held request nor anything in ``clk``. An access whose toggle was sent is carried out with the held address and data, and its acknowledge returns to a front end that is no longer waiting. The front end takes no new request until the acknowledge toggle equals the request toggle again, so the held request cannot change under an access that the core has not taken. The held registers have no reset at all. In scan mode all three synchronizers are bypassed and the registers follow the pins.
 
 Scan and test
 -------------
 
-Every flop except the first stages of the synchronizers is a scan flop. Synthesis maps plain flops, and after the floorplan each one is rebuilt under its own name as its scan twin (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``, and so on) with its scan enable on ``scan_en``. The five first stages stay plain and are on no chain: ``u_core_reset``, ``u_toggle_reset``, ``u_cfg_reset``, ``u_cfg_port.u_req_sync`` and ``u_cfg_port.u_ack_sync``.
+Every flop except the first stages of the synchronizers is a scan flop. Synthesis maps plain flops, and after the floorplan each one is rebuilt under its own name as its scan twin (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``, and so on) with its scan enable on ``scan_en``. The five first stages stay plain and are on no chain: ``u_core_reset``, ``u_link_reset``, ``u_cfg_reset``, ``u_cfg_port.u_req_sync`` and ``u_cfg_port.u_ack_sync``.
 
 The chains are stitched by location after global placement. Chains 0 to 6 take the ``clk`` flops in seven columns of equal size ordered by x, and chain 7 takes the ``cfg_clk`` flops. Each chain runs up the west half of its column and down the east half, so that both of its ends lie near the south pins. No chain mixes clocks or ends on a synchronizer first stage, and ``scripts/check_floorplan.py`` checks this with the chain lengths.
 

@@ -1,7 +1,7 @@
 module bcd_cfg_port (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        toggle_rst_n,
+  input  logic        link_rst_n,
 
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
@@ -29,23 +29,46 @@ module bcd_cfg_port (
   logic [31:0] held_wdata;
   logic        ack_toggle;
   logic [31:0] rdata_hold;
+  logic        take;
+  logic        link_idle;
 
   bcd_sync u_ack_sync (
     .clk      (cfg_clk),
-    .rst_n    (cfg_rst_n),
+    .rst_n    (link_rst_n),
     .async_in (ack_toggle),
     .sync_out (ack_sync)
   );
 
+  // the toggles follow only the core reset, so a configuration reset alone
+  // changes nothing that the core end samples
+  always_ff @(posedge cfg_clk or negedge link_rst_n) begin
+    if (!link_rst_n)
+      req_toggle <= 1'b0;
+    else if (take)
+      req_toggle <= ~req_toggle;
+  end
+
+  // a new request waits until the last one is acknowledged, also one that a
+  // configuration reset left unanswered
+  assign link_idle = ack_sync == req_toggle;
+  assign take = cfg_rst_n & cfg_req & ~waiting & ~cfg_ack & link_idle;
+
+  // the held request follows the pins whenever the link is idle, with no reset
+  // and no dependence on take, so a reset that lands on the take edge can
+  // decide only whether the toggle moves, never what the core reads
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_req && link_idle) begin
+      held_write <= cfg_write;
+      held_addr  <= cfg_addr;
+      held_wdata <= cfg_wdata;
+    end
+  end
+
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
-      req_toggle <= 1'b0;
-      waiting    <= 1'b0;
-      cfg_ack    <= 1'b0;
-      cfg_rdata  <= '0;
-      held_write <= 1'b0;
-      held_addr  <= '0;
-      held_wdata <= '0;
+      waiting   <= 1'b0;
+      cfg_ack   <= 1'b0;
+      cfg_rdata <= '0;
     end else if (cfg_ack) begin
       if (!cfg_req) begin
         cfg_ack   <= 1'b0;
@@ -57,33 +80,27 @@ module bcd_cfg_port (
         cfg_ack   <= 1'b1;
         cfg_rdata <= held_write ? '0 : rdata_hold;
       end
-    end else if (cfg_req) begin
-      req_toggle <= ~req_toggle;
-      waiting    <= 1'b1;
-      held_write <= cfg_write;
-      held_addr  <= cfg_addr;
-      held_wdata <= cfg_wdata;
+    end else if (take) begin
+      waiting <= 1'b1;
     end
   end
 
-  // core end, its toggle state cleared and blocked by either reset
+  // core end, all of it on the core reset
   logic req_sync;
   logic req_seen;
   logic accept;
 
   bcd_sync u_req_sync (
     .clk      (clk),
-    .rst_n    (toggle_rst_n),
+    .rst_n    (rst_n),
     .async_in (req_toggle),
     .sync_out (req_sync)
   );
 
   assign accept = ~creq_valid & (req_sync != req_seen);
 
-  // the acknowledge carries the parity of the request that was taken, so an
-  // access that outlives a configuration reset acknowledges nothing
-  always_ff @(posedge clk or negedge toggle_rst_n) begin
-    if (!toggle_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       req_seen   <= 1'b0;
       ack_toggle <= 1'b0;
     end else begin

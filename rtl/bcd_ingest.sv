@@ -72,14 +72,15 @@ module bcd_ingest (
     end
   end
 
-  // beat at the pins
+  // beat at the pins, a transmission is taken only from an accepted start
+  logic [7:0] accepting;
   logic       accept;
   logic [1:0] beat_now;
   logic [5:0] position;
   logic       first;
   logic [5:0] word;
 
-  assign accept = llr_valid & ~slot_lock[llr_slot];
+  assign accept = llr_valid & ~slot_lock[llr_slot] & (llr_start | accepting[llr_slot]);
   assign beat_now[0] = accept & ~llr_slot[2];
   assign beat_now[1] = accept & llr_slot[2];
   assign position = llr_start ? lap_start[llr_slot][8:3] : pos[llr_slot];
@@ -127,8 +128,15 @@ module bcd_ingest (
       beat_read  <= beat_now;
       beat_mid   <= beat_read;
       beat_write <= beat_mid;
-      discard    <= llr_valid & slot_lock[llr_slot];
+      discard    <= llr_valid & ~accept;
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      accepting <= '0;
+    else if (llr_valid)
+      accepting[llr_slot] <= ~llr_end & (accept | (accepting[llr_slot] & ~llr_start));
   end
 
   // advance the slot position at the read edge

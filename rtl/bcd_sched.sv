@@ -161,20 +161,30 @@ module bcd_sched (
   assign job_table = head.table_base;
   assign job_syndrome = head.syndrome;
 
-  // abort, held while the packet register is busy
-  logic abort_pending;
-  logic abort_wanted;
-  logic abort_now;
+  // abort of the head job named by its tag, held while the packet register is busy
+  logic       abort_pending;
+  logic [7:0] abort_tag;
+  logic       abort_write;
+  logic [7:0] abort_name;
+  logic       abort_wanted;
+  logic       abort_now;
 
-  assign abort_wanted = (abort_pending | (write_control & creq_wdata[0])) & head_valid & ~running & ~start_now;
+  assign abort_write = write_control & creq_wdata[0];
+  assign abort_name = abort_write ? creq_wdata[23:16] : abort_tag;
+  assign abort_wanted = (abort_pending | abort_write) & head_valid & ~running & ~start_now
+                      & (head.tag == abort_name);
   assign abort_now = abort_wanted & packet_empty;
   assign pop = complete_now | abort_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       abort_pending <= 1'b0;
-    else
+      abort_tag     <= '0;
+    end else begin
       abort_pending <= abort_wanted & ~packet_empty;
+      if (abort_write)
+        abort_tag <= creq_wdata[23:16];
+    end
   end
 
   // ready and lock flags

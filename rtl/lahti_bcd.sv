@@ -38,7 +38,7 @@ module lahti_bcd (
   // resets, the register port's own ones also follow the other domain's pin
   logic rst_core_n;
   logic rst_cfg_n;
-  logic rst_toggle_n;
+  logic rst_link_n;
   logic either_rst_n;
 
   assign either_rst_n = rst_n & cfg_rst_n;
@@ -57,11 +57,11 @@ module lahti_bcd (
     .sync_rst_n  (rst_cfg_n)
   );
 
-  bcd_reset_sync u_toggle_reset (
-    .clk         (clk),
-    .async_rst_n (either_rst_n),
+  bcd_reset_sync u_link_reset (
+    .clk         (cfg_clk),
+    .async_rst_n (rst_n),
     .scan_mode   (scan_mode),
-    .sync_rst_n  (rst_toggle_n)
+    .sync_rst_n  (rst_link_n)
   );
 
   // register port
@@ -75,7 +75,7 @@ module lahti_bcd (
   bcd_cfg_port u_cfg_port (
     .clk              (clk),
     .rst_n            (rst_core_n),
-    .toggle_rst_n     (rst_toggle_n),
+    .link_rst_n       (rst_link_n),
     .cfg_clk          (cfg_clk),
     .cfg_rst_n        (rst_cfg_n),
     .cfg_req          (cfg_req),

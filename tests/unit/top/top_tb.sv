@@ -326,8 +326,11 @@ module top_tb;
     end
     cfg_rd(12'h001, value);
     check(value[6:0] == 7'h68, "STATUS with a full queue and an overflow");
+    cfg_wr(12'h002, {8'h00, 8'h55, 16'h0001});
+    cfg_rd(12'h001, value);
+    check(value[6:0] == 7'h68, "an abort naming no queued tag has no effect");
     for (int i = 0; i < 8; i++) begin
-      cfg_wr(12'h002, 32'h1);
+      cfg_wr(12'h002, {8'h00, 8'(i), 16'h0001});
       wait_packet(header);
       check(header.size() == 1 && header[0] == {49'h0, 2'd2, 2'd3, 3'd7, 8'(i)}, "aborted header");
     end
