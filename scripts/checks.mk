@@ -1,5 +1,5 @@
 CHECKS_BUILD := build/checks
-CHECKS := scan-shift xcheck clock-report utilization
+CHECKS := scan-shift xcheck clock-report utilization reset-reach
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_MODELS := \
 	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -21,6 +21,7 @@ BANK_SKEW_LIMIT ?=
 UTILIZATION_NETLIST ?= build/flow/synth.v
 UTILIZATION_TARGET ?= 52.0
 UTILIZATION_TOLERANCE ?= 0.5
+REACH_NETLIST ?= build/flow/synth.v
 
 .PHONY: signoff-scripts $(CHECKS) check-models
 
@@ -98,6 +99,16 @@ utilization: check-models
 	@python3 scripts/utilization.py $(UTILIZATION_NETLIST) --target $(UTILIZATION_TARGET) \
 	  --tolerance $(UTILIZATION_TOLERANCE) | tee $(CHECKS_BUILD)/utilization.txt; exit $${PIPESTATUS[0]}
 	@tail -1 $(CHECKS_BUILD)/utilization.txt > $(CHECKS_BUILD)/utilization.summary
+
+# the configuration reset reaches nothing on clk, so it cannot change what the core samples
+reset-reach: check-models
+	@rm -f $(CHECKS_BUILD)/reset-reach.summary
+	@STDCELL_SLOW_LIB=$(STDCELL_SLOW_LIB) SRAM_SLOW_LIBS="$(SRAM_SLOW_LIBS)" REACH_NETLIST=$(REACH_NETLIST) \
+	  REACH_SDC=$(FUNC_SDC) sta -no_init -no_splash -threads 1 -exit \
+	  scripts/reset_reach.tcl > $(CHECKS_BUILD)/reach.log 2>&1; status=$$?; \
+	  grep '^reach: ' $(CHECKS_BUILD)/reach.log || echo "reset-reach: no report, see $(CHECKS_BUILD)/reach.log"; \
+	  grep -q '^reach: PASS' $(CHECKS_BUILD)/reach.log && [ $$status = 0 ] || exit 1
+	@sed -n 's/^reach: PASS, //p' $(CHECKS_BUILD)/reach.log > $(CHECKS_BUILD)/reset-reach.summary
 
 # every check runs, whatever the one before it gave
 signoff-scripts:
