@@ -85,6 +85,17 @@ module bcd_cfg_port (
     end
   end
 
+  // the held request must not move under an access that the core end has not
+  // taken, and the core's copy must not move while the access lasts
+  assert property (@(posedge cfg_clk) disable iff (!link_rst_n)
+    $past(req_toggle != req_seen) && !$isunknown($past({held_write, held_addr, held_wdata}))
+    |-> $stable({held_write, held_addr, held_wdata}))
+    else $fatal(1, "held request changed while the core end had not taken it");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(creq_valid) && creq_valid |-> $stable({creq_write, creq_addr, creq_wdata}))
+    else $fatal(1, "core request changed while it was being carried out");
+
   // core end, all of it on the core reset
   logic req_sync;
   logic req_seen;

@@ -69,7 +69,7 @@ module bcd_llr_port (
   // the freeze must cover every edge that a beat or the register port takes,
   // or the running job's request at that edge is lost
   assert property (@(posedge clk) disable iff (!rst_n) !(eng_go && (beat_go || cfg_go)))
-    else $error("bank port dropped an engine request at an unfrozen edge");
+    else $fatal(1, "bank port dropped an engine request at an unfrozen edge");
 
   // which requester the last read was for
   logic capture_load;
