@@ -200,7 +200,7 @@ Scheduler and result unit
 Register port
 ~~~~~~~~~~~~~
 
-A request at the front end toggles ``req_toggle``. The held registers ``held_write``, ``held_addr`` and ``held_wdata`` follow ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` at every ``cfg_clk`` edge at which ``cfg_req`` is high and no access is outstanding (the synchronized acknowledge equals ``req_toggle``), which includes the edge at which a request is taken. They have no reset, and their enable does not depend on the take, so they stay stable from the toggle until the core has taken them, whatever either reset does, and a reset that lands on the take edge can only decide whether the toggle moves. The core end sees the toggle through ``u_req_sync``. When it is idle and the synchronized toggle differs from ``req_seen``, it loads ``creq_*`` from the held registers and records the toggle in ``req_seen``. At ``creq_done`` it drops ``creq_valid``, keeps ``creq_rdata`` in ``rdata_hold`` and copies ``req_seen`` into ``ack_toggle``. The front end raises ``cfg_ack`` when the acknowledge, synchronized by ``u_ack_sync``, equals its own toggle, and drives ``cfg_rdata`` from ``rdata_hold``, or 0 after a write.
+A request at the front end toggles ``req_toggle``. The held registers ``held_write``, ``held_addr`` and ``held_wdata`` follow ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` at every ``cfg_clk`` edge at which ``cfg_req`` is high and no access is outstanding (the synchronized acknowledge equals ``req_toggle``), which includes the edge at which a request is taken. They are reset only by the core reset, and their enable does not depend on the take, so they stay stable from the toggle until the core has taken them, whatever either reset does, and a reset that lands on the take edge can only decide whether the toggle moves. The core end sees the toggle through ``u_req_sync``. When it is idle and the synchronized toggle differs from ``req_seen``, it loads ``creq_*`` from the held registers and records the toggle in ``req_seen``. At ``creq_done`` it drops ``creq_valid``, keeps ``creq_rdata`` in ``rdata_hold`` and copies ``req_seen`` into ``ack_toggle``. The front end raises ``cfg_ack`` when the acknowledge, synchronized by ``u_ack_sync``, equals its own toggle, and drives ``cfg_rdata`` from ``rdata_hold``, or 0 after a write.
 
 The two toggles and both synchronizers are reset only by the core reset, each in its own clock domain through a ``bcd_reset_sync``. The configuration reset clears only ``waiting``, ``cfg_ack`` and ``cfg_rdata``. It therefore never changes a signal that the core end samples, and no asynchronous reset meets the core end's load of ``creq_*``. An access whose toggle was sent before a configuration reset is carried out, and its acknowledge returns to a front end that is no longer waiting and ignores it. The next request toggles again, so it waits for its own acknowledge.
 
@@ -545,13 +545,13 @@ What each reset does at the ports is given in the section *Clocks and resets* of
    * - ``u_link_reset`` (``rst_link_n``)
      - ``cfg_clk``
      - ``rst_n``
-     - the front end's toggle state: ``req_toggle`` and ``u_ack_sync``
+     - the front end's toggle state and held request: ``req_toggle``, ``u_ack_sync``, ``held_write``, ``held_addr`` and ``held_wdata``
    * - ``u_cfg_reset`` (``rst_cfg_n``)
      - ``cfg_clk``
      - ``rst_n`` or ``cfg_rst_n``
      - the front end's handshake: ``waiting``, ``cfg_ack`` and ``cfg_rdata``, and the take of a new request
 
-A core reset alone clears both ends of the toggle handshake, so the front end forgets an access in flight. A request that the master still holds is taken again at the first ``cfg_clk`` edge after ``rst_cfg_n`` is released and carried out once the core end leaves reset. A configuration reset alone clears the front end's handshake and blocks new requests while it lasts, but it reaches neither toggle, the held request nor anything in ``clk``. An access whose toggle was sent is carried out with the held address and data, and its acknowledge returns to a front end that is no longer waiting. The front end takes no new request until the acknowledge toggle equals the request toggle again, so the held request cannot change under an access that the core has not taken. The held registers have no reset at all. In scan mode all three synchronizers are bypassed and the registers follow the pins.
+A core reset alone clears both ends of the toggle handshake, so the front end forgets an access in flight. A request that the master still holds is taken again at the first ``cfg_clk`` edge after ``rst_cfg_n`` is released and carried out once the core end leaves reset. A configuration reset alone clears the front end's handshake and blocks new requests while it lasts, but it reaches neither toggle, the held request nor anything in ``clk``. An access whose toggle was sent is carried out with the held address and data, and its acknowledge returns to a front end that is no longer waiting. The front end takes no new request until the acknowledge toggle equals the request toggle again, so the held request cannot change under an access that the core has not taken. The held registers follow only the core reset, so they are never unknown after reset and a configuration reset cannot reach them. In scan mode all three synchronizers are bypassed and the registers follow the pins.
 
 Scan and test
 -------------

@@ -53,11 +53,16 @@ module bcd_cfg_port (
   assign link_idle = ack_sync == req_toggle;
   assign take = cfg_rst_n & cfg_req & ~waiting & ~cfg_ack & link_idle;
 
-  // the held request follows the pins whenever the link is idle, with no reset
-  // and no dependence on take, so a reset that lands on the take edge can
-  // decide only whether the toggle moves, never what the core reads
-  always_ff @(posedge cfg_clk) begin
-    if (cfg_req && link_idle) begin
+  // the held request follows the pins whenever the link is idle, on the core
+  // reset only and with no dependence on take, so a configuration reset that
+  // lands on the take edge can decide only whether the toggle moves, never
+  // what the core reads
+  always_ff @(posedge cfg_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      held_write <= 1'b0;
+      held_addr  <= '0;
+      held_wdata <= '0;
+    end else if (cfg_req && link_idle) begin
       held_write <= cfg_write;
       held_addr  <= cfg_addr;
       held_wdata <= cfg_wdata;
