@@ -33,7 +33,7 @@ define bench_run
 	  printf 'pass  %-28s %5.1f s\n' "$$line" "$$seconds"; \
 	  passed=$$((passed + 1)); \
 	else \
-	  printf 'FAIL  %-28s %5.1f s  %s\n' "$$line" "$$seconds" "$$(grep -m 1 'BENCH FAIL\|rror' $$log)"; \
+	  printf 'FAIL  %-28s %5.1f s  %s\n' "$$line" "$$seconds" "$$(grep -m 1 'BENCH FAIL\|rror\|FATAL' $$log)"; \
 	  failed=$$((failed + 1)); \
 	  status=1; \
 	fi

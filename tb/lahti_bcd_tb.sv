@@ -436,6 +436,7 @@ module lahti_bcd_tb;
   // slots
   bit slot_busy[8];
   bit slot_locked[8];
+  bit slot_accepting[8];
   job_entry slot_job[8];
   logic [31:0] slot_cfg_value[8];
   longint end_capture[8];
@@ -466,6 +467,7 @@ module lahti_bcd_tb;
   longint last_capture = -100;
   byte bank0_beats[longint];
   byte bank1_beats[longint];
+  longint capture_at[int];
 
   // register-port accesses to the bank window, for the steal count
   typedef struct {
@@ -539,14 +541,23 @@ module lahti_bcd_tb;
   function automatic void capture_beat(beat_t b);
     int bank = b.slot / 4;
     byte kind;
+    bit taken;
 
     last_capture = cycle;
     beat_done_seq = b.seq;
+    capture_at[b.seq] = cycle;
     if (!core_accepts) begin
       dropped_in_reset++;
       return;
     end
-    if (slot_locked[b.slot]) begin
+
+    // a transmission is taken whole or not at all
+    taken = !slot_locked[b.slot] && (b.start || slot_accepting[b.slot]);
+    if (b.start)
+      slot_accepting[b.slot] = taken;
+    if (b.last)
+      slot_accepting[b.slot] = 1'b0;
+    if (!taken) begin
       discards_expected++;
       kind = 2;
     end else begin
@@ -565,12 +576,8 @@ module lahti_bcd_tb;
   endfunction
 
   // start, end and steal count of a finished job
-  function automatic bit start_blocked(int bank, longint edge_index, int with_discards);
-    int before1 = beat_kind_at(bank, edge_index - 1);
-    int before2 = beat_kind_at(bank, edge_index - 2);
-    if (before1 == 1 || before2 == 1)
-      return 1'b1;
-    return with_discards != 0 && (before1 == 2 || before2 == 2);
+  function automatic bit start_blocked(int bank, longint edge_index);
+    return beat_kind_at(bank, edge_index - 1) == 1 || beat_kind_at(bank, edge_index - 2) == 1;
   endfunction
 
   function automatic void frozen_range(int bank, longint start_edge, longint end_edge,
@@ -586,8 +593,6 @@ module lahti_bcd_tb;
       write_kind = beat_kind_at(bank, e - 3);
       if (read_kind == 1 || write_kind == 1) begin
         low++;
-        high++;
-      end else if (read_kind == 2 || write_kind == 2) begin
         high++;
       end
     end
@@ -650,28 +655,26 @@ module lahti_bcd_tb;
     end
 
     for (longint x = low_bound; x <= high_bound; x++) begin
-      for (int with_discards = 0; with_discards < 2; with_discards++) begin
-        start_edge = x;
-        while (start_blocked(j.bank, start_edge, with_discards))
-          start_edge++;
-        if (starts.size() > 0 && starts[$] >= start_edge)
-          continue;
-        starts.push_back(start_edge);
-        end_edge = start_edge + cycles;
-        frozen_range(j.bank, start_edge, end_edge, low, high);
-        if (low != high)
-          exact_window = 1'b0;
-        if (stolen >= low && stolen <= high) begin
-          if (fits == 0 || end_edge < end_low)
-            end_low = end_edge;
-          if (fits == 0 || end_edge > end_high)
-            end_high = end_edge;
-          fits++;
-          found_start = start_edge;
-        end else if (detail.len() < 200) begin
-          detail = {detail, $sformatf(" start %0d end %0d expects %0d..%0d;", start_edge, end_edge,
-                                      low, high)};
-        end
+      start_edge = x;
+      while (start_blocked(j.bank, start_edge))
+        start_edge++;
+      if (starts.size() > 0 && starts[$] >= start_edge)
+        continue;
+      starts.push_back(start_edge);
+      end_edge = start_edge + cycles;
+      frozen_range(j.bank, start_edge, end_edge, low, high);
+      if (low != high)
+        exact_window = 1'b0;
+      if (stolen >= low && stolen <= high) begin
+        if (fits == 0 || end_edge < end_low)
+          end_low = end_edge;
+        if (fits == 0 || end_edge > end_high)
+          end_high = end_edge;
+        fits++;
+        found_start = start_edge;
+      end else if (detail.len() < 200) begin
+        detail = {detail, $sformatf(" start %0d end %0d expects %0d..%0d;", start_edge, end_edge,
+                                    low, high)};
       end
     end
     if (fits == 0)
@@ -892,6 +895,7 @@ module lahti_bcd_tb;
     for (int s = 0; s < 8; s++) begin
       slot_busy[s] = 1'b0;
       slot_locked[s] = 1'b0;
+      slot_accepting[s] = 1'b0;
       slot_job[s] = null;
       slot_cfg_value[s] = 0;
     end
@@ -1130,6 +1134,7 @@ module lahti_bcd_tb;
 
   // a short tail of beats into other slots of the bank can follow the data without a gap
   int tail_count = 0;
+  int tail_first_gap = 4;
   int tail_slots[2];
 
   task automatic run_job(bench_case c, int slot, int ticket, output job_entry j,
@@ -1163,8 +1168,9 @@ module lahti_bcd_tb;
                               c.beat_data[first + i], beat_gap);
       if (b == blocks - 1) begin
         for (int i = 0; i < tail_count; i++)
-          void'(queue_beat(tail_slots[i % 2], i < 2, 1'b0, random_beat(), 4));
+          void'(queue_beat(tail_slots[i % 2], i < 2, 1'b0, random_beat(), i == 0 ? tail_first_gap : 4));
         tail_count = 0;
+        tail_first_gap = 4;
       end
       while (beat_done_seq < last_seq)
         @(posedge clk);
@@ -1331,13 +1337,32 @@ module lahti_bcd_tb;
     ready_mode = READY_HIGH;
   endtask
 
+  // parts of a run, each ending with the block idle
+  string part_name;
+
   task automatic final_checks();
     stop_background();
     wait_idle();
     wait_cycles(40);
-    reg_expect(ADDR_STATUS, 32'h0, 32'h00ff_ffff, "idle status");
-    reg_expect(ADDR_DISCARDS, 32'(discards_expected), '1, "discard count");
+    reg_expect(ADDR_STATUS, 32'h0, 32'h00ff_ffff, {part_name, ": idle status"});
+    reg_expect(ADDR_DISCARDS, 32'(discards_expected), '1, {part_name, ": discard count"});
     reg_expect(ADDR_ID, ID_VALUE, '1, "ID");
+    $display("%s: passed at cycle %0d", part_name, cycle);
+  endtask
+
+  // the next part starts with every job done, DISCARDS cleared and the bench's settings at their defaults
+  task automatic next_part(string name);
+    final_checks();
+    reg_write(ADDR_DISCARDS, 32'h0);
+    discards_expected = 0;
+    reg_expect(ADDR_DISCARDS, 32'h0, '1, {name, ": discards cleared"});
+    ready_mode = READY_HIGH;
+    beat_gap = 4;
+    tail_count = 0;
+    tail_first_gap = 4;
+    stall_after_header_tag = -1;
+    hold_lines = 1'b0;
+    part_name = name;
   endtask
 
   function automatic logic [63:0] sign_extend_beat(logic [47:0] data);
@@ -1355,6 +1380,54 @@ module lahti_bcd_tb;
   task automatic write_bank_word(int bank, int word, logic [63:0] value);
     reg_write(bank_address(bank, word, 0), value[31:0]);
     reg_write(bank_address(bank, word, 1), value[63:32]);
+  endtask
+
+  // beats may be discarded while the read is under way, so any count from its request to its acknowledge
+  task automatic expect_discards(string what);
+    int low = discards_expected;
+    logic [31:0] data;
+    reg_read(ADDR_DISCARDS, data);
+    if (data < low || data > discards_expected)
+      fail($sformatf("%s: DISCARDS reads %0d, expected %0d to %0d", what, data, low,
+                     discards_expected));
+  endtask
+
+  task automatic write_abort(int tag);
+    reg_write(ADDR_CONTROL, 32'h1 | (32'(tag[7:0]) << 16));
+  endtask
+
+  task automatic abort_job(job_entry j);
+    j.aborted = 1'b1;
+    j.abort_req = cycle;
+    write_abort(j.tag);
+    j.abort_ack = cycle;
+  endtask
+
+  function automatic bench_case named_case(string name);
+    foreach (cases[i])
+      if (cases[i].name == name)
+        return cases[i];
+    fail({"no case named ", name});
+    return null;
+  endfunction
+
+  // a job queued before its data
+  task automatic queue_job(bench_case c, int slot, output job_entry j);
+    j = new_job(c, slot);
+    slot_busy[slot] = 1'b1;
+    load_table(c, slot);
+    write_slot_cfg(slot, c.tx_cfg[0]);
+    slot_job[slot] = j;
+    push_job(j, -1);
+  endtask
+
+  // beats first to first + count - 1 of a case's first transmission, waited for until captured
+  task automatic send_beats(bench_case c, int slot, int first, int count, int gap = 4);
+    int last_seq = -1;
+    for (int i = first; i < first + count; i++)
+      last_seq = queue_beat(slot, c.beat_start[i], c.beat_end[i], c.beat_data[i], gap);
+    while (beat_done_seq < last_seq)
+      @(posedge clk);
   endtask
 
   // workload
@@ -1538,7 +1611,7 @@ module lahti_bcd_tb;
     reg_expect(ADDR_SLOT_CFG + 12'd5, 32'h4c03_0000, '1, "write pending across a core reset");
     slot_cfg_value[5] = 32'h4c03_0000;
     reg_expect(ADDR_STATUS, 32'h0, 32'h00ff_ffff, "status after a core reset");
-    reg_expect(ADDR_DISCARDS, 32'h0, '1, "discards after a core reset");
+    expect_discards("discards after a core reset");
     reg_expect(ADDR_SLOT_CFG, 32'h0, '1, "slot configuration after a core reset");
     reg_expect(ADDR_SLOT_CFG + 12'd7, 32'h0, '1, "slot configuration after a core reset");
     expect_bank_word(0, 128, sign_extend_beat(first_beat), "beat in the first cycle after reset");
@@ -1793,21 +1866,17 @@ module lahti_bcd_tb;
     abort_behind_full_link();
   endtask
 
-  // abort of a head job that waits for its data while the output buffer and packet register are full
-  task automatic abort_behind_full_link();
-    bench_case lte = largest_case(1'b1);
-    bench_case waiting = find_case(3, 1, 0, 0);
-    job_entry j;
+  // three two-word packets fill the output buffer and the packet register
+  task automatic fill_result_link(bench_case c, int first_slot);
     logic [31:0] data;
     int waited = 0;
-    int last_seq = -1;
     int packets_before = packets_done;
 
-    if (lte.payload.size() != 1)
-      fail("bench: the largest LTE case does not fill the buffer with two packets");
+    if (c.payload.size() != 1)
+      fail($sformatf("bench: two packets of %s do not fill the output buffer", c.name));
     ready_mode = READY_LOW;
     for (int i = 0; i < 3; i++)
-      launch_job(lte, 4 + i);
+      launch_job(c, first_slot + i);
     do begin
       wait_cycles(100);
       reg_read(ADDR_STATUS, data);
@@ -1817,17 +1886,23 @@ module lahti_bcd_tb;
     end while (push_turn < next_ticket || data[3:0] != 0);
     if (packets_done != packets_before || at_clk.res_valid !== 1'b1)
       fail("result link held off but no word offered or a word was taken");
+  endtask
 
+  // abort of a head job that waits for its data while the output buffer and packet register are full
+  task automatic abort_behind_full_link();
+    bench_case lte = largest_case(1'b1);
+    bench_case waiting = find_case(3, 1, 0, 0);
+    job_entry j;
+    int last_seq = -1;
+
+    fill_result_link(lte, 4);
     j = new_job(waiting, 1);
     slot_busy[1] = 1'b1;
     write_slot_cfg(1, waiting.tx_cfg[0]);
     slot_job[1] = j;
     push_job(j, -1);
     reg_expect(ADDR_STATUS, 32'h1, 32'h00ff_ff3f, "head job waiting for its data");
-    j.aborted = 1'b1;
-    j.abort_req = cycle;
-    reg_write(ADDR_CONTROL, 32'h1);
-    j.abort_ack = cycle;
+    abort_job(j);
     wait_cycles(300);
     ready_mode = READY_HIGH;
     wait_job(j);
@@ -1898,15 +1973,11 @@ module lahti_bcd_tb;
     reg_expect(ADDR_STATUS, 32'h68, 32'h00ff_ffff, "overflow");
     reg_write(ADDR_CONTROL, 32'h2);
     reg_expect(ADDR_STATUS, 32'h28, 32'h00ff_ffff, "overflow cleared");
-    foreach (jobs[i]) begin
-      jobs[i].aborted = 1'b1;
-      jobs[i].abort_req = cycle;
-      reg_write(ADDR_CONTROL, 32'h1);
-      jobs[i].abort_ack = cycle;
-    end
+    foreach (jobs[i])
+      abort_job(jobs[i]);
     foreach (jobs[i])
       wait_job(jobs[i]);
-    reg_write(ADDR_CONTROL, 32'h1);
+    write_abort(jobs[7].tag);
     wait_cycles(100);
     reg_expect(ADDR_STATUS, 32'h0, 32'h00ff_ffff, "queue drained by aborts");
     jobs.delete();
@@ -1915,10 +1986,7 @@ module lahti_bcd_tb;
     run_job(cut, 1, -1, j, cut.tx_beats[0] / 2);
     wait_cycles(50);
     reg_expect(ADDR_STATUS, 32'h1, 32'h00ff_ffff, "head job waiting for its data");
-    j.aborted = 1'b1;
-    j.abort_req = cycle;
-    reg_write(ADDR_CONTROL, 32'h1);
-    j.abort_ack = cycle;
+    abort_job(j);
     wait_job(j);
     reg_expect(ADDR_STATUS, 32'h0, 32'h00ff_ffff, "aborted head removed");
     run_job(cut, 1, -1, j);
@@ -1972,7 +2040,7 @@ module lahti_bcd_tb;
     if (jobs[0].finished)
       fail("first job finished too early for the status check");
     reg_expect(ADDR_STATUS, 32'h0070_7013, 32'h00ff_ffff, "three jobs queued, one running");
-    reg_write(ADDR_CONTROL, 32'h1);
+    write_abort(jobs[0].tag);
     foreach (jobs[i])
       wait_job(jobs[i]);
 
@@ -2198,11 +2266,431 @@ module lahti_bcd_tb;
     wait_job(j);
   endtask
 
+  // transmissions whose llr_start found the slot locked, and one cut by a core reset
+  task automatic test_discard_start();
+    bench_case nr = largest_case(1'b0);
+    bench_case pdcch = find_case(1, 1, 0, 0);
+    bench_case lte = find_case(3, 1, 0, 0);
+    int count = pdcch.tx_beats[0];
+    job_entry j;
+    job_entry head;
+    int first_seq;
+    int last_seq;
+    longint completion;
+    int dropped_before;
+
+    if (!pdcch.beat_start[0] || !pdcch.beat_end[count - 1])
+      fail("bench: PDCCH case is not one whole transmission");
+
+    // slot locked by its running job, which completes halfway through the next transmission
+    run_job(nr, 1, -1, j, -1, 1'b1);
+    while (cycle < j.ready_edge + 1 + nr.unstalled - 4 * count)
+      @(posedge clk);
+    @(negedge clk);
+    first_seq = beat_seq;
+    send_beats(pdcch, 1, 0, count, 8);
+    last_seq = beat_seq - 1;
+    wait_job(j);
+    if (j.start_edge < 0)
+      fail("bench: start edge of the running job unknown");
+    completion = j.start_edge + j.cycles;
+    if (capture_at[first_seq] >= completion || capture_at[last_seq] <= completion)
+      fail($sformatf("bench: beats from %0d to %0d miss the completion edge %0d",
+                     capture_at[first_seq], capture_at[last_seq], completion));
+    reg_expect(ADDR_STATUS, 32'h0, 32'h00ff_ffff, "slot after a transmission begun while locked");
+    reg_expect(ADDR_DISCARDS, 32'(count), '1, "transmission begun while the slot was running");
+    if (discards_expected != count)
+      fail("bench: transmission begun while locked not modelled as discarded");
+    run_job(pdcch, 1, -1, j, -1, 1'b1);
+    wait_job(j);
+
+    // slot locked with its job waiting behind another, unlocked by CONTROL after three beats
+    queue_job(lte, 4, head);
+    queue_job(pdcch, 1, j);
+    send_beats(pdcch, 1, 0, count);
+    reg_expect(ADDR_STATUS, 32'h0002_0202, 32'h00ff_ffff, "job ready behind a waiting head");
+    send_beats(pdcch, 1, 0, 3);
+    unlock_slot(1);
+    j.ready_edge = -1;
+    send_beats(pdcch, 1, 3, count - 3);
+    reg_expect(ADDR_STATUS, 32'h2, 32'h00ff_ffff, "slot unlocked during a discarded transmission");
+    reg_expect(ADDR_DISCARDS, 32'(discards_expected), '1, "transmission begun while the slot was ready");
+    send_beats(lte, 4, 0, lte.tx_beats[0]);
+    wait_job(head);
+    wait_cycles(100);
+    reg_expect(ADDR_STATUS, 32'h1, 32'h00ff_ffff, "head waiting for a whole transmission");
+    send_beats(pdcch, 1, 0, count);
+    wait_job(j);
+
+    // core reset in the middle of a transmission
+    write_slot_cfg(2, pdcch.tx_cfg[0]);
+    load_table(pdcch, 2);
+    dropped_before = dropped_in_reset;
+    first_seq = beat_seq;
+    for (int i = 0; i < count; i++)
+      last_seq = queue_beat(2, pdcch.beat_start[i], pdcch.beat_end[i], pdcch.beat_data[i], 8);
+    while (beat_done_seq < first_seq + count / 3)
+      @(posedge clk);
+    pulse_core_reset(16, 1'b0, 0, '0);
+    while (beat_done_seq < last_seq)
+      @(posedge clk);
+    if (dropped_in_reset == dropped_before || discards_expected < count / 2)
+      fail("bench: transmission not cut by the core reset");
+    reg_expect(ADDR_STATUS, 32'h0, 32'h00ff_ffff, "slot after a transmission cut by a core reset");
+    reg_expect(ADDR_DISCARDS, 32'(discards_expected), '1, "rest of a transmission cut by a core reset");
+    run_job(pdcch, 2, -1, j, -1, 1'b1);
+    wait_job(j);
+  endtask
+
+  // beats every fourth cycle into the running NR job's bank, from each phase of its start edge
+  task automatic test_steal_phase();
+    bench_case nr = largest_case(1'b0);
+    job_entry j;
+    int slot;
+    int stream_seq;
+    int phase;
+    bit seen[4];
+
+    for (int bank = 0; bank < 2; bank++) begin
+      slot = 4 * bank;
+      for (int s = 1; s < 3; s++)
+        write_slot_cfg(slot + s, {1'b1, 1'b0, 10'd512, 10'd512, 10'd0});
+      foreach (seen[p])
+        seen[p] = 1'b0;
+      for (int offset = 0; offset < 4; offset++) begin
+        // the stream lasts the whole job, both node-512 visits included
+        tail_count = (2 * nr.unstalled + 400) / 4;
+        tail_first_gap = 4 + offset;
+        tail_slots[0] = slot + 1;
+        tail_slots[1] = slot + 2;
+        stream_seq = beat_seq + nr.tx_beats[0];
+        run_job(nr, slot, -1, j, -1, 1'b1);
+        wait_job(j, 40000);
+        wait_beats_done();
+        if (j.start_edge != end_capture[slot] + 4)
+          fail($sformatf("job tag %0d started at %0d, expected %0d", j.tag, j.start_edge,
+                         end_capture[slot] + 4));
+        phase = int'(capture_at[stream_seq] - j.start_edge);
+        if (phase < 0 || phase > 3 || j.stolen < 2 * nr.unstalled / 4)
+          fail($sformatf("bench: stream phase %0d, %0d edges stolen", phase, j.stolen));
+        seen[phase] = 1'b1;
+        $display("steal_phase: bank %0d, first beat %0d edges after the start, cycles %0d, stolen %0d",
+                 bank, phase, j.cycles, j.stolen);
+      end
+      foreach (seen[p])
+        if (!seen[p])
+          fail($sformatf("bench: bank %0d never had a beat %0d edges after the start", bank, p));
+    end
+  endtask
+
+  // where a configuration reset falls against the access it cuts
+  localparam int CUT_BEFORE = 0;
+  localparam int CUT_AT = 1;
+  localparam int CUT_AFTER = 2;
+  localparam int CUT_ACKED = 3;
+
+  function automatic longint cfg_rise_after(longint at_ps);
+    if (at_ps < CFG_RISE_PS)
+      return CFG_RISE_PS;
+    return CFG_RISE_PS + ((at_ps - CFG_RISE_PS) / CFG_PERIOD_PS + 1) * CFG_PERIOD_PS;
+  endfunction
+
+  // a write into bank 0's window cut by a configuration reset, beats streaming into bank 0
+  task automatic cut_write(input logic [11:0] address, input logic [31:0] data, input int delay,
+                           input logic [11:0] decoy_address, input logic [31:0] decoy_data,
+                           output int cut);
+    longint take_ps;
+    longint reset_ps;
+
+    while (port_busy)
+      @(posedge cfg_clk);
+    port_busy = 1'b1;
+    @(posedge cfg_clk);
+    cfg_drive = '{1'b1, 1'b1, address, data};
+    access_is_write = 1'b1;
+    @(posedge cfg_req);
+    take_ps = cfg_rise_after(longint'($realtime * 1000.0));
+    repeat (delay)
+      @(negedge clk);
+
+    reset_ps = longint'($realtime * 1000.0);
+    if (cfg_ack === 1'b1)
+      cut = CUT_ACKED;
+    else if (reset_ps < take_ps - 1000)
+      cut = CUT_BEFORE;
+    else if (reset_ps <= take_ps + 1000)
+      cut = CUT_AT;
+    else
+      cut = CUT_AFTER;
+    cfg_rst_n = 1'b0;
+
+    // the master gives the access up and offers other lines
+    @(posedge cfg_clk);
+    cfg_drive = '{1'b0, 1'b1, decoy_address, decoy_data};
+    repeat (3)
+      @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    repeat (4)
+      @(posedge cfg_clk);
+    port_busy = 1'b0;
+  endtask
+
+  task automatic test_cfg_reset_access();
+    string cut_names[4] = '{"before the take edge", "within 1 ns of the take edge",
+                            "between the take edge and the acknowledge", "after the acknowledge"};
+    int cuts[4] = '{0, 0, 0, 0};
+    logic [31:0] known[128];
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] expected;
+    int target;
+    int decoy;
+    int cut;
+
+    for (int h = 0; h < 128; h++) begin
+      known[h] = 32'h3c00_0000 ^ (32'(h) * 32'h0001_0203);
+      reg_write(bank_address(0, h / 2, h % 2), known[h]);
+    end
+    start_background(1);
+
+    // Every cut write follows completed reads, so no earlier access is outstanding and the front
+    // end takes the write at the first rising edge of cfg_clk that samples cfg_req high.
+    for (int delay = 0; delay < 48; delay++) begin
+      target = (delay * 37 + 5) % 128;
+      decoy = (target + 64) % 128;
+      value = 32'ha500_0000 ^ (32'(delay) << 12) ^ 32'(target);
+      cut_write(bank_address(0, target / 2, target % 2), value, delay,
+                bank_address(0, decoy / 2, decoy % 2), ~known[decoy], cut);
+      cuts[cut]++;
+
+      // a write taken before the reset is carried out, one not yet taken is not
+      reg_read(bank_address(0, target / 2, target % 2), data);
+      expected = cut == CUT_BEFORE ? known[target] : value;
+      if (cut == CUT_AT ? (data !== value && data !== known[target]) : data !== expected)
+        fail($sformatf("write cut %0d cycles in, reset %s: slot 0 half %0d reads %08h, expected %08h%s",
+                       delay, cut_names[cut], target, data, expected,
+                       cut == CUT_AT ? $sformatf(" or %08h", known[target]) : ""));
+      known[target] = data;
+      for (int h = 0; h < 128; h++)
+        if (h != target)
+          reg_expect(bank_address(0, h / 2, h % 2), known[h], '1,
+                     $sformatf("slot 0 half %0d after a write cut %0d cycles in", h, delay));
+      if (cut == CUT_ACKED)
+        break;
+    end
+    $display("cfg_reset_access: resets %0d before the take edge, %0d within 1 ns of it, %0d between it and the acknowledge, %0d after the acknowledge",
+             cuts[CUT_BEFORE], cuts[CUT_AT], cuts[CUT_AFTER], cuts[CUT_ACKED]);
+    foreach (cuts[c])
+      if (c != CUT_AT && cuts[c] == 0)
+        fail({"no configuration reset fell ", cut_names[c]});
+  endtask
+
+  // LTE buffer position n to stream and trellis step, through the interleaver of the interface
+  function automatic void lte_position(int k, int n, output int stream, output int step);
+    int columns[32] = '{1, 17, 9, 25, 5, 21, 13, 29, 3, 19, 11, 27, 7, 23, 15, 31,
+                        0, 16, 8, 24, 4, 20, 12, 28, 2, 18, 10, 26, 6, 22, 14, 30};
+    int rows = (k + 31) / 32;
+    int dummies = 32 * rows - k;
+    int left = n % k;
+    int index;
+
+    stream = n / k;
+    step = -1;
+    for (int c = 0; c < 32 && step < 0; c++)
+      for (int r = 0; r < rows && step < 0; r++) begin
+        index = 32 * r + columns[c];
+        if (index >= dummies) begin
+          if (left == 0)
+            step = index - dummies;
+          left--;
+        end
+      end
+  endfunction
+
+  // a short LTE transmission over the sums of a long one
+  task automatic test_lte_short();
+    bench_case long_case = named_case("lte_pdcch_k43_e576");
+    bench_case short_case = named_case("lte_pdcch_k43_e72");
+    int slot = 6;
+    int bank = slot / 4;
+    int base = 64 * (slot % 4);
+    int k = short_case.k;
+    int fill_end = 72;
+    logic [31:0] short_cfg;
+    logic [63:0] words[64];
+    logic [63:0] mask;
+    logic [31:0] data;
+    int stream;
+    int step;
+    int lane;
+    job_entry j;
+
+    short_cfg = {1'b0, 1'b1, 10'(fill_end), 10'(3 * k), 10'd0};
+    if (short_case.tx_cfg[0] !== short_cfg || long_case.k != k || long_case.tx_cfg[0][19:10] != 3 * k)
+      fail("bench: LTE cases do not share one circular buffer");
+
+    run_job(long_case, slot, -1, j);
+    wait_job(j);
+    for (int w = fill_end / 8; w < (3 * k + 7) / 8; w++) begin
+      reg_read(bank_address(bank, base + w, 0), data);
+      words[w][31:0] = data;
+      reg_read(bank_address(bank, base + w, 1), data);
+      words[w][63:32] = data;
+      if (words[w] == 0)
+        fail($sformatf("bench: the long transmission left no sum in slot word %0d", w));
+    end
+
+    run_job(short_case, slot, -1, j);
+    wait_job(j);
+    for (int w = 0; w < 64; w++) begin
+      reg_read(bank_address(bank, base + w, 0), data);
+      words[w][31:0] = data;
+      reg_read(bank_address(bank, base + w, 1), data);
+      words[w][63:32] = data;
+    end
+    foreach (short_case.slot_index[i]) begin
+      mask = lte_word_mask(k, short_case.slot_index[i]);
+      if ((words[short_case.slot_index[i]] & mask) !== (short_case.slot_words[i] & mask))
+        fail($sformatf("%s after %s: slot word %0d is %016h, expected %016h (mask %016h)",
+                       short_case.name, long_case.name, short_case.slot_index[i],
+                       words[short_case.slot_index[i]], short_case.slot_words[i], mask));
+    end
+    for (int n = fill_end; n < 3 * k; n++) begin
+      lte_position(k, n, stream, step);
+      lane = 4 * (step % 2) + stream;
+      if (words[32 + step / 2][8 * lane +: 8] !== 8'h00)
+        fail($sformatf("trellis copy of buffer position %0d (step %0d, stream %0d) is %02h, expected 0",
+                       n, step, stream, words[32 + step / 2][8 * lane +: 8]));
+    end
+  endtask
+
+  // aborts that name a job by its tag
+  task automatic test_late_abort();
+    bench_case quick = named_case("lte_pdcch_k43_e72");
+    bench_case nr = find_case(1, 1, 0, 0);
+    job_entry first;
+    job_entry second;
+
+    // an abort written after the job it names has completed
+    queue_job(quick, 0, first);
+    queue_job(nr, 1, second);
+    reg_expect(ADDR_STATUS, 32'h2, 32'h00ff_ffff, "two jobs queued before their data");
+    send_beats(quick, 0, 0, quick.tx_beats[0]);
+    wait_job(first);
+    write_abort(first.tag);
+    wait_cycles(50);
+    reg_expect(ADDR_STATUS, 32'h1, 32'h00ff_ffff, "job behind a completed one after a late abort");
+    send_beats(nr, 1, 0, nr.tx_beats[0]);
+    wait_job(second);
+
+    // an abort naming a head that waits for the rest of its data
+    queue_job(nr, 1, second);
+    send_beats(nr, 1, 0, nr.tx_beats[0] / 2);
+    reg_expect(ADDR_STATUS, 32'h1, 32'h00ff_ffff, "head waiting for the rest of its data");
+    abort_job(second);
+    wait_job(second);
+    reg_expect(ADDR_STATUS, 32'h0, 32'h00ff_ffff, "slot of an aborted head");
+
+    // tags of no queued job and of the job behind the head
+    queue_job(quick, 0, first);
+    queue_job(quick, 4, second);
+    write_abort(next_tag % 256);
+    write_abort(second.tag);
+    wait_cycles(50);
+    reg_expect(ADDR_STATUS, 32'h2, 32'h00ff_ffff, "aborts that name no head");
+    send_beats(quick, 0, 0, quick.tx_beats[0]);
+    send_beats(quick, 4, 0, quick.tx_beats[0]);
+    wait_job(first);
+    wait_job(second);
+
+    // an abort waiting for the packet register, its head still waiting when it acts
+    fill_result_link(quick, 4);
+    queue_job(quick, 0, first);
+    queue_job(nr, 1, second);
+    abort_job(first);
+    wait_cycles(100);
+    reg_expect(ADDR_STATUS, 32'h2, 32'h00ff_ffff, "abort waiting for the packet register");
+    ready_mode = READY_HIGH;
+    wait_job(first);
+    wait_cycles(100);
+    reg_expect(ADDR_STATUS, 32'h1, 32'h00ff_ffff, "next head after an abort that waited");
+    send_beats(nr, 1, 0, nr.tx_beats[0]);
+    wait_job(second);
+
+    // an abort waiting for the packet register while its head starts
+    fill_result_link(quick, 4);
+    queue_job(quick, 0, first);
+    queue_job(nr, 1, second);
+    write_abort(first.tag);
+    wait_cycles(100);
+    send_beats(quick, 0, 0, quick.tx_beats[0]);
+    wait_cycles(20);
+    reg_expect(ADDR_STATUS, 32'h0001_0112, 32'h00ff_ffff, "head started while its abort waited");
+    ready_mode = READY_HIGH;
+    wait_job(first);
+    wait_cycles(100);
+    reg_expect(ADDR_STATUS, 32'h1, 32'h00ff_ffff, "next head after an abort that met a started job");
+    send_beats(nr, 1, 0, nr.tx_beats[0]);
+    wait_job(second);
+  endtask
+
+  // a bank-1 job waiting behind a bank-0 job while beats stream into bank 1
+  task automatic test_start_on_beat();
+    bench_case quick = named_case("lte_pdcch_k43_e72");
+    bench_case nr = find_case(1, 1, 0, 0);
+    job_entry running;
+    job_entry waiting;
+    longint completion;
+    int last_seq;
+    int on_capture = 0;
+    bit at_capture;
+
+    write_slot_cfg(6, {1'b1, 1'b0, 10'd512, 10'd512, 10'd0});
+    for (int offset = 0; offset < 4; offset++) begin
+      queue_job(quick, 0, running);
+      queue_job(nr, 5, waiting);
+      running.exact = 1'b1;
+      waiting.exact = 1'b1;
+      send_beats(nr, 5, 0, nr.tx_beats[0]);
+      send_beats(quick, 0, 0, quick.tx_beats[0]);
+
+      // a long transmission into slot 6, from about 40 edges before the bank-0 job completes
+      completion = end_capture[0] + 4 + quick.unstalled;
+      while (cycle < completion - 42 + offset)
+        @(posedge clk);
+      @(negedge clk);
+      for (int i = 0; i < 64; i++)
+        last_seq = queue_beat(6, i == 0, 1'b0, random_beat(), 4);
+      wait_job(running);
+      wait_job(waiting);
+      wait_beats_done();
+
+      if (running.start_edge < 0 || waiting.start_edge < 0)
+        fail("start edge not known to the bench");
+      if (waiting.start_edge > capture_at[last_seq])
+        fail($sformatf("job tag %0d started at %0d, after the stream ended at %0d", waiting.tag,
+                       waiting.start_edge, capture_at[last_seq]));
+      at_capture = beat_kind_at(1, waiting.start_edge) == 1;
+      if (at_capture)
+        on_capture++;
+      $display("start_on_beat: offset %0d, bank-0 job completed at %0d, bank-1 job started at %0d%s, cycles %0d, stolen %0d",
+               offset, running.start_edge + running.cycles, waiting.start_edge,
+               at_capture ? " on a beat" : "", waiting.cycles, waiting.stolen);
+    end
+    $display("start_on_beat: %0d of 4 starts at an edge that captured a beat", on_capture);
+    if (on_capture == 0)
+      fail("no job start fell on an edge that captured a beat into its bank");
+  endtask
+
   // watchdog
   initial begin
     string name;
-    if ($value$plusargs("test=%s", name) && name == "workload")
-      timeout_us = 2000;
+    void'($value$plusargs("test=%s", name));
+    case (name)
+      "workload", "cfg_reset": timeout_us = 2000;
+      "steal": timeout_us = 1000;
+      "alternate", "core_reset", "queue", "lte_memory": timeout_us = 600;
+    endcase
     void'($value$plusargs("timeout_us=%d", timeout_us));
     for (int elapsed = 0; clocks_on; elapsed++) begin
       if (elapsed >= timeout_us)
@@ -2228,17 +2716,42 @@ module lahti_bcd_tb;
       reset_edges = 1;
     end
     bench_init();
+    part_name = test_name;
     case (test_name)
       "workload": test_workload();
-      "steal": test_steal();
-      "alternate": test_alternate();
-      "core_reset": test_core_reset();
-      "cfg_reset": test_cfg_reset();
+      "steal": begin
+        test_steal();
+        next_part("steal_phase");
+        test_steal_phase();
+      end
+      "alternate": begin
+        test_alternate();
+        next_part("start_on_beat");
+        test_start_on_beat();
+      end
+      "core_reset": begin
+        test_core_reset();
+        next_part("discard_start");
+        test_discard_start();
+      end
+      "cfg_reset": begin
+        test_cfg_reset();
+        next_part("cfg_reset_access");
+        test_cfg_reset_access();
+      end
       "backpressure": test_backpressure();
-      "queue": test_queue();
+      "queue": begin
+        test_queue();
+        next_part("late_abort");
+        test_late_abort();
+      end
       "random": test_random();
       "test_mode": test_test_mode();
-      "lte_memory": test_lte_memory();
+      "lte_memory": begin
+        test_lte_memory();
+        next_part("lte_short");
+        test_lte_short();
+      end
       default: fail({"unknown test ", test_name});
     endcase
     final_checks();
