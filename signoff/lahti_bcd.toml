@@ -54,3 +54,23 @@ reason = "read data are held stable in clk and taken in cfg_clk only after the s
 [decks]
 # over 10,000 cells the kit's extra rules are left out, as at a release
 extra_rules = false
+
+# faults of the second review, each planted on the fixed RTL
+[[fault]]
+patch = "tests/faults/accept_mid_transmission.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/untagged_abort.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/freeze_wrong_bank.patch"
+fails = "bench"
+
+[[fault]]
+name = "held_request_reset"
+patch = "tests/faults/held_request_reset.patch"
+build = "make synth"
+command = "make reset-reach"
+says = "reach: FAIL"
