@@ -62,3 +62,48 @@ The plan was reviewed once before design work, from the requirements and the pla
      - minor
      - The estimate and outline are derived from the first synthesis. The header word is marked by ``res_first``, and a cut packet is specified.
      - the floorplan script's utilization figure and ``scripts/check_floorplan.py``, and bench run ``core_reset`` (a core reset between a header and its payload)
+
+Second review
+-------------
+
+After the first full pass, the plan was reviewed again from the requirements and the plan alone. Six cases were worked through it, and each held for the plan as written. Three had already been closed by the design before the review (S2, S4 and S6), and three were fixed in the RTL, the interface and the reference model (S1, S3 and S5). Each has a directed part in a testbench run, named in the last column, that was run on the RTL before and after the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A transmission whose ``llr_start`` was discarded for a locked slot was taken from its middle once the slot unlocked, added at the stale write position and made ready by its ``llr_end``. A core reset in mid-transmission did the same.
+     - major
+     - Each slot has an accepting flag, set only by an accepted ``llr_start`` and cleared by any ``llr_end``, a discarded start or a core reset. Beats that find it clear are discarded and counted, take no bank edge and make no slot ready. The reference model has the same rule.
+     - second part of bench run ``core_reset`` (a start lost to a running job, to a ready job and to a core reset), and the planted fault ``accept_mid_transmission``
+   * - S2
+     - With one engine read register loaded whatever the freeze, a read landing at a frozen edge replaced a word that the stalled decoder had not used yet.
+     - critical
+     - Already in the design since the first review (R1): the bank port keeps ``engine_hold`` beside ``engine_capture`` and gives the engine the held word first.
+     - second part of bench run ``steal`` (beats at the four phases after the start edge on both banks, over the node-512 reads)
+   * - S3
+     - A configuration reset cleared the held address and data and the crossing's toggles asynchronously. Landing on the edge at which the core end loads its copy of the request, it could give the core a mixture of held and cleared bits, and the bank could be written at a wrong address while the core went on decoding. A zero-delay simulation does not show this.
+     - major
+     - The held request is reset only by the core reset and follows the pins only while no access is outstanding. The toggles follow only the core reset, so a configuration reset alone reaches nothing that the core samples, and a new request waits for the acknowledge of the one before.
+     - second part of bench run ``cfg_reset`` (a reset swept across a bank-window write behind streaming beats), the crossing assertions of ``bcd_cfg_port`` in every run, ``make reset-reach``, and the planted fault ``held_request_reset``
+   * - S4
+     - A short LTE transmission (``E < 3K``) left the upper circular-buffer positions with the sums of an earlier, longer one, and the reorder pass copied them into the trellis.
+     - major
+     - Already in the design: the reorder pass writes 0 for positions at or above ``fill_end``. The interface now requires ``fill_end = E`` in that case.
+     - second part of bench run ``lte_memory`` (a one-CCE transmission after an eight-CCE one on the same slot), and the model test of stale slot contents
+   * - S5
+     - An abort meant for a head job whose data were late removed the job behind it when the first one completed before the abort arrived.
+     - major
+     - ``CONTROL`` carries ``abort_tag``, and the abort acts only on a head job with that tag that has not started.
+     - second part of bench run ``queue``, and the planted fault ``untagged_abort``
+   * - S6
+     - At the full beat rate every allowed start edge of a job was also the capture edge of a beat into its bank, and a freeze computed from the previous job's bank missed the new job's first access.
+     - major
+     - Already in the design since the first review (R4): the freeze flop takes the bank of the job that owns the decoder after the edge, and a start at a capture edge is allowed. The interface now says that such a beat is counted in ``stolen``.
+     - second part of bench run ``alternate`` (four offsets of a beat stream, at least one start on a capture edge), the bank-port assertion of ``bcd_llr_port`` in every run, and the planted fault ``freeze_wrong_bank``

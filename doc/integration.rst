@@ -109,12 +109,17 @@ In shift mode both clocks run at 40 ns and ``scan_mode`` and ``scan_en`` are hig
 Resets
 ------
 
-``rst_n`` and ``cfg_rst_n`` are active low and are asserted asynchronously. Each is released synchronously inside the block through a two-stage synchronizer on its own clock, so the chip may drive them from any reset source and needs no synchronizer of its own. Both paths are bounded by a maximum delay of one ``clk`` period and carry no hold check. Either reset also clears both ends of the register port's crossing. The clock of a domain must run while its reset is released. When the pin rises at least 1 ns away from a clock edge, the domain's registers act first at the third rising edge after it. A request on the register port needs both clocks running to complete. Either reset may be applied alone, with the outcome given in the interface's section *Clocks and resets*. In scan mode the synchronizers are bypassed and the pins reach the registers directly.
+``rst_n`` and ``cfg_rst_n`` are active low and are asserted asynchronously. Each is released synchronously inside the block through a two-stage synchronizer on its own clock, so the chip may drive them from any reset source and needs no synchronizer of its own. Both paths are bounded by a maximum delay of one ``clk`` period and carry no hold check. A core reset also clears both ends of the register port's crossing. A configuration reset alone clears only the front end's handshake, so an access already sent completes in the core and its acknowledge is ignored, and the next request waits until that acknowledge has returned. The clock of a domain must run while its reset is released. When the pin rises at least 1 ns away from a clock edge, the domain's registers act first at the third rising edge after it. A request on the register port needs both clocks running to complete. Either reset may be applied alone, with the outcome given in the interface's section *Clocks and resets*. In scan mode the synchronizers are bypassed and the pins reach the registers directly.
 
 IR drop
 -------
 
 The static IR drop limit is 3 % of the supply on each rail, and it is shared between the chip and the block because their drops add. The block's 3 % is counted from its TopMetal1 supply pins to its cells. The chip's own grid drop, from its supply to those pins, adds to it, and the chip must budget its grid so that the sum stays within its own limit.
+
+Control processor
+-----------------
+
+The control processor's driver must follow three rules of the interface that were added after the first full pass. Tags must be unique among the queued jobs, and ``CONTROL.abort`` must carry the tag of the job to be removed in bits 23:16. An LTE slot that receives fewer than ``3K`` bits needs ``fill_end = E``. A transmission whose first beat finds its slot locked is dropped to its ``llr_end``, so the demodulator should not start a transmission into a slot before the slot's previous job has completed, or the processor must expect the drop in ``DISCARDS``.
 
 Status
 ------

@@ -65,14 +65,14 @@ The following checks run at every edge in every run.
    * - ``scan_out``
      - never unknown. Its value is not checked, because after scan insertion each bit shows the last flop of its chain
 
-Every run ends by reading ``STATUS`` (0 in bits 23:0 once the queue is idle), ``DISCARDS`` (the number of beats the testbench sent to locked slots) and ``ID``.
+Every run ends by reading ``STATUS`` (0 in bits 23:0 once the queue is idle), ``DISCARDS`` (the number of beats that the testbench expects to be discarded, for a locked slot or in a transmission whose start was discarded) and ``ID``.
 
 Start edge and steal window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The testbench records the edge at which each beat is captured and, for each register access to the bank window, the core cycle at which ``cfg_req`` rose and the one at which ``cfg_ack`` was seen high. From these it derives the start edge ``S`` of a job by the rule of the interface: the first edge after the completion edge of the job before it (``S`` plus ``cycles`` of that job), after the ready edge of its slot (the capture of its ``llr_end`` beat plus three) and after its descriptor push, at which no beat into its bank was captured at either of the two edges before. A job whose descriptor is pushed before its last ``llr_end`` therefore starts exactly four edges after that beat when the queue is idle. Where the push or an abort is not tied to one edge, every start edge within its access is tried.
 
-The completion edge is ``E = S + cycles``. The window is the edges after ``S`` up to and including ``E``. A beat captured at edge ``c`` into the job's bank is counted at ``c + 1`` and at ``c + 3`` where these lie in the window, so a beat captured at ``S`` or later counts two, a beat captured two edges before ``E`` counts one, and beats captured before ``S - 2`` count nothing. A register access to that bank counts one when its whole span lies in the window and may count one when it overlaps the window's boundary. Beats discarded for a locked slot may count or not. The header's ``stolen`` must lie in the resulting range for some start edge, and in the steal and alternate runs the start edge and the count must be exact.
+The completion edge is ``E = S + cycles``. The window is the edges after ``S`` up to and including ``E``. A beat captured at edge ``c`` into the job's bank is counted at ``c + 1`` and at ``c + 3`` where these lie in the window, so a beat captured at ``S`` or later counts two, a beat captured two edges before ``E`` counts one, and beats captured before ``S - 2`` count nothing. A register access to that bank counts one when its whole span lies in the window and may count one when it overlaps the window's boundary. A discarded beat counts nothing, since it takes no bank edge. The header's ``stolen`` must lie in the resulting range for some start edge, and in the steal and alternate runs the start edge and the count must be exact.
 
 Decode figure
 ~~~~~~~~~~~~~
@@ -119,6 +119,18 @@ Runs
    * - ``lte_memory``
      - three LTE cases with different slot configurations (the longest first) on slots 5, 2 and 7. Before each job every slot word that the job does not define is filled with a fence pattern, as are words 0, 31, 32 and 63 of the other three slots in the bank and bank words 256, 383 and 511. After the job all 64 slot words are read. The received part of the circular buffer and the trellis copy must equal the case's ``slot`` record, lanes 3 and 7 of the copy and the unused half of its last word for odd ``K`` excepted, and every fence must be unchanged
      - M4
+
+Assertions in the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+Three rules that the ports cannot show are assertions in the RTL, and a failed one ends the simulation with a fatal message, so it fails whatever run it fires in. ``bcd_llr_port`` asserts that no beat or register access takes a bank edge at which the running job's request to that bank is live and not frozen. ``bcd_cfg_port`` asserts that the held request does not change while the core end has not taken its toggle, and that ``creq_write``, ``creq_addr`` and ``creq_wdata`` do not change while ``creq_valid`` stays high. Each was seen to fire on a bad input: the first on the planted fault ``freeze_wrong_bank`` (``alternate``), the second on ``held_request_reset`` (``cfg_reset``) and the third on a mutant that moves ``creq_wdata`` during an access (``cfg_reset``).
+
+A reset that lands on the core end's load edge cannot be shown in a zero-delay simulation. ``make reset-reach``, one of the project's sign-off scripts, traces the synthesized netlist instead: it fails when any timing path from ``cfg_rst_n``, through logic or the clear arc of a register, ends at a register on ``clk``.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+``signoff/lahti_bcd.toml`` lists four faults of the second design review as patches in ``tests/faults/``. The sign-off run applies each to a copy of the project and expects the named check to fail: ``accept_mid_transmission``, ``untagged_abort`` and ``freeze_wrong_bank`` the bench, and ``held_request_reset`` the ``reset-reach`` script after a new synthesis.
 
 Every run has a watchdog of simulated time (2,000 µs for the workload, 300 µs for the others, ``+timeout_us=N``) that fails the run.
 
@@ -195,3 +207,6 @@ Checks not done
 * An abort on the edge at which the head job starts, a table rewritten under a queued job, and the saturation of ``cycles``, ``stolen`` and ``DISCARDS`` are not exercised.
 * ``STATUS`` is checked exactly only at points where the queue is quiet. In the random run only its consistency is checked.
 * The latency from the completion edge to the header is only compared between jobs, since the interface does not give it.
+* Two checks of the tagged abort, that an abort waiting for the result link acts only on the head it names and is dropped when that head starts first, were never seen to fail: the RTL before the tag behaves the same there, and no realistic mutant was found that breaks them alone.
+* The starvation check of the start-on-beat part of ``alternate`` (the job must start while the beat stream lasts) was not seen to fail on a bad input.
+* A configuration reset that lands on the core end's load edge is checked only on the netlist's structure (``make reset-reach``), not in simulation.
