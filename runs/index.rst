@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run that decided something. Slack figures are at the slow corner with OCV and uncertainty unless a record says otherwise. Records of the runs are in this folder.
+Each row is one run that decided something. Slack figures are at the slow corner with OCV and uncertainty unless a record says otherwise. Records of the runs are in this folder, each under its title.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - not routed
      - not run
      - 854,938 (32 units)
-     - ``r01_first_synthesis.rst``
+     - *R01 first synthesis and the ACS array size*
    * - R02
      - ``6954156``
      - routed, GDS and views
@@ -35,7 +35,7 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - 361 tracks at global route
      - 0 (router)
      - 854,331 after synthesis, 60.6% utilization after the tree
-     - ``r02_first_layout.rst``
+     - *R02 first layout on the frozen outline*
    * - R03
      - ``6954156``
      - routed, GDS and views
@@ -45,7 +45,7 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - 7 tracks before detailed routing
      - 0 (router)
      - 60.5% utilization after the tree
-     - ``r03_routing_overflow.rst``
+     - *R03 clearing the global-routing overflow*
    * - R04
      - ``531d9a3``
      - whole sign-off: SIGNOFF PASS, own clock check missed
@@ -55,7 +55,7 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - 7 tracks before detailed routing
      - 0 (DRC deck and router)
      - 1,098,055 placed
-     - ``r04_first_signoff.rst``
+     - *R04 whole sign-off runs*
    * - R05
      - ``da1f8a3``
      - whole sign-off: SIGNOFF PASS, own checks pass
@@ -65,7 +65,7 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - 2 tracks before detailed routing
      - 0 (DRC deck and router)
      - 1,105,665 placed
-     - ``r05_macro_clock_pins.rst``
+     - *R05 macro clock pins and the passing sign-off*
    * - R06
      - ``da1f8a3``
      - ``make signoff`` from a clean checkout: SIGNOFF PASS, own checks pass
@@ -75,4 +75,14 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - 2 tracks before detailed routing
      - 0 (DRC deck and router)
      - 1,105,665 placed
-     - ``r06_clean_rebuild.rst``
+     - *R06 rebuild from a clean checkout*
+   * - R07
+     - ``5d78a65``
+     - whole sign-off with planted faults: SIGNOFF PASS, own checks pass
+     - +0.189
+     - 0.00
+     - +0.110
+     - 9 tracks before detailed routing
+     - 0 (DRC deck and router)
+     - 1,116,596 placed
+     - *R07 second design review and the passing sign-off*

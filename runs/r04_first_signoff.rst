@@ -52,7 +52,7 @@ With those changes the second run, made with ``--record``, ended in SIGNOFF PASS
    * - cell area, placed cells
      - 1,098,055 um2, 69,709
 
-The DRC ran without the kit's extra rules (``[decks] extra_rules = false``, allowed over 10,000 cells) and without density rules, and the SRAM macros are black boxes to DRC and LVS. Six mutants still survive; ``doc/verification.rst`` lists them.
+The DRC ran without the kit's extra rules (``[decks] extra_rules = false``, allowed over 10,000 cells) and without density rules, and the SRAM macros are black boxes to DRC and LVS. Six mutants still survive, and the verification document lists them (*Verification*, section *Mutation check*).
 
 The project's own checks (``make signoff-scripts``) were then run on the same layout and its extracted parasitics. Scan shift through all eight chains, the unknown-value check and the 52% starting utilization (51.79%) passed. The clock check failed at the slow corner::
 
