@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Lahti-BCD is delivered as one flat hard macro of 2388.96 x 1194.48 um with seven SRAM macros inside. It uses Metal1 to Metal5 for signals, carries its supply on TopMetal1 straps and leaves TopMetal2 free for the chip. Its ports, registers and cycle counts are specified in the interface document (*Interface*), and its floorplan, clocking and margins in the specification (*Lahti-BCD specification*). The tools that run each step are listed in ``tools/README.rst``.
+Lahti-BCD is delivered as one flat hard macro of 2388.96 x 1194.48 um with seven SRAM macros inside. It uses Metal1 to Metal5 for signals, carries its supply on TopMetal1 straps and leaves TopMetal2 free for the chip. Its ports, registers and cycle counts are specified in the interface document (*Interface*), and its floorplan, clocking and margins in the specification (*Lahti-BCD specification*). The tools that run each step are listed in the document *Tools* in the ``tools/`` folder.
 
 Views
 -----
@@ -82,7 +82,7 @@ There are 223 signal pins. Every input is modelled as driven by ``sg13g2_buf_2``
 Clocks and port timing
 ----------------------
 
-The chip must balance the demodulator's and the mailbox's clocks to the block's insertion delay on ``clk``. On the routed layout of run R05 (commit ``da1f8a3``, extracted parasitics) the mean insertion delay is 2.360 ns at the slow corner, 1.508 ns typical and 1.005 ns fast, with a maximum of 2.610 ns and a skew of 0.415 ns at the slow corner, against the caps of 2.7 ns and 0.6 ns. The Liberty views carry the same latency. ``cfg_clk`` drives only the front end of the register port, and its tree is short.
+The chip must balance the demodulator's and the mailbox's clocks to the block's insertion delay on ``clk``. On the routed layout of run R07 (commit ``5d78a65``, extracted parasitics) the mean insertion delay is 2.312 ns at the slow corner, 1.479 ns typical and 0.993 ns fast, with a maximum of 2.430 ns and a skew of 0.230 ns at the slow corner, against the caps of 2.7 ns and 0.6 ns. The Liberty views carry the same latency. ``cfg_clk`` drives only the front end of the register port, and its tree is short.
 
 The port budgets are the delays allowed outside the block, counted from the mean clock arrival at the block's registers. The chip may take up to 3.3 ns to the ``llr_*`` inputs and 4.1 ns at ``res_*`` in both directions on ``clk``, and 8.0 ns at ``cfg_*`` in both directions on ``cfg_clk``. The scan inputs allow 3.3 ns and the scan outputs 4.1 ns against their chain's clock. The block closes its own paths in the rest of the period, and the specification's section *Port budgets* lists every port.
 
@@ -124,4 +124,4 @@ The control processor's driver must follow three rules of the interface that wer
 Status
 ------
 
-The whole sign-off run R05 (``runs/``, layout of commit ``da1f8a3``) ended in SIGNOFF PASS, and the project's own checks (scan shift, unknown values after reset, clock insertion delay and skew, bank clock skew, starting utilization) passed on the same layout. DRC ran the kit's main rules only, without its extra and density rules, and the SRAM macros are black boxes to DRC and LVS. In that run the worst setup slack was +0.116 ns (slow corner) and the worst hold slack +0.058 ns (fast corner), and the static IR drop was 0.046 % on the workload. The views in ``build/flow/views/`` are written by ``make views`` from the same routed layout.
+The whole sign-off run R07 (``runs/``, layout of commit ``5d78a65``) ended in SIGNOFF PASS, with the second review's planted faults caught, and the project's own checks (scan shift, unknown values after reset, clock insertion delay and skew, bank clock skew, starting utilization, reach of the configuration reset) passed on the same layout. DRC ran the kit's main rules only, without its extra and density rules, and the SRAM macros are black boxes to DRC and LVS. In that run the worst setup slack was +0.189 ns (slow corner) and the worst hold slack +0.110 ns (fast corner), and the static IR drop was 0.060 % on the workload. The views in ``build/flow/views/`` are written by ``make views`` from the same routed layout.

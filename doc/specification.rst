@@ -428,7 +428,7 @@ Clocks
 
 Both modes use 0.25 ns setup and 0.05 ns hold uncertainty on all clocks and a 5 % derate (0.95 early, 1.05 late) on cells and nets. Functional mode holds ``scan_mode`` and ``scan_en`` low. The constraints are ``constraints/lahti_bcd_func.sdc`` and ``constraints/lahti_bcd_shift.sdc``.
 
-Clock gates are ``sg13g2_slgcp_1`` behind ``bcd_clock_gate`` (87 in the synthesized netlist), with the test enable on ``scan_en``. The engines gate their large register groups with enables that include ``!freeze``. Each reset is released through ``bcd_reset_sync``, which ``scan_mode`` bypasses. The request toggle and the acknowledge toggle of the register port cross through two-stage ``bcd_sync`` synchronizers. A reset that crosses is the AND of both reset pins, released by a separate ``bcd_reset_sync`` in the receiving domain. Address and data cross as held data qualified by the synchronized toggle.
+Clock gates are ``sg13g2_slgcp_1`` behind ``bcd_clock_gate`` (87 in the synthesized netlist), with the test enable on ``scan_en``. The engines gate their large register groups with enables that include ``!freeze``. Each reset is released through ``bcd_reset_sync``, which ``scan_mode`` bypasses. The request toggle and the acknowledge toggle of the register port cross through two-stage ``bcd_sync`` synchronizers. The core reset also reaches the register port's front end through two ``bcd_reset_sync`` instances on ``cfg_clk``: ``u_cfg_reset`` takes the AND of both reset pins and ``u_link_reset`` the core pin alone. Address and data cross as held data qualified by the synchronized toggle.
 
 Clock tree
 ~~~~~~~~~~
@@ -443,19 +443,19 @@ The insertion delay on ``clk`` is capped at 2.7 ns and its skew at 0.6 ns, regis
      - Skew (ns)
      - Bank 0 and bank 1 gap (ns)
    * - slow 1.08 V, 125 C
-     - 2.610, 2.360
-     - 0.415
-     - 0.059, 0.102
+     - 2.430, 2.312
+     - 0.230
+     - 0.044, 0.085
    * - typical 1.2 V, 25 C
-     - 1.717, 1.508
-     - 0.319
-     - 0.041, 0.105
+     - 1.560, 1.479
+     - 0.139
+     - 0.034, 0.080
    * - fast 1.32 V, -40 C
-     - 1.180, 1.005
-     - 0.251
-     - 0.017, 0.090
+     - 1.060, 0.993
+     - 0.109
+     - 0.015, 0.072
 
-The figures are from the layout of commit ``da1f8a3`` (run R05 in ``runs/``), with the 1.05 late derate on the clock network.
+The figures are from the layout of commit ``5d78a65`` (run R07 in ``runs/``), with the 1.05 late derate on the clock network.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -512,7 +512,7 @@ Margins
 
 The one-cycle budgets below are taken at the slow corner (1.08 V, 125 C) with the late derate on the data path, the setup uncertainty and a capture-flop setup of 0.3 ns.
 
-*512x64 read.* The banks' clock-to-data time is 6.4 to 6.7 ns, so ``8.138 - 1.05 x 6.7 - 0.25 - 0.3 = 0.55 ns`` remain for wire and skew. Each bank output therefore goes straight into a capture register, and each bank's clock pin and its 128 capture flops are held within 0.2 ns of each other. The clock-tree stage delays each bank clock pin with ``sg13g2_buf_1`` cells until its latest capture flop is within 0.08 ns, and the routed layout of run R05 gives worst gaps of 0.059 ns (bank 0) and 0.102 ns (bank 1) at the slow corner.
+*512x64 read.* The banks' clock-to-data time is 6.4 to 6.7 ns, so ``8.138 - 1.05 x 6.7 - 0.25 - 0.3 = 0.55 ns`` remain for wire and skew. Each bank output therefore goes straight into a capture register, and each bank's clock pin and its 128 capture flops are held within 0.2 ns of each other. The clock-tree stage delays each bank clock pin with ``sg13g2_buf_1`` cells until its latest capture flop is within 0.08 ns, and the routed layout of run R07 gives worst gaps of 0.044 ns (bank 0) and 0.085 ns (bank 1) at the slow corner.
 
 *64x64 and 256x64 read.* The clock-to-data time is 5.15 to 5.46 ns, which leaves ``8.138 - 1.05 x 5.46 - 0.25 - 0.3 = 1.9 ns``. These outputs also go straight into capture registers.
 
@@ -578,7 +578,7 @@ These lengths are from ``make check`` on the placed design of the frozen outline
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``6954156``, the last change to ``rtl/`` (``ACS_UNITS`` set to 32). The first whole sign-off runs found no fault in the RTL: the equivalence and RTL comparisons, structure, size and the bench passed, and the gate-simulation failure that they showed came from a testbench check of ``scan_out``, which was changed in the bench. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, written in its commit and in ``runs/``, and coverage is part of continuous integration.
+The RTL is frozen at commit ``6954156``, the last change to ``rtl/`` (``ACS_UNITS`` set to 32). The first whole sign-off runs found no fault in the RTL: the equivalence and RTL comparisons, structure, size and the bench passed, and the gate-simulation failure that they showed came from a testbench check of ``scan_out``, which was changed in the bench. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, written in its commit and in ``runs/``, and coverage is part of continuous integration. Since the freeze the RTL has changed once, for three findings of the second design review (S1, S3 and S5 in *Design review*), at commits ``9924310``, ``b609df1`` and ``26e4c39``, with the reasons in run R07. The outline did not change.
 
 The outline is frozen with the RTL:
 

@@ -132,7 +132,35 @@ Planted faults
 
 ``signoff/lahti_bcd.toml`` lists four faults of the second design review as patches in ``tests/faults/``. The sign-off run applies each to a copy of the project and expects the named check to fail: ``accept_mid_transmission``, ``untagged_abort`` and ``freeze_wrong_bank`` the bench, and ``held_request_reset`` the ``reset-reach`` script after a new synthesis.
 
-Every run has a watchdog of simulated time (2,000 µs for the workload, 300 µs for the others, ``+timeout_us=N``) that fails the run.
+Six runs have a second part for a case of the second design review (S1 to S6 in *Design review*). It starts once the block is idle with every job done, ``STATUS``, ``DISCARDS`` and ``ID`` are checked and ``DISCARDS`` is cleared, and it ends with a log line naming the part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 26
+
+   * - Run
+     - Second part
+     - Covers
+   * - ``steal``
+     - beats every fourth cycle into the running NR job's bank for the whole job, the first one 0, 1, 2 and 3 edges after the start edge, on both banks. Each job is bit exact with exact ``cycles`` and ``stolen``, and the run fails if a phase is missing
+     - S2
+   * - ``alternate``
+     - beats every fourth cycle into bank 1 while a bank-0 job runs and a ready bank-1 job waits behind it, at four offsets of the stream. The bank-1 job must start while the stream lasts, be bit exact and have exact ``stolen``, and at least one start must fall on a capture edge
+     - S6
+   * - ``core_reset``
+     - a transmission begun while its slot's job runs, the job completing halfway through it, one begun while the slot is ready behind another job and unlocked by ``CONTROL`` after three beats, and one cut by a core reset. Each must be discarded and counted to its ``llr_end``, leave its slot not ready, and a whole transmission afterwards must decode bit exact
+     - S1
+   * - ``cfg_reset``
+     - a write into a slot-0 word of bank 0's window while beats stream into bank 0, with ``cfg_rst_n`` falling at 48 times from before the write is taken to after it is acknowledged. A reset before the take edge must leave the old value and one after it the new value (either within 1 ns of the edge), and all 128 slot-0 halves are read back after each cut
+     - S3
+   * - ``queue``
+     - an abort written with the tag of a job that has just completed leaves the job behind it alone. An abort of a head waiting for data removes it, aborts with an unused tag or the tag of the second job do nothing, and an abort held up by a full result link acts only on its own head and is dropped if that head starts first
+     - S5
+   * - ``lte_memory``
+     - ``lte_pdcch_k43_e576`` and then ``lte_pdcch_k43_e72`` (``keep`` 0, ``fill_end`` 72) on one slot. The second decode must equal its case, and the trellis copy must hold 0 for every buffer position from 72 up
+     - S4
+
+Every run has a watchdog of simulated time (2,000 µs for ``workload`` and ``cfg_reset``, 1,000 µs for ``steal``, 600 µs for ``alternate``, ``core_reset``, ``queue`` and ``lte_memory``, and 300 µs for the others, ``+timeout_us=N``) that fails the run.
 
 Test mode
 ~~~~~~~~~
@@ -162,7 +190,7 @@ The mutation check of the sign-off flow alters the RTL and expects some run to f
      - the list decoder's path pointers, partial sums, path-3 leaf arithmetic or schedule go wrong only when the chosen path descends from paths other than 0
      - the ``nr_list`` cases, run in ``workload`` and drawn in ``random``
    * - M2
-     - after a configuration reset the core end carries out an access in flight with the front end's address and data
+     - after a configuration reset the core end carries out an access in flight with the front end's address and data (the RTL before the second review)
      - the reset sweep of ``cfg_reset``
    * - M3
      - the reset synchronizers are not bypassed in test mode
@@ -177,7 +205,7 @@ The mutation check of the sign-off flow alters the RTL and expects some run to f
      - the core's request edge detector is not cleared by a core reset, so an access is replayed
      - the last part of ``core_reset``
 
-In the passing sign-off run R04 (``runs/``) the benches caught 26 of 30 mutants over all modules and 18 of 20 in control logic, above the bars of 85% and 70%. These still survive every run:
+In sign-off run R07 (``runs/``) the benches caught 27 of 30 mutants over all modules, with one more proved equivalent and replaced, and 19 of 20 in control logic, above the bars of 85% and 70%. The two survivors in ``bcd_cfg_port`` of the earlier runs (the core end's capture condition stuck at 1 and the request detector without its reset) are caught since the held request and the toggles were moved onto the core reset. These still survive every run:
 
 .. list-table::
    :header-rows: 1
@@ -185,8 +213,6 @@ In the passing sign-off run R04 (``runs/``) the benches caught 26 of 30 mutants 
 
    * - Place
      - Mutation
-   * - ``bcd_cfg_port``, ``creq_addr``
-     - the core end's capture condition stuck at 1, so it follows the front end's held address at all times (M2 tries to expose it, but a held address reset to 0 hits the read-only ``ID``)
    * - ``bcd_polar_path``, path 3, partial sums of level 7
      - a decided bit never enters one partial-sum update
    * - ``bcd_polar_ctrl``, ``n_lvl``
@@ -195,8 +221,6 @@ In the passing sign-off run R04 (``runs/``) the benches caught 26 of 30 mutants 
      - bit 5 of the difference stuck at 0
    * - ``bcd_viterbi``, ``reorder_write``
      - writes enabled outside the reorder state
-   * - ``bcd_cfg_port``, ``req_seen``
-     - the request detector without its reset
 
 Checks not done
 ---------------
