@@ -148,7 +148,7 @@ A core reset (``rst_n`` low) does the following.
 
 A configuration reset (``cfg_rst_n`` low) does the following.
 
-* ``cfg_ack`` is low and ``cfg_rdata`` reads 0 while the configuration domain is in reset. A request on ``cfg_req`` is not accepted during the reset and is taken at the first rising edge of ``cfg_clk`` after the reset ends at which ``cfg_req`` is high.
+* ``cfg_ack`` is low and ``cfg_rdata`` reads 0 while the configuration domain is in reset. A request on ``cfg_req`` is not accepted during the reset and is taken at the first rising edge of ``cfg_clk`` after the reset ends at which ``cfg_req`` is high and no earlier access is still in flight. An access that was sent before the reset is in flight until the core has carried it out and its acknowledge has returned through the synchronizer, which takes about as long as an ordinary access, about ten ``cfg_clk`` cycles from its request.
 * The reset clears only the front end's handshake state (the wait for an acknowledge, ``cfg_ack`` and ``cfg_rdata``). It leaves the crossing's request and acknowledge toggles and the held request unchanged, and it does not reach the core domain. An access whose request toggle has been sent is carried out in the core with the address and data that the master gave, and its acknowledge is ignored. No access is added, lost or changed by the reset.
 * The core domain keeps decoding. Registers, the queue and the SRAMs are unchanged.
 
