@@ -66,7 +66,7 @@ The plan was reviewed once before design work, from the requirements and the pla
 Second review
 -------------
 
-After the first full pass, the plan was reviewed again from the requirements and the plan alone. Six cases were worked through it, and each held for the plan as written. Three had already been closed by the design before the review (S2, S4 and S6), and three were fixed in the RTL, the interface and the reference model (S1, S3 and S5). Each has a directed part in a testbench run, named in the last column, that was run on the RTL before and after the fixes.
+After the first full pass, the plan was reviewed again from the requirements and the plan alone. Six cases were worked through it, and each held for the plan as written. Three had already been closed by the design before the review (S2, S4 and S6), and three were fixed in the RTL and the interface (S1, S3 and S5), S1 also in the reference model. Each has a directed part in a testbench run, named in the last column, that was run on the RTL before and after the fixes.
 
 .. list-table::
    :header-rows: 1
