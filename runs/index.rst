@@ -86,3 +86,13 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - 0 (DRC deck and router)
      - 1,116,596 placed
      - *R07 second design review and the passing sign-off*
+   * - R08
+     - ``90c4af2``
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS, own checks pass
+     - +0.189
+     - 0.00
+     - +0.110
+     - 9 tracks before detailed routing
+     - 0 (DRC deck and router)
+     - 1,116,596 placed
+     - *R08 rebuild of R07 from a clean checkout*

@@ -8,7 +8,7 @@ The picture is the routed layout of run R07 at 3 um a pixel, made by `make doc/l
 
 ## Status
 
-**Signed off.** The whole sign-off run R07 (in `runs/`, on the layout of commit `5d78a65`) ended in SIGNOFF PASS with 30 checks passed, and the project's own checks (`make signoff-scripts`) passed on the same layout. Nothing stands in a pending list. R07 follows the second design review, whose three RTL faults were fixed and whose six cases each have a directed bench part. The fixed faults are planted again by the sign-off run's faults check, which found each one. DRC ran the kit's main rules only, without its extra and density rules, which the sign-off command leaves out above 10,000 cells, and the SRAM macros are black boxes to DRC and LVS. A clean clone of the same commit rebuilt the layout with `make gds` to the same netlists, DEF and GDS. The whole `make signoff` from a clean checkout was last repeated for commit `da1f8a3` (R06), not for this one.
+**Signed off.** The whole sign-off run R07 (in `runs/`, on the layout of commit `5d78a65`) ended in SIGNOFF PASS with 30 checks passed, and the project's own checks (`make signoff-scripts`) passed on the same layout. Nothing stands in a pending list. R07 follows the second design review, whose three RTL faults were fixed and whose six cases each have a directed bench part. The fixed faults are planted again by the sign-off run's faults check, which found each one. DRC ran the kit's main rules only, without its extra and density rules, which the sign-off command leaves out above 10,000 cells, and the SRAM macros are black boxes to DRC and LVS. `make signoff` from a clean checkout of commit `90c4af2` (R08, the same sources with one more interface sentence) rebuilt every result and repeated R07's figures exactly, with SIGNOFF PASS and all own checks passing.
 
 The RTL was frozen at commit `6954156` and changed after that only for the second review's findings (see *RTL freeze* below). The figures below come from run R07 on commit `5d78a65` unless a row names another run.
 
