@@ -63,3 +63,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_nr_decode_cycles"
 max = 2200
+
+# the frozen outline, 2388.96 x 1194.48 um, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2853565
