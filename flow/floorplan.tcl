@@ -75,6 +75,17 @@ put_macro u_path_mem3* $east_x $core_bottom MX
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# the channels beside the inner macros carry the wires along the die edge, so no cell may take their tracks
+proc block_channel {x1 y1 x2 y2} {
+  odb::dbBlockage_create [block] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+}
+block_channel $core_left [expr {$survivor_y - $macro_halo}] \
+  [expr {$core_left + $survivor_west_channel}] [expr {$survivor_y + [macro_height u_survivor*] + $macro_halo}]
+foreach y [list $path_mem1_y $path_mem2_y] {
+  block_channel [expr {$core_right - $path_mem_east_channel}] [expr {$y - $macro_halo}] \
+    $core_right [expr {$y + $path_height + $macro_halo}]
+}
+
 # pins
 set survivor_top [expr {$survivor_y + [macro_height u_survivor*]}]
 set west_band [list [expr {$survivor_top + $macro_halo}] [expr {$bank0_y - $macro_halo}]]

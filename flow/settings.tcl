@@ -26,8 +26,8 @@ set macro_halo 20.0
 set channel_height 80.0
 set survivor_gap 200.0
 # channels beside the inner macros of each column for the wires that run past them along the die edge
-set survivor_west_channel 20.0
-set path_mem_east_channel 20.0
+set survivor_west_channel 40.0
+set path_mem_east_channel 40.0
 
 # pins
 set west_pins {clk rst_n llr_*}
