@@ -523,7 +523,61 @@ The one-cycle budgets below are taken at the slow corner (1.08 V, 125 C) with th
 Exceptions
 ~~~~~~~~~~
 
-The register-port crossing is bounded by a maximum delay of one ``clk`` period (8.138 ns) in each direction, without clock latency and with no hold check. The request and acknowledge toggles pass through two-flop synchronizers, and the address, data and read data that they qualify are held until the handshake moves on, so these only need to settle within one core period, before the synchronized toggle is used. The paths from ``rst_n`` and ``cfg_rst_n`` carry the same bound and no hold check, because both resets assert asynchronously and are released only through two-flop synchronizers. The shift mode keeps both exceptions, since no chain mixes the two clocks. There are no other exceptions.
+The register-port crossing is bounded by a maximum delay of one ``clk`` period (8.138 ns) in each direction, without clock latency and with no hold check. The request and acknowledge toggles pass through two-flop synchronizers, and the address, data and read data that they qualify are held until the handshake moves on, so these only need to settle within one core period, before the synchronized toggle is used. The paths from ``rst_n`` and ``cfg_rst_n`` carry the same bound and no hold check, because both resets assert asynchronously and are released only through two-flop synchronizers. The test controls are held by case analysis, low in functional mode and high in shift mode. The shift mode keeps the other exceptions, since no chain mixes the two clocks and the tester holds both resets still while it shifts.
+
+Each mode has the eight exceptions below and no multicycle path, clock group or disabled arc. The endpoints are counted on the routed layout by ``make exception-endpoints``. A path exception covers the endpoints of the paths it matches, and case analysis the endpoints that the held port would reach if it were free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 30 32
+
+   * - Exception
+     - func
+     - shift
+     - Endpoints covered
+     - Shown by
+   * - ``set_case_analysis`` on ``scan_mode`` (0 in func, 1 in shift)
+     - 8,387
+     - 8,387
+     - reset pins of the 8,385 flops behind the three reset bypass multiplexers, and the ``D`` pins of ``req_toggle`` and ``waiting`` through the take logic
+     - the chip holds ``scan_mode`` low in operation (*Integration notes*, section *Scan*). The testbench holds it low in every run but ``test_mode``, the sign-off's equivalence proof of the routed netlist holds it low, and ``make scan-shift`` shifts all eight chains with it high
+   * - ``set_case_analysis`` on ``scan_en`` (0 in func, 1 in shift)
+     - 8,473
+     - 8,473
+     - scan enables of the 8,386 scan flops and test enables of the 87 clock gates
+     - the chip holds ``scan_en`` low in operation. The testbench holds it low in every run, the sign-off's equivalence proof of the routed netlist holds it low, and ``make scan-shift`` shifts with it high
+   * - ``set_max_delay 8.138 -ignore_clock_latency`` from ``rst_n`` and ``cfg_rst_n``
+     - 9
+     - 8,393
+     - func: reset pins of the six synchronizer flops and the bypass inputs of the three reset multiplexers. shift: reset pins of all 8,391 flops and the ``D`` pins of ``req_toggle`` and ``waiting``
+     - in func, the sign-off's crossing check of the reset scheme, the testbench runs ``core_reset`` and ``cfg_reset``, and ``make reset-reach``, which shows that ``cfg_rst_n`` reaches no register on ``clk``. In shift, the tester holds both resets still while it shifts
+   * - ``set_false_path -hold`` from ``rst_n`` and ``cfg_rst_n``
+     - 9
+     - 8,393
+     - as the maximum delay above
+     - as the maximum delay above
+   * - ``set_max_delay 8.138 -ignore_clock_latency`` from ``cfg_clk`` to ``clk``
+     - 46
+     - 46
+     - ``D`` pins of ``creq_write``, ``creq_addr`` and ``creq_wdata``, and of the first stage of ``u_req_sync``
+     - the sign-off's crossing check, which judges the request toggle as a synchronizer and ``held_write``, ``held_addr`` and ``held_wdata`` as data qualified by it. The assertion in ``bcd_cfg_port`` that the held request does not change while the core end has not taken its toggle, and the testbench's register accesses with their read-back values, including the ``cfg_reset`` sweep
+   * - ``set_max_delay 8.138 -ignore_clock_latency`` from ``clk`` to ``cfg_clk``
+     - 33
+     - 33
+     - ``D`` pins of ``cfg_rdata`` and of the first stage of ``u_ack_sync``
+     - the sign-off's crossing check, which judges the acknowledge toggle as a synchronizer and ``rdata_hold`` as data qualified by it, and the testbench's check of every ``cfg_rdata`` value it reads
+   * - ``set_false_path -hold`` from ``cfg_clk`` to ``clk``
+     - 46
+     - 46
+     - as the maximum delay from ``cfg_clk`` to ``clk``
+     - as that maximum delay
+   * - ``set_false_path -hold`` from ``clk`` to ``cfg_clk``
+     - 33
+     - 33
+     - as the maximum delay from ``clk`` to ``cfg_clk``
+     - as that maximum delay
+
+The sign-off sums the endpoints covered by every path exception over both modes into its figure ``excepted_endpoints``, and the endpoints timed in each mode into ``timed_endpoints``. On the routed layout these are 17,120 and 52,657 (26,330 in func and 26,327 in shift), as in run R07. The two reset exceptions of the shift mode account for 16,786 of the 17,120, because ``scan_mode`` bypasses the synchronizers there and both reset pins reach the reset pin of every flop. Case analysis is not part of the figure.
 
 Reset of one domain
 -------------------
