@@ -107,6 +107,61 @@ Every bit is sent as BPSK over AWGN with noise variance ``σ² = 1 / (2 Es/N0)``
 
 The expected result is computed by ``ingest`` and ``decode_job`` from an all-zero slot. The result does not depend on the slot's earlier contents, because the first lap overwrites every received position and the decoders never read the others. The generator checks every verdict against its case list and every passing result against the transmitted bits, and for the ``nr_list`` cases also the chosen path.
 
+Cases built by the 3GPP chain
+-----------------------------
+
+The ``nr_3gpp`` cases are built by ``model/nr_chain.py`` from the polar chain of 3GPP TS 38.212 as the py3gpp package (version 0.6.0) implements it, so that the block is shown decoding codewords encoded with the standard's reliability sequence and CRC interleaver. The generator therefore needs py3gpp and NumPy, while the model itself does not. None of py3gpp's tables is copied. Each part of the job table is derived from what its encoder does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Part
+     - Derivation
+   * - information set
+     - py3gpp's polar encoder places ``K`` bits on the ``K`` most reliable of 512 positions. An all-ones input is encoded and the kernel applied once more, which returns the kernel input because the kernel is its own inverse. The positions that puncturing or shortening freezes (TS 38.212, section 5.3.1.2) are removed, and the count is raised until ``K`` positions remain
+   * - CRC interleaver
+     - each unit input ``e_q`` is encoded with py3gpp's input interleaving and lands on one information position. If that is the ``i``-th position in ascending order, entry ``i`` of the table carries original index ``q``
+   * - sub-block interleaver
+     - py3gpp's rate matcher applied to the index vector 0 to 511
+   * - CRC columns and syndrome
+     - py3gpp's CRC24C of the unit payloads, and for PDCCH of 24 ones followed by ``K - 24`` zeros, XORed with the RNTI
+
+Before a case is written, the generator checks that its ``K`` and ``E`` give ``N = 512`` by the rules of TS 38.212, section 5.3.1 (``n_max = 9``, ``R_min = 1/8``), that the table's columns give the expected syndrome for the encoded bits, and that the model's encoder, reading the table words after ``build_table`` and ``parse_table``, produces exactly py3gpp's rate-matched bits. Only then is the codeword sent through the channel. The model tests repeat the comparison on further payloads and see it fail for a table with two CRC interleaver entries swapped, for one information position moved, and for the stand-in table.
+
+The PBCH reference is py3gpp's whole BCH chain from a random 24-bit MIB, system frame number, half-frame bit and cell ID, with ``L_max = 8`` and ``E = 864``. Its 32-bit payload (after the payload interleaving and scrambling of TS 38.212, section 7.1) and CRC are recovered from the clean codeword with py3gpp's own decoder, and must encode again to the same 864 bits through py3gpp's polar encoder. For PDCCH the 24 ones are prepended for the CRC calculation only, the SI-RNTI (0xFFFF) is XORed into the last 16 parity bits, and the bits are encoded and rate matched by py3gpp.
+
+py3gpp 0.6.0 freezes no position for rate matching, and its rate matcher supports repetition only. For ``E < 512`` the generator takes py3gpp's full circular buffer and keeps positions ``512 - E`` to 511 (puncturing) or 0 to ``E - 1`` (shortening). It refuses a configuration in which the rate-matching freeze would remove one of py3gpp's information positions. With ``N = 512`` and ``K`` up to 96 this never happens (the first case is ``K = 104``, ``E = 292``), so the aggregation-level-4 case follows the standard exactly.
+
+The DCI is format 1_0 with CRC scrambled by SI-RNTI, in a CORESET 0 of 48 PRBs. Each CCE carries 108 bits, so aggregation levels 4, 8 and 16 give ``E`` of 432, 864 and 1728.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Field
+     - Bits
+   * - frequency domain resource assignment, ``ceil(log2(48 · 49 / 2))``
+     - 11
+   * - time domain resource assignment
+     - 4
+   * - VRB-to-PRB mapping
+     - 1
+   * - modulation and coding scheme
+     - 5
+   * - redundancy version
+     - 2
+   * - system information indicator
+     - 1
+   * - reserved
+     - 15
+   * - payload ``A``
+     - 39
+   * - with the CRC, ``K``
+     - 63
+
+All four configurations use ``N = 512``. The rate matching is repetition except at aggregation level 4, which punctures 80 positions.
+
 Cases
 -----
 
@@ -128,6 +183,10 @@ Cases
      - two combined transmissions, where the first alone fails
    * - ``nr_list_*``
      - NR PBCH and PDCCH at low signal-to-noise ratio (-6 to -14 dB Es/N0), with ``K`` of 32, 56, 64 and 96 on five tables. Their seeds were chosen so that the list matters: passes on paths 1, 2 and 3, whose history runs through other paths, a pass on path 0 where plain successive cancellation (always the hard decision) fails, and CRC failures. A failing job always reports path 0, because path 0 has the lowest metric after every sort
+   * - ``nr_3gpp_pbch_k56_e864``, ``_path2``
+     - NR PBCH built by the 3GPP chain, passing at -10 dB and on path 2 at -13.5 dB Es/N0
+   * - ``nr_3gpp_pdcch_k63_al4_e432``, ``_al8_e864``, ``_al16_e1728``
+     - SIB1 PDCCH built by the 3GPP chain at aggregation levels 4, 8 and 16, passing at -4, -7 and -10 dB Es/N0
    * - ``nr_hwpath_shorten_k96_e200``
      - shortening with ``N = 512``
    * - ``nr_hwpath_noise_k64_e1728_2tx``

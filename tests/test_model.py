@@ -9,6 +9,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import bcd_model as model  # noqa: E402
 import gen_cases  # noqa: E402
+import nr_chain  # noqa: E402
 
 CASE_DIR = ROOT / "tests" / "cases"
 
@@ -341,3 +342,115 @@ def test_case_files_match_generator(tmp_path):
     assert on_disk == names
     for name in names + ["index.txt"]:
         assert (CASE_DIR / name).read_text() == (tmp_path / name).read_text(), name
+
+
+# cases built by the 3gpp chain
+
+def read_case(path):
+    records = [line.split() for line in path.read_text().splitlines() if line and line[0] != "#"]
+    case = {"tx": []}
+    i = 0
+    while records[i][0] != "end":
+        key = records[i][0]
+        if key == "table":
+            count = int(records[i][1])
+            case["table"] = [int(record[0], 16) for record in records[i + 1:i + 1 + count]]
+            i += count
+        elif key == "tx":
+            count = int(records[i][2])
+            beats = [(int(a), int(b), int(c, 16)) for a, b, c in records[i + 1:i + 1 + count]]
+            case["tx"].append((int(records[i][1], 16), beats))
+            i += count
+        elif key == "result":
+            count = int(records[i][4])
+            case["result"] = [int(value) for value in records[i][1:4]]
+            case["payload"] = [int(record[0], 16) for record in records[i + 1:i + 1 + count]]
+            i += count
+        elif key in ("type", "k", "unstalled"):
+            case[key] = int(records[i][1])
+        elif key == "syndrome":
+            case[key] = int(records[i][1], 16)
+        i += 1
+    return case
+
+
+@pytest.mark.parametrize("spec", nr_chain.CASES, ids=lambda spec: spec.name)
+def test_3gpp_case_decodes_bit_exact(spec):
+    case = read_case(CASE_DIR / (spec.name + ".case"))
+    words = [0] * 64
+    for cfg, beats in case["tx"]:
+        words = model.ingest(words, cfg, beats)
+    result = model.decode_job(case["type"], case["k"], case["syndrome"], words, cfg, case["table"])
+    assert [result.verdict, result.path, result.metric] == case["result"]
+    assert result.payload == case["payload"]
+    assert case["unstalled"] == model.unstalled_cycles(spec.job_type, spec.K)
+
+    # the decoded bits are those the chain encoded, with the syndrome the standard gives
+    _, entries, bits, syndrome, _ = spec.codeword(random.Random(spec.seed))
+    assert result.verdict == model.VERDICT_PASS
+    assert result.bits == value_of(bits)
+    assert case["table"] == model.build_table(*nr_chain.standard_table(spec.K, spec.E))
+    if spec.scramble is not None:
+        assert syndrome == model.nr_pdcch_syndrome(spec.K, spec.scramble)
+        assert bits == model.nr_attach_crc(bits[:spec.K - 24], spec.scramble)
+
+
+def test_3gpp_cases_take_n512():
+    for spec in nr_chain.CASES:
+        assert nr_chain.mother_code_length(spec.K, spec.E) == 512
+    assert nr_chain.mother_code_length(96, 200) == 256
+    assert nr_chain.mother_code_length(32, 216) == 256
+    with pytest.raises(ValueError, match="N = 256"):
+        nr_chain.standard_table(96, 200)
+
+
+def test_dci_size_for_coreset0_of_48_prbs():
+    assert nr_chain.dci_1_0_si_rnti_bits(48) == 39
+    assert nr_chain.dci_1_0_si_rnti_bits(24) == 37
+    assert nr_chain.DCI_K == 63
+    assert all(spec.K == 63 for spec in nr_chain.CASES if spec.job_type == model.JOB_NR_PDCCH)
+
+
+@pytest.mark.parametrize("K, E", [(56, 864), (63, 432), (63, 864), (63, 1728)])
+def test_3gpp_table_model_and_py3gpp_agree(K, E):
+    mask_bits, entries = nr_chain.standard_table(K, E)
+    assert sum(mask_bits) == K
+    assert sorted(q for q, _ in entries) == list(range(K))
+    rng = random.Random(K + E)
+    for _ in range(4):
+        if K == 56:
+            bits, reference = nr_chain.pbch_chain(rng)
+        else:
+            payload = [int(rng.random() * 2) for _ in range(K - 24)]
+            bits = nr_chain.dci_bits(payload, rng.randrange(1 << 16))
+            reference = nr_chain.reference_codeword(bits, E)
+        assert nr_chain.checked_codeword(bits, E, mask_bits, entries, reference) == reference
+
+
+def wrong_tables(K, E, bits):
+    mask_bits, entries = nr_chain.standard_table(K, E)
+    swapped = list(entries)
+    i = next(i for i in range(K - 1) if bits[entries[i][0]] != bits[entries[i + 1][0]])
+    swapped[i], swapped[i + 1] = swapped[i + 1], swapped[i]
+    # move a position that carries a one onto the frozen position below it
+    positions = [u for u in range(512) if mask_bits[u]]
+    u = next(u for u, (q, _) in zip(positions, entries) if bits[q] and not mask_bits[u - 1])
+    moved = list(mask_bits)
+    moved[u - 1], moved[u] = 1, 0
+    return [(mask_bits, swapped), (moved, entries), model.nr_table(K, E)]
+
+
+@pytest.mark.parametrize("K, E", [(56, 864), (63, 432)])
+def test_3gpp_wrong_table_is_caught(K, E):
+    rng = random.Random(7)
+    bits = nr_chain.dci_bits([int(rng.random() * 2) for _ in range(K - 24)], 0xFFFF)
+    reference = nr_chain.reference_codeword(bits, E)
+    for mask_bits, entries in wrong_tables(K, E, bits):
+        with pytest.raises(ValueError, match="differs from py3gpp"):
+            nr_chain.checked_codeword(bits, E, mask_bits, entries, reference)
+
+
+def test_py3gpp_is_not_used_where_puncturing_freezes_information():
+    assert set(nr_chain.information_set(104, 292)) != nr_chain.most_reliable(104)
+    with pytest.raises(ValueError, match="cannot encode"):
+        nr_chain.reference_codeword([0] * 104, 292)
