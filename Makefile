@@ -22,7 +22,7 @@ SIGNOFF_CONFIG = signoff/lahti_bcd.toml
 comma = ,
 
 .DEFAULT_GOAL := place
-.PHONY: synth die-size floorplan place check equivalence images ci-flow early cts route gds views signoff clean unit ci FORCE
+.PHONY: synth die-size floorplan place check equivalence images unit-placement ci-flow early cts route gds views signoff clean unit ci FORCE
 FORCE:
 
 include tools/tools.mk
@@ -108,16 +108,39 @@ $(BUILD)/equivalence.pass: $(BUILD)/equivalence.inputs
 	$(call run_equivalence,$(BUILD)/placed.v)
 	touch $@
 
-images: $(BUILD)/3_pdn.png $(BUILD)/placed.png
+# pictures of the layout, drawn by OpenROAD from the DEF files
+IMAGES = build/images
+IMAGE_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)
+IMAGE_THREADS = 4
+draw_image = mkdir -p $(IMAGES) && QT_QPA_PLATFORM=offscreen BUILD_DIR=$(IMAGES) IMAGE_DEF=$(1) IMAGE_FILE=$(2) $(3) \
+  openroad -gui -exit -no_splash -threads $(IMAGE_THREADS) -log $(IMAGES)/$(basename $(notdir $(2))).log \
+  flow/image.tcl > /dev/null
 
-# the small picture that the README shows, made from the routed layout and committed
-doc/layout.png: $(BUILD)/final.def flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=3 openroad -exit -no_splash \
-	  -threads $(THREADS) -log $(BUILD)/image_doc.log flow/image.tcl > /dev/null
+images: doc/layout.png doc/placement_density.png $(IMAGES)/congestion.png $(IMAGES)/3_pdn.png $(IMAGES)/placed.png
 
-$(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ openroad -exit -no_splash -threads $(THREADS) \
-	  -log $(BUILD)/image_$*.log flow/image.tcl > /dev/null
+# cells sorted into units, with where each unit lies
+$(IMAGES)/units.txt: $(BUILD)/final.def scripts/cell_units.py
+	mkdir -p $(IMAGES)
+	python3 scripts/cell_units.py $< $(foreach lef,$(IMAGE_LEFS),--lef $(lef)) --units $@ \
+	  --report $(IMAGES)/unit_placement.txt --json $(IMAGES)/unit_placement.json > /dev/null
+
+unit-placement: $(IMAGES)/units.txt
+	cat $(IMAGES)/unit_placement.txt
+
+# committed pictures at 3 um a pixel, the floorplan through a small palette to keep the file small
+doc/layout.png: $(BUILD)/final.def $(IMAGES)/units.txt flow/image.tcl scripts/png_palette.py
+	$(call draw_image,$<,$(IMAGES)/layout.ppm,IMAGE_VIEW=units IMAGE_UNITS=$(IMAGES)/units.txt IMAGE_RESOLUTION=3)
+	python3 scripts/png_palette.py $(IMAGES)/layout.ppm $@
+
+doc/placement_density.png: $(BUILD)/placed.def flow/image.tcl
+	$(call draw_image,$<,$@,IMAGE_VIEW=density IMAGE_RESOLUTION=3)
+
+# congestion after global routing of the clock tree stage, which the picture script runs itself
+$(IMAGES)/congestion.png: $(BUILD)/5_cts.def flow/image.tcl
+	$(call draw_image,$<,$@,IMAGE_VIEW=congestion IMAGE_RESOLUTION=3)
+
+$(IMAGES)/%.png: $(BUILD)/%.def flow/image.tcl
+	$(call draw_image,$<,$@)
 
 ci-flow:
 	$(MAKE) check
@@ -181,4 +204,4 @@ ci:
 clean:
 	rm -rf $(BUILD) build/signoff/early
 
--include tb/bench.mk model/model.mk $(wildcard tests/unit/*/*.mk) scripts/checks.mk
+-include tb/bench.mk model/model.mk $(wildcard tests/unit/*/*.mk) scripts/checks.mk scripts/analysis.mk scripts/views.mk

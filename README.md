@@ -4,7 +4,7 @@ Lahti-BCD is the broadcast channel decoder bank of a small-cell network-listen c
 
 ![Routed layout of lahti_bcd, 2388.96 x 1194.48 um](doc/layout.png)
 
-The picture is the routed layout of run R07 at 3 um a pixel, made by `make doc/layout.png`. The LLR banks and the survivor memory form the west column, the four path memories the east column, and the polar core fills the middle.
+The picture is the routed layout of the current build at 3 um a pixel, made by `make doc/layout.png`, with the standard cells coloured by unit and the supply straps left out. The LLR banks and the survivor memory form the west column and the four path memories the east column. The polar engine fills the middle column and the east band, and the Viterbi engine lies between bank 1 and the survivor memory. The scheduler, result unit and register port lie in the northern half, none of them at the east edge (*Lahti-BCD specification*, section *Unit placement*).
 
 ## Status
 
