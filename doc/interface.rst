@@ -302,7 +302,7 @@ An NR job reads a table of ``8 + ceil(K / 2)`` words at bank word ``table`` of i
 * Words ``table`` to ``table + 7`` hold the information-bit mask. Bit ``b`` of word ``table + m`` is 1 when kernel position ``u = 64m + b`` carries an information or CRC bit, and 0 when it is frozen. Exactly ``K`` bits are set.
 * Word ``table + 8 + i / 2`` holds entry ``i`` in bits 31:0 for even ``i`` and 63:32 for odd ``i``. Entry ``i`` belongs to the ``i``-th set bit of the mask, counting upwards from ``u = 0``. Its bits 7:0 give the bit's original index ``q`` (0 to ``K - 1``) in the transmitted order, and its bits 31:8 give its 24-bit CRC column.
 
-A job reads its table while it runs. Rewriting a table that a queued or running job names changes that job's result, and the block does not guard against it.
+A job reads its table only while it runs. No word is read before the start edge, and the mask words and entries are then fetched as the decode reaches them, the last entries close to the completion edge. A table rewritten while its job waits in the queue is therefore used whole, provided that every write of the rewrite is acknowledged before the start edge. A rewrite that overlaps the run changes the result in a way that depends on the order of the writes and the job's reads. That order is free, and the block does not guard against it.
 
 Decoding
 --------
@@ -412,12 +412,16 @@ Where requests meet
      - the access steals one edge, counted in ``stolen``
    * - a beat for a slot whose job is running or ready
      - discarded and counted (the slot is locked)
-   * - a table rewrite under a queued or running job
-     - the job uses whatever the table holds when it reads it
+   * - a table rewrite under a queued job
+     - the job uses the new table, because it reads no table word before its start edge
+   * - a table rewrite under a running job
+     - each word is used as it stands when the job reads it, in an order that is free, so the result is not defined
    * - a descriptor push with a full queue
      - dropped, ``STATUS[6]`` set
    * - an abort and the head job's start on one edge
-     - the start wins and the abort has no effect
+     - the start wins and the abort has no effect. This holds for an abort that has waited for the packet register too
+   * - an abort and the ready edge of the job's slot (the write edge of its ``llr_end`` beat)
+     - the job is removed with an aborted header, and the slot is left ready and locked, as it is by data that arrive after an abort. ``CONTROL.unlock`` frees it
    * - an abort and the completion of the job that it names
      - the job completes with its result, and the abort then meets the next head, whose tag differs, and has no effect
    * - a job start and a beat into its bank captured at the same edge

@@ -130,7 +130,7 @@ A reset that lands on the core end's load edge cannot be shown in a zero-delay s
 Planted faults
 ~~~~~~~~~~~~~~
 
-``signoff/lahti_bcd.toml`` lists four faults of the second design review as patches in ``tests/faults/``. The sign-off run applies each to a copy of the project and expects the named check to fail: ``accept_mid_transmission``, ``untagged_abort`` and ``freeze_wrong_bank`` the bench, and ``held_request_reset`` the ``reset-reach`` script after a new synthesis.
+``signoff/lahti_bcd.toml`` lists seven planted faults as patches in ``tests/faults/``, the four of the second design review and three of the queue and the start rule. The sign-off run applies each to a copy of the project and expects the named check to fail: ``accept_mid_transmission``, ``untagged_abort`` and ``freeze_wrong_bank`` the bench, ``held_request_reset`` the ``reset-reach`` script after a new synthesis, ``held_abort_untagged`` and ``held_abort_after_start`` the ``queue`` run, and ``start_waits_for_quiet_bank`` the ``alternate`` run. The two held-abort faults let an abort that waits for the packet register remove a head it does not name, or a head that has started since. Each fails a ``STATUS`` read of the ``late_abort`` part, made while the link holds back every header behind the packets that filled it. ``start_waits_for_quiet_bank`` lets a job start only after four edges without a beat into its bank. It fails the exact start edge of job 2 in the first part of ``alternate``, which starts at a completion while beats stream into its bank every fourth cycle, and six other runs.
 
 Six runs have a second part for a case of the second design review (S1 to S6 in *Design review*). It starts once the block is idle with every job done, ``STATUS``, ``DISCARDS`` and ``ID`` are checked and ``DISCARDS`` is cleared, and it ends with a log line naming the part.
 
@@ -228,9 +228,9 @@ Checks not done
 * The scan chains are not exercised. ``scan_en`` and ``scan_in`` are held low, and ``scan_mode`` is high only in the ``test_mode`` run.
 * The order of a register-port write and a beat to the same bank word is not checked, because the interface leaves it free.
 * The synchronizer latencies are not checked beyond the third-edge rule (the first-edge rule in test mode), and the access time of the register port is checked only against itself in the ``test_mode`` run.
-* An abort on the edge at which the head job starts, a table rewritten under a queued job, and the saturation of ``cycles``, ``stolen`` and ``DISCARDS`` are not exercised.
+* A table rewritten under a running job is not checked, because the interface leaves the order of the writes and the job's reads free.
+* Each of ``cycles``, ``stolen`` and ``DISCARDS`` is read once after it has passed 65535, not at the edge at which it stops.
 * ``STATUS`` is checked exactly only at points where the queue is quiet. In the random run only its consistency is checked.
 * The latency from the completion edge to the header is only compared between jobs, since the interface does not give it.
-* Two checks of the tagged abort, that an abort waiting for the result link acts only on the head it names and is dropped when that head starts first, were never seen to fail: the RTL before the tag behaves the same there, and no realistic mutant was found that breaks them alone.
-* The starvation check of the start-on-beat part of ``alternate`` (the job must start while the beat stream lasts) was not seen to fail on a bad input.
+* The starvation check of the start-on-beat part of ``alternate`` (the job must start while the beat stream lasts) has never been the first to fail. A fault that holds a start back through a beat stream already changes the start edge of job 2 in the run's first part, as ``start_waits_for_quiet_bank`` shows.
 * A configuration reset that lands on the core end's load edge is checked only on the netlist's structure (``make reset-reach``), not in simulation.

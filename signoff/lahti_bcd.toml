@@ -74,3 +74,16 @@ patch = "tests/faults/held_request_reset.patch"
 build = "make synth"
 command = "make reset-reach"
 says = "reach: FAIL"
+
+# aborts held by the packet register, and a start held back by a beat stream
+[[fault]]
+patch = "tests/faults/held_abort_untagged.patch"
+fails = "bench:run/test=queue"
+
+[[fault]]
+patch = "tests/faults/held_abort_after_start.patch"
+fails = "bench:run/test=queue"
+
+[[fault]]
+patch = "tests/faults/start_waits_for_quiet_bank.patch"
+fails = "bench:run/test=alternate"

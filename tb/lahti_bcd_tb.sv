@@ -407,6 +407,7 @@ module lahti_bcd_tb;
     bit exact;
     bit finished;
     bit dropped;
+    bit saturated;
     longint push_req = -1;
     longint push_ack = -1;
     longint abort_req = -1;
@@ -737,7 +738,14 @@ module lahti_bcd_tb;
                        j.c.path, j.c.metric));
       if (at_clk.res_last)
         fail($sformatf("job tag %0d: header marked last", j.tag));
-      check_timing(j, j.cycles, j.stolen);
+      if (j.saturated) begin
+        if (j.cycles != 65535 || j.stolen != 65535)
+          fail($sformatf("job tag %0d: cycles %0d and stolen %0d, expected both saturated at 65535",
+                         j.tag, j.cycles, j.stolen));
+        chain_valid = 1'b0;
+      end else begin
+        check_timing(j, j.cycles, j.stolen);
+      end
       busy_cycles += j.cycles;
       if (j.start_edge >= 0 && j.header_seen <= j.start_edge + j.cycles)
         fail($sformatf("job tag %0d: header offered at %0d, before its completion edge %0d", j.tag,
@@ -1888,6 +1896,22 @@ module lahti_bcd_tb;
       fail("result link held off but no word offered or a word was taken");
   endtask
 
+  // The link runs up to the header of the last packet that filled it and then stops, so the packet
+  // register is free while anything queued behind that packet is held in the output buffer. A
+  // packet handed over by mistake then shows in STATUS before its header can reach the scoreboard.
+  task automatic free_packet_register(job_entry last_filled);
+    stall_after_header_tag = last_filled.tag;
+    ready_mode = READY_HIGH;
+    while (!stalled_after_header)
+      @(posedge clk);
+    wait_cycles(20);
+  endtask
+
+  task automatic release_link();
+    stall_after_header_tag = -1;
+    stalled_after_header = 1'b0;
+  endtask
+
   // abort of a head job that waits for its data while the output buffer and packet register are full
   task automatic abort_behind_full_link();
     bench_case lte = largest_case(1'b1);
@@ -2570,6 +2594,7 @@ module lahti_bcd_tb;
     bench_case nr = find_case(1, 1, 0, 0);
     job_entry first;
     job_entry second;
+    job_entry filled;
 
     // an abort written after the job it names has completed
     queue_job(quick, 0, first);
@@ -2617,8 +2642,24 @@ module lahti_bcd_tb;
     send_beats(nr, 1, 0, nr.tx_beats[0]);
     wait_job(second);
 
+    // an abort naming the job behind the head while the packet register is busy
+    fill_result_link(quick, 4);
+    filled = expected[$];
+    queue_job(quick, 0, first);
+    queue_job(nr, 1, second);
+    write_abort(second.tag);
+    wait_cycles(100);
+    free_packet_register(filled);
+    reg_expect(ADDR_STATUS, 32'h2, 32'h00ff_ffff, "abort naming the second job, packet register free");
+    release_link();
+    send_beats(quick, 0, 0, quick.tx_beats[0]);
+    wait_job(first);
+    send_beats(nr, 1, 0, nr.tx_beats[0]);
+    wait_job(second);
+
     // an abort waiting for the packet register while its head starts
     fill_result_link(quick, 4);
+    filled = expected[$];
     queue_job(quick, 0, first);
     queue_job(nr, 1, second);
     write_abort(first.tag);
@@ -2626,7 +2667,9 @@ module lahti_bcd_tb;
     send_beats(quick, 0, 0, quick.tx_beats[0]);
     wait_cycles(20);
     reg_expect(ADDR_STATUS, 32'h0001_0112, 32'h00ff_ffff, "head started while its abort waited");
-    ready_mode = READY_HIGH;
+    free_packet_register(filled);
+    reg_expect(ADDR_STATUS, 32'h0001_0112, 32'h00ff_ffff, "started head, packet register free");
+    release_link();
     wait_job(first);
     wait_cycles(100);
     reg_expect(ADDR_STATUS, 32'h1, 32'h00ff_ffff, "next head after an abort that met a started job");
@@ -2682,6 +2725,138 @@ module lahti_bcd_tb;
       fail("no job start fell on an edge that captured a beat into its bank");
   endtask
 
+  // an abort waiting for the packet register that can act on the start edge of its head
+  task automatic test_abort_at_start();
+    bench_case quick = named_case("lte_pdcch_k43_e72");
+    int last = quick.tx_beats[0] - 1;
+    job_entry j;
+    job_entry filled;
+    longint ready_at;
+    longint start;
+    int free_delay;
+
+    // a decoded job held by the packet register completes at the first edge at which it is free
+    fill_result_link(quick, 4);
+    filled = expected[$];
+    queue_job(quick, 0, j);
+    j.exact = 1'b1;
+    send_beats(quick, 0, 0, quick.tx_beats[0]);
+    wait_cycles(quick.unstalled + 100);
+    stall_after_header_tag = filled.tag;
+    @(negedge clk);
+    ready_at = cycle;
+    ready_mode = READY_HIGH;
+    while (!stalled_after_header)
+      @(posedge clk);
+    release_link();
+    wait_job(j);
+    if (j.start_edge < 0)
+      fail("bench: start edge of the held job unknown");
+    free_delay = int'(j.start_edge + j.cycles - ready_at);
+
+    // Each trial frees the packet register in the same way with an abort waiting, and the last beat
+    // puts the start edge one edge after the free edge, then on it. The abort must win the first and
+    // lose the second. In the first the slot's ready edge is the free edge, so the data lock it.
+    for (int late = 1; late >= 0; late--) begin
+      fill_result_link(quick, 4);
+      filled = expected[$];
+      queue_job(quick, 0, j);
+      j.exact = 1'b1;
+      if (late)
+        abort_job(j);
+      else
+        write_abort(j.tag);
+      send_beats(quick, 0, 0, last);
+      stall_after_header_tag = filled.tag;
+      @(negedge clk);
+      ready_at = cycle + 20;
+      start = ready_at + free_delay + late;
+      while (cycle <= ready_at || cycle <= start - 6) begin
+        if (cycle == ready_at)
+          ready_mode = READY_HIGH;
+        if (cycle == start - 6)
+          void'(queue_beat(0, quick.beat_start[last], quick.beat_end[last], quick.beat_data[last], 4));
+        @(negedge clk);
+      end
+      while (!stalled_after_header)
+        @(posedge clk);
+      wait_cycles(20);
+      if (late)
+        reg_expect(ADDR_STATUS, 32'h0001_0100, 32'h00ff_ffff, "abort on the ready edge of its slot");
+      else
+        reg_expect(ADDR_STATUS, 32'h0001_0111, 32'h00ff_ffff, "abort on the start edge of its head");
+      release_link();
+      wait_job(j);
+      if (j.ready_edge != start - 1 || (!late && j.start_edge != start))
+        fail($sformatf("bench: job tag %0d ready at %0d and started at %0d, planned %0d and %0d",
+                       j.tag, j.ready_edge, j.start_edge, start - 1, start));
+      if (late)
+        unlock_slot(0);
+    end
+  endtask
+
+  // a job whose table is rewritten while it waits in the queue
+  task automatic test_table_rewrite();
+    bench_case pdcch = find_case(1, 1, 0, 0);
+    bench_case other = other_table(pdcch);
+    job_entry j;
+
+    load_table(other, 1);
+    j = new_job(pdcch, 1);
+    slot_busy[1] = 1'b1;
+    write_slot_cfg(1, pdcch.tx_cfg[0]);
+    slot_job[1] = j;
+    push_job(j, -1);
+    reg_expect(ADDR_STATUS, 32'h1, 32'h00ff_ffff, "job queued on another case's table");
+    load_table(pdcch, 1);
+    send_beats(pdcch, 1, 0, pdcch.tx_beats[0]);
+    wait_job(j);
+  endtask
+
+  // One job is held by the result link while a stream into its bank freezes it and beats into its
+  // locked slot are discarded. The stream is the shortest that saturates stolen and DISCARDS, and
+  // cycles saturates long before it ends.
+  task automatic test_saturation();
+    bench_case quick = named_case("lte_pdcch_k43_e72");
+    int stream_beats = 3 * 32768;
+    job_entry j;
+    longint start;
+    int first_seq;
+    int last_seq;
+    int frozen = 0;
+
+    write_slot_cfg(3, {1'b1, 1'b0, 10'd512, 10'd512, 10'd0});
+    fill_result_link(quick, 4);
+    queue_job(quick, 0, j);
+    j.saturated = 1'b1;
+    send_beats(quick, 0, 0, quick.tx_beats[0]);
+    start = j.ready_edge + 1;
+
+    for (int i = 0; i < stream_beats; i++) begin
+      last_seq = queue_beat(i % 3 == 0 ? 3 : 0, i == 0, 1'b0, random_beat(), 4);
+      if (i == 0)
+        first_seq = last_seq;
+    end
+    wait (beat_done_seq >= last_seq);
+    wait_cycles(10);
+
+    // every beat into slot 3 is captured after the start edge and freezes the job twice
+    for (int i = 0; i < stream_beats; i += 3)
+      if (capture_at[first_seq + i] >= start)
+        frozen += 2;
+    if (frozen < 65536 || cycle - start < 65536 || discards_expected < 65536)
+      fail($sformatf("bench: %0d frozen edges, %0d cycles and %0d discards do not saturate",
+                     frozen, cycle - start, discards_expected));
+    reg_expect(ADDR_STATUS, 32'h0001_0111, 32'h00ff_ffff, "job held by the result link");
+    reg_expect(ADDR_DISCARDS, 32'hffff, '1, "DISCARDS after 65536 discarded beats");
+    reg_write(ADDR_DISCARDS, 32'h0);
+    discards_expected = 0;
+    reg_expect(ADDR_DISCARDS, 32'h0, '1, "DISCARDS cleared after saturation");
+
+    ready_mode = READY_HIGH;
+    wait_job(j);
+  endtask
+
   // watchdog
   initial begin
     string name;
@@ -2690,6 +2865,7 @@ module lahti_bcd_tb;
       "workload", "cfg_reset": timeout_us = 2000;
       "steal": timeout_us = 1000;
       "alternate", "core_reset", "queue", "lte_memory": timeout_us = 600;
+      "backpressure": timeout_us = 4000;
     endcase
     void'($value$plusargs("timeout_us=%d", timeout_us));
     for (int elapsed = 0; clocks_on; elapsed++) begin
@@ -2739,11 +2915,19 @@ module lahti_bcd_tb;
         next_part("cfg_reset_access");
         test_cfg_reset_access();
       end
-      "backpressure": test_backpressure();
+      "backpressure": begin
+        test_backpressure();
+        next_part("saturation");
+        test_saturation();
+      end
       "queue": begin
         test_queue();
         next_part("late_abort");
         test_late_abort();
+        next_part("abort_at_start");
+        test_abort_at_start();
+        next_part("table_rewrite");
+        test_table_rewrite();
       end
       "random": test_random();
       "test_mode": test_test_mode();
