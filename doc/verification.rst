@@ -105,10 +105,10 @@ Runs
      - four configuration resets while an NR job decodes: two during a ``SLOT_CFG`` write that the master holds across the reset (even and odd parity), two idle ones followed by a request sampled at the third edge after the release (even and odd parity). Every write must read back, the other registers and the queue are unchanged, the NR job and a job queued before a further reset complete bit exact. Then a reset sweep: a write is raised and a configuration reset falls 0 to 19 ``clk`` cycles after ``cfg_req`` rises, one write per step, with both parities. The master gives the write up and offers other address and data lines (``SLOT_CFG[0]``, ``DESC_LO``, word 0 of a bank) with ``cfg_req`` low. The target must read either its old value or exactly the new one, never at step 0, and every watched register and bank word must be unchanged. The sweep is made once for ``SLOT_CFG[3]`` and once for a bank-window half, and ends early once a write was acknowledged before its reset. At least one write must land
      - R5, M2
    * - ``backpressure``
-     - six jobs with ``res_ready`` low for 9,000 cycles. No word may be taken and the offered word must stay unchanged. Then ``res_ready`` is random (30 % high) until every packet is taken, and two more jobs run with the link ready. Finally, with ``res_ready`` low, three LTE jobs of two words each fill the output buffer and the packet register. A job queued before its data is then aborted. After ``res_ready`` rises the aborted header must follow the three packets, the slot must be neither ready nor locked, and the job's data sent afterwards must lock the slot and start no job
+     - six jobs with ``res_ready`` low for 9,000 cycles. No word may be taken and the offered word must stay unchanged. Then ``res_ready`` is random (30 % high) until every packet is taken, and two more jobs run with the link ready. Finally, with ``res_ready`` low, three LTE jobs of two words each fill the output buffer and the packet register. A job queued before its data is then aborted. After ``res_ready`` rises the aborted header must follow the three packets, the slot must be neither ready nor locked, and the job's data sent afterwards must lock the slot and start no job. A last part holds one job on the result link while beats every fourth cycle into its bank freeze it and beats into its locked slot are discarded, until its header must show ``cycles`` and ``stolen`` of 65535 and ``DISCARDS`` must read 65535
      - R3, M5
    * - ``queue``
-     - register map (``ID``, read-only writes, unlisted addresses, ``CONTROL`` reads 0, ``SLOT_CFG``, ``DESC_LO``, bank-window halves), eight descriptors with no data filling the queue, a ninth dropped with ``STATUS[6]``, ``clear_overflow`` and eight aborts, an abort on an empty queue, an aborted head job whose transmission stopped halfway, five beats into a locked slot counted in ``DISCARDS`` and a job queued after its data, three NR jobs on three tables of bank 1 (PBCH and two PDCCH configurations) queued before their data with an abort while the first runs, and two jobs sharing one table
+     - register map (``ID``, read-only writes, unlisted addresses, ``CONTROL`` reads 0, ``SLOT_CFG``, ``DESC_LO``, bank-window halves), eight descriptors with no data filling the queue, a ninth dropped with ``STATUS[6]``, ``clear_overflow`` and eight aborts, an abort on an empty queue, an aborted head job whose transmission stopped halfway, five beats into a locked slot counted in ``DISCARDS`` and a job queued after its data, three NR jobs on three tables of bank 1 (PBCH and two PDCCH configurations) queued before their data with an abort while the first runs, and two jobs sharing one table. A third part places a queued head's start one edge after and then exactly on the edge at which a held abort of that head can act (the start must win the tie), and rewrites another case's table while a job that names it waits in the queue (the job must decode bit exact with the new table)
      - R3, R6
    * - ``random``
      - ten random cases on random slots with random beat spacing (4 to 7 cycles), random background streams, ``res_ready`` random for some jobs and random register reads. Run with ``+seed=1`` and ``+seed=2``
@@ -160,7 +160,7 @@ Six runs have a second part for a case of the second design review (S1 to S6 in 
      - ``lte_pdcch_k43_e576`` and then ``lte_pdcch_k43_e72`` (``keep`` 0, ``fill_end`` 72) on one slot. The second decode must equal its case, and the trellis copy must hold 0 for every buffer position from 72 up
      - S4
 
-Every run has a watchdog of simulated time (2,000 µs for ``workload`` and ``cfg_reset``, 1,000 µs for ``steal``, 600 µs for ``alternate``, ``core_reset``, ``queue`` and ``lte_memory``, and 300 µs for the others, ``+timeout_us=N``) that fails the run.
+Every run has a watchdog of simulated time (4,000 µs for ``backpressure``, whose last part runs about 393,000 cycles, 2,000 µs for ``workload`` and ``cfg_reset``, 1,000 µs for ``steal``, 600 µs for ``alternate``, ``core_reset``, ``queue`` and ``lte_memory``, and 300 µs for ``random`` and ``test_mode``, ``+timeout_us=N``) that fails the run.
 
 Test mode
 ~~~~~~~~~
