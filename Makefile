@@ -176,9 +176,22 @@ $(BUILD)/final.gds: $(BUILD)/finish.inputs
 	$(call run_layout,flow/finish.tcl,7_finish)
 	python3 scripts/merge_gds.py $(BUILD)/final.def $@
 
+# hand-off views, all written afresh from the routed database
+VIEWS = $(BUILD)/views
+
 views: gds
+	rm -rf $(VIEWS)
 	VIEW_CORNER=slow $(call run_layout,flow/views.tcl,views_slow)
 	VIEW_CORNER=fast $(call run_layout,flow/views.tcl,views_fast)
+	VIEW_MODE=func $(call run_layout,flow/views.tcl,views_func)
+	VIEW_MODE=shift $(call run_layout,flow/views.tcl,views_shift)
+	python3 scripts/abstract_lef.py $(VIEWS)/$(TOP).raw.lef $(TECH_LEF) $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).lef
+	rm $(VIEWS)/$(TOP).raw.lef
+	python3 scripts/scan_chains.py $(VIEWS)/$(TOP).v --json $(VIEWS)/$(TOP)_scan.json \
+	  --sdc func=$(VIEWS)/$(TOP)_func.sdc --sdc shift=$(VIEWS)/$(TOP)_shift.sdc
+	@grep -l 'at_mean_arrival\|$(SDC_HELPER_DIR)\|-library' $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc; \
+	  [ $$? = 1 ] || { echo "views: constraints missing, or tied to the sign-off installation or to one library"; exit 1; }
+	cp $(BUILD)/final.gds $(VIEWS)/$(TOP).gds
 
 # the whole sign-off run, then the project's own checks on the same layout and parasitics
 signoff: views

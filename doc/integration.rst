@@ -6,44 +6,55 @@ Lahti-BCD is delivered as one flat hard macro of 2388.96 x 1194.48 um with seven
 Views
 -----
 
-``make gds`` builds the layout from a clean checkout and ``make views`` writes the abstract, timing and netlist views from it. Liberty and SPEF are written for the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C for the cells). The kit has no fast view of the SRAMs at -40 C, so the fast views use its SRAM views at 1.32 V, -55 C.
+``make gds`` builds the layout from a clean checkout, and ``make views`` writes every view that integration takes from the routed database into ``build/flow/views/``. The folder is emptied and written again on each call, so all views in it belong to one layout. Timing views are written for the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C for the cells). The kit has no fast view of the SRAMs at -40 C, so the fast views use its SRAM views at 1.32 V, -55 C. Each corner loads the kit's Liberty of that corner for the cells and the SRAMs alike, so no view rests on the SRAMs' typical views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 45 25
+   :widths: 22 30 48
 
    * - View
      - File
-     - Make target
+     - Made from
    * - layout
-     - ``build/flow/final.gds``
-     - ``gds``
+     - ``lahti_bcd.gds``
+     - the routed DEF with the kit's cell and SRAM layouts in place of their abstracts (a copy of ``build/flow/final.gds``)
    * - placed and routed DEF
      - ``build/flow/final.def``
-     - ``gds``
+     - the routed database
    * - abstract
-     - ``build/flow/views/lahti_bcd.lef``
-     - ``views``
+     - ``lahti_bcd.lef``
+     - the routed database, with the obstructions cut clear of the pins
    * - timing model, slow corner
-     - ``build/flow/views/lahti_bcd_slow.lib``
-     - ``views``
+     - ``lahti_bcd_slow.lib``
+     - slow Liberty of the cells and SRAMs, the slow SPEF, functional constraints without input drivers
    * - timing model, fast corner
-     - ``build/flow/views/lahti_bcd_fast.lib``
-     - ``views``
+     - ``lahti_bcd_fast.lib``
+     - fast Liberty of the cells and SRAMs, the fast SPEF, functional constraints without input drivers
    * - netlist with scan chains
-     - ``build/flow/views/lahti_bcd.v``
-     - ``views``
+     - ``lahti_bcd.v``
+     - the routed database, without the fill cells
    * - parasitics
-     - ``build/flow/views/lahti_bcd_slow.spef``, ``build/flow/views/lahti_bcd_fast.spef``
-     - ``views``
+     - ``lahti_bcd_slow.spef``, ``lahti_bcd_fast.spef``
+     - extraction of the routed database at maximum RC (slow) and minimum RC (fast)
    * - constraints, functional mode
-     - ``constraints/lahti_bcd_func.sdc``, and ``build/flow/views/lahti_bcd.sdc`` as written from the routed design with propagated clocks
-     - ``views``
+     - ``lahti_bcd_func.sdc``
+     - ``constraints/lahti_bcd_func.sdc`` as the timer holds it on the routed database
    * - constraints, scan shift mode
-     - ``constraints/lahti_bcd_shift.sdc``
-     -
+     - ``lahti_bcd_shift.sdc``
+     - ``constraints/lahti_bcd_shift.sdc`` as the timer holds it on the routed database
+   * - scan description
+     - ``lahti_bcd_scan.json``
+     - the netlist view and both constraints views, generated JSON (see *Scan*)
 
-The timing models cover the functional mode only and are written with the propagated clocks of the routed design. The source constraints take the reference to the mean clock arrival (``at_mean_arrival``) from the SDC helper of the sign-off installation. A chip flow without that helper can use the SDC view, which names the reference pins.
+The abstract has the 223 signal pins on their edges and layers (see *Pins*) and VDD and VSS as POWER and GROUND pins whose shapes are the TopMetal1 straps, 47 for each net. Every layer from Metal1 to TopMetal1 is obstructed over the whole block except around the pins, where each pin keeps the least spacing of its layer clear (0.21 um on Metal2 and Metal3, 1.64 um on TopMetal1). Nothing is drawn on TopMetal2. The abstract writer obstructs each layer over the pins as well, so ``make views`` cuts the pins out afterwards, and it stops if a supply pin has the wrong use or layer, or if a signal pin is missing, off the die edge or on the wrong layer against the netlist view.
+
+The parasitics follow the sign-off's RC corners. The routed database is extracted with the kit's pattern rules for the flow and the cut resistances of the technology LEF, and every capacitance is scaled by 1.12 in the slow file and by 0.88 in the fast file. The scale stands in the ``*C_UNIT`` line of each file's header, so a tool that reads the files must apply that unit.
+
+The constraints views need no part of the sign-off installation. Each port budget names as its reference pin (``-reference_pin``) the register whose clock arrival lies nearest the mean at both corners, which keeps the budget counted from the mean clock arrival at either corner. The clocks are propagated, and the driving cells name no library, so each corner drives the ports with its own ``sg13g2_buf_2``. ``make views`` stops if a constraints view is missing, sources the sign-off installation or names a library.
+
+The timing models cover the functional mode with ``scan_mode`` and ``scan_en`` held low, so those two pins carry no arcs, and they leave out the crossing exceptions between ``clk`` and ``cfg_clk``, which bind no path to or from a port. Each model is written in a session that loads only its own corner, because with both corners loaded the fast model takes the slow clock-to-output times and hides hold misses at the chip. The models are written without input drivers, which would otherwise be counted into every arc, so the chip applies its own. The delay arcs hold no derate, and the chip must time the block's instance with the same 5 % early and late derates as the flat block. The reset inputs are bounded by ``set_max_delay -ignore_clock_latency``, which a model cannot hold exactly. The model counts the capture clock's latency into its check, so at the slow corner it reads that bound 0.68 ns looser than the flat block, which keeps more than 6.6 ns of slack on both resets.
+
+``make views-check`` compares the views once with the layout and the flat block: the abstract's pins with the GDS pin shapes and labels, and the models' setup, hold and clock-to-output figures at every port with those of the routed netlist and SPEF under the port budgets, at both corners. Its result on one layout is recorded in ``runs/``.
 
 Pins
 ----
@@ -82,14 +93,42 @@ There are 223 signal pins. Every input is modelled as driven by ``sg13g2_buf_2``
 Clocks and port timing
 ----------------------
 
-The chip must balance the demodulator's and the mailbox's clocks to the block's insertion delay on ``clk``. On the routed layout of run R07 (commit ``5d78a65``, extracted parasitics) the mean insertion delay is 2.312 ns at the slow corner, 1.479 ns typical and 0.993 ns fast, with a maximum of 2.430 ns and a skew of 0.230 ns at the slow corner, against the caps of 2.7 ns and 0.6 ns. The Liberty views carry the same latency. ``cfg_clk`` drives only the front end of the register port, and its tree is short.
+The chip must balance the demodulator's and the mailbox's clocks to the block's insertion delay on ``clk``. On the routed layout of run R07 (commit ``5d78a65``, extracted parasitics) the mean insertion delay is 2.312 ns at the slow corner, 1.479 ns typical and 0.993 ns fast, with a maximum of 2.430 ns and a skew of 0.230 ns at the slow corner, against the caps of 2.7 ns and 0.6 ns. ``cfg_clk`` drives only the front end of the register port, and its tree is short.
+
+The timing models carry the insertion delay of each clock as an early clock tree path (``min_clock_tree_path``) and a late one (``max_clock_tree_path``). On the layout of commit ``7243785`` they are, at zero transition on the clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Early (ns)
+     - Late (ns)
+   * - ``clk``
+     - slow
+     - 2.019
+     - 2.228
+   * - ``clk``
+     - fast
+     - 0.873
+     - 0.979
+   * - ``cfg_clk``
+     - slow
+     - 0.653
+     - 0.664
+   * - ``cfg_clk``
+     - fast
+     - 0.314
+     - 0.322
+
+Both grow with the transition on the clock pin, on ``clk`` by 0.09 ns at 0.17 ns at the slow corner. The figures change with every new layout and are read from the models of that layout.
 
 The port budgets are the delays allowed outside the block, counted from the mean clock arrival at the block's registers. The chip may take up to 3.3 ns to the ``llr_*`` inputs and 4.1 ns at ``res_*`` in both directions on ``clk``, and 8.0 ns at ``cfg_*`` in both directions on ``cfg_clk``. The scan inputs allow 3.3 ns and the scan outputs 4.1 ns against their chain's clock. The block closes its own paths in the rest of the period, and the specification's section *Port budgets* lists every port.
 
 Scan
 ----
 
-Every flop except the five synchronizer first stages is on one of eight scan chains, which are stitched after placement and are present in the netlist view.
+Every flop except the five synchronizer first stages is on one of eight scan chains, which are stitched after placement and are present in the netlist view. No chain inverts. On the layout of commit ``7243785`` the chains are:
 
 .. list-table::
    :header-rows: 1
@@ -97,14 +136,19 @@ Every flop except the five synchronizer first stages is on one of eight scan cha
    * - Chains
      - Clock
      - Flops in each
-   * - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
+   * - ``scan_in[0]`` to ``scan_in[5]``, ``scan_out[0]`` to ``scan_out[5]``
      - ``clk``
-     - 1,184
+     - 1,187
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk``
+     - 1,181
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``cfg_clk``
-     - 82
+     - 83
 
-In shift mode both clocks run at 40 ns and ``scan_mode`` and ``scan_en`` are high. ``scan_en`` opens all clock gates, and ``scan_mode`` bypasses the reset synchronizers, so the tester drives ``rst_n`` and ``cfg_rst_n`` directly. Chain 7 must be shifted with ``cfg_clk``. In functional operation ``scan_mode`` and ``scan_en`` must be held low. The SRAMs are not in the chains and their BIST ports are tied inactive inside the block.
+The stitching follows the placement, so the lengths and the order of the flops can change with every layout. ``make views`` therefore traces the chains again from the netlist view and writes the scan description for the tester, ``lahti_bcd_scan.json``. It is a generated JSON file and is not edited by hand. For each chain it gives the scan-in and scan-out ports, the clock port and its active edge, the length, whether the chain inverts, and the flops in shift order from the scan-in port. For each mode it gives the clock periods and the ports held by case analysis, read from the constraints views, and for shift mode the ports that the tester holds.
+
+In shift mode both clocks run at 40 ns and ``scan_mode`` and ``scan_en`` are high. ``scan_en`` opens all clock gates, and ``scan_mode`` bypasses the reset synchronizers, so the tester drives ``rst_n`` and ``cfg_rst_n`` directly and holds both high while it shifts. Chain 7 must be shifted with ``cfg_clk``. Capture with ``scan_mode`` high and ``scan_en`` low has no constraints of its own and is not timed. In functional operation ``scan_mode`` and ``scan_en`` must be held low. The SRAMs are not in the chains and their BIST ports are tied inactive inside the block.
 
 Resets
 ------

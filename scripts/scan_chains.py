@@ -2,15 +2,24 @@
 """Trace the scan chains of a lahti_bcd netlist from scan_in[i] to scan_out[i]."""
 import argparse
 import collections
+import json
 import re
 import sys
 
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*([^(){}]*?)\s*\)")
 FLOP = re.compile(r"sg13g2_s\w*dfr\w*|sg13g2_sdf\w*")
+CLOCK = re.compile(r"^create_clock\s+-name\s+(\S+)\s+-period\s+([\d.]+)\s+\[get_ports\s+\{?([^}\]\s]+)", re.M)
+CASE = re.compile(r"^set_case_analysis\s+([01])\s+\[get_ports\s+\{?([^}\]\s]+)", re.M)
 
 # cells that pass the chain on, with their inversion
 REPEATERS = {"buf": False, "dlygate": False, "inv": True}
+
+# outputs and the input that each passes on along a clock path
+CLOCK_STAGES = {"X": "A", "Y": "A", "GCLK": "CLK"}
+
+# the flops reset on a low RESET_B, which scan mode takes straight from these pins
+SHIFT_HOLDS = {"rst_n": 1, "cfg_rst_n": 1}
 
 
 def net_name(text):
@@ -26,15 +35,45 @@ def repeater(cell):
 
 def read_netlist(path):
     loads = collections.defaultdict(list)
+    drivers = {}
     cells = {}
     for match in INSTANCE.finditer(open(path).read()):
         cell, name = match.group(1), net_name(match.group(2))
         pins = {pin: net_name(net) for pin, net in PIN.findall(match.group(3))}
         cells[name] = (cell, pins)
         for pin, net in pins.items():
-            if pin not in ("Q", "X", "Y", "Q_N"):
+            if pin in ("Q", "X", "Y", "Q_N", "GCLK"):
+                drivers[net] = (name, pin)
+            else:
                 loads[net].append((name, pin))
-    return cells, loads
+    return cells, loads, drivers
+
+
+def clock_source(net, cells, drivers):
+    """Clock port that drives a net through buffers, inverters and clock gates, and whether it arrives inverted."""
+    inverted = False
+    while net in drivers:
+        name, pin = drivers[net]
+        cell, pins = cells[name]
+        if pin not in CLOCK_STAGES:
+            raise ValueError(f"clock net {net} is driven by {name} ({cell}), which is no clock buffer or gate")
+        inverted ^= cell.startswith("sg13g2_inv")
+        net = pins[CLOCK_STAGES[pin]]
+    return net, inverted
+
+
+def read_modes(sdc_files):
+    """Clock periods and the ports held by case analysis in each mode's constraints."""
+    modes = {}
+    for item in sdc_files:
+        mode, path = item.split("=", 1)
+        text = open(path).read()
+        clocks = {name: {"port": port, "period_ns": float(period)} for name, period, port in CLOCK.findall(text)}
+        held = {port: int(value) for value, port in CASE.findall(text)}
+        if not clocks:
+            raise ValueError(f"no clock in {path}")
+        modes[mode] = {"constraints": path, "clocks": clocks, "case_analysis": held}
+    return modes
 
 
 def follow(net, cells, loads):
@@ -65,7 +104,6 @@ def trace(index, cells, loads):
     net = f"scan_in[{index}]"
     flops = []
     inverted = False
-    clocks = set()
     while True:
         found = follow(net, cells, loads)
         flops_found = [item for item in found if item[0] == "flop"]
@@ -78,7 +116,6 @@ def trace(index, cells, loads):
                 raise ValueError(f"chain {index} loops at {name}")
             flops.append(name)
             inverted ^= step_inverted
-            clocks.add(cells[name][1].get("CLK"))
             net = cells[name][1]["Q"]
             continue
         if len(ports) != 1 or ports[0][1] != f"scan_out[{index}]":
@@ -87,25 +124,43 @@ def trace(index, cells, loads):
         return flops, inverted
 
 
+def chain_clock(index, flops, cells, drivers):
+    sources = {clock_source(cells[name][1]["CLK"], cells, drivers) for name in flops}
+    if len(sources) != 1:
+        raise ValueError(f"chain {index} mixes clocks {sorted(sources)}")
+    port, inverted = sources.pop()
+    return port, "falling" if inverted else "rising"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--plusargs", help="write the testbench plusargs to this file")
+    parser.add_argument("--json", help="write the description of the chains for the tester to this file")
+    parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
+                        help="constraints of a mode, whose clocks and case analysis go into the description")
     arguments = parser.parse_args()
 
-    cells, loads = read_netlist(arguments.netlist)
+    cells, loads, drivers = read_netlist(arguments.netlist)
     scan_flops = sum(1 for cell, _ in cells.values() if cell.startswith("sg13g2_sdf"))
     plusargs = []
+    chains = []
     total = 0
     try:
+        modes = read_modes(arguments.sdc)
         for index in range(arguments.chains):
             flops, inverted = trace(index, cells, loads)
             total += len(flops)
             print(f"chain {index}: {len(flops)} flops, {'inverting' if inverted else 'not inverting'}, "
                   f"first {flops[0]}, last {flops[-1]}")
             plusargs += [f"+chain_length_{index}={len(flops)}", f"+chain_invert_{index}={int(inverted)}"]
-    except ValueError as error:
+            if arguments.json:
+                clock, edge = chain_clock(index, flops, cells, drivers)
+                chains.append({"chain": index, "scan_in": f"scan_in[{index}]", "scan_out": f"scan_out[{index}]",
+                               "clock": clock, "edge": edge, "length": len(flops), "inverting": inverted,
+                               "flops_from_scan_in": flops})
+    except (ValueError, OSError) as error:
         sys.exit(f"scan chains: {error}")
     print(f"{total} flops on {arguments.chains} chains, {scan_flops} scan flops in the netlist")
     if total != scan_flops:
@@ -113,6 +168,18 @@ def main():
     if arguments.plusargs:
         with open(arguments.plusargs, "w") as output:
             output.write(" ".join(plusargs) + "\n")
+    if arguments.json:
+        if "shift" in modes:
+            modes["shift"]["held_by_tester"] = SHIFT_HOLDS
+        description = {
+            "design": "lahti_bcd",
+            "generated_by": f"scripts/scan_chains.py from {arguments.netlist}",
+            "modes": modes,
+            "chains": chains,
+        }
+        with open(arguments.json, "w") as output:
+            json.dump(description, output, indent=1)
+            output.write("\n")
 
 
 if __name__ == "__main__":
