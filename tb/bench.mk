@@ -27,7 +27,7 @@ bench-files:
 define bench_run
 	log=$(BENCH_BUILD)/$$(echo "$$line" | tr -c 'A-Za-z0-9\n' '_').log; \
 	start=$$(date +%s.%N); \
-	$(call run_simulation,$(BENCH_BUILD)/files.f,lahti_bcd_tb,$$line +period_ns=$(BENCH_PERIOD_NS),$$log); \
+	$(call run_simulation,$(BENCH_BUILD)/files.f,lahti_bcd_tb,$(simulation_options) $$line +period_ns=$(BENCH_PERIOD_NS),$$log); \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	if [ "$$(grep -v '^\S*: warning' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	  printf 'pass  %-28s %5.1f s\n' "$$line" "$$seconds"; \

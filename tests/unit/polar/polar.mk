@@ -21,9 +21,9 @@ $(polar_build)/cases.hex: $(polar_unit)/polar_cases.py model/bcd_model.py $(wild
 unit-polar: $(polar_build)/cases.hex
 	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
 	printf '%s\n' $(polar_sources) > $(polar_build)/files.f
-	$(call run_simulation,$(polar_build)/files.f,tb_polar,+cases=$< +freeze=0 --seed 1,$(polar_build)/freeze0.log) \
+	$(call run_simulation,$(polar_build)/files.f,tb_polar,$(simulation_options) +cases=$< +freeze=0 --seed 1,$(polar_build)/freeze0.log) \
 	  || { tail -20 $(polar_build)/freeze0.log; exit 1; }
 	tail -1 $(polar_build)/freeze0.log
-	$(call run_simulation,$(polar_build)/files.f,tb_polar,+cases=$< +freeze=25 --seed 2,$(polar_build)/freeze25.log) \
+	$(call run_simulation,$(polar_build)/files.f,tb_polar,$(simulation_options) +cases=$< +freeze=25 --seed 2,$(polar_build)/freeze25.log) \
 	  || { tail -20 $(polar_build)/freeze25.log; exit 1; }
 	tail -1 $(polar_build)/freeze25.log

@@ -17,5 +17,5 @@ unit-top:
 	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
 	@mkdir -p $(top_build)
 	@printf '%s\n' $(top_rtl) $(top_models) tests/unit/top/top_tb.sv > $(top_build)/files.f
-	$(call run_simulation,$(top_build)/files.f,top_tb,,$(top_build)/run.log) || { tail -20 $(top_build)/run.log; exit 1; }
+	$(call run_simulation,$(top_build)/files.f,top_tb,$(simulation_options),$(top_build)/run.log) || { tail -20 $(top_build)/run.log; exit 1; }
 	@grep -v 'warning' $(top_build)/run.log | tail -1

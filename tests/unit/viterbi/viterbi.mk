@@ -23,7 +23,7 @@ unit-viterbi: $(VITERBI_HEX)
 	@printf '%s\n' $(VITERBI_SOURCES) > $(VITERBI_BUILD)/files.f
 	@set -e; for units in $(VITERBI_UNITS); do \
 	  log=$(VITERBI_BUILD)/units$$units.log; \
-	  $(call run_simulation,$(VITERBI_BUILD)/files.f,viterbi_tb,-GACS_UNITS=$$units +hex=$(VITERBI_HEX),$$log) \
+	  $(call run_simulation,$(VITERBI_BUILD)/files.f,viterbi_tb,$(simulation_options) -GACS_UNITS=$$units +hex=$(VITERBI_HEX),$$log) \
 	    || { tail -20 $$log; exit 1; }; \
 	  grep -v 'warning' $$log | tail -2; \
 	done
