@@ -48,7 +48,7 @@ All internal signals are on ``clk`` except the front end of ``bcd_cfg_port``. Ev
 Freeze
 ~~~~~~
 
-``freeze`` is one registered signal that is high in the cycle before an edge at which the running job must not change state. It is produced in ``bcd_ingest`` from the beat pipeline, the register port's planned bank access and the scheduler's next job state, and it is distributed to every register, clock-gate enable and SRAM enable of both engines and to the scheduler's job counters. ``freeze`` is high before edge ``e`` when a job owns the decoder after edge ``e - 1`` and its bank is used at ``e`` by a beat's read (beat captured at ``e - 1``), by a beat's write (beat captured at ``e - 3``) or by a register-port access. Its driver is a flip-flop placed beside the ``llr_*`` pins, or an OR of such flip-flops.
+``freeze`` is one registered signal that is high in the cycle before an edge at which the running job must not change state. It is produced in ``bcd_ingest`` from the beat pipeline, the register port's planned bank access and the scheduler's next job state, and it is distributed to every register, clock-gate enable and SRAM enable of both engines and to the scheduler's job counters. ``freeze`` is high before edge ``e`` when a job owns the decoder after edge ``e - 1`` and its bank is used at ``e`` by a beat's read (beat captured at ``e - 1``), by a beat's write (beat captured at ``e - 3``) or by a register-port access. Its driver is a flip-flop, or an OR of such flip-flops, and the placer is free to put it where its timing allows (section *Unit placement*).
 
 Engine start and completion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -295,7 +295,7 @@ The SRAMs have all their signal pins on one long edge, on Metal2, the south edge
    * - ``u_survivor``
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - 784.48 x 118.78
-     - 27.68, 676.80
+     - 47.68, 676.80
      - R0
      - south, into the Viterbi band
    * - ``u_llr_bank1``
@@ -313,13 +313,13 @@ The SRAMs have all their signal pins on one long edge, on Metal2, the south edge
    * - ``u_path_mem1``
      - RM_IHPSG13_1P_64x64_c2_bm_bist
      - 784.48 x 64.36
-     - 1576.80, 978.20
+     - 1556.80, 978.20
      - R0
      - south, into the east band
    * - ``u_path_mem2``
      - RM_IHPSG13_1P_64x64_c2_bm_bist
      - 784.48 x 64.36
-     - 1576.80, 151.92
+     - 1556.80, 151.92
      - MX
      - north, into the east band
    * - ``u_path_mem3``
@@ -329,7 +329,7 @@ The SRAMs have all their signal pins on one long edge, on Metal2, the south edge
      - MX
      - north, into its channel
 
-The macro instances are ``u_macro`` inside each wrapper. The corners follow from the outline and three chosen distances: a halo of 20 um around each macro, channels of 80 um between path memories 0 and 1 and between 2 and 3, which hold the registers of the outer memories, and a gap of 200 um between the survivor memory and bank 0 for the ingest band. The survivor memory sits 20 um east of the core edge, and path memories 1 and 2 sit 20 um west of it, so that wires can pass between these inner macros and the die edge (run R03 in ``runs/``). The bands that follow are derived.
+The macro instances are ``u_macro`` inside each wrapper. The corners follow from the outline and three chosen distances: a halo of 20 um around each macro, channels of 80 um between path memories 0 and 1 and between 2 and 3, which hold the registers of the outer memories, and a gap of 200 um between the survivor memory and bank 0 for the ingest band. The survivor memory sits 40 um east of the core edge, and path memories 1 and 2 sit 40 um west of it, so that wires can pass between these inner macros and the die edge. A placement blockage covers each of these three channels, because cells in them take the tracks that the wires along the edge need (runs R03 and R09 in ``runs/``). The bands that follow are derived.
 
 .. list-table::
    :header-rows: 1
@@ -596,7 +596,7 @@ The one-cycle budgets below are taken at the slow corner (1.08 V, 125 C) with th
 
 *64x64 and 256x64 read.* The clock-to-data time is 5.15 to 5.46 ns, which leaves ``8.138 - 1.05 x 5.46 - 0.25 - 0.3 = 1.9 ns``. These outputs also go straight into capture registers.
 
-*Freeze.* The freeze flop's cone starts at the ``llr_*`` pins, so ``8.138 - 3.3 - 0.25 - 0.3 = 4.29 ns`` remain before the derate and the flop's place in the skew window. The derate takes about 0.2 ns, and the flop may be clocked up to half the 0.6 ns skew before the mean arrival that the input delay counts from, which leaves about 3.8 ns from the pins to the freeze flop. Its output then has a full cycle to the enables of both engines. No placement constraint holds the flop beside the pins. In the placement of the frozen outline it sits about 836 um from the west edge, at the west side of the middle column, and placed timing met the clock (``make place``).
+*Freeze.* The freeze flop's cone starts at the ``llr_*`` pins, so ``8.138 - 3.3 - 0.25 - 0.3 = 4.29 ns`` remain before the derate and the flop's place in the skew window. The derate takes about 0.2 ns, and the flop may be clocked up to half the 0.6 ns skew before the mean arrival that the input delay counts from, which leaves about 3.8 ns from the pins to the freeze flop. Its output then has a full cycle to the enables of both engines. No placement constraint holds the flop beside the pins. The placer puts it where the ingest band opens into the middle column, 937 um from the nearest ``llr_*`` pin (section *Unit placement*), and its paths meet the clock at sign-off.
 
 *SRAM hold.* The SRAM inputs need 0.34 to 1.05 ns of hold, while a flop's clock-to-output is 0.13 to 0.35 ns, so most driven SRAM inputs need delay cells at both corners. About 1,300 were estimated. In the first run through routing, hold repair inserted 562 buffers at the clock-tree stage and 102 before detailed routing, over all endpoints.
 
