@@ -204,23 +204,30 @@ The mutation check of the sign-off flow alters the RTL and expects some run to f
    * - M6
      - the core's request edge detector is not cleared by a core reset, so an access is replayed
      - the last part of ``core_reset``
+   * - M7
+     - path 3 leaves its decided bit out of partial sum 84 of the node of size 128, which shows only when the winning path took bit 1 at a position that feeds that sum while it was path 3
+     - ``nr_list_pdcch_k96_e432_path3``, run in ``workload`` and drawn in ``random``
+   * - M8
+     - path 3 loses bit 5 of its right-leaf sum, which shows only at a frozen odd leaf that follows an information bit
+     - ``nr_hwpath_pairs_k56_e864``, whose mask moves every information bit at an odd position with a frozen even neighbour onto that neighbour, run in ``workload`` and drawn in ``random``
 
-In sign-off run R07 (``runs/``) the benches caught 27 of 30 mutants over all modules, with one more proved equivalent and replaced, and 19 of 20 in control logic, above the bars of 85% and 70%. The two survivors in ``bcd_cfg_port`` of the earlier runs (the core end's capture condition stuck at 1 and the request detector without its reset) are caught since the held request and the toggles were moved onto the core reset. These still survive every run:
+In sign-off run R07 (``runs/``) the benches caught 27 of 30 mutants over all modules, with one more proved equivalent and replaced, and 19 of 20 in control logic, above the bars of 85% and 70%. The two survivors in ``bcd_cfg_port`` of the earlier runs (the core end's capture condition stuck at 1 and the request detector without its reset) are caught since the held request and the toggles were moved onto the core reset.
+
+The case ``nr_list_pdcch_k96_e432_path3`` was added for M7, the first of R07's four survivors. With that mutant the case decodes to verdict fail, path 0 and metric 368 instead of pass, path 3 and metric 375, and ``workload`` fails. The sign-off run of the design, bench, coverage and mutant checks on the sources with this case (``--only design,bench,coverage,mutants``) caught 28 of 30 mutants over all modules, with one more proved equivalent, and 19 of 20 in control logic. The case adds 1,573 cycles to ``workload``. The third survivor of R07, M8, changes the LLR of a right leaf by 32 without changing its hard decision. At an information position it changes only path 3's candidate against the hard decision, which never survives the sort, so it can show only at a frozen odd leaf that follows an information bit. No mask of the generator or of the 3GPP chain has such a leaf at N = 512, so the hardware-path case ``nr_hwpath_pairs_k56_e864`` moves each information bit at an odd position whose even neighbour is frozen onto that neighbour. With M8 the case decodes to verdict fail, path 0 and metric 354 in a copy of the reference model with the same change, instead of pass, path 3 and metric 367. The whole sign-off run R12 gives the score with both cases (``runs/``). The other two survive every run, because no valid input tells them apart at the ports:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 20 20 60
 
    * - Place
      - Mutation
-   * - ``bcd_polar_path``, path 3, partial sums of level 7
-     - a decided bit never enters one partial-sum update
+     - Reason
    * - ``bcd_polar_ctrl``, ``n_lvl``
      - one level comparison of the schedule stuck at 1
-   * - ``bcd_polar_path``, path 3, leaf sum
-     - bit 5 of the difference stuck at 0
+     - The level register holds 0 instead of 1 at the sort of each information position and after the last leaf. Nothing reads it at those edges, since the sequencer uses the level only while it walks the tree and the execute stage decodes only levels 2 to 9. The mutant is equivalent, but the proof of the mutation check does not finish within its time limit.
    * - ``bcd_viterbi``, ``reorder_write``
      - writes enabled outside the reorder state
+     - After reset the buffer length ``3K`` reads 0, and after every reorder pass the word counter stands one word past the last buffer word. The write position is then ``8 ceil(3K / 8)``, never below ``3K``, and the write condition stays false in every other state. Only for ``3K`` from 249 to 255 (``K`` = 83 to 85) does the 5-bit word counter wrap to 0. LTE jobs take ``K`` from 24 to 64, so the mutant is equivalent for every valid descriptor.
 
 Checks not done
 ---------------

@@ -35,6 +35,7 @@ class CaseSpec:
     random_bits: bool = False
     first_alone: int | None = None
     path: int | None = None
+    paired_frozen: bool = False
 
 
 PASS = model.VERDICT_PASS
@@ -82,12 +83,17 @@ CASES = [
              path=1),
     CaseSpec("nr_list_pdcch_k96_e432_path1", NR_PDCCH, 96, 432, (-6.0,), 213, PASS, C_RNTI, path=1),
     CaseSpec("nr_list_pdcch_k96_e432_path2", NR_PDCCH, 96, 432, (-6.5,), 580, PASS, C_RNTI, path=2),
+    CaseSpec("nr_list_pdcch_k96_e432_path3", NR_PDCCH, 96, 432, (-7.0,), 2042, PASS, C_RNTI, path=3),
     CaseSpec("nr_list_pdcch_k96_e432_fail", NR_PDCCH, 96, 432, (-7.0,), 207, FAIL, C_RNTI),
     CaseSpec("nr_list_pbch_k96_e1728_path2", NR_PBCH, 96, 1728, (-13.0,), 201, PASS, path=2),
     CaseSpec("nr_list_pbch_k96_e1728_path3", NR_PBCH, 96, 1728, (-13.5,), 564, PASS, path=3),
     CaseSpec("nr_list_pbch_k96_e1728_fail", NR_PBCH, 96, 1728, (-13.0,), 204, FAIL),
 
     # nr hardware paths
+    CaseSpec("nr_hwpath_pairs_k56_e864", NR_PBCH, 56, 864, (-12.0,), 30, PASS, path=3,
+             hardware_path="each information bit at an odd position whose even neighbour is frozen is moved "
+                           "to that neighbour, so that frozen odd leaves follow information bits",
+             paired_frozen=True),
     CaseSpec("nr_hwpath_shorten_k96_e200", NR_PBCH, 96, 200, (1.0,), 31, PASS,
              hardware_path="N = 256 by the NR rules for K = 96 and E = 200, "
                            "decoded here with N = 512 to exercise shortening"),
@@ -133,6 +139,15 @@ def describe(spec, mode):
     return text
 
 
+def pair_with_frozen(mask_bits):
+    # moving a bit down by one keeps the ascending order of the positions, so the entries still fit
+    mask = list(mask_bits)
+    for u in range(1, len(mask), 2):
+        if mask[u] and not mask[u - 1]:
+            mask[u], mask[u - 1] = 0, 1
+    return mask
+
+
 def build_case(spec):
     rng = random.Random(spec.seed)
     K = spec.K
@@ -146,6 +161,8 @@ def build_case(spec):
         mode = model.nr_rate_mode(K, spec.E)
     elif nr:
         mask_bits, entries = model.nr_table(K, spec.E)
+        if spec.paired_frozen:
+            mask_bits = pair_with_frozen(mask_bits)
         table = model.build_table(mask_bits, entries)
         bits = model.nr_attach_crc(model.random_bits(K - 24, rng), spec.scramble)
         if spec.scramble is None:
