@@ -1,15 +1,15 @@
 name,figure,value
 lahti_bcd,bench_nr_decode_cycles,1969
-lahti_bcd,cell_area_um2,1.1166e+06
+lahti_bcd,cell_area_um2,1.09339e+06
 lahti_bcd,core_area_um2,2.79933e+06
 lahti_bcd,die_area_um2,2.85356e+06
 lahti_bcd,excepted_endpoints,17120
 lahti_bcd,exceptions,16
-lahti_bcd,hold_slack_ns,0.109518
+lahti_bcd,hold_slack_ns,0.061732
 lahti_bcd,max_delays_ns,8.138
 lahti_bcd,period_ns,8.138
-lahti_bcd,power_mw,30.7447
-lahti_bcd,setup_slack_ns,0.188688
+lahti_bcd,power_mw,30.604
+lahti_bcd,setup_slack_ns,0.164977
 lahti_bcd,synth_cells,55111
 lahti_bcd,timed_endpoints,52657
-lahti_bcd,wire_length_um,4.73096e+06
+lahti_bcd,wire_length_um,4.64796e+06
