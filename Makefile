@@ -22,7 +22,7 @@ SIGNOFF_CONFIG = signoff/lahti_bcd.toml
 comma = ,
 
 .DEFAULT_GOAL := place
-.PHONY: synth die-size floorplan place check equivalence images unit-placement ci-flow early cts route gds views signoff clean unit ci FORCE
+.PHONY: synth die-size floorplan place check equivalence images unit-placement ci-flow early cts route eco gds views signoff clean unit ci FORCE
 FORCE:
 
 include tools/tools.mk
@@ -167,9 +167,18 @@ $(BUILD)/route.inputs: $(BUILD)/5_cts.def $(FUNC_SDC) $(SETTINGS) flow/route.tcl
 $(BUILD)/6_route.odb: $(BUILD)/route.inputs
 	$(call run_layout,flow/route.tcl,6_route)
 
+# bank clock pins balanced again on the routed wires
+eco: $(BUILD)/6_eco.odb
+
+$(BUILD)/eco.inputs: $(BUILD)/6_route.def $(FUNC_SDC) $(SETTINGS) flow/eco.tcl scripts/clock_report.tcl FORCE
+	$(stamp)
+
+$(BUILD)/6_eco.odb: $(BUILD)/eco.inputs
+	$(call run_layout,flow/eco.tcl,6_eco)
+
 gds: $(BUILD)/final.gds
 
-$(BUILD)/finish.inputs: $(BUILD)/6_route.def $(SETTINGS) flow/finish.tcl scripts/merge_gds.py FORCE
+$(BUILD)/finish.inputs: $(BUILD)/6_eco.def $(SETTINGS) flow/finish.tcl scripts/merge_gds.py FORCE
 	$(stamp)
 
 $(BUILD)/final.gds: $(BUILD)/finish.inputs

@@ -513,7 +513,7 @@ Clock gates are ``sg13g2_slgcp_1`` behind ``bcd_clock_gate`` (87 in the synthesi
 Clock tree
 ~~~~~~~~~~
 
-The insertion delay on ``clk`` is capped at 2.7 ns and its skew at 0.6 ns, registers and macro clock pins alike, because the demodulator and the mailbox balance their clocks to the same latency. The tree is built from ``sg13g2_buf_16`` at the root and ``sg13g2_buf_2`` to ``sg13g2_buf_8`` below it, with clusters of at most eight sinks within 60 um and a skew target of 0.4 ns. The tree builder balances the seven SRAM clock pins apart from the registers and leaves them early, so the clock-tree stage then delays each macro clock pin with ``sg13g2_buf_1`` cells until the latest of the flops that capture its data is within 0.08 ns. Without that step the survivor memory's pin arrived 0.26 ns before the earliest register after routing and the skew reached 0.706 ns (run R04). ``scripts/clock_report.tcl`` checks both caps and the bank skew below on the extracted routed layout (``make clock-report``):
+The insertion delay on ``clk`` is capped at 2.7 ns and its skew at 0.6 ns, registers and macro clock pins alike, because the demodulator and the mailbox balance their clocks to the same latency. The tree is built from ``sg13g2_buf_16`` at the root and ``sg13g2_buf_2`` to ``sg13g2_buf_8`` below it, with clusters of at most eight sinks within 60 um and a skew target of 0.4 ns. The tree builder balances the seven SRAM clock pins apart from the registers and leaves them early, so the clock-tree stage then delays each macro clock pin with ``sg13g2_buf_1`` cells until the latest of the flops that capture its data is within 0.08 ns. Without that step the survivor memory's pin arrived 0.26 ns before the earliest register after routing and the skew reached 0.706 ns (run R04). The estimates of that stage can miss a routed clock wire that runs round a macro, and in the layout of run R09 the wire to bank 1's pin did so and arrived 0.201 ns after its capture flops. A scripted stage after routing (``flow/eco.tcl``, ``make eco``) therefore measures each bank again on extracted wires. Where a bank's pin comes after all of its capture flops by 0.08 ns or more, it puts one ``sg13g2_buf_1`` in front of the clock pin of each clock gate of those flops, legalizes only the new cells, reroutes the changed nets, extracts again and repeats, at most four times. It then repairs hold at both corners on the routed wires (run R13). ``scripts/clock_report.tcl`` checks both caps and the bank skew below on the extracted routed layout (``make clock-report``):
 
 .. list-table::
    :header-rows: 1
