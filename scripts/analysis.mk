@@ -1,6 +1,6 @@
 ANALYSIS_BUILD := build/analysis
 AREA_STAGES = $(BUILD)/synth.v \
-	$(addprefix $(BUILD)/,1_floorplan.def 2_scan.def 3_pdn.def 4_place.def 5_cts.def 6_route.def final.def)
+	$(addprefix $(BUILD)/,1_floorplan.def 2_scan.def 3_pdn.def 4_place.def 5_cts.def 6_route.def 6_eco.def final.def)
 SIGNOFF_OUT ?= build/signoff/lahti_bcd
 EXCEPTION_NETLIST ?= $(BUILD)/final.v
 

@@ -5,7 +5,8 @@ import collections
 import re
 import sys
 
-STAGES = ["synthesis", "floorplan", "scan swap", "power grid", "placement", "clock tree", "routing", "finish"]
+STAGES = ["synthesis", "floorplan", "scan swap", "power grid", "placement", "clock tree", "routing", "routing ECO",
+          "finish"]
 
 CLASSES = [
     "synthesis logic and flops",
@@ -186,17 +187,21 @@ def removed_class(stage, name, master):
         return known
     if stage == "placement":
         return "placement buffering"
-    if stage in ("clock tree", "routing"):
+    if stage in ("clock tree", "routing", "routing ECO"):
         return "setup repair, buffers and logic"
     return "unclassified"
 
 
 def resized_class(stage, name, master):
+    # fill is laid anew after an ECO, and a filler may come back under its old name with another width
+    known = fixed_class(name, master)
+    if known in ("fill", "decap", "tap"):
+        return known
     if stage == "scan swap":
         return "scan flops"
     if stage == "placement":
         return "placement sizing"
-    if stage in ("clock tree", "routing"):
+    if stage in ("clock tree", "routing", "routing ECO"):
         return "setup repair, sizing"
     return "unclassified"
 
