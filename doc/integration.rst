@@ -95,7 +95,7 @@ Clocks and port timing
 
 The chip must balance the demodulator's and the mailbox's clocks to the block's insertion delay on ``clk``. On the routed layout of run R07 (commit ``5d78a65``, extracted parasitics) the mean insertion delay is 2.312 ns at the slow corner, 1.479 ns typical and 0.993 ns fast, with a maximum of 2.430 ns and a skew of 0.230 ns at the slow corner, against the caps of 2.7 ns and 0.6 ns. ``cfg_clk`` drives only the front end of the register port, and its tree is short.
 
-The timing models carry the insertion delay of each clock as an early clock tree path (``min_clock_tree_path``) and a late one (``max_clock_tree_path``). On the layout of the release (run R09, commit ``980f773``) they are, at zero transition on the clock pin:
+The timing models carry the insertion delay of each clock as an early clock tree path (``min_clock_tree_path``) and a late one (``max_clock_tree_path``). On the layout of the release (commit ``bbe8369``, run R13) they are, at zero transition on the clock pin:
 
 .. list-table::
    :header-rows: 1
@@ -107,11 +107,11 @@ The timing models carry the insertion delay of each clock as an early clock tree
    * - ``clk``
      - slow
      - 1.802
-     - 2.046
+     - 2.159
    * - ``clk``
      - fast
      - 0.762
-     - 0.921
+     - 0.969
    * - ``cfg_clk``
      - slow
      - 0.670
@@ -128,7 +128,7 @@ The port budgets are the delays allowed outside the block, counted from the mean
 Scan
 ----
 
-Every flop except the five synchronizer first stages is on one of eight scan chains, which are stitched after placement and are present in the netlist view. No chain inverts. On the layout of the release (commit ``980f773``) the chains are:
+Every flop except the five synchronizer first stages is on one of eight scan chains, which are stitched after placement and are present in the netlist view. No chain inverts. On the layout of the release (commit ``bbe8369``) the chains are:
 
 .. list-table::
    :header-rows: 1

@@ -162,4 +162,11 @@ Not checked: the abstract in a chip-level router, its antenna figures, the order
     corner slow: FAIL, 1 differences over 0.02 ns
     corner fast: PASS, 219 budgeted ports within 0.02 ns
 
-At the slow corner 218 of the 219 budgeted ports lie within 0.014 ns of the flat block. The hold slack of ``llr_valid`` reads 0.030 ns lower in the model than in the flat block, which is outside the 0.02 ns that the check allows but on the safe side, since a chip timed with the model sees less hold slack there than the block has. The difference is listed and was not traced further. The worst figures of that run are, flat block first and model second: ``llr_*`` setup 0.390 and 0.392 ns and hold 0.426 and 0.425 ns at slow, ``llr_*`` hold 0.107 and 0.107 ns at fast, and ``res_*`` late clock to output 5.230 and 5.238 ns at slow.
+The same check on the views of the release layout (commit ``bbe8369``, run R13, after the bank clock ECO) gave the same verdicts::
+
+    lef_gds_pins: PASS, 225 pins with 320 shapes and 225 labels agree in name, layer and position
+    views_compare: llr_valid: hold slack 0.580 ns flat, 0.550 ns model
+    corner slow: FAIL, 1 differences over 0.02 ns
+    corner fast: PASS, 219 budgeted ports within 0.02 ns
+
+On both layouts, at the slow corner 218 of the 219 budgeted ports lie within 0.014 ns of the flat block. The hold slack of ``llr_valid`` reads 0.030 ns lower in the model than in the flat block, which is outside the 0.02 ns that the check allows but on the safe side, since a chip timed with the model sees less hold slack there than the block has. The difference is listed and was not traced further. The worst figures of that run are, flat block first and model second: ``llr_*`` setup 0.390 and 0.392 ns and hold 0.426 and 0.425 ns at slow, ``llr_*`` hold 0.107 and 0.107 ns at fast, and ``res_*`` late clock to output 5.230 and 5.238 ns at slow.
