@@ -93,7 +93,7 @@ There are 223 signal pins. Every input is modelled as driven by ``sg13g2_buf_2``
 Clocks and port timing
 ----------------------
 
-The chip must balance the demodulator's and the mailbox's clocks to the block's insertion delay on ``clk``. On the routed layout of run R07 (commit ``5d78a65``, extracted parasitics) the mean insertion delay is 2.312 ns at the slow corner, 1.479 ns typical and 0.993 ns fast, with a maximum of 2.430 ns and a skew of 0.230 ns at the slow corner, against the caps of 2.7 ns and 0.6 ns. ``cfg_clk`` drives only the front end of the register port, and its tree is short.
+The chip must balance the demodulator's and the mailbox's clocks to the block's insertion delay on ``clk``. On the release layout (commit ``bbe8369``, run R13, extracted parasitics) the mean insertion delay is 2.080 ns at the slow corner, 1.332 ns typical and 0.898 ns fast, with a maximum of 2.342 ns and a skew of 0.359 ns at the slow corner, against the caps of 2.7 ns and 0.6 ns. ``cfg_clk`` drives only the front end of the register port, and its tree is short.
 
 The timing models carry the insertion delay of each clock as an early clock tree path (``min_clock_tree_path``) and a late one (``max_clock_tree_path``). On the layout of the release (commit ``bbe8369``, run R13) they are, at zero transition on the clock pin:
 
@@ -158,7 +158,7 @@ Resets
 IR drop
 -------
 
-The static IR drop limit is 3 % of the supply on each rail, and it is shared between the chip and the block because their drops add. The block's 3 % is counted from its TopMetal1 supply pins to its cells. The chip's own grid drop, from its supply to those pins, adds to it, and the chip must budget its grid so that the sum stays within its own limit.
+The static IR drop limit is 3 % of the supply on each rail, and it is shared between the chip and the block because their drops add. The block's 3 % is counted from its TopMetal1 supply pins to its cells. The chip's own grid drop, from its supply to those pins, adds to it, and the chip must budget its grid so that the sum stays within its own limit. On the release layout the block's own drop is 0.049 % (0.59 mV) on VDD and 0.038 % (0.45 mV) on VSS on the workload at 30.6 mW (run R13, static, fed over all TopMetal1 straps), so nearly all of a 3 % chip budget is left to the chip's grid.
 
 Control processor
 -----------------
@@ -168,4 +168,4 @@ The control processor's driver must follow three rules of the interface that wer
 Status
 ------
 
-The whole sign-off run R07 (``runs/``, layout of commit ``5d78a65``) ended in SIGNOFF PASS, with the second review's planted faults caught, and the project's own checks (scan shift, unknown values after reset, clock insertion delay and skew, bank clock skew, starting utilization, reach of the configuration reset) passed on the same layout. DRC ran the kit's main rules only, without its extra and density rules, and the SRAM macros are black boxes to DRC and LVS. In that run the worst setup slack was +0.189 ns (slow corner) and the worst hold slack +0.110 ns (fast corner), and the static IR drop was 0.060 % on the workload. The views in ``build/flow/views/`` are written by ``make views`` from the same routed layout.
+Release 1.0 was signed off by the whole sign-off run R13 with ``--release`` (``runs/``, commit ``bbe8369``), which ended in SIGNOFF PASS with nothing on a pending list, and by ``make signoff`` from a clean checkout of the same commit (R14). The project's own checks (scan shift, unknown values after reset, clock insertion delay and skew, bank clock skew, starting utilization, reach of the configuration reset) passed on the same layout. In that run the worst setup slack was +0.243 ns (slow corner), the worst hold slack +0.063 ns (fast corner), and the static IR drop 0.049 % on the workload. DRC ran the kit's main rules in these runs and its extra rules once on the same GDS (R10). The density rules were not run, and the SRAM macros are black boxes to DRC and LVS. The views in ``build/flow/views/`` are written by ``make views`` from the same routed layout.

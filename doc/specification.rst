@@ -523,19 +523,19 @@ The insertion delay on ``clk`` is capped at 2.7 ns and its skew at 0.6 ns, regis
      - Skew (ns)
      - Bank 0 and bank 1 gap (ns)
    * - slow 1.08 V, 125 C
-     - 2.430, 2.312
-     - 0.230
-     - 0.044, 0.085
+     - 2.342, 2.080
+     - 0.359
+     - 0.107, 0.081
    * - typical 1.2 V, 25 C
-     - 1.560, 1.479
-     - 0.139
-     - 0.034, 0.080
+     - 1.524, 1.332
+     - 0.262
+     - 0.079, 0.082
    * - fast 1.32 V, -40 C
-     - 1.060, 0.993
-     - 0.109
-     - 0.015, 0.072
+     - 1.047, 0.898
+     - 0.212
+     - 0.051, 0.085
 
-The figures are from the layout of commit ``5d78a65`` (run R07 in ``runs/``), with the 1.05 late derate on the clock network.
+The figures are from the release layout of commit ``bbe8369`` (run R13 in ``runs/``), with the 1.05 late derate on the clock network. The skew grew from 0.230 ns in R07 because the ECO delays the capture flops of both bank ports.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -213,7 +213,7 @@ The mutation check of the sign-off flow alters the RTL and expects some run to f
 
 In sign-off run R07 (``runs/``) the benches caught 27 of 30 mutants over all modules, with one more proved equivalent and replaced, and 19 of 20 in control logic, above the bars of 85% and 70%. The two survivors in ``bcd_cfg_port`` of the earlier runs (the core end's capture condition stuck at 1 and the request detector without its reset) are caught since the held request and the toggles were moved onto the core reset.
 
-The case ``nr_list_pdcch_k96_e432_path3`` was added for M7, the first of R07's four survivors. With that mutant the case decodes to verdict fail, path 0 and metric 368 instead of pass, path 3 and metric 375, and ``workload`` fails. The sign-off run of the design, bench, coverage and mutant checks on the sources with this case (``--only design,bench,coverage,mutants``) caught 28 of 30 mutants over all modules, with one more proved equivalent, and 19 of 20 in control logic. The case adds 1,573 cycles to ``workload``. The third survivor of R07, M8, changes the LLR of a right leaf by 32 without changing its hard decision. At an information position it changes only path 3's candidate against the hard decision, which never survives the sort, so it can show only at a frozen odd leaf that follows an information bit. No mask of the generator or of the 3GPP chain has such a leaf at N = 512, so the hardware-path case ``nr_hwpath_pairs_k56_e864`` moves each information bit at an odd position whose even neighbour is frozen onto that neighbour. With M8 the case decodes to verdict fail, path 0 and metric 354 in a copy of the reference model with the same change, instead of pass, path 3 and metric 367. The whole sign-off run R12 gives the score with both cases (``runs/``). The other two survive every run, because no valid input tells them apart at the ports:
+The case ``nr_list_pdcch_k96_e432_path3`` was added for M7, the first of R07's four survivors. With that mutant the case decodes to verdict fail, path 0 and metric 368 instead of pass, path 3 and metric 375, and ``workload`` fails. The sign-off run of the design, bench, coverage and mutant checks on the sources with this case (``--only design,bench,coverage,mutants``) caught 28 of 30 mutants over all modules, with one more proved equivalent, and 19 of 20 in control logic. The case adds 1,573 cycles to ``workload``. The third survivor of R07, M8, changes the LLR of a right leaf by 32 without changing its hard decision. At an information position it changes only path 3's candidate against the hard decision, which never survives the sort, so it can show only at a frozen odd leaf that follows an information bit. No mask of the generator or of the 3GPP chain has such a leaf at N = 512, so the hardware-path case ``nr_hwpath_pairs_k56_e864`` moves each information bit at an odd position whose even neighbour is frozen onto that neighbour. With M8 the case decodes to verdict fail, path 0 and metric 354 in a copy of the reference model with the same change, instead of pass, path 3 and metric 367. The release runs R13 and R14 (``runs/``) caught 29 of 30 mutants over all modules with both cases, one more proved equivalent, and 19 of 20 in control logic. The other two survive every run, because no valid input tells them apart at the ports:
 
 .. list-table::
    :header-rows: 1

@@ -96,3 +96,63 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - 0 (DRC deck and router)
      - 1,116,596 placed
      - *R08 rebuild of R07 from a clean checkout*
+   * - R09
+     - ``980f773``
+     - routed, layout and timing checks of the sign-off
+     - +0.165
+     - 0.00
+     - +0.062
+     - 0 at every global route
+     - 0 (DRC deck and router)
+     - 1,093,388 finished
+     - *R09 routing channels beside the inner macros*
+   * - R10
+     - ``7243785``, ``980f773``
+     - drc check with the kit's extra rules
+     - not timed
+     - not timed
+     - not timed
+     - as R07 and R09
+     - 0 of 862 rules
+     - as R07 and R09
+     - *R10 the kit's extra DRC rules*
+   * - R11
+     - ``7243785``, ``980f773``, ``bbe8369``
+     - hand-off views checked against the flat block and the GDS
+     - +0.186 (views, R07 layout)
+     - 0.00
+     - +0.116 (views, R07 layout)
+     - as R07, R09 and R13
+     - not run
+     - as R07, R09 and R13
+     - *R11 views check*
+   * - R12
+     - ``1b14a7f``
+     - whole sign-off with ``--release`` and ``make signoff`` from a clean checkout: SIGNOFF PASS, own clock check missed (bank 1 gap 0.201 ns)
+     - +0.165
+     - 0.00
+     - +0.062
+     - 0 at every global route
+     - 0 (DRC deck and router)
+     - 1,093,388 finished
+     - *R12 release runs on the R09 layout*
+   * - R13
+     - ``bbe8369``
+     - bank clock ECO and the whole sign-off with ``--release``: SIGNOFF PASS, own checks pass
+     - +0.243
+     - 0.00
+     - +0.063
+     - 0 at every global route
+     - 0 (DRC deck and router)
+     - 1,093,650 finished
+     - *R13 bank clock ECO and the release run*
+   * - R14
+     - ``bbe8369``
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS, own checks pass
+     - +0.243
+     - 0.00
+     - +0.063
+     - 0 at every global route
+     - 0 (DRC deck and router)
+     - 1,093,650 finished
+     - *R14 release rebuild from a clean checkout*
