@@ -349,18 +349,18 @@ The macro instances are ``u_macro`` inside each wrapper. The corners follow from
 Unit placement
 ~~~~~~~~~~~~~~
 
-No region is fenced for any unit and no cell is placed by a script, so the timing-driven placer decides where each unit lies. The picture below shows the layout of the current build (``make doc/layout.png``). A register belongs to the unit named by the first part of its instance name. The other logic cells lose their hierarchy in synthesis, so each is counted with the unit of the registers that it feeds, or with that of the registers feeding it where it feeds none. Clock tree, repair and tie cells are grey.
+No region is fenced for any unit and no cell is placed by a script, so the timing-driven placer decides where each unit lies. The picture below shows the release layout (run R13) (``make doc/layout.png``). A register belongs to the unit named by the first part of its instance name. The other logic cells lose their hierarchy in synthesis, so each is counted with the unit of the registers that it feeds, or with that of the registers feeding it where it feeds none. Clock tree, repair and tie cells are grey.
 
 .. figure:: layout.png
    :width: 100%
 
-   Routed layout of the current build with the standard cells coloured by unit, at 3 um a pixel
+   Routed release layout (run R13) with the standard cells coloured by unit, at 3 um a pixel
 
 The polar engine fills the middle column and the east band. The Viterbi engine fills the Viterbi band, and its payload and CRC registers lie in the middle column towards the result unit. The ingest combiner and bank port 0 lie in the ingest band, while bank port 1 spreads from the pins of bank 1 up to the ingest band. The scheduler lies in the north of the middle column, with the register port below it on the middle column's west side, about 1,340 um west of the east edge and its ``cfg_*`` pins. The result unit lies at the north end of the east band and in the channel between path memories 0 and 1, level with the ``res_*`` pins and above them. None of its registers is closer than 220 um to the east edge, and the polar engine's cells fill the strip along that edge.
 
 The freeze flop (``u_ingest.freeze``) is not beside the ``llr_*`` pins. It sits where the ingest band opens into the middle column, at x 880.6 um and y 837.3 um, which is 937 um (Manhattan) from the nearest ``llr_*`` pin. The registers of the two bank ports that delay it by one edge (``frozen_before``) sit about 335 um from the pins.
 
-The table gives the registers of each unit in the layout of the current build (``make unit-placement``). Coordinates are from the die's south-west corner. The middle 90 % runs from the 5th to the 95th percentile of the register centres along each axis, so that a few outlying registers do not widen it. Within the spans given under *Pins and routing*, the ``llr_*`` pins sit at y 893.76 to 955.92 um on the west edge, and on the east edge the ``res_*`` pins sit at y 803.88 to 912.24 um and the ``cfg_*`` pins at y 529.20 to 596.40 um.
+The table gives the registers of each unit in the release layout (run R13) (``make unit-placement``). Coordinates are from the die's south-west corner. The middle 90 % runs from the 5th to the 95th percentile of the register centres along each axis, so that a few outlying registers do not widen it. Within the spans given under *Pins and routing*, the ``llr_*`` pins sit at y 893.76 to 955.92 um on the west edge, and on the east edge the ``res_*`` pins sit at y 803.88 to 912.24 um and the ``cfg_*`` pins at y 529.20 to 596.40 um.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +426,7 @@ The placement density of the placed layout is even over the logic area and falls
 .. figure:: placement_density.png
    :width: 100%
 
-   Placement density of the placed layout of the current build in bins of 25 um, with the macros counted as full (``make doc/placement_density.png``)
+   Placement density of the placed release layout (run R13) in bins of 25 um, with the macros counted as full (``make doc/placement_density.png``)
 
 Pins and routing
 ~~~~~~~~~~~~~~~~
