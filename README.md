@@ -59,7 +59,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's tests, the unit benches, the top-level bench on the simulator, the sign-off checks of the design, bench, coverage and mutants (`signoff run signoff/lahti_bcd.toml --only lock,design,bench,coverage,mutants`), and the flow through global placement with its checks, the equivalence proof of the placed netlist and the early sign-off of the placed layout.
 
-`make signoff` rebuilds everything from a clean checkout to the GDS and the hand-off views, runs the whole sign-off (`signoff run signoff/lahti_bcd.toml`) and then the project's own checks (`make signoff-scripts`: scan shift through every chain, unknown values after reset, clock insertion delay and skew at every corner, bank clock skew, starting utilization, and the reach of the configuration reset). Other targets: `bench`, `unit`, `model-test`, `cases`, `synth`, `floorplan`, `place`, `cts`, `route`, `gds`, `views`, `views-check`, `images`, `unit-placement`, `area-growth`, `worst-paths`, `exception-endpoints`.
+`make signoff` rebuilds everything from a clean checkout to the GDS and the hand-off views, runs the whole sign-off (`signoff run signoff/lahti_bcd.toml`) and then the project's own checks (`make signoff-scripts`: scan shift through every chain, unknown values after reset, clock insertion delay and skew at every corner, bank clock skew, starting utilization, and the reach of the configuration reset). Other targets: `bench`, `unit`, `model-test`, `cases`, `synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds`, `views`, `views-check`, `images`, `unit-placement`, `area-growth`, `worst-paths`, `exception-endpoints`.
 
 The project needs the IHP SG13G2 kit at `$PDK_ROOT`, OpenROAD-flow-scripts at `$FLOW_HOME` (for the platform views), OpenROAD, KLayout, Verilator, Python 3 with pytest and py3gpp 0.6.0 (for the case generator), and the machine's `signoff` command, which is the project's sign-off. The synthesis, layout, simulation and equivalence tools, their versions and which step each runs are described in [tools/README.rst](tools/README.rst).
 
