@@ -140,7 +140,7 @@ Clocks and resets
 
 A core reset (``rst_n`` low) does the following.
 
-* Every core register returns to its reset value: the job queue is emptied, every slot is unlocked and not ready, the slot configuration registers read 0, the discard counter reads 0 and any running job is dropped without a result.
+* Every core register returns to its reset value: the job queue is emptied, every slot is unlocked and not ready, the slot configuration registers, ``DESC_LO``, ``DESC_HI`` and the discard counter read 0, the sticky bits of ``STATUS`` clear and any running job is dropped without a result.
 * Beats on the LLR port are discarded and not counted while the core domain is in reset. After it, every slot's accepting flag is clear, so the rest of a transmission that the reset cut is discarded and counted until the slot's next ``llr_start``.
 * ``res_valid`` is low while the core domain is in reset. A packet that was cut by the reset is not completed and the next packet starts with a header (``res_first`` high). The mailbox sees a packet that ends without ``res_last``.
 * The register port front end keeps running. The core reset, synchronized into ``cfg_clk``, resets both toggles of the crossing and the front end's handshake state and holds ``cfg_ack`` low. A request that is pending (``cfg_req`` high and not yet acknowledged) is kept and is carried out once the core domain leaves reset.
@@ -234,11 +234,11 @@ Addresses are 32-bit word addresses on ``cfg_addr``. A write to a read-only regi
    * - 0x001
      - ``STATUS``
      - RO
-     - [3:0] jobs in the queue (0 to 8, the running job included); [4] a job is running; [5] the queue is full; [6] a descriptor was dropped because the queue was full (sticky, cleared by ``CONTROL.clear_overflow``); [15:8] ready flag of each slot; [23:16] lock flag of each slot
+     - [3:0] jobs in the queue (0 to 8, the running job included); [4] a job is running; [5] the queue is full; [6] a descriptor was dropped because the queue was full (sticky, cleared by ``CONTROL.clear_overflow``); [7] a descriptor was rejected because a field lay outside its range (sticky, cleared by ``CONTROL.clear_rejected``, release 1.1, reads 0 in release 1.0); [15:8] ready flag of each slot; [23:16] lock flag of each slot
    * - 0x002
      - ``CONTROL``
      - WO
-     - [0] ``abort``: remove the head job if its tag equals ``abort_tag`` and it has not started; [1] ``clear_overflow``; [15:8] ``unlock``: clear ready and lock of each slot whose bit is 1; [23:16] ``abort_tag``. Reads return 0
+     - [0] ``abort``: remove the head job if its tag equals ``abort_tag`` and it has not started; [1] ``clear_overflow``; [2] ``clear_rejected`` (release 1.1, no effect in release 1.0); [15:8] ``unlock``: clear ready and lock of each slot whose bit is 1; [23:16] ``abort_tag``. Reads return 0
    * - 0x003
      - ``DISCARDS``
      - RW
@@ -282,17 +282,41 @@ Descriptors and the queue
      - ``type``: 0 NR PBCH, 1 NR PDCCH, 2 LTE PBCH, 3 LTE PDCCH. Bit 1 selects the Viterbi decoder
    * - ``DESC_LO``
      - 19:13
-     - ``K``, information bits with CRC: 32 to 96 for NR, 24 to 64 for LTE
+     - ``K``, information bits with CRC: 32 to 96 for NR, 24 to 64 for LTE (checked from release 1.1)
    * - ``DESC_LO``
      - 28:20
-     - ``table``: bank word of the job table in the slot's bank (NR only)
+     - ``table``: bank word of the job table in the slot's bank, 256 to ``511 - 7 - ceil(K / 2)`` (NR only, checked from release 1.1)
    * - ``DESC_HI``
      - 23:0
      - ``syndrome``: the expected CRC syndrome (NR: 24 bits; LTE: bits 15:0)
 
-The queue holds eight descriptors, the running job included. Jobs run in queue order. A write to ``DESC_HI`` when the queue is full is dropped and sets ``STATUS[6]``. The head job starts at the first edge after the completion edge of the job before it at which its slot is ready and no beat into its bank was captured at either of the two edges before, so that no read-modify-write is in flight in its bank. A job completes at the edge at which its packet is handed to the result unit, which is the first edge at which its decode has finished and the result unit's packet register is empty. The job is then removed from the queue and its slot's ready and lock flags clear.
+The queue holds eight descriptors, the running job included. Jobs run in queue order. A write to ``DESC_HI`` when the queue is full is dropped and sets ``STATUS[6]``. From release 1.1 a write to ``DESC_HI`` whose descriptor lies outside the ranges is dropped too (see *Rejected descriptors* below). The head job starts at the first edge after the completion edge of the job before it at which its slot is ready and no beat into its bank was captured at either of the two edges before, so that no read-modify-write is in flight in its bank. A job completes at the edge at which its packet is handed to the result unit, which is the first edge at which its decode has finished and the result unit's packet register is empty. The job is then removed from the queue and its slot's ready and lock flags clear.
 
 ``CONTROL.abort`` names a job by ``abort_tag`` and removes it only if it is the head job and has not started: its header is handed to the result unit with the verdict ``aborted`` and no payload, and its slot's ready and lock flags clear. An abort whose tag is not the head's, one while the head job is running, and one with an empty queue have no effect. The head can change between a read of ``STATUS`` and the abort's write, and the tag keeps a late abort from removing the job behind the one it was meant for. Tags must therefore be unique among the queued jobs. An abort that waits for the packet register compares the tag again at the edge at which it acts. The abort is meant for a transmission that was cut off before its ``llr_end``.
+
+Rejected descriptors
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 a descriptor is checked when its ``DESC_HI`` write is carried out, using the ``DESC_LO`` fields staged at that moment. It is rejected when any of the following holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Type
+     - Rejected when
+   * - NR (``type`` 0 or 1)
+     - ``K`` is below 32 or above 96, ``table`` is below 256, or the table's last word ``table + 7 + ceil(K / 2)`` is above 511
+   * - LTE (``type`` 2 or 3)
+     - ``K`` is below 24 or above 64. ``table`` is not read and not checked
+
+A rejected descriptor is dropped in the same way as a push into a full queue. It never enters the queue, no engine and no slot flag sees it, and it returns no packet. The write sets ``STATUS[7]``, which stays set until a write to ``CONTROL`` with bit 2 (``clear_rejected``) set, or a core reset. The write still updates the staged ``DESC_HI`` as every ``DESC_HI`` write does. A push that is rejected and also meets a full queue sets both ``STATUS[6]`` and ``STATUS[7]``. ``tag``, ``slot`` and ``syndrome`` take every value and are not checked. After a core reset ``DESC_LO`` reads 0, which is an NR descriptor with ``K = 0``, so a ``DESC_HI`` write with no ``DESC_LO`` write since the reset is rejected. This holds for a ``DESC_HI`` write that was pending across the reset too. A configuration reset leaves both halves unchanged.
+
+For any sequence of accesses without a rejected push, every port behaves as in release 1.0, cycle for cycle, and ``STATUS[7]`` reads 0. A rejected push changes only ``STATUS[6]``, ``STATUS[7]`` and the staged ``DESC_HI``, so the jobs around it keep their results and cycle counts.
+
+Only the descriptor's fields are checked. The contents of a job table (a mask with a number of set bits other than ``K``, say) and a ``SLOT_CFG`` value outside its ranges are not checked, and their outcome is not defined in either release.
+
+In release 1.0 no field is checked. A descriptor outside the ranges is handled as a valid one (queued when the queue has room, dropped with ``STATUS[6]`` when it is full), its decode is not defined, ``STATUS[7]`` reads 0 and ``CONTROL[2]`` has no effect. ``ID`` reads the same in both releases.
 
 Job tables
 ~~~~~~~~~~
@@ -418,6 +442,22 @@ Where requests meet
      - each word is used as it stands when the job reads it, in an order that is free, so the result is not defined
    * - a descriptor push with a full queue
      - dropped, ``STATUS[6]`` set
+   * - a rejected descriptor push with a full queue (release 1.1)
+     - dropped, ``STATUS[6]`` and ``STATUS[7]`` both set
+   * - a rejected descriptor push while ``STATUS[7]`` is already set (release 1.1)
+     - dropped, ``STATUS[7]`` stays set, and ``STATUS[6]`` and the staged ``DESC_HI`` change as for any rejected push
+   * - a descriptor push and the completion or abort of the head job on one edge, with eight jobs queued
+     - the push sees the queue as it stood before the edge, so it is dropped and sets ``STATUS[6]``. A rejected push sets ``STATUS[7]`` as well (release 1.1)
+   * - a ``CONTROL`` write with ``abort`` and either clear bit while the abort waits for the packet register
+     - the clears act at the write edge and the write is acknowledged then. The abort acts later, and a push carried out at the edge at which it acts meets it as in the row above when eight jobs are queued
+   * - a rejected descriptor push and a running or waiting job (release 1.1)
+     - the jobs run on with the same results and cycle counts as without the push
+   * - ``CONTROL.clear_rejected`` and a rejected push (release 1.1)
+     - never on one edge, because the core carries out one register access at a time. A clear after the push clears the bit, a push after the clear sets it again
+   * - a core reset and ``STATUS[7]`` (release 1.1)
+     - the bit clears. A rejected push as the first access after the reset is dropped and sets it
+   * - a configuration reset and ``STATUS[7]`` (release 1.1)
+     - the bit is unchanged. A rejected push as the first access after the reset is dropped and sets it
    * - an abort and the head job's start on one edge
      - the start wins and the abort has no effect. This holds for an abort that has waited for the packet register too
    * - an abort and the ready edge of the job's slot (the write edge of its ``llr_end`` beat)
