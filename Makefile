@@ -22,7 +22,7 @@ SIGNOFF_CONFIG = signoff/lahti_bcd.toml
 comma = ,
 
 .DEFAULT_GOAL := place
-.PHONY: synth die-size floorplan place check equivalence images unit-placement ci-flow early cts route eco gds views signoff clean unit ci FORCE
+.PHONY: synth die-size floorplan place check equivalence images unit-placement ci-flow early cts route eco gds views write-views signoff clean unit ci FORCE
 FORCE:
 
 include tools/tools.mk
@@ -189,6 +189,9 @@ $(BUILD)/final.gds: $(BUILD)/finish.inputs
 VIEWS = $(BUILD)/views
 
 views: gds
+	$(MAKE) --no-print-directory write-views
+
+write-views:
 	rm -rf $(VIEWS)
 	VIEW_CORNER=slow $(call run_layout,flow/views.tcl,views_slow)
 	VIEW_CORNER=fast $(call run_layout,flow/views.tcl,views_fast)
@@ -226,4 +229,4 @@ ci:
 clean:
 	rm -rf $(BUILD) build/signoff/early
 
--include tb/bench.mk model/model.mk $(wildcard tests/unit/*/*.mk) scripts/checks.mk scripts/analysis.mk scripts/views.mk
+-include tb/bench.mk model/model.mk $(wildcard tests/unit/*/*.mk) scripts/checks.mk scripts/analysis.mk scripts/views.mk scripts/eco.mk
