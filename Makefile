@@ -205,11 +205,20 @@ write-views:
 	  [ $$? = 1 ] || { echo "views: constraints missing, or tied to the sign-off installation or to one library"; exit 1; }
 	cp $(BUILD)/final.gds $(VIEWS)/$(TOP).gds
 
-# the whole sign-off run, then the project's own checks on the same layout and parasitics
+# the whole sign-off runs of release 1.0 and of the release 1.1 ECO side by side, then the project's own checks on
+# each layout and its parasitics, and the equivalence proof of the ECO netlist
 signoff: views
+	$(MAKE) eco-views
+	mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) > build/signoff/$(TOP).log 2>&1 & release=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) > build/signoff/$(TOP)-eco.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
+	cat build/signoff/$(TOP).log build/signoff/$(TOP)-eco.log; \
 	$(MAKE) signoff-scripts || status=1; \
+	$(MAKE) eco-signoff-scripts || status=1; \
+	$(MAKE) eco-equivalence || status=1; \
 	exit $$status
 
 # unit benches of the engines and the top
@@ -218,15 +227,17 @@ unit:
 	$(MAKE) unit-viterbi
 	$(MAKE) unit-top
 
-# continuous integration: model, benches, the sign-off bench checks with coverage and mutants, and the flow through global placement
+# continuous integration: model, benches, the sign-off bench checks with coverage and mutants, the flow through global
+# placement, and the patched copy of release 1.1
 ci:
 	$(MAKE) model-test
 	$(MAKE) unit
 	$(MAKE) bench
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) ci-flow
+	$(MAKE) eco-ci
 
 clean:
-	rm -rf $(BUILD) build/signoff/early
+	rm -rf $(BUILD) build/signoff/early $(ECO_BUILD)
 
 -include tb/bench.mk model/model.mk $(wildcard tests/unit/*/*.mk) scripts/checks.mk scripts/analysis.mk scripts/views.mk scripts/eco.mk

@@ -7,9 +7,10 @@ ECO_TREE := Makefile design.json constraints flow model rtl scripts signoff tb t
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_LIBS = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 # the new registers' values under which the patched logic is that of release 1.0
+ECO_SIGNOFF_CONFIG = signoff/lahti_bcd_eco.toml
 ECO_OLD_VALUES = u_sched.desc_in_range=1 u_sched.rejected=0
 
-.PHONY: eco-source eco-bench eco-synth eco-layout eco-gds eco-equivalence eco-views eco-views-check eco-signoff-scripts eco-run-stage eco-run-equivalence
+.PHONY: eco-source eco-bench eco-synth eco-layout eco-gds eco-equivalence eco-views eco-views-check eco-signoff-scripts eco-ci eco-run-stage eco-run-equivalence
 
 eco-source:
 	rm -rf $(ECO_SRC)
@@ -94,3 +95,11 @@ eco-signoff-scripts:
 	  SCAN_NETLIST=$(ECO_FLOW)/final.v XCHECK_NETLIST=$(ECO_FLOW)/final.v CLOCK_DEF=$(ECO_FLOW)/final.def \
 	  CLOCK_SPEF_DIR=build/signoff/lahti_bcd-eco/parasitics UTILIZATION_NETLIST=$(ECO_FLOW)/synth.v \
 	  REACH_NETLIST=$(ECO_FLOW)/synth.v
+
+# continuous integration of release 1.1: the patched copy's model tests and bench, its synthesis and the early
+# sign-off of the synthesized netlist
+eco-ci: eco-source
+	$(MAKE) -C $(ECO_SRC) model-test
+	$(MAKE) -C $(ECO_SRC) bench
+	$(MAKE) synth BUILD=$(ECO_FLOW) RTL_FILES="$(ECO_RTL)"
+	signoff run $(ECO_SIGNOFF_CONFIG) --early $(ECO_FLOW)/synth.v --out build/signoff/eco_early
