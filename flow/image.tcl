@@ -144,6 +144,36 @@ switch $view {
     set area [list [expr {$die_x0 - $margin}] [expr {$die_y0 - [llength $rows] * $row_height - 4 * $resolution}] \
       [expr {$die_x1 + $margin}] $die_y1]
   }
+  eco {
+    # the cells that the functional ECO added, on the routed layout around them
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Layers/Metal*" visible true
+    gui::set_display_controls "Layers/Via*" visible true
+    gui::set_display_controls "Misc/Highlight selected" visible true
+    set patterns [split $::env(IMAGE_CELLS) " "]
+    set boxes {}
+    foreach inst [[block] getInsts] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          gui::highlight_inst [$inst getName] 3
+          set box [$inst getBBox]
+          lappend boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+          break
+        }
+      }
+    }
+    if {![llength $boxes]} {
+      error "image: no cell matches $::env(IMAGE_CELLS)"
+    }
+    set margin 25.0
+    set area [list [expr {[tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]] - $margin}] \
+      [expr {[tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]] - $margin}] \
+      [expr {[tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]] + $margin}] \
+      [expr {[tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]] + $margin}]]
+    puts "image: [llength $boxes] cells in [format {%.1f %.1f %.1f %.1f} {*}$area] um"
+  }
   density {
     show_heat_map "Placement Density"
     gui::set_heatmap Placement GridX 25

@@ -103,3 +103,10 @@ eco-ci: eco-source
 	$(MAKE) -C $(ECO_SRC) bench
 	$(MAKE) synth BUILD=$(ECO_FLOW) RTL_FILES="$(ECO_RTL)"
 	signoff run $(ECO_SIGNOFF_CONFIG) --early $(ECO_FLOW)/synth.v --out build/signoff/eco_early
+
+# the cells that the ECO added, on the routed layout around them
+ECO_IMAGE_CELLS = eco_cell_* u_sched.desc_in_range* u_sched.rejected*
+
+doc/eco_cells.png: $(ECO_FLOW)/final.def flow/image.tcl scripts/png_palette.py
+	$(call draw_image,$<,$(IMAGES)/eco_cells.ppm,IMAGE_VIEW=eco IMAGE_CELLS="$(ECO_IMAGE_CELLS)" IMAGE_RESOLUTION=0.5)
+	python3 scripts/png_palette.py $(IMAGES)/eco_cells.ppm $@
