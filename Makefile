@@ -3,6 +3,8 @@ TOP = lahti_bcd
 BUILD ?= build/flow
 THREADS ?= 8
 SYNTH_THREADS ?= 4
+# cores of each of the two sign-off runs that make signoff starts side by side
+SIGNOFF_CORES ?= 8
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_SNAPSHOT = $(addprefix $(BUILD)/rtl/,$(notdir $(RTL_FILES)))
 
@@ -211,8 +213,8 @@ signoff: views
 	$(MAKE) eco-views
 	mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) > build/signoff/$(TOP).log 2>&1 & release=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) > build/signoff/$(TOP)-eco.log 2>&1 & eco=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) > build/signoff/$(TOP).log 2>&1 & release=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) > build/signoff/$(TOP)-eco.log 2>&1 & eco=$$!; \
 	wait $$release || status=1; \
 	wait $$eco || status=1; \
 	cat build/signoff/$(TOP).log build/signoff/$(TOP)-eco.log; \

@@ -58,81 +58,97 @@ reason = "read data are held stable in clk and taken in cfg_clk only after the s
 # over 10,000 cells the kit's extra rules are left out, as at a release
 extra_rules = false
 
-# faults of the release 1.1 change, each planted in the patched copy of the RTL
+# faults of the release 1.1 change, each planted in the patched copy of the RTL and caught by the descriptors run on
+# the project's simulator, since fifteen builds of the sign-off's bench side by side exhaust the machine's memory
 [[fault]]
 name = "eco_clear_overflow_clears_rejected"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/eco_clear_overflow_clears_rejected.patch"
-fails = "bench:run/test=descriptors"
+command = "make -C build/eco/src bench-descriptors"
+says = "FAIL  +test=descriptors"
 
 [[fault]]
 name = "eco_clear_rejected_clears_overflow"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/eco_clear_rejected_clears_overflow.patch"
-fails = "bench:run/test=descriptors"
+command = "make -C build/eco/src bench-descriptors"
+says = "FAIL  +test=descriptors"
 
 [[fault]]
 name = "eco_clear_rejected_ignored"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/eco_clear_rejected_ignored.patch"
-fails = "bench:run/test=descriptors"
+command = "make -C build/eco/src bench-descriptors"
+says = "FAIL  +test=descriptors"
 
 [[fault]]
 name = "eco_desc_hi_kept"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/eco_desc_hi_kept.patch"
-fails = "bench:run/test=descriptors"
+command = "make -C build/eco/src bench-descriptors"
+says = "FAIL  +test=descriptors"
 
 [[fault]]
 name = "eco_full_queue_not_rejected"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/eco_full_queue_not_rejected.patch"
-fails = "bench:run/test=descriptors"
+command = "make -C build/eco/src bench-descriptors"
+says = "FAIL  +test=descriptors"
 
 [[fault]]
 name = "eco_full_queue_sets_rejected"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/eco_full_queue_sets_rejected.patch"
-fails = "bench:run/test=descriptors"
+command = "make -C build/eco/src bench-descriptors"
+says = "FAIL  +test=descriptors"
 
 [[fault]]
 name = "eco_lte_k_24_rejected"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/eco_lte_k_24_rejected.patch"
-fails = "bench:run/test=descriptors"
+command = "make -C build/eco/src bench-descriptors"
+says = "FAIL  +test=descriptors"
 
 [[fault]]
 name = "eco_nr_k_above_range"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/eco_nr_k_above_range.patch"
-fails = "bench:run/test=descriptors"
+command = "make -C build/eco/src bench-descriptors"
+says = "FAIL  +test=descriptors"
 
 [[fault]]
 name = "eco_rejected_no_reset"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/eco_rejected_no_reset.patch"
-fails = "bench:run/test=descriptors"
+command = "make -C build/eco/src bench-descriptors"
+says = "FAIL  +test=descriptors"
 
 [[fault]]
 name = "eco_rejected_push_queued"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/eco_rejected_push_queued.patch"
-fails = "bench:run/test=descriptors"
+command = "make -C build/eco/src bench-descriptors"
+says = "FAIL  +test=descriptors"
 
 [[fault]]
 name = "eco_rejected_push_steals"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/eco_rejected_push_steals.patch"
-fails = "bench:run/test=descriptors"
+command = "make -C build/eco/src bench-descriptors"
+says = "FAIL  +test=descriptors"
 
 [[fault]]
 name = "eco_reset_in_range"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/eco_reset_in_range.patch"
-fails = "bench:run/test=descriptors"
+command = "make -C build/eco/src bench-descriptors"
+says = "FAIL  +test=descriptors"
 
 [[fault]]
 name = "eco_table_below_256"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/eco_table_below_256.patch"
-fails = "bench:run/test=descriptors"
+command = "make -C build/eco/src bench-descriptors"
+says = "FAIL  +test=descriptors"
 
 [[fault]]
 name = "eco_table_end_512"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/eco_table_end_512.patch"
-fails = "bench:run/test=descriptors"
+command = "make -C build/eco/src bench-descriptors"
+says = "FAIL  +test=descriptors"
 
 [[fault]]
 name = "eco_table_end_floor"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/eco_table_end_floor.patch"
-fails = "bench:run/test=descriptors"
+command = "make -C build/eco/src bench-descriptors"
+says = "FAIL  +test=descriptors"
 
 # the routed release 1.0 is the start: no port, pin, outline, clock tree or placed cell may change but those the
 # patch names
