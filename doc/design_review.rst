@@ -107,3 +107,58 @@ After the first full pass, the plan was reviewed again from the requirements and
      - major
      - Already in the design since the first review (R4): the freeze flop takes the bank of the job that owns the decoder after the edge, and a start at a capture edge is allowed. The interface now says that such a beat is counted in ``stolen``.
      - second part of bench run ``alternate`` (four offsets of a beat stream, at least one start on a capture edge), the bank-port assertion of ``bcd_llr_port`` in every run, and the planted fault ``freeze_wrong_bank``
+
+Review of the release 1.1 change
+--------------------------------
+
+Before its RTL was written, the change of release 1.1 (*Interface*, section *Rejected descriptors*) was reviewed from the requirements, the interface with the change written in, and the change request alone, by a reviewer who had no part in it. Every boundary of each field, the staged ``DESC_LO`` after each reset, several ``DESC_HI`` writes after one ``DESC_LO`` write, and the meeting of a rejected push with a full queue, a completion, an abort, the ``CONTROL`` clears and each reset were worked through. The arithmetic held (the largest table is 456 for ``K`` of 95 and 96, 487 for 33 and 488 for 32, and the end sum needs 10 bits). Eight findings follow, fixed in the interface before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With ``STATUS[7]`` set and eight jobs queued, a rejected push sets ``STATUS[6]`` and changes the staged ``DESC_HI``, while the row for a push with the bit already set said that nothing else changes.
+     - medium
+     - The row now says that ``STATUS[6]`` and the staged ``DESC_HI`` change as for any rejected push.
+     - parts ``descriptors`` (``DESC_HI`` after every push) and ``rejected_sticky`` (a rejected push into a full queue with the bit set) of bench run ``descriptors``
+   * - E2
+     - No reset value was given for ``DESC_LO`` and ``DESC_HI``, so a ``DESC_HI`` write as the first access after a core reset, or one pending across it, could be rejected or queued.
+     - medium
+     - A core reset clears both halves and the sticky bits, a configuration reset keeps them, and a push from the cleared ``DESC_LO`` (``K = 0``) is rejected.
+     - part ``rejected_reset`` of bench run ``descriptors``, bench run ``core_reset`` (a ``DESC_HI`` write pending across the reset now reads ``STATUS[7:0]`` as 0x80), and ``make xcheck`` on the patched RTL and the ECO netlist
+   * - E3
+     - With eight jobs queued, a push carried out at the completion edge of the head had no stated outcome, so a rejected one could set ``STATUS[7]`` alone or with ``STATUS[6]``.
+     - medium
+     - A row of *Where requests meet*: the push sees the queue as it stood before the edge, as in release 1.0.
+     - not aimed at the exact edge by any bench part. The rule is the push enable of release 1.0, unchanged for valid descriptors, and the ECO netlist is proved equal to the patched RTL (``make eco-equivalence``)
+   * - E4
+     - A ``CONTROL`` write with ``abort`` and the clear bits, while the abort waits for the packet register, left open when the clears act and when the write is acknowledged.
+     - medium
+     - The clears act at the write edge, the write is acknowledged then, and a later push meets the abort's removal as a push meets a completion.
+     - part ``rejected_sticky`` of bench run ``descriptors`` checks the clears against every other ``CONTROL`` field, but not while an abort waits
+   * - E5
+     - A job table whose mask has other than ``K`` set bits, with the table at its upper bound, reads entries past word 511 and has no defined outcome, although the change asks for a defined outcome for firmware errors.
+     - medium
+     - Not changed: the change covers the descriptor's fields. The interface states that table contents are not checked and their outcome is not defined in either release.
+     - none. Listed under *Known weaknesses*
+   * - E6
+     - A ``SLOT_CFG`` value with ``lap_start + lap_length`` past 512 lets the ingest write job-table words.
+     - medium
+     - Not changed, for the reason of E5. The interface states that ``SLOT_CFG`` values outside their ranges are not checked in either release.
+     - none. Listed under *Known weaknesses*
+   * - E7
+     - ``ID`` reads the same in both releases, so firmware cannot tell from the ports whether a bad descriptor will be rejected.
+     - medium
+     - Not changed: a version register would widen the register map beyond the change, and the chip's firmware is built for the netlist that integration receives.
+     - none
+   * - E8
+     - With seven jobs queued, an out-of-range push and then a valid one, release 1.0 queues the first and drops the second, while 1.1 rejects the first and queues the second, so "valid descriptors behave exactly as in release 1.0" was not true of mixed sequences.
+     - low
+     - Reworded: any sequence without a rejected push behaves as in release 1.0, cycle for cycle, and a rejected push changes only ``STATUS[6]``, ``STATUS[7]`` and the staged ``DESC_HI``.
+     - part ``rejected_between`` of bench run ``descriptors`` (equal ``cycles`` and ``stolen`` with and without rejected pushes), bench run ``random`` (rejected pushes in turn with its jobs), and the ECO's derivation, which holds the new netlist equal to the release's at every register input with the new registers at their release 1.0 values
