@@ -731,3 +731,30 @@ The outline is frozen with the RTL:
      - 2373.60
      - 1179.36
      - 2,799,328.90
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 rejects a descriptor whose fields lie outside the interface's ranges (*Interface*, section *Rejected descriptors*). It is made as a functional ECO on the routed database of release 1.0, so the RTL, constraints and layout scripts of release 1.0 stay as they are and ``make gds`` still builds its layout. The RTL change is ``eco/rtl.patch``, and the bench and model changes are ``eco/bench.patch`` and ``eco/model.patch``. ``make eco-source`` applies them to a copy of the project in ``build/eco/src``.
+
+The change lies in ``bcd_sched`` alone. A ``DESC_LO`` write loads the new register ``desc_in_range`` with the range check of its write data (``K`` against 32 to 96 or 24 to 64 by ``type``, and for NR ``table`` at least 256 with ``table + 7 + ceil(K / 2)`` at most 511, computed on 10 bits). The queue's push enable of release 1.0 is gated by that register, so a rejected push changes neither the queue nor its count. The new register ``rejected`` is set by a ``DESC_HI`` write while ``desc_in_range`` is clear, cleared by ``CONTROL[2]`` and read as ``STATUS[7]``. Because the check is registered at the ``DESC_LO`` write, the push path of release 1.0 gains one gate, and the range check has a whole register access to settle. Both registers reset with the core, and ``desc_in_range`` resets to 0, which matches the cleared ``DESC_LO``.
+
+The ECO netlist is derived by ``scripts/eco_patch.py`` from the routed netlist of release 1.0 and the patched RTL synthesized alone, with the release's synthesis script. No layout tool computes a functional patch. Registers keep their names through synthesis and layout, so the two netlists are simulated on the same random values of every register, macro output and input (131,072 patterns, a quarter of them sparse and a quarter dense in every source at once, so that wide address decodes occur). With ``desc_in_range`` held at 1 and ``rejected`` at 0 the new netlist must equal the routed one at every register input, which shows that the new registers carry the whole change. The script then looks, among the routed nets up to eight levels before the changed register inputs, for one that, gated by a new register through one cell, gives the new function at every register input that it reaches. The logic that feeds the new registers and the new read path of ``STATUS[7]`` is copied from the new netlist, with each input taken from the nearest routed net of equal value. A routed net that the new cells would load past the fanout limit of 8 gives them a buffer of their own. The new registers are scan flops, put into the nearest chain on ``clk`` ahead of a nearby register, with their clock and scan enable taken from the nearest register whose nets have room. The patched netlist is simulated against the new one at every register input and output port before the patch is written, and the routed ECO netlist is proved equal to the patched RTL by the equivalence check (``make eco-equivalence``) and by the ECO's sign-off.
+
+``flow/function_eco.tcl`` is the layout stage. It opens the finished database of release 1.0, locks every placed cell, takes out the fillers, applies the patch, places the new cells near their connections and legalizes only them, tears up only the wires of nets whose pins changed, routes them by incremental global routing and detailed routing, puts the fillers back and reports the slack through the touched nets at both corners. ``flow/finish.tcl`` then writes the ECO's DEF, netlist and GDS into ``build/eco/flow``, as it does for the release.
+
+The ECO's sign-off configuration, ``signoff/lahti_bcd_eco.toml``, includes the same locked limits. Its ``[frozen]`` table starts from the release's DEF and keeps the ports, pin shapes and pin order, the outline, the clock tree and the placement. It frees only the two new registers, which join the clock tree, and the 14 cells of the old read path of ``STATUS[7]``, which are removed. Its goals are the ECO's own targets: no cell moved, at most 120 cells added, 30 removed and 400 nets rerouted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (run R15)
+     - Count
+   * - cells added: the range check (47), the set and clear of ``rejected`` and the read path (17), the gate on the push enable, two scan flops, fanout buffers (8)
+     - 75
+   * - cells removed, resized, moved
+     - 14, 0, 0
+   * - pins of release cells reconnected (push enable loads, read path, fanout, scan chain)
+     - 10
+   * - nets rerouted (sign-off's count, with the neighbours that the router moved)
+     - 189
