@@ -241,3 +241,74 @@ Checks not done
 * The latency from the completion edge to the header is only compared between jobs, since the interface does not give it.
 * The starvation check of the start-on-beat part of ``alternate`` (the job must start while the beat stream lasts) has never been the first to fail. A fault that holds a start back through a beat stream already changes the start edge of job 2 in the run's first part, as ``start_waits_for_quiet_bank`` shows.
 * A configuration reset that lands on the core end's load edge is checked only on the netlist's structure (``make reset-reach``), not in simulation.
+
+Release 1.1
+-----------
+
+The bench, the model and the runs of release 1.1 are the patches ``eco/bench.patch`` and ``eco/model.patch``, which ``make eco-source`` applies to a copy of the project together with the RTL patch (*Lahti-BCD specification*, section *Release 1.1 ECO*). ``make eco-bench`` runs the patched bench. They follow the interface's section *Rejected descriptors* and its rows for release 1.1 in *Where requests meet*.
+
+The model gains ``descriptor_rejected``, the interface's rule for each type, with tests at every boundary: ``K`` of 0, 31, 32, 96, 97 and 127 for NR and 23, 24, 64 and 65 for LTE, ``table`` of 0, 255, 256 and 511, tables ending at 511 and 512 for ``K`` of 32, 33, 95 and 96, the table end for every ``K`` from 32 to 96, and every committed case at the table area where the bench places it.
+
+The bench gains a twelfth run, ``descriptors``, of five parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Part
+     - Checks
+   * - ``descriptors``
+     - 58 descriptors, each field alone on both sides of its bounds, for both NR and both LTE types, with ``K`` of 0 and 127, ``table`` of 0 and 511, tags and syndromes at their extremes and every slot. A rejected push must leave the queue count and the staged ``DESC_LO`` unchanged, update ``DESC_HI`` and set ``STATUS[7]``. An accepted one must raise the count by one and is then aborted by its tag, with the header checked. ``DESC_LO`` staged out of range and then in range is accepted by the next ``DESC_HI`` write, and the reverse is rejected
+   * - ``boundary_jobs``
+     - cases queued before their data with tables ending at word 511 (``K`` of 96 as types 0 and 1, 32, and an odd ``K``), a table at word 256, and LTE jobs whose ``table`` field is 511 and 0. Each must decode bit exact
+   * - ``rejected_between``
+     - the same two bank-0 jobs and the same beat stream, run once plainly and once with rejected pushes between the two descriptors and while the jobs wait and run. ``cycles`` and ``stolen`` of both jobs must be equal in both passes, and each must also meet its start-edge and stolen-edge checks
+   * - ``rejected_sticky``
+     - ``STATUS[7]`` stays set across a valid push, another rejected push, every ``CONTROL`` field but bit 2 and a real abort, and clears only with bit 2. ``STATUS`` is read after every ``DESC_LO`` write, which must not set the bit. With eight jobs queued a valid push reads ``STATUS[7:0]`` as 0x68 and a rejected one as 0xE8, each clear leaves the other bit set, and the head and tail of that queue then decode bit exact
+   * - ``rejected_reset``
+     - the bit survives a configuration reset and clears on a core reset. A ``DESC_HI`` write as the first access after a core reset is rejected, and ``DESC_LO`` then reads 0. After a configuration reset ``DESC_LO`` is kept, so an out-of-range one is rejected and an in-range one is queued and decodes
+
+Two runs change. In ``core_reset`` the ``DESC_HI`` write that is pending across a reset is carried out against the cleared ``DESC_LO``, a ``K = 0`` descriptor, so ``STATUS[7:0]`` must read 0x80 where release 1.0 counted one job. ``random`` pushes random out-of-range descriptors in turn with its jobs, clears ``STATUS[7]`` at random points and checks the bit in its consistency reads. No other run sends a descriptor outside the ranges, which the model's test of the committed cases shows. With the simulator the twelve runs take 31 s, ``descriptors`` 2.3 s of it.
+
+Fifteen faults in ``tests/faults/eco/``, each a patch of the patched copy's RTL, are planted by the ECO's sign-off configuration. Each is caught by the ``descriptors`` run of the patched copy on the project's simulator (``make -C build/eco/src bench-descriptors``), whose first failing check the table names. The sign-off's own bench build is not used for them, because fifteen such builds side by side took 2.8 GB each and exhausted the machine's memory (R16).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Fault
+     - First failing check
+   * - ``eco_nr_k_above_range``
+     - an NR descriptor with ``K = 97`` is queued
+   * - ``eco_lte_k_24_rejected``
+     - an LTE descriptor with ``K = 24`` is rejected
+   * - ``eco_table_below_256``
+     - an NR table at word 255 is queued
+   * - ``eco_table_end_512``
+     - a table ending at word 512 (``K = 32``, table 489) is queued
+   * - ``eco_table_end_floor``
+     - ``ceil(K / 2)`` taken as ``K / 2``, so ``K = 33`` at table 488 is queued
+   * - ``eco_rejected_push_queued``
+     - a rejected push also enters the queue
+   * - ``eco_desc_hi_kept``
+     - a rejected push leaves the staged ``DESC_HI`` unchanged
+   * - ``eco_clear_rejected_ignored``
+     - ``CONTROL[2]`` does not clear ``STATUS[7]``
+   * - ``eco_clear_overflow_clears_rejected``
+     - ``CONTROL.clear_overflow`` clears ``STATUS[7]`` too
+   * - ``eco_clear_rejected_clears_overflow``
+     - ``CONTROL[2]`` clears ``STATUS[6]`` too
+   * - ``eco_full_queue_not_rejected``
+     - a rejected push into a full queue sets only ``STATUS[6]``
+   * - ``eco_full_queue_sets_rejected``
+     - a valid push into a full queue sets ``STATUS[7]``
+   * - ``eco_rejected_no_reset``
+     - a core reset leaves ``STATUS[7]`` set
+   * - ``eco_reset_in_range``
+     - the range flag resets to 1, so a push from the cleared ``DESC_LO`` is queued
+   * - ``eco_rejected_push_steals``
+     - a rejected push is counted in the running job's ``stolen``, so ``cycles - stolen`` of the first job in ``rejected_between`` reads 1,951 against the model's 1,967
+
+The mutation check of the ECO's sign-off draws its mutants from the patched RTL with the same seed as release 1.0's and caught 29 of 30 over all modules, one more proved equivalent, and 19 of 20 in control logic (R15, R16). The survivors are those of release 1.0. The ``reorder_write`` mutant showed only for LTE descriptors with ``K`` of 83 to 85, which release 1.1 rejects, so in release 1.1 no input at all reaches it. None of the mutants lies in the new lines of the scheduler, so the mutation check says nothing about the new logic beyond the planted faults above.
+
+Not checked for release 1.1: a push carried out at the completion edge of the head with eight jobs queued, and the ``CONTROL`` clears while an abort waits for the packet register (E3 and E4 in *Design review*). The bit-exact decodes of ``boundary_jobs`` and the equality across the two passes of ``rejected_between`` have never been the first check to fail, because each fault that breaks them fails an earlier check of the run. That a configuration reset keeps ``STATUS[7]`` and the staged ``DESC_LO`` cannot be broken by a fault in the scheduler, which that reset does not reach.
