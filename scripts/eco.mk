@@ -6,8 +6,8 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_TREE := Makefile design.json constraints flow model rtl scripts signoff tb tests tools
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_LIBS = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
-# the new registers' values under which the patched logic is that of release 1.0
 ECO_SIGNOFF_CONFIG = signoff/lahti_bcd_eco.toml
+# the new registers' values under which the patched logic is that of release 1.0
 ECO_OLD_VALUES = u_sched.desc_in_range=1 u_sched.rejected=0
 
 .PHONY: eco-source eco-bench eco-synth eco-layout eco-gds eco-equivalence eco-views eco-views-check eco-signoff-scripts eco-ci eco-run-stage eco-run-equivalence
