@@ -268,7 +268,7 @@ The bench gains a twelfth run, ``descriptors``, of five parts.
    * - ``rejected_reset``
      - the bit survives a configuration reset and clears on a core reset. A ``DESC_HI`` write as the first access after a core reset is rejected, and ``DESC_LO`` then reads 0. After a configuration reset ``DESC_LO`` is kept, so an out-of-range one is rejected and an in-range one is queued and decodes
 
-Two runs change. In ``core_reset`` the ``DESC_HI`` write that is pending across a reset is carried out against the cleared ``DESC_LO``, a ``K = 0`` descriptor, so ``STATUS[7:0]`` must read 0x80 where release 1.0 counted one job. ``random`` pushes random out-of-range descriptors in turn with its jobs, clears ``STATUS[7]`` at random points and checks the bit in its consistency reads. No other run sends a descriptor outside the ranges, which the model's test of the committed cases shows. With the simulator the twelve runs take 31 s, ``descriptors`` 2.3 s of it.
+Two runs change. In ``core_reset`` the ``DESC_HI`` write that is pending across a reset is carried out against the cleared ``DESC_LO``, a ``K = 0`` descriptor, so ``STATUS[7:0]`` must read 0x80 where release 1.0 counted one job. ``random`` pushes random out-of-range descriptors in turn with its jobs, clears ``STATUS[7]`` at random points and checks the bit in its consistency reads. No other run sends a descriptor outside the ranges, which the model's test of the committed cases shows. With the simulator the twelve runs took 31 s, ``descriptors`` 2.3 s of it (``make eco-bench``, R15).
 
 Fifteen faults in ``tests/faults/eco/``, each a patch of the patched copy's RTL, are planted by the ECO's sign-off configuration. Each is caught by the ``descriptors`` run of the patched copy on the project's simulator (``make -C build/eco/src bench-descriptors``), whose first failing check the table names. The sign-off's own bench build is not used for them, because fifteen such builds side by side took 2.8 GB each and exhausted the machine's memory (R16).
 
