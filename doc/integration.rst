@@ -160,12 +160,28 @@ IR drop
 
 The static IR drop limit is 3 % of the supply on each rail, and it is shared between the chip and the block because their drops add. The block's 3 % is counted from its TopMetal1 supply pins to its cells. The chip's own grid drop, from its supply to those pins, adds to it, and the chip must budget its grid so that the sum stays within its own limit. On the release layout the block's own drop is 0.049 % (0.59 mV) on VDD and 0.038 % (0.45 mV) on VSS on the workload at 30.6 mW (run R13, static, fed over all TopMetal1 straps), so nearly all of a 3 % chip budget is left to the chip's grid.
 
+Register port timing
+--------------------
+
+The register port's logic lies in the northern half of the block, over a millimetre west of the ``cfg_*`` pins on the east edge (*Lahti-BCD specification*, section *Unit placement*). The 8 ns budget is met, but the slow timing model of the release views gives ``cfg_req`` a setup time of 3.40 ns, against 0.30 ns at ``res_ready``, and ``cfg_ack`` a clock-to-output time of 2.98 ns. The chip must close its part of the register port within the rest of the 20 ns ``cfg_clk`` period. Both releases have the same figures, since the ECO does not move the register port.
+
 Control processor
 -----------------
 
 The control processor's driver must follow three rules of the interface that were added after the first full pass. Tags must be unique among the queued jobs, and ``CONTROL.abort`` must carry the tag of the job to be removed in bits 23:16. An LTE slot that receives fewer than ``3K`` bits needs ``fill_end = E``. A transmission whose first beat finds its slot locked is dropped to its ``llr_end``, so the demodulator should not start a transmission into a slot before the slot's previous job has completed, or the processor must expect the drop in ``DISCARDS``.
 
+Release 1.1
+-----------
+
+Release 1.1 is the layout of release 1.0 with a functional ECO (*Lahti-BCD specification*, section *Release 1.1 ECO*). Its views are written by ``make eco-views`` into ``build/eco/flow/views/``, with the same files, made in the same way as those of release 1.0. The ports, pin shapes, pin order, outline and clock tree are those of release 1.0, so a chip built for release 1.0 takes release 1.1 without a change of its floorplan, grid or clock balance. On the layout of release 1.1 the clock tree paths of the models are within 1 ps of the figures above (``clk`` at the slow corner 1.802 ns early and 2.158 ns late), and the mean insertion delay and skew are 2.080 ns and 0.358 ns at the slow corner.
+
+Chain 2 holds the two new registers, so its length is 1,189 flops, and the other chains are as in release 1.0. The scan description of the release 1.1 views gives the new order.
+
+The control processor's driver gains one rule. A descriptor push with ``K`` outside its type's range, or an NR table outside words 256 to 511, is dropped and sets ``STATUS[7]``, which ``CONTROL[2]`` clears. ``ID`` reads the same in both releases, so the driver must be built for the release that the chip carries.
+
 Status
 ------
 
 Release 1.0 was signed off by the whole sign-off run R13 with ``--release`` (``runs/``, commit ``bbe8369``), which ended in SIGNOFF PASS with nothing on a pending list, and by ``make signoff`` from a clean checkout of the same commit (R14). The project's own checks (scan shift, unknown values after reset, clock insertion delay and skew, bank clock skew, starting utilization, reach of the configuration reset) passed on the same layout. In that run the worst setup slack was +0.243 ns (slow corner), the worst hold slack +0.063 ns (fast corner), and the static IR drop 0.049 % on the workload. DRC ran the kit's main rules in these runs and its extra rules once on the same GDS (R10). The density rules were not run, and the SRAM macros are black boxes to DRC and LVS. The views in ``build/flow/views/`` are written by ``make views`` from the same routed layout.
+
+Release 1.1 was signed off by the whole sign-off run of its ECO, R16 (``signoff run signoff/lahti_bcd_eco.toml --record``, commit ``268df71``), which ended in SIGNOFF PASS with nothing on a pending list. The project's own checks passed on the ECO layout (R15), the routed ECO netlist was proved equal to the patched RTL, and its views were checked once (R17). ``make signoff`` from a clean checkout of both releases has not been run for release 1.1.

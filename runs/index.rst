@@ -156,3 +156,33 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - 0 (DRC deck and router)
      - 1,093,650 finished
      - *R14 release rebuild from a clean checkout*
+   * - R15
+     - ``4d9cc63``
+     - release 1.1 ECO derived and laid into the routed release; first whole sign-off of the ECO: ``frozen`` and ``record`` failed, all else passed
+     - +0.243
+     - 0.00
+     - +0.063
+     - incremental, none
+     - 0 (DRC deck and router)
+     - 1,094,305 finished, 75 cells added, 14 removed
+     - *R15 functional ECO for rejected descriptors*
+   * - R16
+     - ``268df71``
+     - whole sign-off of the ECO with ``--record``: SIGNOFF PASS
+     - +0.243
+     - 0.00
+     - +0.063
+     - incremental, none
+     - 0 (DRC deck and router)
+     - 1,094,305 finished
+     - *R16 sign-off of the release 1.1 ECO*
+   * - R17
+     - ``4d9cc63``
+     - release 1.1 views written and checked once: pins pass, fast model passes, slow model fails only ``llr_valid`` hold by 0.030 ns (safe side)
+     - as R15
+     - not run
+     - as R15
+     - not run
+     - not run
+     - as R15
+     - *R17 views check of release 1.1*
