@@ -46,7 +46,7 @@ The worst setup path runs from the polar control's level register through a proc
 
 ## Release 1.1
 
-Release 1.1 is commit `268df71`. Against release 1.0 it changes the scheduler by the patch `eco/rtl.patch` and the layout by the ECO stage, and nothing else that integration receives: the ports, pins, outline, clock tree, constraints and every placed cell of release 1.0 are kept.
+Release 1.1 is commit `268df71`, on which its sign-off run R16 was made; later commits change only the documents, the run records and a comment in `scripts/eco.mk`. Against release 1.0 it changes the scheduler by the patch `eco/rtl.patch` and the layout by the ECO stage, and nothing else that integration receives: the ports, pins, outline, clock tree, constraints and every placed cell of release 1.0 are kept.
 
 - Function: a descriptor push is rejected when `K` lies outside 32 to 96 (NR) or 24 to 64 (LTE), or an NR table starts below word 256 or ends above word 511. It is dropped as a push into a full queue is, sets `STATUS[7]`, and still updates the staged `DESC_HI`. Firmware clears the bit with `CONTROL[2]`.
 - Layout: two new registers on `clk` (scan flops in chain 2), the range check and the read path of `STATUS[7]`, one gate on the push enable and eight fanout buffers; the 14 cells of the old constant read path of `STATUS[7]` are removed.
