@@ -5,6 +5,8 @@ THREADS ?= 8
 SYNTH_THREADS ?= 4
 # cores of each of the two sign-off runs that make signoff starts side by side
 SIGNOFF_CORES ?= 8
+# cores of each of the two sign-off runs that make ci starts side by side
+CI_SIGNOFF_CORES ?= 4
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_SNAPSHOT = $(addprefix $(BUILD)/rtl/,$(notdir $(RTL_FILES)))
 
@@ -24,7 +26,7 @@ SIGNOFF_CONFIG = signoff/lahti_bcd.toml
 comma = ,
 
 .DEFAULT_GOAL := place
-.PHONY: synth die-size floorplan place check equivalence images unit-placement ci-flow early cts route eco gds views write-views signoff clean unit ci FORCE
+.PHONY: synth die-size floorplan place check equivalence images unit-placement ci-flow early cts route eco gds views write-views signoff clean unit ci ci-checks FORCE
 FORCE:
 
 include tools/tools.mk
@@ -229,15 +231,30 @@ unit:
 	$(MAKE) unit-viterbi
 	$(MAKE) unit-top
 
-# continuous integration: model, benches, the sign-off bench checks with coverage and mutants, the flow through global
-# placement, and the patched copy of release 1.1
+# continuous integration: the sign-off bench checks with coverage and mutants of both releases, side by side with the
+# model, the benches, the flow through global placement and the patched copy of release 1.1; the sign-off's build of
+# each bench takes most of the time, so the rest runs while they build
+CI_CHECKS = lock,design,bench,coverage,mutants
 ci:
+	$(MAKE) eco-source
+	mkdir -p build/signoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) --only $(CI_CHECKS) --out build/signoff/ci \
+	  > build/signoff/ci.log 2>&1 & release=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) --only $(CI_CHECKS) --out build/signoff/eco_ci \
+	  > build/signoff/eco_ci.log 2>&1 & eco=$$!; \
+	$(MAKE) ci-checks || status=1; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
+	cat build/signoff/ci.log build/signoff/eco_ci.log; \
+	exit $$status
+
+ci-checks:
 	$(MAKE) model-test
 	$(MAKE) unit
 	$(MAKE) bench
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) ci-flow
-	$(MAKE) eco-ci
+	$(MAKE) eco-ci-checks
 
 clean:
 	rm -rf $(BUILD) build/signoff/early $(ECO_BUILD)

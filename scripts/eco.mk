@@ -10,7 +10,7 @@ ECO_SIGNOFF_CONFIG = signoff/lahti_bcd_eco.toml
 # the new registers' values under which the patched logic is that of release 1.0
 ECO_OLD_VALUES = u_sched.desc_in_range=1 u_sched.rejected=0
 
-.PHONY: eco-source eco-bench eco-synth eco-layout eco-gds eco-equivalence eco-views eco-views-check eco-signoff-scripts eco-ci eco-run-stage eco-run-equivalence
+.PHONY: eco-source eco-bench eco-synth eco-layout eco-gds eco-equivalence eco-views eco-views-check eco-signoff-scripts eco-ci eco-ci-checks eco-run-stage eco-run-equivalence
 
 eco-source:
 	rm -rf $(ECO_SRC)
@@ -97,8 +97,12 @@ eco-signoff-scripts:
 	  REACH_NETLIST=$(ECO_FLOW)/synth.v
 
 # continuous integration of release 1.1: the patched copy's model tests and bench, its synthesis and the early
-# sign-off of the synthesized netlist
+# sign-off of the synthesized netlist; make ci makes the copy once and runs these beside its sign-off checks, which
+# read the copy
 eco-ci: eco-source
+	$(MAKE) eco-ci-checks
+
+eco-ci-checks:
 	$(MAKE) -C $(ECO_SRC) model-test
 	$(MAKE) -C $(ECO_SRC) bench
 	$(MAKE) synth BUILD=$(ECO_FLOW) RTL_FILES="$(ECO_RTL)"
