@@ -249,7 +249,7 @@ The bench, the model and the runs of release 1.1 are the patches ``eco/bench.pat
 
 The model gains ``descriptor_rejected``, the interface's rule for each type, with tests at every boundary: ``K`` of 0, 31, 32, 96, 97 and 127 for NR and 23, 24, 64 and 65 for LTE, ``table`` of 0, 255, 256 and 511, tables ending at 511 and 512 for ``K`` of 32, 33, 95 and 96, the table end for every ``K`` from 32 to 96, and every committed case at the table area where the bench places it.
 
-The bench gains a twelfth run, ``descriptors``, of five parts.
+The bench gains a twelfth run, ``descriptors``, of six parts.
 
 .. list-table::
    :header-rows: 1
@@ -267,10 +267,14 @@ The bench gains a twelfth run, ``descriptors``, of five parts.
      - ``STATUS[7]`` stays set across a valid push, another rejected push, every ``CONTROL`` field but bit 2 and a real abort, and clears only with bit 2. ``STATUS`` is read after every ``DESC_LO`` write, which must not set the bit. With eight jobs queued a valid push reads ``STATUS[7:0]`` as 0x68 and a rejected one as 0xE8, each clear leaves the other bit set, and the head and tail of that queue then decode bit exact
    * - ``rejected_reset``
      - the bit survives a configuration reset and clears on a core reset. A ``DESC_HI`` write as the first access after a core reset is rejected, and ``DESC_LO`` then reads 0. After a configuration reset ``DESC_LO`` is kept, so an out-of-range one is rejected and an in-range one is queued and decodes
+   * - ``push_meets_pop``
+     - a push with eight jobs queued at and around the edge at which the head leaves the queue (E3 and E4 in *Design review*). Three jobs fill the result link and the packet register, and the head then waits for the packet register, decoded in one sweep and with an abort waiting in the other. The ``DESC_HI`` request is taken by the register port's front end at a ``cfg_clk`` edge clear of ``clk`` edges, and the packet register is freed at ten offsets, one edge apart, around it, once with a valid and once with a rejected push at each offset. At every offset the rejected push must set ``STATUS[6]`` exactly when the valid push is dropped, and ``STATUS[7]`` always; each sweep must pass once from queued to dropped. Before each trial with an abort, a valid and a rejected push into the full queue set both sticky bits, and the ``CONTROL`` write that carries the abort and both clear bits must be acknowledged, and read back with both bits clear and eight jobs queued, while the abort still waits
 
-Two runs change. In ``core_reset`` the ``DESC_HI`` write that is pending across a reset is carried out against the cleared ``DESC_LO``, a ``K = 0`` descriptor, so ``STATUS[7:0]`` must read 0x80 where release 1.0 counted one job. ``random`` pushes random out-of-range descriptors in turn with its jobs, clears ``STATUS[7]`` at random points and checks the bit in its consistency reads. No other run sends a descriptor outside the ranges, which the model's test of the committed cases shows. With the simulator the twelve runs took 31 s, ``descriptors`` 2.3 s of it (``make eco-bench``, R15).
+Two runs change. In ``core_reset`` the ``DESC_HI`` write that is pending across a reset is carried out against the cleared ``DESC_LO``, a ``K = 0`` descriptor, so ``STATUS[7:0]`` must read 0x80 where release 1.0 counted one job. ``random`` pushes random out-of-range descriptors in turn with its jobs, clears ``STATUS[7]`` at random points and checks the bit in its consistency reads. No other run sends a descriptor outside the ranges, which the model's test of the committed cases shows. With the simulator the twelve runs took 31 s, ``descriptors`` 2.3 s of it (``make eco-bench``, R15); with the part ``push_meets_pop`` the run takes 3.7 s (R18).
 
-Fifteen faults in ``tests/faults/eco/``, each a patch of the patched copy's RTL, are planted by the ECO's sign-off configuration. Each is caught by the ``descriptors`` run of the patched copy on the project's simulator (``make -C build/eco/src bench-descriptors``), whose first failing check the table names. The sign-off's own bench build is not used for them, because fifteen such builds side by side took 2.8 GB each and exhausted the machine's memory (R16).
+The interface does not fix the edge at which the core carries out a push relative to the register port's pins, so the bench cannot name the trial whose push falls on the leaving edge, only that the sweep passes across it one edge at a time. A temporary probe of the scheduler's push and pop, added to a copy of the bench and not committed, showed that the trials at free offset -1 of both sweeps carry out the push on the leaving edge, and that each of them, valid and rejected, reads ``STATUS[6]`` set: the push saw the queue as it stood before the edge (R18).
+
+Seventeen faults in ``tests/faults/eco/``, each a patch of the patched copy's RTL, are planted by the ECO's sign-off configuration. Each is caught by the ``descriptors`` run of the patched copy on the project's simulator (``make -C build/eco/src bench-descriptors``), whose first failing check the table names. The sign-off's own bench build is not used for them, because fifteen such builds side by side took 2.8 GB each and exhausted the machine's memory (R16). The last two were added with the part ``push_meets_pop``, and the ``descriptors`` run without that part passes with either of them planted (R18).
 
 .. list-table::
    :header-rows: 1
@@ -308,7 +312,11 @@ Fifteen faults in ``tests/faults/eco/``, each a patch of the patched copy's RTL,
      - the range flag resets to 1, so a push from the cleared ``DESC_LO`` is queued
    * - ``eco_rejected_push_steals``
      - a rejected push is counted in the running job's ``stolen``, so ``cycles - stolen`` of the first job in ``rejected_between`` reads 1,951 against the model's 1,967
+   * - ``eco_rejected_sees_pop``
+     - a rejected push sees the queue after the edge's completion, so at free offset -1 of the completion sweep the valid push is dropped and the rejected one leaves ``STATUS[6]`` clear
+   * - ``eco_clear_waits_for_abort``
+     - ``CONTROL[2]`` does not act in a write whose abort waits for the packet register, so ``STATUS[7:0]`` reads 0xA8 where 0x28 is due
 
 The mutation check of the ECO's sign-off draws its mutants from the patched RTL with the same seed as release 1.0's and caught 29 of 30 over all modules, one more proved equivalent, and 19 of 20 in control logic (R15, R16). The survivors are those of release 1.0. The ``reorder_write`` mutant showed only for LTE descriptors with ``K`` of 83 to 85, which release 1.1 rejects, so in release 1.1 no input at all reaches it. None of the mutants lies in the new lines of the scheduler, so the mutation check says nothing about the new logic beyond the planted faults above.
 
-Not checked for release 1.1: a push carried out at the completion edge of the head with eight jobs queued, and the ``CONTROL`` clears while an abort waits for the packet register (E3 and E4 in *Design review*). The bit-exact decodes of ``boundary_jobs`` and the equality across the two passes of ``rejected_between`` have never been the first check to fail, because each fault that breaks them fails an earlier check of the run. That a configuration reset keeps ``STATUS[7]`` and the staged ``DESC_LO`` cannot be broken by a fault in the scheduler, which that reset does not reach.
+Not checked for release 1.1: that the ``CONTROL`` write which carries an abort is acknowledged at its write edge, beyond its acknowledge arriving while the abort still waits. The bit-exact decodes of ``boundary_jobs`` and the equality across the two passes of ``rejected_between`` have never been the first check to fail, because each fault that breaks them fails an earlier check of the run. That a configuration reset keeps ``STATUS[7]`` and the staged ``DESC_LO`` cannot be broken by a fault in the scheduler, which that reset does not reach.

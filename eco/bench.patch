@@ -147,7 +147,7 @@
    endtask
  
    // lanes of an LTE slot word that the interface defines
-@@ -2857,13 +2923,375 @@
+@@ -2857,6 +2923,546 @@
      wait_job(j);
    endtask
  
@@ -513,18 +513,196 @@
 +    wait_job(j);
 +  endtask
 +
++  // A push carried out at the edge at which the head of a full queue leaves it, by completion or by
++  // an abort that waited for the packet register, sees the queue as it stood before the edge. The
++  // packet register is held full and then freed at a chosen edge, which sets the edge at which the
++  // head leaves. The front end of the register port takes the DESC_HI request at a cfg_clk edge
++  // clear of clk edges, so the core carries out the push a fixed number of edges after it. The free
++  // edge is swept one edge at a time across the push, so that one trial of each kind puts the push
++  // on the leaving edge. At every offset a rejected push must set STATUS[6] exactly when a valid
++  // push at the same offset is dropped, and STATUS[7] always. The trials with an abort first set
++  // both sticky bits and clear them in the CONTROL write that carries the abort, which must be
++  // acknowledged, and the bits clear, while the abort still waits.
++  localparam int POP_FIRST_OFFSET = -4;
++  localparam int POP_OFFSETS = 10;
++
++  function automatic longint clk_rises_until(longint at_ps);
++    return (at_ps + clk_half_ps()) / (2 * clk_half_ps());
++  endfunction
++
++  // the job is pushed at once, although the jobs held by the result link still fill the scoreboard
++  task automatic push_job_now(job_entry j);
++    logic [31:0] unused;
++    reg_write(ADDR_DESC_LO, descriptor_low(j.tag, j.slot, j.c.kind, j.c.k, j.table_base));
++    expected.push_back(j);
++    reg_access(1'b1, ADDR_DESC_HI, {8'h00, j.c.syndrome}, unused, j.push_req, j.push_ack);
++  endtask
++
++  // one trial: returns STATUS after the head has left, and the completion edge less the last clk
++  // edge before the front end of the register port takes the DESC_HI request (or -1 for the abort)
++  task automatic push_meets_pop(bit by_abort, bit rejected, int offset, output logic [31:0] status,
++                                output longint distance);
++    bench_case quick = named_case("lte_pdcch_k43_e72");
++    job_entry filled;
++    job_entry head;
++    job_entry waiting[$];
++    job_entry pushed;
++    job_entry j;
++    logic [31:0] unused;
++    longint now_ps;
++    longint request_ps;
++    longint planned_request;
++    longint request_at;
++    longint ack_at;
++    longint toggled;
++    longint free_at;
++    int packets_before;
++
++    fill_result_link(quick, 4);
++    filled = expected[$];
++    packets_before = packets_done;
++    head = new_job(quick, 0);
++    head.exact = 1'b1;
++    if (!by_abort) begin
++      slot_busy[0] = 1'b1;
++      write_slot_cfg(0, quick.tx_cfg[0]);
++      slot_job[0] = head;
++    end
++    push_job_now(head);
++    for (int i = 0; i < 7; i++) begin
++      j = new_job(quick, 1 + i % 3);
++      push_job_now(j);
++      waiting.push_back(j);
++    end
++    if (!by_abort) begin
++      send_beats(quick, 0, 0, quick.tx_beats[0]);
++      wait_cycles(quick.unstalled + 100);
++      reg_expect(ADDR_STATUS, 32'h0000_0038, 32'h0000_00ff, "decoded head held by the packet register");
++    end else begin
++      // both sticky bits set, then cleared by the write that carries the abort
++      j = new_job(quick, 3);
++      reg_write(ADDR_DESC_LO, descriptor_low(j.tag, 3, quick.kind, quick.k, 0));
++      reg_write(ADDR_DESC_HI, {8'h00, quick.syndrome});
++      push_rejected(3, 65, 0, 3, quick.syndrome);
++      reg_expect(ADDR_STATUS, 32'h0000_00e8, 32'h0000_00ff, "both sticky bits set with a full queue");
++      head.aborted = 1'b1;
++      head.abort_req = cycle;
++      reg_write(ADDR_CONTROL, 32'h7 | (32'(head.tag) << 16));
++      head.abort_ack = cycle;
++      rejected_sticky = 1'b0;
++      if (packets_done != packets_before)
++        fail("bench: the result link moved while the abort waited");
++      reg_expect(ADDR_STATUS, 32'h0000_0028, 32'h0000_00ff,
++                 "abort waiting for the packet register, sticky bits cleared by its write");
++    end
++
++    // the DESC_HI request rises at a cfg_clk edge clear of clk edges, at a cycle known beforehand
++    if (rejected)
++      pushed = null;
++    else
++      pushed = new_job(quick, 2);
++    reg_write(ADDR_DESC_LO, rejected ? descriptor_low(next_tag++ % 256, 2, 3, 65, 0)
++                                      : descriptor_low(pushed.tag, 2, quick.kind, quick.k, 0));
++    do begin
++      @(posedge cfg_clk);
++      now_ps = longint'($realtime * 1000.0);
++      request_ps = now_ps + 3 * CFG_PERIOD_PS;
++    end while (!clear_of_edges(request_ps + CFG_PERIOD_PS, clk_half_ps(), 2 * clk_half_ps()));
++    planned_request = cycle + clk_rises_until(request_ps) - clk_rises_until(now_ps);
++    toggled = cycle + clk_rises_until(request_ps + CFG_PERIOD_PS) - clk_rises_until(now_ps);
++    free_at = toggled + offset;
++    if (free_at <= cycle + 1)
++      fail("bench: free edge planned before the present cycle");
++    stall_after_header_tag = filled.tag;
++    fork
++      begin
++        repeat (2)
++          @(posedge cfg_clk);
++        reg_access(1'b1, ADDR_DESC_HI, rejected ? {8'h00, quick.syndrome} : {8'h00, pushed.c.syndrome},
++                   unused, request_at, ack_at);
++      end
++      begin
++        while (cycle < free_at)
++          @(posedge clk);
++        @(negedge clk);
++        ready_mode = READY_HIGH;
++      end
++    join
++    if (request_at != planned_request)
++      fail($sformatf("bench: DESC_HI request at cycle %0d, planned at %0d", request_at, planned_request));
++    while (!stalled_after_header)
++      @(posedge clk);
++    release_link();
++    wait_job(head);
++    if (rejected)
++      rejected_sticky = 1'b1;
++    reg_read(ADDR_STATUS, status);
++    distance = by_abort ? -1 : head.start_edge + head.cycles - toggled;
++    if (!rejected && status[5]) begin
++      expected.push_back(pushed);
++      waiting.push_back(pushed);
++    end
++
++    // the queue emptied by aborts
++    reg_write(ADDR_CONTROL, 32'h6);
++    rejected_sticky = 1'b0;
++    foreach (waiting[i])
++      abort_job(waiting[i]);
++    foreach (waiting[i])
++      wait_job(waiting[i]);
++    reg_expect(ADDR_STATUS, 32'h0, 32'h00ff_ffff, "queue drained after a push at a leaving edge");
++  endtask
++
++  task automatic test_push_meets_pop();
++    logic [31:0] status;
++    longint distance;
++    bit full[2][POP_OFFSETS];
++    int switched;
++    string line;
++
++    for (int by_abort = 0; by_abort < 2; by_abort++) begin
++      for (int i = 0; i < POP_OFFSETS; i++)
++        for (int rejected = 0; rejected < 2; rejected++) begin
++          push_meets_pop(by_abort, rejected, POP_FIRST_OFFSET + i, status, distance);
++          full[rejected][i] = status[6];
++          if (status[7] != rejected)
++            fail($sformatf("%s push at free offset %0d: STATUS %02h, bit 7 wrong",
++                           rejected ? "rejected" : "valid", POP_FIRST_OFFSET + i, status[7:0]));
++          if (status[3:0] != (!rejected && !status[6] ? 4'd8 : 4'd7) || status[5] != (status[3:0] == 8))
++            fail($sformatf("%s push at free offset %0d: STATUS %02h, queue wrong",
++                           rejected ? "rejected" : "valid", POP_FIRST_OFFSET + i, status[7:0]));
++          $display("push_meets_pop: %s, %s push, free offset %0d, completion %0d edges after the request was taken, STATUS %02h",
++                   by_abort ? "abort" : "completion", rejected ? "rejected" : "valid",
++                   POP_FIRST_OFFSET + i, distance, status[7:0]);
++        end
++      // dropped into the full queue up to some offset, then queued
++      switched = 0;
++      for (int i = 0; i < POP_OFFSETS; i++) begin
++        if (full[0][i] != full[1][i])
++          fail($sformatf("%s at free offset %0d: valid push %s, rejected push %s STATUS[6]",
++                         by_abort ? "abort" : "completion", POP_FIRST_OFFSET + i,
++                         full[0][i] ? "dropped" : "queued", full[1][i] ? "set" : "left"));
++        if (i > 0 && full[0][i] != full[0][i - 1])
++          switched++;
++      end
++      if (switched != 1 || full[0][0])
++        fail($sformatf("%s: the sweep does not pass from queued to dropped once",
++                       by_abort ? "abort" : "completion"));
++    end
++  endtask
++
    // watchdog
    initial begin
      string name;
-     void'($value$plusargs("test=%s", name));
+@@ -2864,6 +3470,7 @@
      case (name)
        "workload", "cfg_reset": timeout_us = 2000;
--      "steal": timeout_us = 1000;
-+      "steal", "descriptors": timeout_us = 1000;
+       "steal": timeout_us = 1000;
++      "descriptors": timeout_us = 4000;
        "alternate", "core_reset", "queue", "lte_memory": timeout_us = 600;
        "backpressure": timeout_us = 4000;
      endcase
-@@ -2936,6 +3364,17 @@
+@@ -2936,6 +3543,19 @@
          next_part("lte_short");
          test_lte_short();
        end
@@ -538,6 +716,8 @@
 +        test_rejected_sticky();
 +        next_part("rejected_reset");
 +        test_rejected_reset();
++        next_part("push_meets_pop");
++        test_push_meets_pop();
 +      end
        default: fail({"unknown test ", test_name});
      endcase

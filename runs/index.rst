@@ -186,3 +186,13 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - not run
      - as R15
      - *R17 views check of release 1.1*
+   * - R18
+     - see record
+     - bench part ``push_meets_pop`` of release 1.1 and two faults against it: bench passes, each fault caught by the new part only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - *R18 bench part for a push at the leaving edge of the head*

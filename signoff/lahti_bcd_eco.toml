@@ -59,7 +59,7 @@ reason = "read data are held stable in clk and taken in cfg_clk only after the s
 extra_rules = false
 
 # faults of the release 1.1 change, each planted in the patched copy of the RTL and caught by the descriptors run on
-# the project's simulator, since fifteen builds of the sign-off's bench side by side exhaust the machine's memory
+# the project's simulator, since a build of the sign-off's bench for each fault, side by side, exhausts the machine's memory
 [[fault]]
 name = "eco_clear_overflow_clears_rejected"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/eco_clear_overflow_clears_rejected.patch"
@@ -75,6 +75,12 @@ says = "FAIL  +test=descriptors"
 [[fault]]
 name = "eco_clear_rejected_ignored"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/eco_clear_rejected_ignored.patch"
+command = "make -C build/eco/src bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "eco_clear_waits_for_abort"
+build = "patch -p1 -s -d build/eco/src < tests/faults/eco/eco_clear_waits_for_abort.patch"
 command = "make -C build/eco/src bench-descriptors"
 says = "FAIL  +test=descriptors"
 
@@ -123,6 +129,12 @@ says = "FAIL  +test=descriptors"
 [[fault]]
 name = "eco_rejected_push_steals"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/eco_rejected_push_steals.patch"
+command = "make -C build/eco/src bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "eco_rejected_sees_pop"
+build = "patch -p1 -s -d build/eco/src < tests/faults/eco/eco_rejected_sees_pop.patch"
 command = "make -C build/eco/src bench-descriptors"
 says = "FAIL  +test=descriptors"
 
