@@ -239,7 +239,7 @@ Checks not done
 * Each of ``cycles``, ``stolen`` and ``DISCARDS`` is read once after it has passed 65535, not at the edge at which it stops.
 * ``STATUS`` is checked exactly only at points where the queue is quiet. In the random run only its consistency is checked.
 * The latency from the completion edge to the header is only compared between jobs, since the interface does not give it.
-* The starvation check of the start-on-beat part of ``alternate`` (the job must start while the beat stream lasts) has never been the first to fail. A fault that holds a start back through a beat stream already changes the start edge of job 2 in the run's first part, as ``start_waits_for_quiet_bank`` shows.
+* The starvation check of the start-on-beat part of ``alternate`` (the job must start while the beat stream lasts) is never the first to fail on a planted fault. A fault that holds a start back through a beat stream already changes the start edge of job 2 in the run's first part, as ``start_waits_for_quiet_bank`` shows, and the check reads the start edge that the scoreboard's start-edge check derives. It was seen to fail once on a bad input, a beat stream too short to last until the start, in a copy of the bench (R20).
 * A configuration reset that lands on the core end's load edge is checked only on the netlist's structure (``make reset-reach``), not in simulation.
 
 Release 1.1
@@ -319,4 +319,4 @@ Seventeen faults in ``tests/faults/eco/``, each a patch of the patched copy's RT
 
 The mutation check of the ECO's sign-off draws its mutants from the patched RTL with the same seed as release 1.0's and caught 29 of 30 over all modules, one more proved equivalent, and 19 of 20 in control logic (R15, R16). The survivors are those of release 1.0. The ``reorder_write`` mutant showed only for LTE descriptors with ``K`` of 83 to 85, which release 1.1 rejects, so in release 1.1 no input at all reaches it. None of the mutants lies in the new lines of the scheduler, so the mutation check says nothing about the new logic beyond the planted faults above.
 
-Not checked for release 1.1: that the ``CONTROL`` write which carries an abort is acknowledged at its write edge, beyond its acknowledge arriving while the abort still waits. The bit-exact decodes of ``boundary_jobs`` and the equality across the two passes of ``rejected_between`` have never been the first check to fail, because each fault that breaks them fails an earlier check of the run. That a configuration reset keeps ``STATUS[7]`` and the staged ``DESC_LO`` cannot be broken by a fault in the scheduler, which that reset does not reach.
+Not checked for release 1.1: that the ``CONTROL`` write which carries an abort is acknowledged at its write edge, beyond its acknowledge arriving while the abort still waits. The bit-exact decodes of ``boundary_jobs`` and the equality across the two passes of ``rejected_between`` are never the first check to fail on a planted fault, because each fault that breaks them fails an earlier check of the run. Each was seen to fail once on a bad input in a copy of the bench: tables with their last word inverted, and a beat stream whose gaps differ between the two passes (R20). That a configuration reset keeps ``STATUS[7]`` and the staged ``DESC_LO`` cannot be broken by a fault in the scheduler, which that reset does not reach.

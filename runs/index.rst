@@ -187,7 +187,7 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - as R15
      - *R17 views check of release 1.1*
    * - R18
-     - see record
+     - ``586db35``
      - bench part ``push_meets_pop`` of release 1.1 and two faults against it: bench passes, each fault caught by the new part only
      - not run
      - not run
@@ -196,3 +196,13 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - not run
      - not run
      - *R18 bench part for a push at the leaving edge of the head*
+   * - R20
+     - ``586db35``
+     - three bench checks that no planted fault reaches first, each made to fail once by a bad input in a copy of the bench
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - *R20 three bench checks seen to fail on bad inputs*
