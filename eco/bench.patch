@@ -147,7 +147,7 @@
    endtask
  
    // lanes of an LTE slot word that the interface defines
-@@ -2857,6 +2923,546 @@
+@@ -2857,6 +2923,548 @@
      wait_job(j);
    endtask
  
@@ -597,12 +597,14 @@
 +    end
 +
 +    // the DESC_HI request rises at a cfg_clk edge clear of clk edges, at a cycle known beforehand
-+    if (rejected)
++    if (rejected) begin
 +      pushed = null;
-+    else
++      reg_write(ADDR_DESC_LO, descriptor_low(next_tag % 256, 2, 3, 65, 0));
++      next_tag++;
++    end else begin
 +      pushed = new_job(quick, 2);
-+    reg_write(ADDR_DESC_LO, rejected ? descriptor_low(next_tag++ % 256, 2, 3, 65, 0)
-+                                      : descriptor_low(pushed.tag, 2, quick.kind, quick.k, 0));
++      reg_write(ADDR_DESC_LO, descriptor_low(pushed.tag, 2, quick.kind, quick.k, 0));
++    end
 +    do begin
 +      @(posedge cfg_clk);
 +      now_ps = longint'($realtime * 1000.0);
@@ -694,7 +696,7 @@
    // watchdog
    initial begin
      string name;
-@@ -2864,6 +3470,7 @@
+@@ -2864,6 +3472,7 @@
      case (name)
        "workload", "cfg_reset": timeout_us = 2000;
        "steal": timeout_us = 1000;
@@ -702,7 +704,7 @@
        "alternate", "core_reset", "queue", "lte_memory": timeout_us = 600;
        "backpressure": timeout_us = 4000;
      endcase
-@@ -2936,6 +3543,19 @@
+@@ -2936,6 +3545,19 @@
          next_part("lte_short");
          test_lte_short();
        end
