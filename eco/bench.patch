@@ -1,6 +1,24 @@
 --- a/tb/lahti_bcd_tb.sv
 +++ b/tb/lahti_bcd_tb.sv
-@@ -1140,6 +1140,44 @@
+@@ -82,6 +82,9 @@
+ 
+   // failure reporting
+   longint cycle = 0;
++  // the time of the present clock step in ps, kept by the clock generator, since the sign-off's
++  // simulator gives $realtime only to the whole ns in an expression
++  longint clock_ps = 0;
+   longint cfg_cycle = 0;
+   bit failed = 1'b0;
+ 
+@@ -158,6 +161,7 @@
+       next_ps = clk_next_ps < cfg_next_ps ? clk_next_ps : cfg_next_ps;
+       #((next_ps - now_ps) / 1000.0);
+       now_ps = next_ps;
++      clock_ps = now_ps;
+       clk_edge = clk_next_ps == now_ps;
+       cfg_edge = cfg_next_ps == now_ps;
+ 
+@@ -1140,6 +1144,44 @@
        push_turn++;
    endtask
  
@@ -45,7 +63,7 @@
    // a short tail of beats into other slots of the bank can follow the data without a gap
    int tail_count = 0;
    int tail_first_gap = 4;
-@@ -1658,17 +1696,19 @@
+@@ -1658,17 +1700,19 @@
    endtask
  
    // Descriptor pushes count the accesses the core carries out around a core reset. The pushed jobs
@@ -68,7 +86,7 @@
          if (parity == 0)
            reg_expect(ADDR_ID, ID_VALUE, '1, "parity read");
          reg_write(ADDR_DESC_HI, 32'h0);
-@@ -1685,13 +1725,13 @@
+@@ -1685,13 +1729,13 @@
                pulse_core_reset(16, 1'b0, 0, '0, 1'b1);
              end
            join
@@ -85,7 +103,7 @@
                     $sformatf("jobs after a core reset (parity %0d, %s)", parity,
                               pending ? "push pending" : "no request pending"));
        end
-@@ -2093,6 +2133,7 @@
+@@ -2093,6 +2137,7 @@
      int slot;
      bench_case c;
      logic [31:0] data;
@@ -93,7 +111,7 @@
  
      if (random_range(0, 1))
        start_background(3);
-@@ -2105,25 +2146,50 @@
+@@ -2105,25 +2150,50 @@
        ready_percent = random_range(20, 90);
        allocate_slot(c, job_slots, slot);
        launch_job(c, slot);
@@ -147,7 +165,7 @@
    endtask
  
    // lanes of an LTE slot word that the interface defines
-@@ -2857,6 +2923,548 @@
+@@ -2857,6 +2927,548 @@
      wait_job(j);
    endtask
  
@@ -607,7 +625,7 @@
 +    end
 +    do begin
 +      @(posedge cfg_clk);
-+      now_ps = longint'($realtime * 1000.0);
++      now_ps = clock_ps;
 +      request_ps = now_ps + 3 * CFG_PERIOD_PS;
 +    end while (!clear_of_edges(request_ps + CFG_PERIOD_PS, clk_half_ps(), 2 * clk_half_ps()));
 +    planned_request = cycle + clk_rises_until(request_ps) - clk_rises_until(now_ps);
@@ -696,7 +714,7 @@
    // watchdog
    initial begin
      string name;
-@@ -2864,6 +3472,7 @@
+@@ -2864,6 +3476,7 @@
      case (name)
        "workload", "cfg_reset": timeout_us = 2000;
        "steal": timeout_us = 1000;
@@ -704,7 +722,7 @@
        "alternate", "core_reset", "queue", "lte_memory": timeout_us = 600;
        "backpressure": timeout_us = 4000;
      endcase
-@@ -2936,6 +3545,19 @@
+@@ -2936,6 +3549,19 @@
          next_part("lte_short");
          test_lte_short();
        end

@@ -97,8 +97,8 @@ The RTL was frozen at commit `6954156`, after the first whole sign-off runs foun
 
 - The cell count is about twice the plan's estimate of 30,000, with `ACS_UNITS` at 32. The polar engine's four-way copy multiplexers take about 10,000 cells. The design was neither padded nor cut.
 - Two mutants survive every bench run of both releases: the `n_lvl` comparison of the polar schedule stuck at 1, and `reorder_write` enabled outside the reorder state. Neither changes any output for a valid input (*Verification*, section *Mutation check*), but the mutation check's proof does not settle the first within its time limit. The second shows only for LTE descriptors with `K` of 83 to 85, which release 1.1 rejects, so in release 1.1 no input reaches it.
-- Three checks have never been the first to fail on a planted fault: the starvation check of the start-on-beat part of `alternate`, the bit-exact decodes of `boundary_jobs` and the equality of `cycles` and `stolen` across the two passes of `rejected_between`. Each fault that would break them fails an earlier check of the same run. That a configuration reset keeps `STATUS[7]` and the staged `DESC_LO` is checked but cannot be broken by a fault in the scheduler, which that reset does not reach.
-- Cases of the release 1.1 review that no bench part aims at: a push carried out at the completion edge of the head with eight jobs queued (E3), the `CONTROL` clears while an abort waits for the packet register (E4), a job table whose mask has other than `K` bits set (E5) and a `SLOT_CFG` value outside its ranges (E6). The last two are left undefined by the interface in both releases, and `ID` does not tell the releases apart (E7).
+- Three checks are never the first to fail on a planted fault: the starvation check of the start-on-beat part of `alternate`, the bit-exact decodes of `boundary_jobs` and the equality of `cycles` and `stolen` across the two passes of `rejected_between`. Each fault that would break them fails an earlier check of the same run, so the sign-off's fault check does not show them; each was made to fail once by a bad input in a copy of the bench (R20). That a configuration reset keeps `STATUS[7]` and the staged `DESC_LO` is checked but cannot be broken by a fault in the scheduler, which that reset does not reach.
+- Cases of the release 1.1 review that no bench part aims at: a job table whose mask has other than `K` bits set (E5) and a `SLOT_CFG` value outside its ranges (E6), which the interface leaves undefined in both releases; and `ID` does not tell the releases apart (E7). The bench cannot name from the ports the trial of `push_meets_pop` whose push falls on the edge at which the head leaves (E3, E4), since the interface does not fix that edge against the pins; a temporary probe showed which trial it is (R18).
 - The register port's cells lie in the northern half, over a millimetre west of the `cfg_*` pins on the east edge (*Lahti-BCD specification*, section *Unit placement*). The 8 ns budget is met, but the slow timing model of the release views gives `cfg_req` a setup time of 3.40 ns (against 0.30 ns at `res_ready`) and `cfg_ack` a clock-to-output time of 2.98 ns, which the chip pays for. The ECO does not move it; it is input for the next layout revision.
 - In the views check of both releases, the hold slack of `llr_valid` in the slow timing model is 0.030 ns lower than in the flat block, outside the check's 0.02 ns but on the safe side (R11, R17).
 - The clock-tree stage balances the bank clock pins on estimated wires, which missed a routed clock wire around the survivor memory by 0.28 ns (R12). A scripted ECO after routing balances them on extracted wires (R13); it delays the bank ports' clock gates, which raised the clock skew from 0.253 to 0.359 ns at slow.
