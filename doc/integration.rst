@@ -184,4 +184,4 @@ Status
 
 Release 1.0 was signed off by the whole sign-off run R13 with ``--release`` (``runs/``, commit ``bbe8369``), which ended in SIGNOFF PASS with nothing on a pending list, and by ``make signoff`` from a clean checkout of the same commit (R14). The project's own checks (scan shift, unknown values after reset, clock insertion delay and skew, bank clock skew, starting utilization, reach of the configuration reset) passed on the same layout. In that run the worst setup slack was +0.243 ns (slow corner), the worst hold slack +0.063 ns (fast corner), and the static IR drop 0.049 % on the workload. DRC ran the kit's main rules in these runs and its extra rules once on the same GDS (R10). The density rules were not run, and the SRAM macros are black boxes to DRC and LVS. The views in ``build/flow/views/`` are written by ``make views`` from the same routed layout.
 
-Release 1.1 was signed off by the whole sign-off run of its ECO, R16 (``signoff run signoff/lahti_bcd_eco.toml --record``, commit ``268df71``), which ended in SIGNOFF PASS with nothing on a pending list. The project's own checks passed on the ECO layout (R15), the routed ECO netlist was proved equal to the patched RTL, and its views were checked once (R17). ``make signoff`` from a clean checkout of both releases has not been run for release 1.1.
+Release 1.1 was signed off by the whole sign-off run of its ECO, R16 (``signoff run signoff/lahti_bcd_eco.toml --record``, commit ``268df71``), which ended in SIGNOFF PASS with nothing on a pending list. The project's own checks passed on the ECO layout (R15), the routed ECO netlist was proved equal to the patched RTL, and its views were checked once (R17). ``make signoff`` from a clean checkout of commit ``5f8d237`` (R19) rebuilt both releases, with layouts and netlists identical to those of R13 and R16, and signed off both: SIGNOFF PASS for each, the project's own checks on both layouts and the equivalence proof of the ECO netlist passed. Release 1.1 is commit ``5f8d237``.

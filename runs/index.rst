@@ -196,6 +196,16 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - not run
      - not run
      - *R18 bench part for a push at the leaving edge of the head*
+   * - R19
+     - ``5f8d237``
+     - ``make signoff`` from a clean checkout: both releases rebuilt and signed off, SIGNOFF PASS for each, own checks and the ECO's equivalence proof pass
+     - +0.243
+     - 0.00
+     - +0.063
+     - 0 (release), incremental, none (ECO)
+     - 0 (DRC deck and router)
+     - 1,093,650 (release), 1,094,305 (ECO) finished
+     - *R19 clean-checkout sign-off of both releases*
    * - R20
      - ``586db35``
      - three bench checks that no planted fault reaches first, each made to fail once by a bad input in a copy of the bench

@@ -8,15 +8,13 @@ The picture is the routed layout of release 1.0 (commit `bbe8369`, run R13) at 3
 
 ## Status
 
-**Release 1.1, signed off by its ECO sign-off run; the clean-checkout run of both releases is still open.** Release 1.1 is commit `268df71`. It drops a descriptor push whose fields lie outside the interface's ranges and records it in a new sticky bit, `STATUS[7]`, which `CONTROL[2]` clears (*Interface*, section *Rejected descriptors*). Every sequence of accesses without a rejected push behaves as in release 1.0, cycle for cycle. The change is a functional ECO on the routed database of release 1.0, whose RTL, constraints and layout scripts are unchanged: the RTL, bench and model changes are patches in `eco/`, and `flow/function_eco.tcl` adds 75 cells in free sites and removes 14, moves and resizes none, and reroutes 189 nets (*Lahti-BCD specification*, section *Release 1.1 ECO*, and `doc/eco_cells.png`). The whole sign-off run of the ECO, `signoff run signoff/lahti_bcd_eco.toml --record` (R16), ended in SIGNOFF PASS with 31 checks passed and nothing on a pending list, the project's own checks passed on the ECO layout, and the routed ECO netlist was proved equal to the patched RTL (R15). Release 1.0 is signed off as before (R13, R14), and its database, which `make gds` rebuilds, is the ECO's start.
+**Release 1.1, signed off, together with release 1.0, by one `make signoff` from a clean checkout (R19).** Release 1.1 is commit `5f8d237`. It drops a descriptor push whose fields lie outside the interface's ranges and records it in a new sticky bit, `STATUS[7]`, which `CONTROL[2]` clears (*Interface*, section *Rejected descriptors*). Every sequence of accesses without a rejected push behaves as in release 1.0, cycle for cycle. The change is a functional ECO on the routed database of release 1.0, whose RTL, constraints and layout scripts are unchanged: the RTL, bench and model changes are patches in `eco/`, and `flow/function_eco.tcl` adds 75 cells in free sites and removes 14, moves and resizes none, and reroutes 189 nets (*Lahti-BCD specification*, section *Release 1.1 ECO*, and `doc/eco_cells.png`). In R19, `make signoff` rebuilt both releases in a fresh clone with an empty build folder and home; the whole sign-off runs of release 1.0 (`signoff run signoff/lahti_bcd.toml`) and of the ECO (`signoff run signoff/lahti_bcd_eco.toml`) ended in SIGNOFF PASS, with 30 and 31 checks passed and nothing on a pending list, the project's own checks passed on both layouts, and the routed ECO netlist was proved equal to the patched RTL. The ECO's own sign-off run with `--record` (R16, commit `268df71`) passed before the bench part `push_meets_pop` was added; R19 rebuilt the same layouts, bit for bit.
 
-Not done: `make signoff` now builds both releases from a clean checkout and signs off both, but it has not yet been run for release 1.1. The first attempt at the ECO's sign-off (R16) planted its fifteen faults as fifteen builds of the sign-off's bench side by side, which exhausted the machine's memory, and the repeat left no time for a clean-checkout run of both releases before this landing.
+Closed in release 1.1: descriptors outside the ranges have a defined outcome, reviewed before the RTL was written (E1 to E8 in *Design review*, each fixed case with a bench part); the ECO's sign-off holds the ports, pins, pin order, outline, clock tree and placement of release 1.0 with only the two new registers and the 14 removed cells freed; the bench has a twelfth run, `descriptors`, whose part `push_meets_pop` sweeps a push across the edge at which the head of a full queue leaves (R18), and seventeen planted faults of the change are each caught; `make signoff` from a clean checkout signs off both releases (R19); and the 1.1 views were written and checked once against the flat block (R17), with the same result as release 1.0's (R11).
 
-Closed in release 1.1: descriptors outside the ranges have a defined outcome, reviewed before the RTL was written (E1 to E8 in *Design review*); the ECO's sign-off holds the ports, pins, pin order, outline, clock tree and placement of release 1.0 with only the two new registers and the 14 removed cells freed; the bench has a twelfth run, `descriptors`, and fifteen planted faults of the change are each caught; and the 1.1 views were written and checked once against the flat block (R17), with the same result as release 1.0's (R11).
+Still open, and listed under *Known weaknesses*: the cell count, two mutants that no input can catch, three checks that no planted fault reaches first, the cases of the review that the interface leaves undefined, the register port's distance from its pins, one port of the slow timing model outside the views check's tolerance (on the safe side), and the density rules, which were not run.
 
-Still open, and listed under *Known weaknesses*: the clean-checkout run of both releases, the cell count, two mutants that no input can catch, three checks that have never been the first to fail, the cases of the review that no bench part aims at, the register port's distance from its pins, one port of the slow timing model outside the views check's tolerance (on the safe side), and the density rules, which were not run.
-
-Release 1.0's figures come from its release run R13 on commit `bbe8369`, and release 1.1's from the ECO's sign-off run R16 on commit `268df71`, unless a row names another run.
+Release 1.0's figures come from its release run R13 on commit `bbe8369`, and release 1.1's from the ECO's sign-off run R16 on commit `268df71`, unless a row names another run. R19 on commit `5f8d237` rebuilt both layouts with the same content and repeated every figure, except the planted faults of release 1.1, which it raised to 17.
 
 | Target | Limit | Release 1.0 (R13) | Release 1.1 (R16) | Run |
 | --- | --- | --- | --- | --- |
@@ -40,18 +38,18 @@ Release 1.0's figures come from its release run R13 on commit `bbe8369`, and rel
 | DRC and LVS | no marker, no waiver | pass; main rules in every run, main and extra rules once on the R09 layout | pass, main rules | R16, R10 |
 | Coverage | 90% lines and branches | 100% lines, 99.0% branches | 100% lines, 99.0% branches | R13, R16 |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30, one more proved equivalent), 95% (19 of 20) | 96.7% (29 of 30, one more proved equivalent), 95% (19 of 20); the same two survivors | R13, R16 |
-| Planted faults | each caught | 7 of 7 | 15 of 15 | R13, R16 |
+| Planted faults | each caught | 7 of 7 | 17 of 17 (15 of 15 in R16) | R13, R19 |
 
 The worst setup path runs from the polar control's level register through a processing element into path 0's path-memory write data, about 30 logic cells deep, and the next are bank 1's reads, whose SRAM clock-to-output takes 84% of the period. No path through the ECO's cells comes within 1.1 ns of them (R15). Of the 237,000 um2 that the layout adds to the synthesized cells, half is the swap to scan flops, a fifth the clock tree, a sixth the buffers of timing-driven placement, and the rest limit, setup and hold repair and tie cells (R13, `make area-growth`).
 
 ## Release 1.1
 
-Release 1.1 is commit `268df71`, on which its sign-off run R16 was made; later commits change only the documents, the run records and a comment in `scripts/eco.mk`. Against release 1.0 it changes the scheduler by the patch `eco/rtl.patch` and the layout by the ECO stage, and nothing else that integration receives: the ports, pins, outline, clock tree, constraints and every placed cell of release 1.0 are kept.
+Release 1.1 is commit `5f8d237`, on which `make signoff` signed off both releases from a clean checkout (R19), and which carries the tag `v1.1` where tags are kept. Its layout and netlist are those of commit `268df71`, on which the ECO's sign-off run R16 was made; the commits between add the bench part `push_meets_pop` with two planted faults, and run CI's sign-off checks of both releases side by side. Against release 1.0 it changes the scheduler by the patch `eco/rtl.patch` and the layout by the ECO stage, and nothing else that integration receives: the ports, pins, outline, clock tree, constraints and every placed cell of release 1.0 are kept.
 
 - Function: a descriptor push is rejected when `K` lies outside 32 to 96 (NR) or 24 to 64 (LTE), or an NR table starts below word 256 or ends above word 511. It is dropped as a push into a full queue is, sets `STATUS[7]`, and still updates the staged `DESC_HI`. Firmware clears the bit with `CONTROL[2]`.
 - Layout: two new registers on `clk` (scan flops in chain 2), the range check and the read path of `STATUS[7]`, one gate on the push enable and eight fanout buffers; the 14 cells of the old constant read path of `STATUS[7]` are removed.
 - Views, written by `make eco-views` into `build/eco/flow/views/` from the ECO layout: the same set as release 1.0. The pins agree with the GDS, and the timing models agree with the flat block within 0.02 ns at every budgeted port but `llr_valid` at the slow corner, as in release 1.0 (R17). The clock latency of the models is within 1 ps of release 1.0's.
-- Not run or still listed: `make signoff` from a clean checkout of both releases, the kit's density rules and extra DRC rules, the SRAM macros' insides, and the weaknesses below.
+- Not run or still listed: the kit's density rules and extra DRC rules, the SRAM macros' insides, and the weaknesses below.
 
 ## Release 1.0
 
@@ -105,4 +103,4 @@ The RTL was frozen at commit `6954156`, after the first whole sign-off runs foun
 - The SRAMs are black boxes to DRC and LVS, and the density rules and the kit's extra DRC rules were not run on the release 1.1 layout.
 - The NR cases use the polarization-weight information set and a stand-in CRC interleaver, except the five cases built by the 3GPP chain through py3gpp, and the block decodes only N = 512 codes.
 - CI takes about 25 minutes, above its aim of 20.
-- `make signoff` from a clean checkout, which builds and signs off both releases in one run, has not been run for release 1.1. Release 1.0 passed it at commit `bbe8369` (R14), and the ECO's layout, sign-off and own checks were run from the same build folder as release 1.0's layout (R15 to R17).
+- The release 1.0 bench reads `$realtime` where it places a reset clear of clock edges or sorts a configuration reset by its distance from the take edge. The sign-off's simulator gives whole nanoseconds there (found while fixing R19's second attempt), so in the sign-off's runs those placements and classes can be off by up to 1 ns; the project's simulator gives them exactly. Neither release changes those parts.
