@@ -317,7 +317,7 @@ Seventeen faults in ``tests/faults/eco/``, each a patch of the patched copy's RT
    * - ``eco_clear_waits_for_abort``
      - ``CONTROL[2]`` does not act in a write whose abort waits for the packet register, so ``STATUS[7:0]`` reads 0xA8 where 0x28 is due
 
-The mutation check of the ECO's sign-off draws its mutants from the patched RTL with the same seed as release 1.0's and caught 29 of 30 over all modules, one more proved equivalent, and 19 of 20 in control logic (R15, R16, and R19 with the part ``push_meets_pop``). The survivors are those of release 1.0. The ``reorder_write`` mutant showed only for LTE descriptors with ``K`` of 83 to 85, which release 1.1 rejects, so in release 1.1 no input at all reaches it. None of the mutants lies in the new lines of the scheduler, so the mutation check says nothing about the new logic beyond the planted faults above.
+The mutation check of the ECO's sign-off draws its mutants from the patched RTL with the same seed as release 1.0's and caught 29 of 30 over all modules, one more proved equivalent, and 19 of 20 in control logic (R15, R16, and R19 with the part ``push_meets_pop``). The survivors are those of release 1.0. The ``reorder_write`` mutant showed only for LTE descriptors with ``K`` of 83 to 85, which release 1.1 rejects, so in release 1.1 no input at all reaches it. None of the mutants lies in the new lines of the scheduler, so the mutation check says nothing about the new logic beyond the planted faults above. A review draw with another seed (R21) put none there either; it caught 28 of 30 over all modules and 19 of 20 in control, and its three survivors lie in logic that release 1.0 shares (the core reset synchronizer's first stage, the polar control's mask load and its frozen-decision path-state enable). No test has been added for them yet.
 
 The release 1.0 bench reads ``$realtime`` in five places, to place a reset clear of clock edges and to sort a configuration reset in ``cfg_reset_access`` by its distance from the take edge. The sign-off's simulator gives ``$realtime`` only to the whole ns inside an expression, which showed when the first form of ``push_meets_pop`` planned a trial one cycle late there (R19). In the sign-off's runs those placements and classes can therefore be off by up to 1 ns; on the project's simulator they are exact. Both releases keep those parts as they are; ``push_meets_pop`` reads the clock generator's own time in ps.
 

@@ -216,3 +216,13 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - not run
      - not run
      - *R20 three bench checks seen to fail on bad inputs*
+   * - R21
+     - ``5f8d237``
+     - review draw of mutants (seed 2) on the release 1.1 RTL and bench: 93.3 % and 95 %, three survivors in release 1.0 logic, none in the new lines
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - *R21 review draw of mutants for release 1.1*

@@ -12,7 +12,7 @@ The picture is the routed layout of release 1.0 (commit `bbe8369`, run R13) at 3
 
 Closed in release 1.1: descriptors outside the ranges have a defined outcome, reviewed before the RTL was written (E1 to E8 in *Design review*, each fixed case with a bench part); the ECO's sign-off holds the ports, pins, pin order, outline, clock tree and placement of release 1.0 with only the two new registers and the 14 removed cells freed; the bench has a twelfth run, `descriptors`, whose part `push_meets_pop` sweeps a push across the edge at which the head of a full queue leaves (R18), and seventeen planted faults of the change are each caught; `make signoff` from a clean checkout signs off both releases (R19); and the 1.1 views were written and checked once against the flat block (R17), with the same result as release 1.0's (R11).
 
-Still open, and listed under *Known weaknesses*: the cell count, two mutants that no input can catch, three checks that no planted fault reaches first, the cases of the review that the interface leaves undefined, the register port's distance from its pins, one port of the slow timing model outside the views check's tolerance (on the safe side), and the density rules, which were not run.
+Still open, and listed under *Known weaknesses*: the cell count, two mutants that no input can catch, three survivors of a review draw of mutants that want better tests, three checks that no planted fault reaches first, the cases of the review that the interface leaves undefined, the register port's distance from its pins, one port of the slow timing model outside the views check's tolerance (on the safe side), and the density rules, which were not run.
 
 Release 1.0's figures come from its release run R13 on commit `bbe8369`, and release 1.1's from the ECO's sign-off run R16 on commit `268df71`, unless a row names another run. R19 on commit `5f8d237` rebuilt both layouts with the same content and repeated every figure, except the planted faults of release 1.1, which it raised to 17.
 
@@ -95,6 +95,7 @@ The RTL was frozen at commit `6954156`, after the first whole sign-off runs foun
 
 - The cell count is about twice the plan's estimate of 30,000, with `ACS_UNITS` at 32. The polar engine's four-way copy multiplexers take about 10,000 cells. The design was neither padded nor cut.
 - Two mutants survive every bench run of both releases: the `n_lvl` comparison of the polar schedule stuck at 1, and `reorder_write` enabled outside the reorder state. Neither changes any output for a valid input (*Verification*, section *Mutation check*), but the mutation check's proof does not settle the first within its time limit. The second shows only for LTE descriptors with `K` of 83 to 85, which release 1.1 rejects, so in release 1.1 no input reaches it.
+- A review draw of mutants (`--seed 2`, R21) on the release 1.1 RTL and bench left three survivors, all in logic that release 1.0 shares: the core reset synchronizer's first stage never reset (the core would act one edge early after a reset, which no bench check times that closely), a mask word of the job table loaded two leaves late (no committed table has an information bit at those leaves), and `decide_frozen` stuck at 1 in path 0's path-state enable (not analysed). They want better tests, which neither release's bench has yet. That draw, like the sign-off's, put no mutant in the new scheduler lines of release 1.1.
 - Three checks are never the first to fail on a planted fault: the starvation check of the start-on-beat part of `alternate`, the bit-exact decodes of `boundary_jobs` and the equality of `cycles` and `stolen` across the two passes of `rejected_between`. Each fault that would break them fails an earlier check of the same run, so the sign-off's fault check does not show them; each was made to fail once by a bad input in a copy of the bench (R20). That a configuration reset keeps `STATUS[7]` and the staged `DESC_LO` is checked but cannot be broken by a fault in the scheduler, which that reset does not reach.
 - Cases of the release 1.1 review that no bench part aims at: a job table whose mask has other than `K` bits set (E5) and a `SLOT_CFG` value outside its ranges (E6), which the interface leaves undefined in both releases; and `ID` does not tell the releases apart (E7). The bench cannot name from the ports the trial of `push_meets_pop` whose push falls on the edge at which the head leaves (E3, E4), since the interface does not fix that edge against the pins; a temporary probe showed which trial it is (R18).
 - The register port's cells lie in the northern half, over a millimetre west of the `cfg_*` pins on the east edge (*Lahti-BCD specification*, section *Unit placement*). The 8 ns budget is met, but the slow timing model of the release views gives `cfg_req` a setup time of 3.40 ns (against 0.30 ns at `res_ready`) and `cfg_ack` a clock-to-output time of 2.98 ns, which the chip pays for. The ECO does not move it; it is input for the next layout revision.
