@@ -5,8 +5,8 @@ THREADS ?= 8
 SYNTH_THREADS ?= 4
 # cores of each of the two sign-off runs that make signoff starts side by side
 SIGNOFF_CORES ?= 8
-# cores of each of the two sign-off runs that make ci starts side by side
-CI_SIGNOFF_CORES ?= 4
+# cores of the sign-off run that make ci starts beside its other checks
+CI_SIGNOFF_CORES ?= 8
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_SNAPSHOT = $(addprefix $(BUILD)/rtl/,$(notdir $(RTL_FILES)))
 
@@ -231,9 +231,10 @@ unit:
 	$(MAKE) unit-viterbi
 	$(MAKE) unit-top
 
-# continuous integration: the sign-off bench checks with coverage and mutants of both releases, side by side with the
+# continuous integration: the sign-off bench checks with coverage and mutants of release 1.0, side by side with the
 # model, the benches, the flow through global placement and the patched copy of release 1.1; the sign-off's build of
-# each bench takes most of the time, so the rest runs while they build
+# the bench takes most of the time, so the rest runs while it builds. Release 1.1's sign-off bench, coverage and
+# mutants run in make signoff only: with both releases' in CI it took over 40 minutes.
 CI_CHECKS = lock,design,bench,coverage,mutants
 ci:
 	$(MAKE) eco-source
@@ -241,12 +242,9 @@ ci:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) --only $(CI_CHECKS) --out build/signoff/ci \
 	  > build/signoff/ci.log 2>&1 & release=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) --only $(CI_CHECKS) --out build/signoff/eco_ci \
-	  > build/signoff/eco_ci.log 2>&1 & eco=$$!; \
 	$(MAKE) ci-checks || status=1; \
 	wait $$release || status=1; \
-	wait $$eco || status=1; \
-	cat build/signoff/ci.log build/signoff/eco_ci.log; \
+	cat build/signoff/ci.log; \
 	exit $$status
 
 ci-checks:

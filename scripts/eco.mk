@@ -97,8 +97,7 @@ eco-signoff-scripts:
 	  REACH_NETLIST=$(ECO_FLOW)/synth.v
 
 # continuous integration of release 1.1: the patched copy's model tests and bench, its synthesis and the early
-# sign-off of the synthesized netlist; make ci makes the copy once and runs these beside its sign-off checks, which
-# read the copy
+# sign-off of the synthesized netlist; make ci makes the copy and then runs these beside its sign-off checks
 eco-ci: eco-source
 	$(MAKE) eco-ci-checks
 
