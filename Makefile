@@ -6,7 +6,7 @@ SYNTH_THREADS ?= 4
 # cores of each of the two sign-off runs that make signoff starts side by side
 SIGNOFF_CORES ?= 8
 # cores of the sign-off run that make ci starts beside its other checks
-CI_SIGNOFF_CORES ?= 8
+CI_SIGNOFF_CORES ?= 12
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_SNAPSHOT = $(addprefix $(BUILD)/rtl/,$(notdir $(RTL_FILES)))
 

@@ -64,7 +64,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's tests, the unit benches, the top-level bench on the simulator, the sign-off checks of the design, bench, coverage and mutants (`signoff run signoff/lahti_bcd.toml --only lock,design,bench,coverage,mutants`), the flow through global placement with its checks, the equivalence proof of the placed netlist and the early sign-off of the placed layout. For release 1.1 it applies the patches to a copy of the project and runs the copy's model tests and bench, its synthesis and the early sign-off of that netlist (`make eco-ci`). The ECO's sign-off bench, coverage and mutants are not in CI, because the sign-off's simulator build of the bench alone takes about 18 minutes; they run in `make signoff`. A CI run on a clean checkout of commit `268df71` with an empty home folder passed in 1,452 s, above the aim of 20 minutes, of which the sign-off's bench build of release 1.0 takes about 18 minutes.
+It makes the patched copy of release 1.1, then starts the sign-off checks of release 1.0's design, bench, coverage and mutants (`signoff run signoff/lahti_bcd.toml --only lock,design,bench,coverage,mutants`, on twelve cores) and, beside them, runs the model's tests, the unit benches, the top-level bench on the simulator, the flow through global placement with its checks, the equivalence proof of the placed netlist and the early sign-off of the placed layout, and for release 1.1 the copy's model tests and bench, its synthesis and the early sign-off of that netlist (`make eco-ci-checks`). The sign-off's bench, coverage and mutant checks of release 1.1 are not in CI: run beside release 1.0's, they kept a CI run of commit `5f8d237` in the mutant check for over 44 minutes, when it was stopped. They run in `make signoff`. CI_TIME_SENTENCE
 
 `make signoff` rebuilds everything from a clean checkout: the layout of release 1.0 and its views, the ECO of release 1.1 and its views, then both whole sign-off runs side by side (`signoff run signoff/lahti_bcd.toml` and `signoff run signoff/lahti_bcd_eco.toml`), the project's own checks on each layout (`make signoff-scripts` and `make eco-signoff-scripts`: scan shift through every chain, unknown values after reset, clock insertion delay and skew at every corner, bank clock skew, starting utilization, and the reach of the configuration reset), and the equivalence proof of the routed ECO netlist against the patched RTL (`make eco-equivalence`). Other targets: `bench`, `unit`, `model-test`, `cases`, `synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds`, `views`, `views-check`, `images`, `unit-placement`, `area-growth`, `worst-paths`, `exception-endpoints`, and for release 1.1 `eco-source`, `eco-bench`, `eco-synth`, `eco-gds`, `eco-equivalence`, `eco-views`, `eco-views-check`, `eco-signoff-scripts` and `doc/eco_cells.png`.
 
