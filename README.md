@@ -64,7 +64,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It makes the patched copy of release 1.1, then starts the sign-off checks of release 1.0's design, bench, coverage and mutants (`signoff run signoff/lahti_bcd.toml --only lock,design,bench,coverage,mutants`, on twelve cores) and, beside them, runs the model's tests, the unit benches, the top-level bench on the simulator, the flow through global placement with its checks, the equivalence proof of the placed netlist and the early sign-off of the placed layout, and for release 1.1 the copy's model tests and bench, its synthesis and the early sign-off of that netlist (`make eco-ci-checks`). The sign-off's bench, coverage and mutant checks of release 1.1 are not in CI: run beside release 1.0's, they kept a CI run of commit `5f8d237` in the mutant check for over 44 minutes, when it was stopped. They run in `make signoff`. CI_TIME_SENTENCE
+It makes the patched copy of release 1.1, then starts the sign-off checks of release 1.0's design, bench, coverage and mutants (`signoff run signoff/lahti_bcd.toml --only lock,design,bench,coverage,mutants`, on twelve cores) and, beside them, runs the model's tests, the unit benches, the top-level bench on the simulator, the flow through global placement with its checks, the equivalence proof of the placed netlist and the early sign-off of the placed layout, and for release 1.1 the copy's model tests and bench, its synthesis and the early sign-off of that netlist (`make eco-ci-checks`). The sign-off's bench, coverage and mutant checks of release 1.1 are not in CI: run beside release 1.0's, they kept a CI run of commit `5f8d237` in the mutant check for over 44 minutes, when it was stopped. They run in `make signoff`. A CI run on a clean checkout of commit `e280364` with an empty home folder passed in 1,266 s, still above the aim of 20 minutes: the sign-off's build of the bench, about 18 minutes of one compiler process, sets its length.
 
 `make signoff` rebuilds everything from a clean checkout: the layout of release 1.0 and its views, the ECO of release 1.1 and its views, then both whole sign-off runs side by side (`signoff run signoff/lahti_bcd.toml` and `signoff run signoff/lahti_bcd_eco.toml`), the project's own checks on each layout (`make signoff-scripts` and `make eco-signoff-scripts`: scan shift through every chain, unknown values after reset, clock insertion delay and skew at every corner, bank clock skew, starting utilization, and the reach of the configuration reset), and the equivalence proof of the routed ECO netlist against the patched RTL (`make eco-equivalence`). Other targets: `bench`, `unit`, `model-test`, `cases`, `synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds`, `views`, `views-check`, `images`, `unit-placement`, `area-growth`, `worst-paths`, `exception-endpoints`, and for release 1.1 `eco-source`, `eco-bench`, `eco-synth`, `eco-gds`, `eco-equivalence`, `eco-views`, `eco-views-check`, `eco-signoff-scripts` and `doc/eco_cells.png`.
 
@@ -103,5 +103,5 @@ The RTL was frozen at commit `6954156`, after the first whole sign-off runs foun
 - The clock-tree stage balances the bank clock pins on estimated wires, which missed a routed clock wire around the survivor memory by 0.28 ns (R12). A scripted ECO after routing balances them on extracted wires (R13); it delays the bank ports' clock gates, which raised the clock skew from 0.253 to 0.359 ns at slow.
 - The SRAMs are black boxes to DRC and LVS, and the density rules and the kit's extra DRC rules were not run on the release 1.1 layout.
 - The NR cases use the polarization-weight information set and a stand-in CRC interleaver, except the five cases built by the 3GPP chain through py3gpp, and the block decodes only N = 512 codes.
-- CI takes about 25 minutes, above its aim of 20.
+- CI takes about 21 minutes (1,266 s at commit `e280364`), above its aim of 20, and leaves out the sign-off's bench, coverage and mutant checks of release 1.1, which run in `make signoff`.
 - The release 1.0 bench reads `$realtime` where it places a reset clear of clock edges or sorts a configuration reset by its distance from the take edge. The sign-off's simulator gives whole nanoseconds there (found while fixing R19's second attempt), so in the sign-off's runs those placements and classes can be off by up to 1 ns; the project's simulator gives them exactly. Neither release changes those parts.
