@@ -44,7 +44,7 @@ The worst setup path runs from the polar control's level register through a proc
 
 ## Release 1.1
 
-Release 1.1 is commit `5f8d237`, on which `make signoff` signed off both releases from a clean checkout (R19), and which carries the tag `v1.1` where tags are kept. Its layout and netlist are those of commit `268df71`, on which the ECO's sign-off run R16 was made; the commits between add the bench part `push_meets_pop` with two planted faults, and run CI's sign-off checks of both releases side by side. Against release 1.0 it changes the scheduler by the patch `eco/rtl.patch` and the layout by the ECO stage, and nothing else that integration receives: the ports, pins, outline, clock tree, constraints and every placed cell of release 1.0 are kept.
+Release 1.1 is commit `5f8d237`, on which `make signoff` signed off both releases from a clean checkout (R19), and which carries the tag `v1.1` where tags are kept. Its layout and netlist are those of commit `268df71`, on which the ECO's sign-off run R16 was made; the commits between add the bench part `push_meets_pop` with two planted faults and change how CI runs. Later commits change only the documents, the run records and CI. Against release 1.0 it changes the scheduler by the patch `eco/rtl.patch` and the layout by the ECO stage, and nothing else that integration receives: the ports, pins, outline, clock tree, constraints and every placed cell of release 1.0 are kept.
 
 - Function: a descriptor push is rejected when `K` lies outside 32 to 96 (NR) or 24 to 64 (LTE), or an NR table starts below word 256 or ends above word 511. It is dropped as a push into a full queue is, sets `STATUS[7]`, and still updates the staged `DESC_HI`. Firmware clears the bit with `CONTROL[2]`.
 - Layout: two new registers on `clk` (scan flops in chain 2), the range check and the read path of `STATUS[7]`, one gate on the push enable and eight fanout buffers; the 14 cells of the old constant read path of `STATUS[7]` are removed.
