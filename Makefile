@@ -3,8 +3,8 @@ TOP = lahti_bcd
 BUILD ?= build/flow
 THREADS ?= 8
 SYNTH_THREADS ?= 4
-# cores of each of the two sign-off runs that make signoff starts side by side
-SIGNOFF_CORES ?= 8
+# cores of the sign-off run of make signoff
+SIGNOFF_CORES ?= 12
 # cores of the sign-off run that make ci starts beside its other checks
 CI_SIGNOFF_CORES ?= 12
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -209,20 +209,24 @@ write-views:
 	  [ $$? = 1 ] || { echo "views: constraints missing, or tied to the sign-off installation or to one library"; exit 1; }
 	cp $(BUILD)/final.gds $(VIEWS)/$(TOP).gds
 
-# the whole sign-off runs of release 1.0 and of the release 1.1 ECO side by side, then the project's own checks on
-# each layout and its parasitics, and the equivalence proof of the ECO netlist
+# release 1.0's routed layout, built from its release commit in a folder of its own, is the start against which
+# release 2.0's sign-off holds the footprint (ports, pins, pin order and outline)
+RELEASE_1_0_COMMIT = 6bfb631
+RELEASE_1_0_DIR = build/release_1_0/src
+.PHONY: release-1.0
+release-1.0:
+	mkdir -p $(RELEASE_1_0_DIR)
+	git archive $(RELEASE_1_0_COMMIT) | tar -x -C $(RELEASE_1_0_DIR)
+	$(MAKE) -C $(RELEASE_1_0_DIR) gds THREADS=$(THREADS)
+
+# the whole sign-off run of the release, then the project's own checks on the layout and its parasitics
 signoff: views
-	$(MAKE) eco-views
+	$(MAKE) release-1.0
 	mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) > build/signoff/$(TOP).log 2>&1 & release=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) > build/signoff/$(TOP)-eco.log 2>&1 & eco=$$!; \
-	wait $$release || status=1; \
-	wait $$eco || status=1; \
-	cat build/signoff/$(TOP).log build/signoff/$(TOP)-eco.log; \
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) > build/signoff/$(TOP).log 2>&1 || status=1; \
+	cat build/signoff/$(TOP).log; \
 	$(MAKE) signoff-scripts || status=1; \
-	$(MAKE) eco-signoff-scripts || status=1; \
-	$(MAKE) eco-equivalence || status=1; \
 	exit $$status
 
 # unit benches of the engines and the top
@@ -231,13 +235,11 @@ unit:
 	$(MAKE) unit-viterbi
 	$(MAKE) unit-top
 
-# continuous integration: the sign-off bench checks with coverage and mutants of release 1.0, side by side with the
-# model, the benches, the flow through global placement and the patched copy of release 1.1; the sign-off's build of
-# the bench takes most of the time, so the rest runs while it builds. Release 1.1's sign-off bench, coverage and
-# mutants run in make signoff only: with both releases' in CI it took over 40 minutes.
+# continuous integration: the sign-off's bench checks with coverage and mutants side by side with the model, the
+# benches and the flow through global placement; the sign-off's build of the bench takes most of the time, so the
+# rest runs while it builds
 CI_CHECKS = lock,design,bench,coverage,mutants
 ci:
-	$(MAKE) eco-source
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) --only $(CI_CHECKS) --out build/signoff/ci \
@@ -252,9 +254,8 @@ ci-checks:
 	$(MAKE) unit
 	$(MAKE) bench
 	$(MAKE) ci-flow
-	$(MAKE) eco-ci-checks
 
 clean:
-	rm -rf $(BUILD) build/signoff/early $(ECO_BUILD)
+	rm -rf $(BUILD) build/signoff/early
 
--include tb/bench.mk model/model.mk $(wildcard tests/unit/*/*.mk) scripts/checks.mk scripts/analysis.mk scripts/views.mk scripts/eco.mk
+-include tb/bench.mk model/model.mk $(wildcard tests/unit/*/*.mk) scripts/checks.mk scripts/analysis.mk scripts/views.mk

@@ -68,7 +68,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=test_mode",
-      "+test=lte_memory"
+      "+test=lte_memory",
+      "+test=descriptors"
     ]
   },
   "spec": "doc/specification.rst",

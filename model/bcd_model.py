@@ -420,6 +420,14 @@ def viterbi_decode(triples, K, syndrome):
     return ViterbiResult(verdict, decoded)
 
 
+# descriptor ranges, checked from release 1.1
+
+def descriptor_rejected(job_type, K, table):
+    if job_type >= JOB_LTE_PBCH:
+        return not 24 <= K <= 64
+    return not 32 <= K <= 96 or table < 256 or table + 7 + -(-K // 2) > 511
+
+
 # whole job
 
 @dataclass

@@ -87,3 +87,107 @@ fails = "bench:run/test=queue"
 [[fault]]
 patch = "tests/faults/start_waits_for_quiet_bank.patch"
 fails = "bench:run/test=alternate"
+
+# faults of the descriptor range check, each planted in the RTL and caught by the descriptors run on the project's
+# simulator, since a build of the sign-off's bench for each fault, side by side, exhausts the machine's memory
+[[fault]]
+name = "clear_overflow_clears_rejected"
+patch = "tests/faults/descriptors/clear_overflow_clears_rejected.patch"
+command = "make bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "clear_rejected_clears_overflow"
+patch = "tests/faults/descriptors/clear_rejected_clears_overflow.patch"
+command = "make bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "clear_rejected_ignored"
+patch = "tests/faults/descriptors/clear_rejected_ignored.patch"
+command = "make bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "clear_waits_for_abort"
+patch = "tests/faults/descriptors/clear_waits_for_abort.patch"
+command = "make bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "desc_hi_kept"
+patch = "tests/faults/descriptors/desc_hi_kept.patch"
+command = "make bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "full_queue_not_rejected"
+patch = "tests/faults/descriptors/full_queue_not_rejected.patch"
+command = "make bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "full_queue_sets_rejected"
+patch = "tests/faults/descriptors/full_queue_sets_rejected.patch"
+command = "make bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "lte_k_24_rejected"
+patch = "tests/faults/descriptors/lte_k_24_rejected.patch"
+command = "make bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "nr_k_above_range"
+patch = "tests/faults/descriptors/nr_k_above_range.patch"
+command = "make bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "rejected_no_reset"
+patch = "tests/faults/descriptors/rejected_no_reset.patch"
+command = "make bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "rejected_push_queued"
+patch = "tests/faults/descriptors/rejected_push_queued.patch"
+command = "make bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "rejected_push_steals"
+patch = "tests/faults/descriptors/rejected_push_steals.patch"
+command = "make bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "rejected_sees_pop"
+patch = "tests/faults/descriptors/rejected_sees_pop.patch"
+command = "make bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "reset_in_range"
+patch = "tests/faults/descriptors/reset_in_range.patch"
+command = "make bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "table_below_256"
+patch = "tests/faults/descriptors/table_below_256.patch"
+command = "make bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "table_end_512"
+patch = "tests/faults/descriptors/table_end_512.patch"
+command = "make bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "table_end_floor"
+patch = "tests/faults/descriptors/table_end_floor.patch"
+command = "make bench-descriptors"
+says = "FAIL  +test=descriptors"
