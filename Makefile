@@ -60,7 +60,7 @@ die-size: $(BUILD)/synth.v
 # floorplan, scan flops and power grid
 floorplan: $(BUILD)/3_pdn.odb
 
-$(BUILD)/floorplan.inputs: $(BUILD)/synth.v $(FUNC_SDC) $(SETTINGS) flow/floorplan.tcl FORCE
+$(BUILD)/floorplan.inputs: $(BUILD)/synth.v $(FUNC_SDC) $(SETTINGS) flow/floorplan.tcl flow/pins.tcl FORCE
 	$(stamp)
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/floorplan.inputs
@@ -83,7 +83,7 @@ $(BUILD)/%.def: $(BUILD)/%.odb ;
 # placement with the scan chains stitched
 place: $(BUILD)/placed.def
 
-$(BUILD)/place.inputs: $(BUILD)/3_pdn.def $(FUNC_SDC) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl FORCE
+$(BUILD)/place.inputs: $(BUILD)/3_pdn.def $(FUNC_SDC) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl FORCE
 	$(stamp)
 
 $(BUILD)/placed.def: $(BUILD)/place.inputs
@@ -215,6 +215,8 @@ RELEASE_1_0_COMMIT = 6bfb631
 RELEASE_1_0_DIR = build/release_1_0/src
 .PHONY: release-1.0
 release-1.0:
+	@git cat-file -e $(RELEASE_1_0_COMMIT)^{commit} 2>/dev/null \
+	  || { echo "release-1.0: commit $(RELEASE_1_0_COMMIT) is not in this clone; fetch the full history"; exit 1; }
 	mkdir -p $(RELEASE_1_0_DIR)
 	git archive $(RELEASE_1_0_COMMIT) | tar -x -C $(RELEASE_1_0_DIR)
 	$(MAKE) -C $(RELEASE_1_0_DIR) gds THREADS=$(THREADS)

@@ -15,6 +15,14 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 set ::clock_tree_built 1
 read_sdc $func_sdc
 unset_case_analysis [get_ports scan_en]
+tighten_register_port
+
+# spare flops are kept from here on, now that the tree reaches them
+foreach inst [[block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 estimate_parasitics -placement
 
 report_clock_skew

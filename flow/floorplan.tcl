@@ -93,20 +93,90 @@ set east_band [list [expr {$path_mem2_y + $path_height + $macro_halo}] [expr {$p
 set east_middle [expr {([lindex $east_band 0] + [lindex $east_band 1]) / 2}]
 set south_band [list [expr {$core_left + [macro_width u_llr_bank1*] + $macro_halo}] [expr {$east_x - $macro_halo}]]
 
-proc port_names {patterns} {
-  return [lmap port [get_ports $patterns] { get_full_name $port }]
+# the pins of release 1.0, so that the block drops in for it
+source flow/pins.tcl
+foreach bterm [[block] getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    $bpin setPlacementStatus PLACED
+  }
 }
 
-set_io_pin_constraint -pin_names [port_names $west_pins] -region left:[join $west_band -]
-set_io_pin_constraint -pin_names [port_names $east_result_pins] -region right:$east_middle-[lindex $east_band 1]
-set_io_pin_constraint -pin_names [port_names $east_register_pins] -region right:[lindex $east_band 0]-$east_middle
-set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:[join $south_band -]
-set scan_order {}
-for {set chain 0} {$chain < [llength $scan_chain_clocks]} {incr chain} {
-  lappend scan_order "scan_in\[$chain\]" "scan_out\[$chain\]"
+# register port front end beside the east pins: every register on cfg_clk and the logic between them and the pins
+proc is_register {inst} {
+  return [regexp {^sg13g2_(s?dfr|sdf|dll|dlh|s?lgcp)} [[$inst getMaster] getName]]
 }
-set_io_pin_constraint -pin_names $scan_order -group -order
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+
+set front_end [dict create]
+set pending {}
+foreach iterm [[[block] findNet cfg_clk] getITerms] {
+  set inst [$iterm getInst]
+  if {[is_register $inst]} {
+    dict set front_end [$inst getName] $inst
+    lappend pending $inst
+  }
+}
+set front_end_registers [dict size $front_end]
+while {[llength $pending] > 0} {
+  set inst [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getName] eq "cfg_clk"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set source [$driver getInst]
+      if {[$driver isOutputSignal] && ![is_register $source] && ![dict exists $front_end [$source getName]]} {
+        dict set front_end [$source getName] $source
+        lappend pending $source
+      }
+    }
+  }
+}
+
+# a gate that also feeds the core, such as a reset buffer, stays with the core
+set pruned 1
+while {$pruned} {
+  set pruned 0
+  foreach inst [dict values $front_end] {
+    if {[is_register $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {![$load isOutputSignal] && ![dict exists $front_end [[$load getInst] getName]]} {
+          dict unset front_end [$inst getName]
+          set pruned 1
+          break
+        }
+      }
+    }
+  }
+}
+
+set fence_area 0.0
+foreach inst [dict values $front_end] {
+  set master [$inst getMaster]
+  set fence_area [expr {$fence_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set row_height 3.78
+set fence_top [expr {$core_bottom + round(($fence_centre_y + $fence_height / 2 - $core_bottom) / $row_height) * $row_height}]
+set fence_bottom [expr {$fence_top - round($fence_height / $row_height) * $row_height}]
+set fence_left [expr {$core_right - $fence_width}]
+set fence [odb::dbRegion_create [block] cfg_front_end]
+$fence setRegionType EXCLUSIVE
+odb::dbBox_create $fence [dbu $fence_left] [dbu $fence_bottom] [dbu $core_right] [dbu $fence_top]
+set fence_group [odb::dbGroup_create $fence cfg_front_end]
+foreach inst [dict values $front_end] {
+  $fence_group addInst $inst
+}
+puts [format "register port fence: %d cells (%d registers), %.0f um2 in %.1f x %.1f um at x %.1f, y %.1f to %.1f, %.0f %% before scan" \
+  [dict size $front_end] $front_end_registers $fence_area $fence_width [expr {$fence_top - $fence_bottom}] \
+  $fence_left $fence_bottom $fence_top [expr {100 * $fence_area / ($fence_width * ($fence_top - $fence_bottom))}]]
 
 report_design_area
 save_stage 1_floorplan

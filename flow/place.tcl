@@ -15,10 +15,31 @@ foreach port {scan_en scan_mode} {
   insert_buffer -net $port -buffer_cell sg13g2_buf_4 -buffer_name ${port}_port -net_name ${port}_buffered
 }
 
+# the register port's pin buffers join its fence
+set fence_group [[block] findGroup cfg_front_end]
+set fenced_buffers 0
+foreach bterm [[block] getBTerms] {
+  if {![string match cfg_* [$bterm getName]] || [$bterm getName] in {cfg_clk cfg_rst_n}} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf* [[$inst getMaster] getName]] && [$inst getGroup] eq "NULL"} {
+      $fence_group addInst $inst
+      incr fenced_buffers
+    }
+  }
+}
+puts "register port fence: $fenced_buffers pin buffers added"
+tighten_register_port
+
 estimate_parasitics -placement
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
+estimate_parasitics -placement
+report_worst_slack -max
+source flow/spare_cells.tcl
 detailed_placement
 optimize_mirroring
 check_placement -verbose

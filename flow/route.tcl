@@ -2,6 +2,7 @@ source flow/settings.tcl
 set ::clock_tree_built 1
 open_stage 5_cts {slow fast}
 unset_case_analysis [get_ports scan_en]
+tighten_register_port
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $routing_adjustment {

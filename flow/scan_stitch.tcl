@@ -106,6 +106,18 @@ foreach root $scan_chain_clocks {
   set order [lindex [dict get $chains $root] 0]
   dict set chains $root [lrange [dict get $chains $root] 1 end]
 
+  # a chain ends on a flop that drives no port, so that the scan-out wire loads no output
+  set last [expr {[llength $order] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    set q_net [[[lindex $order $index] findITerm Q] getNet]
+    if {$q_net eq "NULL" || [llength [$q_net getBTerms]] == 0} {
+      break
+    }
+  }
+  if {$index >= 0 && $index < $last} {
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+  }
+
   set previous [port_net "scan_in\[$chain_index\]"]
   foreach inst $order {
     [$inst findITerm SCD] connect $previous

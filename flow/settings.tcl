@@ -34,8 +34,11 @@ set west_pins {clk rst_n llr_*}
 set east_result_pins {res_*}
 set east_register_pins {cfg_*}
 set south_pins {scan_*}
-set pin_layer_horizontal Metal3
-set pin_layer_vertical Metal2
+
+# register port fence at the east core edge, centred on the cfg_* pins
+set fence_width 120.0
+set fence_height 150.0
+set fence_centre_y 562.8
 
 # power grid
 set rail_width 0.44
@@ -52,7 +55,8 @@ set scan_flops {
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 set scan_chain_clocks {clk clk clk clk clk clk clk cfg_clk}
-# first stages of bcd_sync and bcd_reset_sync
+# first stages of bcd_sync and bcd_reset_sync, and how far each may lie from its second stage
+set sync_stage_distance 100
 set sync_first_stage {^(.*\.)?stage1(\\?\[[0-9]+\\?\])?\$}
 
 # placement
@@ -61,6 +65,20 @@ set place_padding 1
 # sign-off extracts at the maximum RC, about 11 % above the flow's estimates
 set cap_margin 15
 set slew_margin 10
+
+# spare cells: a base grid, a finer one over the control units, and the mix of each group
+set spare_pitch 300.0
+set spare_control_pitch 150.0
+set spare_control_units {u_sched u_cfg_port u_result}
+set spare_clearance 15.0
+set spare_tie_fanout 8
+set spare_group {
+  sg13g2_sdfrbpq_1 2
+  sg13g2_a21oi_1 2 sg13g2_o21ai_1 2 sg13g2_a22oi_1 1
+  sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_nand3_1 1 sg13g2_nor3_1 1
+  sg13g2_inv_1 2 sg13g2_xnor2_1 1 sg13g2_mux2_1 1 sg13g2_buf_2 1
+  sg13g2_antennanp 2
+}
 
 # clock tree
 set cts_cluster_size 8
@@ -121,6 +139,21 @@ proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb
   write_def $build_dir/$name.def
+}
+
+# the register port is repaired against the setup and clock-to-output targets of its timing model, which are
+# tighter than its 8 ns budgets; sign-off and the views keep the budgets of the SDC
+set register_port_setup_target 1.0
+set register_port_output_target 2.0
+
+proc tighten_register_port {} {
+  global register_port_setup_target register_port_output_target
+  set period 20.0
+  set uncertainty 0.25
+  set inputs [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+  set outputs [get_ports {cfg_ack cfg_rdata[*]}]
+  set_input_delay -clock cfg_clk -max [expr {$period - $uncertainty - $register_port_setup_target}] $inputs
+  set_output_delay -clock cfg_clk -max [expr {$period - $uncertainty - $register_port_output_target}] $outputs
 }
 
 proc block {} {

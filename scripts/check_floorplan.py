@@ -60,7 +60,7 @@ def read_lef_sizes(paths):
 
 def sections(text):
     found = {}
-    for match in re.finditer(r"^(COMPONENTS|PINS|NETS|SPECIALNETS)\s+\d+\s*;(.*?)^END \1", text, re.M | re.S):
+    for match in re.finditer(r"^(COMPONENTS|PINS|NETS|SPECIALNETS|REGIONS)\s+\d+\s*;(.*?)^END \1", text, re.M | re.S):
         found[match.group(1)] = match.group(2)
     return found
 
@@ -89,13 +89,15 @@ def parse_def(path):
         if not match:
             continue
         place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
-        layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         use = re.search(r"\+\s+USE\s+(\S+)", entry)
         direction = re.search(r"\+\s+DIRECTION\s+(\S+)", entry)
         pins[unescape(match.group(1))] = {
             "net": unescape(match.group(2)),
             "xy": (int(place.group(1)) / units, int(place.group(2)) / units) if place else None,
             "layer": layer.group(1) if layer else None,
+            "size": ((int(layer.group(4)) - int(layer.group(2))) / units, (int(layer.group(5)) - int(layer.group(3))) / units)
+            if layer else None,
             "use": use.group(1) if use else "SIGNAL",
             "direction": direction.group(1) if direction else "INPUT",
         }
@@ -109,8 +111,11 @@ def parse_def(path):
         nets[name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])]
         for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", entry):
             routed_layers[layer].add(name)
+    regions = {}
+    for match in re.finditer(r"^\s+- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", parts.get("REGIONS", ""), re.M):
+        regions[match.group(1)] = tuple(int(value) / units for value in match.groups()[1:])
     return {"units": units, "die": die, "rows": rows, "components": components, "pins": pins, "nets": nets,
-            "routed_layers": routed_layers}
+            "routed_layers": routed_layers, "regions": regions}
 
 
 def unescape(name):
@@ -277,6 +282,78 @@ def check_pins(design, settings, checker):
             checker.fail(f"pin {name} is on {pin['layer']}, above {top}")
 
 
+def check_pin_table(design, table, checker):
+    """Every signal pin where the pin table of the earlier release puts it, with the same layer and size."""
+    command = re.compile(r"^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}$")
+    wanted = {}
+    for line in open(table):
+        if line.startswith("#") or not line.strip():
+            continue
+        match = command.match(line.strip())
+        if not match:
+            checker.fail(f"pin table: unread line {line.strip()}")
+            continue
+        name, layer, x, y, width, height = match.groups()
+        wanted[name] = (layer, (float(x), float(y)), (float(width), float(height)))
+    found = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    for name in sorted(set(wanted) ^ set(found)):
+        checker.fail(f"pin {name} is {'missing' if name in wanted else 'not in the pin table'}")
+    moved = 0
+    for name in sorted(set(wanted) & set(found)):
+        layer, xy, size = wanted[name]
+        pin = found[name]
+        if pin["layer"] != layer or pin["xy"] is None or pin["size"] is None \
+                or any(abs(a - b) > 1e-3 for a, b in zip(pin["xy"] + pin["size"], xy + size)):
+            moved += 1
+            if moved <= 5:
+                checker.fail(f"pin {name} is {pin['layer']} {pin['xy']} {pin['size']}, the table gives {layer} {xy} {size}")
+    if moved > 5:
+        checker.fail(f"{moved} pins differ from the pin table in all")
+    checker.note(f"{len(wanted)} signal pins compared with {table}, {moved} differ")
+
+
+def check_fence(design, settings, checker):
+    """Every register on cfg_clk inside the register port fence, and each synchronizer's two stages close together."""
+    regions = design["regions"]
+    if "cfg_front_end" not in regions:
+        checker.fail("no register port fence")
+        return
+    x1, y1, x2, y2 = regions["cfg_front_end"]
+    components = design["components"]
+    clock_net = {}
+    for net, terminals in design["nets"].items():
+        for inst, pin in terminals:
+            if pin == "CLK":
+                clock_net[inst] = net
+    fenced = outside = 0
+    for name, (master, status, x, y, _) in components.items():
+        if not re.match(r"sg13g2_s?dfr", master) or name.startswith(SPARE_PREFIX):
+            continue
+        net = clock_net.get(name, "")
+        if not net.startswith("cfg_clk") and not name.startswith(("u_link_reset.", "u_cfg_reset.", "u_cfg_port.u_ack_sync.")):
+            continue
+        if x is not None and x1 <= x <= x2 and y1 <= y <= y2:
+            fenced += 1
+        else:
+            outside += 1
+            checker.fail(f"{name} on {net} lies outside the register port fence")
+    checker.note(f"register port fence: {fenced} registers inside, {outside} outside")
+    limit = float(settings.get("sync_stage_distance", "100"))
+    for name, (master, status, x, y, _) in sorted(components.items()):
+        match = re.match(r"(.*\.)stage1(\$.*)?$", name)
+        if not match:
+            continue
+        partners = [other for other in components if other.startswith(match.group(1) + "stage2")]
+        if len(partners) != 1:
+            checker.fail(f"{name} has {len(partners)} second stages")
+            continue
+        px, py = components[partners[0]][2:4]
+        distance = abs(px - x) + abs(py - y)
+        checker.note(f"synchronizer {match.group(1)[:-1]}: stages {distance:.0f} um apart")
+        if distance > limit:
+            checker.fail(f"synchronizer {match.group(1)[:-1]}: stages {distance:.0f} um apart, over {limit:.0f} um")
+
+
 def check_routing_layers(design, settings, checker):
     top = settings.get("signal_layers", "Metal1-Metal5").split("-")[-1]
     if top != "Metal5":
@@ -284,6 +361,9 @@ def check_routing_layers(design, settings, checker):
     for layer, nets in design["routed_layers"].items():
         if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > LAYER_ORDER.index(top):
             checker.fail(f"{len(nets)} signal nets use {layer}, such as {sorted(nets)[0]}")
+
+
+SPARE_PREFIX = "spare_"
 
 
 def check_scan(design, settings, checker):
@@ -369,6 +449,20 @@ def check_scan(design, settings, checker):
         checker.fail("no scan flops")
         return
 
+    # spare flops stay off the chains: each must have its data, scan and enable inputs on tie cells and its Q open
+    def tied(inst, pin):
+        driver = drivers.get(pins_of[inst].get(pin))
+        return driver is not None and components.get(driver[0], ("",))[0] in ("sg13g2_tielo", "sg13g2_tiehi")
+
+    spares = {name for name in scan if name.startswith(SPARE_PREFIX)}
+    for name in sorted(spares):
+        q = pins_of[name].get("Q")
+        if not all(tied(name, pin) for pin in ("D", "SCD", "SCE", "RESET_B")) or (q and loads.get(q)):
+            checker.fail(f"spare flop {name} is not tied off with its Q open")
+    if spares:
+        checker.note(f"{len(spares)} spare flops, tied off and on no chain")
+    scan -= spares
+
     # scan enable tree
     unreached = 0
     for name in scan:
@@ -445,6 +539,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--pin-table", default="flow/pins.tcl")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -460,6 +555,8 @@ def main():
     boxes = check_macros(design, settings, sizes, checker, core)
     check_utilization(design, sizes, checker, core, boxes)
     check_pins(design, settings, checker)
+    check_pin_table(design, arguments.pin_table, checker)
+    check_fence(design, settings, checker)
     check_routing_layers(design, settings, checker)
     check_scan(design, settings, checker)
 

@@ -1,5 +1,5 @@
 CHECKS_BUILD := build/checks
-CHECKS := scan-shift xcheck clock-report utilization reset-reach
+CHECKS := scan-shift xcheck clock-report utilization reset-reach spare-cells port-model
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_MODELS := \
 	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -22,6 +22,11 @@ UTILIZATION_NETLIST ?= build/flow/synth.v
 UTILIZATION_TARGET ?= 52.0
 UTILIZATION_TOLERANCE ?= 0.5
 REACH_NETLIST ?= build/flow/synth.v
+SPARE_DEF ?= build/flow/final.def
+SPARE_REFERENCE ?= build/flow/placed.def
+PORT_MODEL_LIB ?= build/flow/views/lahti_bcd_slow.lib
+PORT_SETUP_MAX ?= 1.0
+PORT_OUTPUT_MAX ?= 2.0
 
 .PHONY: signoff-scripts $(CHECKS) check-models
 
@@ -109,6 +114,22 @@ reset-reach: check-models
 	  grep '^reach: ' $(CHECKS_BUILD)/reach.log || echo "reset-reach: no report, see $(CHECKS_BUILD)/reach.log"; \
 	  grep -q '^reach: PASS' $(CHECKS_BUILD)/reach.log && [ $$status = 0 ] || exit 1
 	@sed -n 's/^reach: PASS, //p' $(CHECKS_BUILD)/reach.log > $(CHECKS_BUILD)/reset-reach.summary
+
+# every spare cell of the placed layout still in the finished one, whole, tied off and with its outputs open
+spare-cells: check-models
+	@rm -f $(CHECKS_BUILD)/spare-cells.summary
+	@python3 scripts/spare_cells.py $(SPARE_DEF) --reference $(SPARE_REFERENCE) | tee $(CHECKS_BUILD)/spare.txt; \
+	  exit $${PIPESTATUS[0]}
+	@head -1 $(CHECKS_BUILD)/spare.txt | sed 's/^spare cells: //' > $(CHECKS_BUILD)/spare-cells.summary
+
+# setup and clock-to-output of the register port in the slow timing model of the views
+port-model: check-models
+	@rm -f $(CHECKS_BUILD)/port-model.summary
+	@python3 scripts/port_model.py $(PORT_MODEL_LIB) --setup-max $(PORT_SETUP_MAX) --output-max $(PORT_OUTPUT_MAX) \
+	  > $(CHECKS_BUILD)/port_model.txt; status=$$?; tail -1 $(CHECKS_BUILD)/port_model.txt; exit $$status
+	@echo "worst setup $$(grep ' setup ' $(CHECKS_BUILD)/port_model.txt | awk '{print $$3}' | sort -n | tail -1) ns," \
+	  "worst clock to output $$(grep 'clock to output' $(CHECKS_BUILD)/port_model.txt | awk '{print $$5}' | sort -n \
+	  | tail -1) ns (limits $(PORT_SETUP_MAX), $(PORT_OUTPUT_MAX))" > $(CHECKS_BUILD)/port-model.summary
 
 # every check runs, whatever the one before it gave
 signoff-scripts:

@@ -42,7 +42,7 @@ def read_netlist(path):
         pins = {pin: net_name(net) for pin, net in PIN.findall(match.group(3))}
         cells[name] = (cell, pins)
         for pin, net in pins.items():
-            if pin in ("Q", "X", "Y", "Q_N", "GCLK"):
+            if pin in ("Q", "X", "Y", "Q_N", "GCLK", "L_LO", "L_HI"):
                 drivers[net] = (name, pin)
             else:
                 loads[net].append((name, pin))
@@ -143,7 +143,13 @@ def main():
     arguments = parser.parse_args()
 
     cells, loads, drivers = read_netlist(arguments.netlist)
-    scan_flops = sum(1 for cell, _ in cells.values() if cell.startswith("sg13g2_sdf"))
+    scan_flops = sum(1 for name, (cell, _) in cells.items() if cell.startswith("sg13g2_sdf") and not name.startswith("spare_"))
+    spares = [name for name, (cell, pins) in cells.items() if cell.startswith("sg13g2_sdf") and name.startswith("spare_")]
+    for name in spares:
+        pins = cells[name][1]
+        tie_driven = all(drivers.get(pins.get(pin), ("", ""))[1] in ("L_LO", "L_HI") for pin in ("D", "SCD", "SCE", "RESET_B"))
+        if not tie_driven or (pins.get("Q") and loads.get(pins["Q"])):
+            sys.exit(f"scan chains: spare flop {name} is not tied off with its Q open")
     plusargs = []
     chains = []
     total = 0
@@ -162,7 +168,8 @@ def main():
                                "flops_from_scan_in": flops})
     except (ValueError, OSError) as error:
         sys.exit(f"scan chains: {error}")
-    print(f"{total} flops on {arguments.chains} chains, {scan_flops} scan flops in the netlist")
+    print(f"{total} flops on {arguments.chains} chains, {scan_flops} scan flops in the netlist "
+          f"and {len(spares)} spare flops, tied off")
     if total != scan_flops:
         sys.exit("scan chains: some scan flops are on no chain")
     if arguments.plusargs:
