@@ -191,3 +191,9 @@ name = "table_end_floor"
 patch = "tests/faults/descriptors/table_end_floor.patch"
 command = "make bench-descriptors"
 says = "FAIL  +test=descriptors"
+
+# release 2.0 drops in for release 1.1, whose footprint is that of release 1.0, built from its release commit
+[frozen]
+start = "build/release_1_0/src/build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the new layout must keep the outline, ports, pin shapes, pin layers, pin positions and pin order of release 1.1"
