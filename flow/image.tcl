@@ -104,6 +104,26 @@ switch $view {
     set freeze_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     gui::add_label [expr {$freeze_x + 3.5 * $resolution}] $freeze_y "freeze \u25cf" "right center" white 9
 
+    # spare-cell groups, each marked at its centre since a group spans only a few pixels
+    set spare_boxes [dict create]
+    foreach inst [[block] getInsts] {
+      if {[regexp {^(spare_g[0-9]+)_} [$inst getName] -> group]} {
+        set box [$inst getBBox]
+        dict lappend spare_boxes $group [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+          [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    dict for {group points} $spare_boxes {
+      set xs {}
+      set ys {}
+      foreach {x y} $points {
+        lappend xs $x
+        lappend ys $y
+      }
+      gui::add_label [expr {[tcl::mathfunc::min {*}$xs] / 2 + [tcl::mathfunc::max {*}$xs] / 2}] \
+        [expr {[tcl::mathfunc::min {*}$ys] / 2 + [tcl::mathfunc::max {*}$ys] / 2}] "\u25a0" center #ff9f1a 9
+    }
+
     # pin groups beside the die
     foreach {pattern anchor} {llr_* "right center" res_* "left center" cfg_* "left center"} {
       set ys {}
@@ -130,7 +150,8 @@ switch $view {
       lassign $style group text color
       lappend row "\u25a0 $text" $color
     }
-    set rows [list $row [list "\u25a0 clock tree, repair and tie cells" #a0a0a4 "\u25a1 SRAM macro" #ffffff]]
+    set rows [list $row [list "\u25a0 clock tree, repair and tie cells" #a0a0a4 "\u25a1 SRAM macro" #ffffff \
+      "\u25a0 spare-cell group" #ff9f1a]]
     set y [expr {$die_y0 - $row_height / 2 - 2 * $resolution}]
     foreach row $rows {
       set x $die_x0

@@ -127,6 +127,8 @@ def named_unit(name):
 def kind(name, cell, cell_class):
     if cell_class == "BLOCK":
         return "macro"
+    if plain(name).startswith("spare_"):
+        return "spare"
     if "fill" in cell or "antenna" in cell or "decap" in cell or cell_class in ("CORE_SPACER", "CORE_ANTENNACELL"):
         return "fill"
     plain_name = plain(name)
@@ -294,7 +296,7 @@ def main():
             for name in sorted(components):
                 if kinds[name] in ("fill", "macro"):
                     continue
-                unit = label.get(name) if kinds[name] in ("named", "logic") else None
+                unit = label.get(name) if kinds[name] in ("named", "logic") else kinds[name] if kinds[name] == "spare" else None
                 print(unit or "other", kinds[name], name, file=handle)
     if args.json:
         with open(args.json, "w") as handle:
