@@ -162,3 +162,88 @@ Before its RTL was written, the change of release 1.1 (*Interface*, section *Rej
      - low
      - Reworded: any sequence without a rejected push behaves as in release 1.0, cycle for cycle, and a rejected push changes only ``STATUS[6]``, ``STATUS[7]`` and the staged ``DESC_HI``.
      - part ``rejected_between`` of bench run ``descriptors`` (equal ``cycles`` and ``stolen`` with and without rejected pushes), bench run ``random`` (rejected pushes in turn with its jobs), and the ECO's derivation, which holds the new netlist equal to the release's at every register input with the new registers at their release 1.0 values
+
+Review of the release 2.0 revision
+----------------------------------
+
+Before its layout scripts were written, the plan of release 2.0 (the register port's front end fenced at its pins, spare-cell groups, and release 1.1's function in the RTL) was reviewed from the requirements, the specification and the plan alone, by a reviewer who had no part in it. The crossing paths of the moved register port were worked at both corners and in scan shift, the spares against utilization, placement density, scan, equivalence, LVS, power and the early checks, and the pins against release 1.1's footprint. The reviewer found the crossing constraint, the bound on how far the crossings may run (about 9.8 mm of buffered wire against 1.3 to 1.5 mm), the reset paths from the west ``rst_n`` pin, shift mode and the starting utilization sound. Fourteen findings follow. The plan was changed for each before the scripts were committed, except where the last column says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Projected from release 1.1's 3.40 ns, moving the cells saves about 1.1 ns of wire and loses about 1.1 ns of clock insertion, so ``cfg_req`` would stay near 3.4 ns. With 11 ns of slack against its 8 ns budget, nothing makes repair size the enable tree of the 45 held registers.
+     - critical
+     - Placement, clock-tree and routing repair time the ``cfg_*`` ports against the model's targets with a layout-only input and output delay (``tighten_register_port`` in ``flow/settings.tcl``). The SDC, sign-off and the views keep the 8 ns budgets.
+     - ``make port-model`` on the slow model of the views (R22: ``cfg_req`` 0.80 ns, trial without the tighter delay 2.70 ns)
+   * - F2
+     - The sign-off checks the 8 ns budgets, not the model's setup and clock-to-output, and the plan did not say at which slew and load the model is read, nor what counts for ``cfg_rst_n``.
+     - major
+     - ``scripts/port_model.py`` reads the slow Liberty model of the views, whose clock latency is propagated, with no uncertainty: setup at the sharpest clock and the worst data transition up to 0.174 ns, clock-to-output at the sharpest clock and the 20 fF load of the specification. Every ``cfg_*`` port but ``cfg_clk`` is judged, ``cfg_rst_n`` by its arc against ``cfg_clk``.
+     - ``make port-model`` in ``make signoff``, failing on release 1.1's views (64 of 80 ports)
+   * - F3
+     - The fence keeps out cells made after it, so the ``cfg_*`` pin buffers are pushed up to 144 um from their pins (seen in a trial build).
+     - major
+     - The placement stage adds the pin buffers of the ``cfg_*`` ports to the fence's group after inserting them. The clock-tree and repair buffers stay outside, next to it.
+     - ``make check`` (every ``cfg_clk`` register inside the fence), and the port figures of ``make port-model``
+   * - F4
+     - The scan swap rebuilds each flop under its own name, so 83 of the 86 fenced flops would leave the fence (seen in a trial build, where 80 lay outside), and a cell shared with the core, such as a reset buffer, would be fenced.
+     - major
+     - The scan swap puts each rebuilt flop into its predecessor's group. The cone search stops at registers, ports and ``cfg_clk``, and drops every gate that also drives a load outside the front end.
+     - ``make check``: 86 registers inside the fence and none outside
+   * - F5
+     - If the spares came after the stages that CI runs, CI would never see them, and spare names in the SDC would match nothing before they exist.
+     - major
+     - The spares are inserted in the placement stage, which CI runs, and no constraint names them. The worst slack is reported before and after insertion.
+     - ``make check`` in CI (spare flops found by their tie-offs), and the sign-off's structure and equivalence checks (R22)
+   * - F6
+     - A spare flop in the ``cfg_clk`` fence clocked by ``clk`` would give a metal-only fix there a crossing without a synchronizer.
+     - major
+     - The fence's group takes ``cfg_clk``, every other group ``clk``.
+     - ``make spare-cells``, and ``cfg_clk`` with 88 sinks in the clock-tree report
+   * - F7
+     - Chain 7 could end on a ``cfg_rdata`` or ``cfg_ack`` flop, whose Q would then carry the long scan-out wire and slow the output.
+     - minor
+     - The stitch ends each chain on a flop that drives no port.
+     - ``make check`` and ``make scan-shift``, and the port figures
+   * - F8
+     - The specification's chain lengths and scan flop counts disagree with each other, so an unlisted flop off every chain could go unnoticed.
+     - minor
+     - The counts were taken again on the 2.0 layout, and every scan flop but the spare flops must be on exactly one chain.
+     - ``make check`` and ``make scan-shift`` (7 x 1,187 and 1 x 83, R22)
+   * - F9
+     - The placer may leave the two stages of ``u_req_sync`` far apart, since nothing pulls them together, which costs settling time.
+     - minor
+     - ``make check`` fails when a synchronizer's stages lie more than 100 um apart (0.07 ns of 8 ns).
+     - ``make check`` (18 um for ``u_req_sync``, 45 um for ``u_ack_sync``)
+   * - F10
+     - A spare flop with an open Q is dead logic to a step that removes unloaded cells.
+     - minor
+     - The clock-tree stage sets every spare cell to be kept once the tree reaches the spare flops. A metal-only fix clears that for the cells it takes.
+     - ``make spare-cells`` on the finished layout against the placed one
+   * - F11
+     - A metal-only fix cannot add antenna diodes, and the plan never tries a metal-only fix.
+     - minor
+     - Each group has two ``sg13g2_antennanp`` cells. No metal-only fix was tried on the 2.0 layout.
+     - the census of ``make spare-cells``. The trial fix is listed under *Known weaknesses*
+   * - F12
+     - The pins were to be compared with release 1.0 only at sign-off, after a whole rebuild of it, which a shallow clone cannot make, and the supply pins were not compared.
+     - minor
+     - The pins are placed from a table written from release 1.0's layout, and ``make check`` compares them with it in CI. ``make release-1.0`` stops with a message where the commit is missing. The power grid script is that of release 1.0, and the supply pins are not compared.
+     - ``make check`` (223 pins, 0 differ) and the sign-off's ``frozen`` check
+   * - F13
+     - The release 1.1 ECO machinery would not apply to an RTL that holds its change.
+     - minor
+     - It was taken out of the build, and release 1.1 is rebuilt from its own commit. The scheduler of release 2.0 is the text of release 1.0's patched by release 1.1's patch (compared as files).
+     - bench run ``descriptors`` and the seventeen planted faults of the change
+   * - F14
+     - The latency of ``cfg_clk`` and the minimum arcs of the ``cfg_*`` ports change, so release 2.0 drops in by its footprint only, and the top level must be timed again with the 2.0 views.
+     - minor
+     - *Integration notes* say so, with the 2.0 figures.
+     - the views check of release 2.0

@@ -3,6 +3,8 @@ Interface
 
 Lahti-BCD is seen from outside through four interfaces: the LLR ingest port on the west edge, the result link and the register port on the east edge, and the scan port on the south edge. This document specifies what each port does, the registers, the memory layout that the control processor writes, the decoding arithmetic and the cycle counts, fully enough to verify the block from its ports. All numbers are decimal unless written with a ``0x`` prefix, and bit 0 is the least significant bit.
 
+Three releases share these ports. Release 1.1 adds the check of descriptor fields to release 1.0, and release 2.0, a new layout in the same footprint, behaves as release 1.1 cycle for cycle at every port. Behaviour marked "release 1.1" below holds from release 1.1 on, release 2.0 included.
+
 Ports
 -----
 
@@ -316,7 +318,7 @@ For any sequence of accesses without a rejected push, every port behaves as in r
 
 Only the descriptor's fields are checked. The contents of a job table (a mask with a number of set bits other than ``K``, say) and a ``SLOT_CFG`` value outside its ranges are not checked, and their outcome is not defined in either release.
 
-In release 1.0 no field is checked. A descriptor outside the ranges is handled as a valid one (queued when the queue has room, dropped with ``STATUS[6]`` when it is full), its decode is not defined, ``STATUS[7]`` reads 0 and ``CONTROL[2]`` has no effect. ``ID`` reads the same in both releases.
+In release 1.0 no field is checked. A descriptor outside the ranges is handled as a valid one (queued when the queue has room, dropped with ``STATUS[6]`` when it is full), its decode is not defined, ``STATUS[7]`` reads 0 and ``CONTROL[2]`` has no effect. ``ID`` reads the same in every release.
 
 Job tables
 ~~~~~~~~~~
