@@ -146,7 +146,7 @@ foreach point $points {
   foreach {kind pins master_name pin_name} [list lo $low sg13g2_tielo L_LO hi $high sg13g2_tiehi L_HI] {
     for {set start 0} {$start < [llength $pins]} {incr start $spare_tie_fanout} {
       set tie [odb::dbInst_create [block] [$db findMaster $master_name] "${prefix}_tie${kind}_[expr {$start / $spare_tie_fanout}]"]
-      set net [odb::dbNet_create [block] "${prefix}_tie${kind}_[expr {$start / $spare_tie_fanout}]"]
+      set net [odb::dbNet_create [block] "${prefix}_[dict get {lo low hi high} $kind]_[expr {$start / $spare_tie_fanout}]"]
       [$tie findITerm $pin_name] connect $net
       foreach iterm [lrange $pins $start [expr {$start + $spare_tie_fanout - 1}]] {
         $iterm connect $net
