@@ -166,7 +166,7 @@ Before its RTL was written, the change of release 1.1 (*Interface*, section *Rej
 Review of the release 2.0 revision
 ----------------------------------
 
-Before its layout scripts were written, the plan of release 2.0 (the register port's front end fenced at its pins, spare-cell groups, and release 1.1's function in the RTL) was reviewed from the requirements, the specification and the plan alone, by a reviewer who had no part in it. The crossing paths of the moved register port were worked at both corners and in scan shift, the spares against utilization, placement density, scan, equivalence, LVS, power and the early checks, and the pins against release 1.1's footprint. The reviewer found the crossing constraint, the bound on how far the crossings may run (about 9.8 mm of buffered wire against 1.3 to 1.5 mm), the reset paths from the west ``rst_n`` pin, shift mode and the starting utilization sound. Fourteen findings follow. The plan was changed for each before the scripts were committed, except where the last column says otherwise.
+Before its layout scripts were written, the plan of release 2.0 (the register port's front end fenced at its pins, spare-cell groups, and release 1.1's function in the RTL) was reviewed from the requirements, the specification and the plan alone, by a reviewer who had no part in it. The crossing paths of the moved register port were worked at both corners and in scan shift, the spares against utilization, placement density, scan, equivalence, LVS, power and the early checks, and the pins against release 1.1's footprint. The reviewer found the crossing constraint, the bound on how far the crossings may run (about 9.8 mm of buffered wire against 1.3 to 1.5 mm), the reset paths from the west ``rst_n`` pin, shift mode and the starting utilization sound. Fourteen findings follow. The plan was changed for each before the scripts were committed, except where the last column says otherwise. The plan gave release 1.1's ``cfg_clk`` insertion delay as about 1.5 ns, and F1 rests on that figure. Release 1.1's slow model gives 0.67 to 0.68 ns, and release 2.0's 0.37 to 0.38 ns, so the move lost only about 0.3 ns of clock credit. F1's conclusion, that nothing pushed repair towards the target, was borne out by a trial build without the layout-only delays, which gave ``cfg_req`` 2.70 ns of setup.
 
 .. list-table::
    :header-rows: 1

@@ -349,18 +349,18 @@ The macro instances are ``u_macro`` inside each wrapper. The corners follow from
 Unit placement
 ~~~~~~~~~~~~~~
 
-No region is fenced for any unit and no cell is placed by a script, so the timing-driven placer decides where each unit lies. The picture below shows the release layout (run R13) (``make doc/layout.png``). A register belongs to the unit named by the first part of its instance name. The other logic cells lose their hierarchy in synthesis, so each is counted with the unit of the registers that it feeds, or with that of the registers feeding it where it feeds none. Clock tree, repair and tie cells are grey.
+The front end of the register port is fenced beside its pins (section *Register port at its pins*), and the spare cells are put on a grid (section *Spare cells*). No other unit is fenced and no other cell is placed by a script, so the timing-driven placer decides where each unit lies. The picture below shows the layout of release 2.0 (run R22) (``make doc/layout.png``). A register belongs to the unit named by the first part of its instance name. The other logic cells lose their hierarchy in synthesis, so each is counted with the unit of the registers that it feeds, or with that of the registers feeding it where it feeds none. Clock tree, repair and tie cells are grey, and each spare-cell group is marked by an orange square at its centre.
 
 .. figure:: layout.png
    :width: 100%
 
-   Routed release layout (run R13) with the standard cells coloured by unit, at 3 um a pixel
+   Routed layout of release 2.0 (run R22) with the standard cells coloured by unit, at 3 um a pixel
 
-The polar engine fills the middle column and the east band. The Viterbi engine fills the Viterbi band, and its payload and CRC registers lie in the middle column towards the result unit. The ingest combiner and bank port 0 lie in the ingest band, while bank port 1 spreads from the pins of bank 1 up to the ingest band. The scheduler lies in the north of the middle column, with the register port below it on the middle column's west side, about 1,340 um west of the east edge and its ``cfg_*`` pins. The result unit lies at the north end of the east band and in the channel between path memories 0 and 1, level with the ``res_*`` pins and above them. None of its registers is closer than 220 um to the east edge, and the polar engine's cells fill the strip along that edge.
+The polar engine fills the middle column and the east band. The Viterbi engine fills the Viterbi band, and the ingest combiner and bank port 0 lie in the ingest band, while bank port 1 spreads from the pins of bank 1 up to the ingest band. The scheduler lies on the west side of the middle column, from the ingest band to the north edge, with the core end of the register port beside it. The result unit lies in the north of the east band and in the channel between path memories 0 and 1, above the ``res_*`` pins. The front end of the register port fills its fence at the east edge, level with the ``cfg_*`` pins, so the register port's 164 registers lie in two groups about 1,400 um apart.
 
-The freeze flop (``u_ingest.freeze``) is not beside the ``llr_*`` pins. It sits where the ingest band opens into the middle column, at x 880.6 um and y 837.3 um, which is 937 um (Manhattan) from the nearest ``llr_*`` pin. The registers of the two bank ports that delay it by one edge (``frozen_before``) sit about 335 um from the pins.
+The freeze flop (``u_ingest.freeze``) is not beside the ``llr_*`` pins. It sits where the ingest band opens into the middle column, at x 707.3 um and y 825.9 um, which is 775 um (Manhattan) from the nearest ``llr_*`` pin. The registers of the two bank ports that delay it by one edge (``frozen_before``) sit about 600 um from the pins.
 
-The table gives the registers of each unit in the release layout (run R13) (``make unit-placement``). Coordinates are from the die's south-west corner. The middle 90 % runs from the 5th to the 95th percentile of the register centres along each axis, so that a few outlying registers do not widen it. Within the spans given under *Pins and routing*, the ``llr_*`` pins sit at y 893.76 to 955.92 um on the west edge, and on the east edge the ``res_*`` pins sit at y 803.88 to 912.24 um and the ``cfg_*`` pins at y 529.20 to 596.40 um.
+The table gives the registers of each unit in the layout of release 2.0 (run R22) (``make unit-placement``). Coordinates are from the die's south-west corner. The middle 90 % runs from the 5th to the 95th percentile of the register centres along each axis, so that a few outlying registers do not widen it. Within the spans given under *Pins and routing*, the ``llr_*`` pins sit at y 893.76 to 955.92 um on the west edge, and on the east edge the ``res_*`` pins sit at y 803.88 to 912.24 um and the ``cfg_*`` pins at y 529.20 to 596.40 um.
 
 .. list-table::
    :header-rows: 1
@@ -375,58 +375,147 @@ The table gives the registers of each unit in the release layout (run R13) (``ma
    * - ``u_polar``
      - polar engine
      - 4,816
-     - 1525, 511
-     - 823 to 2326
-     - 85 to 977
+     - 1548, 549
+     - 921 to 2313
+     - 85 to 1072
    * - ``u_viterbi``
      - Viterbi engine
      - 1,568
-     - 440, 504
-     - 37 to 1384
-     - 251 to 849
+     - 404, 531
+     - 34 to 1055
+     - 251 to 909
    * - ``u_ingest``
      - ingest combiner
      - 143
-     - 398, 896
-     - 20 to 655
-     - 834 to 951
+     - 474, 569
+     - 27 to 739
+     - 248 to 947
    * - ``u_llr_port0``
      - bank port 0
      - 197
-     - 349, 935
-     - 61 to 718
-     - 864 to 970
+     - 403, 956
+     - 81 to 727
+     - 932 to 970
    * - ``u_llr_port1``
      - bank port 1
      - 197
-     - 363, 641
-     - 55 to 722
-     - 225 to 868
+     - 404, 682
+     - 78 to 730
+     - 229 to 898
    * - ``u_sched``
      - scheduler
-     - 832
-     - 1050, 1037
-     - 773 to 1309
-     - 860 to 1178
+     - 834
+     - 853, 836
+     - 626 to 1037
+     - 429 to 1166
    * - ``u_result``
      - result unit
      - 468
-     - 1819, 915
-     - 1491 to 2092
-     - 792 to 1087
+     - 1664, 979
+     - 1274 to 1984
+     - 868 to 1132
    * - ``u_cfg_port``
      - register port
      - 164
-     - 1047, 753
-     - 865 to 1324
-     - 641 to 924
+     - 1593, 628
+     - 733 to 2366
+     - 531 to 826
 
-The placement density of the placed layout is even over the logic area and falls in the macro halos.
+The placement density of the placed layout is even over the logic area and falls in the macro halos. Each spare-cell group shows as a bin of about 80 % at its grid point, and the register port's fence at the east edge as a patch of about 40 %.
 
 .. figure:: placement_density.png
    :width: 100%
 
-   Placement density of the placed release layout (run R13) in bins of 25 um, with the macros counted as full (``make doc/placement_density.png``)
+   Placement density of the placed layout of release 2.0 (run R22) in bins of 25 um, with the macros counted as full (``make doc/placement_density.png``)
+
+Register port at its pins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0 and 1.1 the register port's cells lay beside the scheduler, about 1,340 um west of the ``cfg_*`` pins, and the slow timing model of their views gave ``cfg_req`` a setup time of 3.40 ns and ``cfg_ack`` a clock-to-output time of 2.98 ns. Release 2.0 must give at most 1.0 ns of setup at every ``cfg_*`` input and at most 2.0 ns of clock-to-output at every ``cfg_*`` output in the slow model of its views, and still meet the 8 ns budgets in the flat block.
+
+The floorplan fences the ``cfg_clk`` front end of ``bcd_cfg_port`` at the east core edge, centred on the ``cfg_*`` pins, in an exclusive region of 120.0 x 151.2 um (x 2261.3 to 2381.3 um, y 487.6 to 638.8 um). Its members are found by tracing the linked netlist: every register on ``cfg_clk`` (86, namely ``req_toggle``, ``held_write``, ``held_addr``, ``held_wdata``, ``waiting``, ``cfg_ack``, ``cfg_rdata``, both stages of ``u_ack_sync`` and of the two reset synchronizers on ``cfg_clk``, ``u_link_reset`` and ``u_cfg_reset``), and the gates of their data and reset cones back to register outputs and ports, without any gate that also drives a load outside the front end. That gives 285 cells of 5,949 um2 before the scan swap, 7,853 um2 after it, 43 % of the fence. The scan swap keeps each rebuilt flop in the fence, and the placement stage adds the 79 buffers of the ``cfg_*`` data pins to it once they are inserted. Clock-tree and repair buffers are not members and stay just outside.
+
+The core end (``u_req_sync``, ``req_seen``, ``ack_toggle``, ``creq_*`` and ``rdata_hold``) is not fenced and stays beside the scheduler, which it serves. The crossing wires therefore become the long ones, about 1,400 um: ``req_toggle`` to the first stage of ``u_req_sync``, ``held_*`` to the ``D`` pins of ``creq_*``, ``ack_toggle`` to the first stage of ``u_ack_sync`` and ``rdata_hold`` to the next-state logic of ``cfg_rdata``.
+
+*How far the crossings may run.* ``held_*`` and ``req_toggle`` change at the same ``cfg_clk`` edge. The core end loads ``creq_*`` at the ``clk`` edge after the second stage of ``u_req_sync`` shows the new toggle, which is at least two ``clk`` periods after the first edge that can capture it, so the held data may arrive up to ``2 x 8.138 - 0.3 - 0.6 = 15.4 ns`` after the toggle (setup and skew taken off). In the other direction ``rdata_hold`` and ``ack_toggle`` change at the same ``clk`` edge and ``cfg_rdata`` is loaded two ``cfg_clk`` periods (40 ns) after the first capture. The constraint of release 1.0, a maximum delay of one ``clk`` period without clock latency in each direction with no hold check (section *Exceptions*), is therefore stricter than either direction needs, by about 7.2 ns in the request direction. At the slow corner a buffered Metal3 to Metal5 wire takes about 0.7 ns per mm, so after clock-to-output (0.4 ns), setup (0.3 ns), uncertainty (0.25 ns) and the 5 % derate the bound allows about ``(8.138 - 0.95) / 1.05 / 0.7 = 9.8 mm``, more than the die's half perimeter (3.58 mm). Any placement in the die meets it, and at the fast corner and in shift mode (40 ns) the margin is larger. The two stages of each synchronizer must lie within 100 um of each other, which costs at most 0.07 ns of the settling time of a period, and ``make check`` measures them.
+
+*Port figures.* With the cells at the pins, a ``cfg_*`` input passes its pin buffer, at most about 240 um of wire and the enable tree of the 45 held registers before the flop, against a ``cfg_clk`` insertion delay of about 0.5 ns, and an output passes the flop and its pin buffer after that insertion delay. The 8 ns budgets leave such paths over 11 ns of slack, so repair would not size them. The placement, clock-tree and routing stages therefore time the ``cfg_*`` data inputs with an input delay of ``20 - 0.25 - 1.0 = 18.75 ns`` and the outputs with an output delay of ``20 - 0.25 - 2.0 = 17.75 ns``, both from the clock source, which hold the model's figures to their targets (``tighten_register_port`` in ``flow/settings.tcl``). The SDC, the sign-off and the views keep the 8 ns budgets of section *Port budgets*. ``make port-model`` reads the slow Liberty model of the views, whose clock latency is propagated and which carries no uncertainty. It judges setup at the sharpest clock edge over data transitions up to 0.174 ns and clock-to-output at the sharpest clock edge and the 20 fF load of the specification, at every ``cfg_*`` port but ``cfg_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow model of the views
+     - Release 1.1 (R17)
+     - Release 2.0 (R22)
+     - Target
+   * - worst setup (``cfg_req``)
+     - 3.48 ns (3.40 at the table's first entry)
+     - 0.80 ns (0.70)
+     - at most 1.0 ns
+   * - worst setup of the other inputs
+     - 1.65 ns (``cfg_addr[5]``)
+     - 0.49 ns (``cfg_addr[0]``)
+     - at most 1.0 ns
+   * - worst clock-to-output
+     - 3.07 ns (``cfg_ack``, 2.98 at the first entry)
+     - 1.01 ns (``cfg_rdata[8]``)
+     - at most 2.0 ns
+
+The insertion delay of ``cfg_clk`` falls with the move, so the minimum arcs of the ``cfg_*`` ports change as well, and the top level must be timed again with the views of release 2.0 (*Integration notes*).
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 carries spare cells so that a functional fix after tapeout can be made in the metal layers alone. They are put into groups in the placement stage, after global placement and scan stitching and before the clock tree. Each group holds the cells below, its antenna diodes and its tie cells. The mix follows the 75 cells of the release 1.1 ECO, which were mostly ``a21oi``, ``o21ai``, ``a22oi``, two-input gates, inverters, exclusive-ORs, buffers and two scan flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``sg13g2_sdfrbpq_1`` (scan flop with reset)
+     - 2
+     - ``CLK`` on the clock, ``RESET_B`` tied high, ``D``, ``SCD`` and ``SCE`` tied low
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 2 each
+     - tied low
+   * - ``sg13g2_a22oi_1``, ``sg13g2_nand3_1``, ``sg13g2_nor3_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_2``
+     - 1 each
+     - tied low
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - tied low
+   * - ``sg13g2_antennanp`` (antenna diode for the new wires of a fix)
+     - 2
+     - open
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 6 and 1
+     - drive at most eight inputs each, the Liberty fanout limit
+
+Outputs are left open. The flops of every group take ``clk``, and those of the group in the register port's fence take ``cfg_clk``, so that a fix there gets no crossing of its own. They are connected before the tree is built, so the tree reaches them, and a metal-only change never touches the tree. They lie on no scan chain. A group is 27 cells and about 336 um2.
+
+The groups lie on two grids. The base grid has a pitch of 300 um over the core, starting 150 um inside its corner, and a point is used where rows surround it within 15 um and no placement blockage or fence covers it, which leaves 17 points. A second grid of 150 um pitch covers the scheduler, the register port's core end and the result unit, whose boxes are the middle 90 % of their registers after global placement, found by name, and adds a point wherever no other point lies within 75 um. One more group lies in the fence. Each group's cells are put at its point and legalized by the detailed placer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (run R22)
+     - Value
+   * - groups: base grid, scheduler, register port core end, result unit, fence
+     - 35: 17, 10, 1, 6, 1
+   * - cells with their ties
+     - 945, of them 70 flops
+   * - area
+     - 11,748 um2, 1.1 % of the 1,050,897 um2 of placed standard cells
+   * - starting utilization (synthesized netlist, no spares)
+     - 51.93 %
+   * - placed utilization, cells and macros over the core
+     - 58.8 %
+
+The gates and tie cells are kept from placement on, and the flops from the clock tree on, so that no repair removes or resizes them. The fill stage fills around them, and the bank clock ECO leaves them alone. ``make spare-cells`` checks on the finished layout that every spare cell of the placed layout is still there, each group whole, every input but the clock on a tie cell of its own group and every output open. The placement check recognizes a spare flop by its tie-offs and open ``Q``, and fails on any other scan flop that is on no chain. Timing analysis propagates the tie cells' constants, so a spare flop is no unconstrained endpoint, and the sign-off's equivalence, structure and constraint checks pass with the spares in place (run R22).
+
+A metal-only fix takes the nearest group, disconnects the inputs it needs from their tie cells and wires them and the cell's output to the changed nets on Metal1 to Metal5, and clears the keep attribute of the cells it takes. A spare flop already has its clock. Its ``RESET_B`` can be moved to a reset net and its ``SCE`` to ``scan_en`` to join a chain. A long new wire can take one of the group's antenna diodes. No metal-only fix has been tried on the 2.0 layout.
 
 Pins and routing
 ~~~~~~~~~~~~~~~~
@@ -456,7 +545,7 @@ Pins and routing
      - Metal2
      - x 812.16 to 1576.80, between the macro columns, ``scan_in[i]`` beside ``scan_out[i]`` in chain order
 
-Pins keep a distance of at least two tracks. Signals route on Metal1 to Metal5 and the clock tree on Metal3 to Metal5. TopMetal1 carries the power grid and TopMetal2 is left to the chip.
+Release 2.0 places every signal pin from ``flow/pins.tcl``, which ``scripts/pin_table.py`` writes from the routed layout of release 1.0, because the pin placer put the east pins elsewhere once the netlist had changed. The spans above are those of release 1.0, and ``make check`` compares every pin with the table. Pins keep a distance of at least two tracks. Signals route on Metal1 to Metal5 and the clock tree on Metal3 to Metal5. TopMetal1 carries the power grid and TopMetal2 is left to the chip.
 
 Power grid
 ~~~~~~~~~~
@@ -617,23 +706,23 @@ Each mode has the eight exceptions below and no multicycle path, clock group or 
      - Endpoints covered
      - Shown by
    * - ``set_case_analysis`` on ``scan_mode`` (0 in func, 1 in shift)
-     - 8,387
-     - 8,387
-     - reset pins of the 8,385 flops behind the three reset bypass multiplexers, and the ``D`` pins of ``req_toggle`` and ``waiting`` through the take logic
+     - 8,389
+     - 8,389
+     - reset pins of the 8,387 flops behind the three reset bypass multiplexers, and the ``D`` pins of ``req_toggle`` and ``waiting`` through the take logic
      - the chip holds ``scan_mode`` low in operation (*Integration notes*, section *Scan*). The testbench holds it low in every run but ``test_mode``, the sign-off's equivalence proof of the routed netlist holds it low, and ``make scan-shift`` shifts all eight chains with it high
    * - ``set_case_analysis`` on ``scan_en`` (0 in func, 1 in shift)
-     - 8,473
-     - 8,473
-     - scan enables of the 8,386 scan flops and test enables of the 87 clock gates
+     - 8,475
+     - 8,475
+     - scan enables of the 8,388 scan flops on the chains and test enables of the 87 clock gates (the spare flops' scan enables are tied low and are not covered)
      - the chip holds ``scan_en`` low in operation. The testbench holds it low in every run, the sign-off's equivalence proof of the routed netlist holds it low, and ``make scan-shift`` shifts with it high
    * - ``set_max_delay 8.138 -ignore_clock_latency`` from ``rst_n`` and ``cfg_rst_n``
      - 9
-     - 8,393
-     - func: reset pins of the six synchronizer flops and the bypass inputs of the three reset multiplexers. shift: reset pins of all 8,391 flops and the ``D`` pins of ``req_toggle`` and ``waiting``
+     - 8,395
+     - func: reset pins of the six synchronizer flops and the bypass inputs of the three reset multiplexers. shift: reset pins of all 8,393 flops and the ``D`` pins of ``req_toggle`` and ``waiting``
      - in func, the sign-off's crossing check of the reset scheme, the testbench runs ``core_reset`` and ``cfg_reset``, and ``make reset-reach``, which shows that ``cfg_rst_n`` reaches no register on ``clk``. In shift, the tester holds both resets still while it shifts
    * - ``set_false_path -hold`` from ``rst_n`` and ``cfg_rst_n``
      - 9
-     - 8,393
+     - 8,395
      - as the maximum delay above
      - as the maximum delay above
    * - ``set_max_delay 8.138 -ignore_clock_latency`` from ``cfg_clk`` to ``clk``
@@ -657,7 +746,7 @@ Each mode has the eight exceptions below and no multicycle path, clock group or 
      - as the maximum delay from ``clk`` to ``cfg_clk``
      - as that maximum delay
 
-The sign-off sums the endpoints covered by every path exception over both modes into its figure ``excepted_endpoints``, and the endpoints timed in each mode into ``timed_endpoints``. On the routed layout these are 17,120 and 52,657 (26,330 in func and 26,327 in shift), as in run R07. The two reset exceptions of the shift mode account for 16,786 of the 17,120, because ``scan_mode`` bypasses the synchronizers there and both reset pins reach the reset pin of every flop. Case analysis is not part of the figure.
+The sign-off sums the endpoints covered by every path exception over both modes into its figure ``excepted_endpoints``, and the endpoints timed in each mode into ``timed_endpoints``. On the routed layout of release 2.0 these are 17,124 and 52,669 (26,336 in func and 26,333 in shift), counted in run R22. The two reset exceptions of the shift mode account for 16,790 of the 17,124, because ``scan_mode`` bypasses the synchronizers there and both reset pins reach the reset pin of every flop. Case analysis is not part of the figure.
 
 Reset of one domain
 -------------------
@@ -692,7 +781,7 @@ Scan and test
 
 Every flop except the first stages of the synchronizers is a scan flop. Synthesis maps plain flops, and after the floorplan each one is rebuilt under its own name as its scan twin (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``, and so on) with its scan enable on ``scan_en``. The five first stages stay plain and are on no chain: ``u_core_reset``, ``u_link_reset``, ``u_cfg_reset``, ``u_cfg_port.u_req_sync`` and ``u_cfg_port.u_ack_sync``.
 
-The chains are stitched by location after global placement. Chains 0 to 6 take the ``clk`` flops in seven columns of equal size ordered by x, and chain 7 takes the ``cfg_clk`` flops. Each chain runs up the west half of its column and down the east half, so that both of its ends lie near the south pins. No chain mixes clocks or ends on a synchronizer first stage, and ``scripts/check_floorplan.py`` checks this with the chain lengths.
+The chains are stitched by location after global placement. Chains 0 to 6 take the ``clk`` flops in seven columns of equal size ordered by x, and chain 7 takes the ``cfg_clk`` flops. Each chain runs up the west half of its column and down the east half, so that both of its ends lie near the south pins, and ends on a flop that drives no port, so that the scan-out wire loads no output. No chain mixes clocks or ends on a synchronizer first stage, and ``scripts/check_floorplan.py`` checks this with the chain lengths. The spare flops (section *Spare cells*) are on no chain. The check knows them by their tied inputs and open ``Q``, and fails on any other scan flop that is on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -700,19 +789,22 @@ The chains are stitched by location after global placement. Chains 0 to 6 take t
    * - Chains
      - Clock
      - Flops in each
-   * - 0 to 6
+   * - 0 to 5
      - ``clk``
-     - 1,184
+     - 1,187
+   * - 6
+     - ``clk``
+     - 1,183
    * - 7
      - ``cfg_clk``
-     - 82
+     - 83
 
-These lengths are from ``make check`` on the placed design of the frozen outline, 8,370 scan flops in all. In shift mode ``scan_en`` opens all clock gates and ``scan_mode`` bypasses the reset synchronizers. The SRAMs are not in the chains. Their BIST ports are tied inactive and ``A_DLY`` is tied high in the wrappers.
+These lengths are from ``make check`` on the placed layout of release 2.0 (run R22), 8,388 scan flops in all, with the two registers that release 1.1 added to the scheduler, and 70 spare flops besides. In shift mode ``scan_en`` opens all clock gates and ``scan_mode`` bypasses the reset synchronizers. The SRAMs are not in the chains. Their BIST ports are tied inactive and ``A_DLY`` is tied high in the wrappers.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``6954156``, the last change to ``rtl/`` (``ACS_UNITS`` set to 32). The first whole sign-off runs found no fault in the RTL: the equivalence and RTL comparisons, structure, size and the bench passed, and the gate-simulation failure that they showed came from a testbench check of ``scan_out``, which was changed in the bench. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, written in its commit and in ``runs/``, and coverage is part of continuous integration. Since the freeze the RTL has changed once, for three findings of the second design review (S1, S3 and S5 in *Design review*), at commits ``9924310``, ``b609df1`` and ``26e4c39``, with the reasons in run R07. The outline did not change.
+The RTL is frozen at commit ``6954156``, the last change to ``rtl/`` (``ACS_UNITS`` set to 32). The first whole sign-off runs found no fault in the RTL: the equivalence and RTL comparisons, structure, size and the bench passed, and the gate-simulation failure that they showed came from a testbench check of ``scan_out``, which was changed in the bench. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, written in its commit and in ``runs/``, and coverage is part of continuous integration. Since the freeze the RTL has changed once, for three findings of the second design review (S1, S3 and S5 in *Design review*), at commits ``9924310``, ``b609df1`` and ``26e4c39``, with the reasons in run R07. The outline did not change. Release 2.0 changes the RTL once more, for the change of release 1.1 (findings E1 to E8 in *Design review*), which that release made as a patch on a copy: the scheduler of release 2.0 is the text of release 1.0's with that patch applied, and no other RTL file differs from release 1.0 (run R22).
 
 The outline is frozen with the RTL:
 
@@ -732,29 +824,24 @@ The outline is frozen with the RTL:
      - 1179.36
      - 2,799,328.90
 
-Release 1.1 ECO
----------------
-
-Release 1.1 rejects a descriptor whose fields lie outside the interface's ranges (*Interface*, section *Rejected descriptors*). It is made as a functional ECO on the routed database of release 1.0, so the RTL, constraints and layout scripts of release 1.0 stay as they are and ``make gds`` still builds its layout. The RTL change is ``eco/rtl.patch``, and the bench and model changes are ``eco/bench.patch`` and ``eco/model.patch``. ``make eco-source`` applies them to a copy of the project in ``build/eco/src``.
-
-The change lies in ``bcd_sched`` alone. A ``DESC_LO`` write loads the new register ``desc_in_range`` with the range check of its write data (``K`` against 32 to 96 or 24 to 64 by ``type``, and for NR ``table`` at least 256 with ``table + 7 + ceil(K / 2)`` at most 511, computed on 10 bits). The queue's push enable of release 1.0 is gated by that register, so a rejected push changes neither the queue nor its count. The new register ``rejected`` is set by a ``DESC_HI`` write while ``desc_in_range`` is clear, cleared by ``CONTROL[2]`` and read as ``STATUS[7]``. Because the check is registered at the ``DESC_LO`` write, the push path of release 1.0 gains one gate, and the range check has a whole register access to settle. Both registers reset with the core, and ``desc_in_range`` resets to 0, which matches the cleared ``DESC_LO``.
-
-The ECO netlist is derived by ``scripts/eco_patch.py`` from the routed netlist of release 1.0 and the patched RTL synthesized alone, with the release's synthesis script. No layout tool computes a functional patch. Registers keep their names through synthesis and layout, so the two netlists are simulated on the same random values of every register, macro output and input (131,072 patterns, a quarter of them sparse and a quarter dense in every source at once, so that wide address decodes occur). With ``desc_in_range`` held at 1 and ``rejected`` at 0 the new netlist must equal the routed one at every register input, which shows that the new registers carry the whole change. The script then looks, among the routed nets up to eight levels before the changed register inputs, for one that, gated by a new register through one cell, gives the new function at every register input that it reaches. The logic that feeds the new registers and the new read path of ``STATUS[7]`` is copied from the new netlist, with each input taken from the nearest routed net of equal value. A routed net that the new cells would load past the fanout limit of 8 gives them a buffer of their own. The new registers are scan flops, put into the nearest chain on ``clk`` ahead of a nearby register, with their clock and scan enable taken from the nearest register whose nets have room. The patched netlist is simulated against the new one at every register input and output port before the patch is written, and the routed ECO netlist is proved equal to the patched RTL by the equivalence check (``make eco-equivalence``) and by the ECO's sign-off.
-
-``flow/function_eco.tcl`` is the layout stage. It opens the finished database of release 1.0, locks every placed cell, takes out the fillers, applies the patch, places the new cells near their connections and legalizes only them, tears up only the wires of nets whose pins changed, routes them by incremental global routing and detailed routing, puts the fillers back and reports the slack through the touched nets at both corners. ``flow/finish.tcl`` then writes the ECO's DEF, netlist and GDS into ``build/eco/flow``, as it does for the release.
-
-The ECO's sign-off configuration, ``signoff/lahti_bcd_eco.toml``, includes the same locked limits. Its ``[frozen]`` table starts from the release's DEF and keeps the ports, pin shapes and pin order, the outline, the clock tree and the placement. It frees only the two new registers, which join the clock tree, and the 14 cells of the old read path of ``STATUS[7]``, which are removed. Its goals are the ECO's own targets: no cell moved, at most 120 cells added, 30 removed and 400 nets rerouted.
+Releases
+--------
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 14 76
 
-   * - Item (run R15)
-     - Count
-   * - cells added: the range check (47), the set and clear of ``rejected`` and the read path (17), the gate on the push enable, two scan flops, fanout buffers (8)
-     - 75
-   * - cells removed, resized, moved
-     - 14, 0, 0
-   * - pins of release cells reconnected (push enable loads, read path, fanout, scan chain)
-     - 10
-   * - nets rerouted (sign-off's count, with the neighbours that the router moved)
-     - 189
+   * - Release
+     - Commit
+     - Content
+   * - 1.0
+     - ``6bfb631``
+     - the first layout. ``make gds`` in a checkout of that commit builds it, and ``make release-1.0`` builds it in ``build/release_1_0`` as the start of release 2.0's footprint check
+   * - 1.1
+     - ``5f8d237``
+     - release 1.0 with rejected descriptors (*Interface*, section *Rejected descriptors*), made as a functional ECO on release 1.0's routed database: 75 cells added and 14 removed, none moved, 189 nets rerouted. ``make eco-gds`` in a checkout of that commit builds it
+   * - 2.0
+     - this document
+     - a new layout in the footprint of release 1.1 with release 1.1's function in the RTL, the register port's front end at its pins and spare cells
+
+Release 2.0 drops into the top level in place of release 1.1. It keeps the outline, the ports, the pin shapes, layers, positions and order, and behaves as release 1.1 cycle for cycle at every port. Its flow is that of release 1.0, the bank clock ECO after routing included, with the pins placed from release 1.0's table, the fence of section *Register port at its pins*, the repair targets of the register port and the spare cells. Its sign-off configuration holds the footprint with a ``[frozen]`` table whose start is release 1.0's finished DEF and which keeps the ports, pins, pin order and outline. Release 1.1's sign-off already held its own footprint to that of release 1.0. The supply pins are not part of the table. They come from the power grid script of release 1.0, which is unchanged.
