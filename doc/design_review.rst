@@ -136,12 +136,12 @@ Before its RTL was written, the change of release 1.1 (*Interface*, section *Rej
      - With eight jobs queued, a push carried out at the completion edge of the head had no stated outcome, so a rejected one could set ``STATUS[7]`` alone or with ``STATUS[6]``.
      - medium
      - A row of *Where requests meet*: the push sees the queue as it stood before the edge, as in release 1.0.
-     - part ``push_meets_pop`` of bench run ``descriptors``, whose sweep passes the completion edge one edge at a time with a valid and a rejected push at each offset, and the planted fault ``eco_rejected_sees_pop``
+     - part ``push_meets_pop`` of bench run ``descriptors``, whose sweep passes the completion edge one edge at a time with a valid and a rejected push at each offset, and the planted fault ``rejected_sees_pop`` (``eco_rejected_sees_pop`` in release 1.1)
    * - E4
      - A ``CONTROL`` write with ``abort`` and the clear bits, while the abort waits for the packet register, left open when the clears act and when the write is acknowledged.
      - medium
      - The clears act at the write edge, the write is acknowledged then, and a later push meets the abort's removal as a push meets a completion.
-     - part ``rejected_sticky`` of bench run ``descriptors`` checks the clears against every other ``CONTROL`` field; part ``push_meets_pop`` clears both bits in the write that carries a waiting abort and sweeps a push across the abort's edge; the planted fault ``eco_clear_waits_for_abort``
+     - part ``rejected_sticky`` of bench run ``descriptors`` checks the clears against every other ``CONTROL`` field; part ``push_meets_pop`` clears both bits in the write that carries a waiting abort and sweeps a push across the abort's edge; the planted fault ``clear_waits_for_abort`` (``eco_clear_waits_for_abort`` in release 1.1)
    * - E5
      - A job table whose mask has other than ``K`` set bits, with the table at its upper bound, reads entries past word 511 and has no defined outcome, although the change asks for a defined outcome for firmware errors.
      - medium

@@ -95,7 +95,7 @@ Clocks and port timing
 
 The chip must balance the demodulator's and the mailbox's clocks to the block's insertion delay on ``clk``. On the release layout (commit ``bbe8369``, run R13, extracted parasitics) the mean insertion delay is 2.080 ns at the slow corner, 1.332 ns typical and 0.898 ns fast, with a maximum of 2.342 ns and a skew of 0.359 ns at the slow corner, against the caps of 2.7 ns and 0.6 ns. ``cfg_clk`` drives only the front end of the register port, and its tree is short.
 
-The timing models carry the insertion delay of each clock as an early clock tree path (``min_clock_tree_path``) and a late one (``max_clock_tree_path``). On the layout of the release (commit ``bbe8369``, run R13) they are, at zero transition on the clock pin:
+The timing models carry the insertion delay of each clock as an early clock tree path (``min_clock_tree_path``) and a late one (``max_clock_tree_path``). On the layout of release 2.0 (run R22) they are, at zero transition on the clock pin:
 
 .. list-table::
    :header-rows: 1
@@ -106,29 +106,29 @@ The timing models carry the insertion delay of each clock as an early clock tree
      - Late (ns)
    * - ``clk``
      - slow
-     - 1.802
-     - 2.159
+     - 1.864
+     - 2.200
    * - ``clk``
      - fast
-     - 0.762
-     - 0.969
+     - 0.780
+     - 0.933
    * - ``cfg_clk``
      - slow
-     - 0.670
-     - 0.676
+     - 0.369
+     - 0.380
    * - ``cfg_clk``
      - fast
-     - 0.303
-     - 0.310
+     - 0.161
+     - 0.171
 
-Both grow with the transition on the clock pin, on ``clk`` by 0.09 ns at 0.17 ns at the slow corner. The figures change with every new layout and are read from the models of that layout.
+Both grow with the transition on the clock pin, on ``clk`` by 0.09 ns at 0.17 ns at the slow corner. The figures change with every new layout and are read from the models of that layout. Releases 1.0 and 1.1 gave ``clk`` 1.802 and 2.159 ns and ``cfg_clk`` 0.670 and 0.676 ns at the slow corner. The ``cfg_clk`` tree of release 2.0 is about 0.3 ns shorter, because the front end of the register port now lies at its pins.
 
 The port budgets are the delays allowed outside the block, counted from the mean clock arrival at the block's registers. The chip may take up to 3.3 ns to the ``llr_*`` inputs and 4.1 ns at ``res_*`` in both directions on ``clk``, and 8.0 ns at ``cfg_*`` in both directions on ``cfg_clk``. The scan inputs allow 3.3 ns and the scan outputs 4.1 ns against their chain's clock. The block closes its own paths in the rest of the period, and the specification's section *Port budgets* lists every port.
 
 Scan
 ----
 
-Every flop except the five synchronizer first stages is on one of eight scan chains, which are stitched after placement and are present in the netlist view. No chain inverts. On the layout of the release (commit ``bbe8369``) the chains are:
+Every flop except the five synchronizer first stages and the spare flops is on one of eight scan chains, which are stitched after placement and are present in the netlist view. No chain inverts. On the layout of release 2.0 (run R22) the chains are:
 
 .. list-table::
    :header-rows: 1
@@ -141,12 +141,12 @@ Every flop except the five synchronizer first stages is on one of eight scan cha
      - 1,187
    * - ``scan_in[6]``, ``scan_out[6]``
      - ``clk``
-     - 1,181
+     - 1,183
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``cfg_clk``
      - 83
 
-The stitching follows the placement, so the lengths and the order of the flops can change with every layout. ``make views`` therefore traces the chains again from the netlist view and writes the scan description for the tester, ``lahti_bcd_scan.json``. It is a generated JSON file and is not edited by hand. For each chain it gives the scan-in and scan-out ports, the clock port and its active edge, the length, whether the chain inverts, and the flops in shift order from the scan-in port. For each mode it gives the clock periods and the ports held by case analysis, read from the constraints views, and for shift mode the ports that the tester holds.
+The 70 spare flops (*Lahti-BCD specification*, section *Spare cells*) are on no chain, with ``SCE``, ``SCD`` and ``D`` tied low and ``RESET_B`` tied high. The stitching follows the placement, so the lengths and the order of the flops can change with every layout. ``make views`` therefore traces the chains again from the netlist view and writes the scan description for the tester, ``lahti_bcd_scan.json``. It is a generated JSON file and is not edited by hand. For each chain it gives the scan-in and scan-out ports, the clock port and its active edge, the length, whether the chain inverts, and the flops in shift order from the scan-in port. For each mode it gives the clock periods and the ports held by case analysis, read from the constraints views, and for shift mode the ports that the tester holds.
 
 In shift mode both clocks run at 40 ns and ``scan_mode`` and ``scan_en`` are high. ``scan_en`` opens all clock gates, and ``scan_mode`` bypasses the reset synchronizers, so the tester drives ``rst_n`` and ``cfg_rst_n`` directly and holds both high while it shifts. Chain 7 must be shifted with ``cfg_clk``. Capture with ``scan_mode`` high and ``scan_en`` low has no constraints of its own and is not timed. In functional operation ``scan_mode`` and ``scan_en`` must be held low. The SRAMs are not in the chains and their BIST ports are tied inactive inside the block.
 
@@ -163,21 +163,21 @@ The static IR drop limit is 3 % of the supply on each rail, and it is shared bet
 Register port timing
 --------------------
 
-The register port's logic lies in the northern half of the block, over a millimetre west of the ``cfg_*`` pins on the east edge (*Lahti-BCD specification*, section *Unit placement*). The 8 ns budget is met, but the slow timing model of the release views gives ``cfg_req`` a setup time of 3.40 ns, against 0.30 ns at ``res_ready``, and ``cfg_ack`` a clock-to-output time of 2.98 ns. The chip must close its part of the register port within the rest of the 20 ns ``cfg_clk`` period. Both releases have the same figures, since the ECO does not move the register port.
+In release 2.0 the front end of the register port lies in a fence at the east edge, level with the ``cfg_*`` pins (*Lahti-BCD specification*, section *Register port at its pins*). The slow timing model of its views gives at most 0.80 ns of setup (``cfg_req``) at a ``cfg_*`` input and at most 1.01 ns of clock-to-output at a ``cfg_*`` output, read at the sharpest clock edge, data transitions up to 0.174 ns and a 20 fF load (``make port-model``, run R22). In releases 1.0 and 1.1 the same model gave ``cfg_req`` 3.40 ns and ``cfg_ack`` 2.98 ns. The 8 ns budgets stay as they were.
 
 Control processor
 -----------------
 
 The control processor's driver must follow three rules of the interface that were added after the first full pass. Tags must be unique among the queued jobs, and ``CONTROL.abort`` must carry the tag of the job to be removed in bits 23:16. An LTE slot that receives fewer than ``3K`` bits needs ``fill_end = E``. A transmission whose first beat finds its slot locked is dropped to its ``llr_end``, so the demodulator should not start a transmission into a slot before the slot's previous job has completed, or the processor must expect the drop in ``DISCARDS``.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 is the layout of release 1.0 with a functional ECO (*Lahti-BCD specification*, section *Release 1.1 ECO*). Its views are written by ``make eco-views`` into ``build/eco/flow/views/``, with the same files, made in the same way as those of release 1.0. The ports, pin shapes, pin order, outline and clock tree are those of release 1.0, so a chip built for release 1.0 takes release 1.1 without a change of its floorplan, grid or clock balance. On the layout of release 1.1 the clock tree paths of the models are within 1 ps of the figures above (``clk`` at the slow corner 1.802 ns early and 2.158 ns late), and the mean insertion delay and skew are 2.080 ns and 0.358 ns at the slow corner.
+Release 1.1 (commit ``5f8d237``) is the layout of release 1.0 with a functional ECO (*Lahti-BCD specification*, section *Releases*). Its ports, pin shapes, pin order, outline and clock tree are those of release 1.0, so a chip built for release 1.0 takes it without a change of floorplan, grid or clock balance. Chain 2 holds its two new registers (1,189 flops). A checkout of that commit writes its views with ``make eco-views``.
 
-Chain 2 holds the two new registers, so its length is 1,189 flops, and the other chains are as in release 1.0. The scan description of the release 1.1 views gives the new order.
+Release 2.0 is a new layout with the function of release 1.1, cycle for cycle at every port. It keeps the outline, the ports, the pin shapes, layers, positions and order and the power grid of release 1.1, so it drops into the chip's floorplan in place of release 1.1. Its timing is new: the ``cfg_clk`` clock tree path is about 0.3 ns shorter and the ``clk`` path about 0.05 ns longer (see *Clocks and port timing*), the ``cfg_*`` setup and clock-to-output figures are much smaller (see *Register port timing*), and the minimum arcs move with them. The chip must therefore be timed again with the views of release 2.0 at both corners, and its ``clk`` balance checked against the new insertion delay. The scan chains have new lengths and a new order, which the scan description of the 2.0 views gives. The block also carries 35 groups of spare cells for metal-only fixes (*Lahti-BCD specification*, section *Spare cells*), which are part of the netlist and the layout views.
 
-The control processor's driver gains one rule. A descriptor push with ``K`` outside its type's range, or an NR table outside words 256 to 511, is dropped and sets ``STATUS[7]``, which ``CONTROL[2]`` clears. ``ID`` reads the same in both releases, so the driver must be built for the release that the chip carries.
+The control processor's driver has one rule more than for release 1.0. A descriptor push with ``K`` outside its type's range, or an NR table outside words 256 to 511, is dropped and sets ``STATUS[7]``, which ``CONTROL[2]`` clears. ``ID`` reads the same in every release, so the driver must be built for the release that the chip carries.
 
 Status
 ------
