@@ -226,3 +226,13 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - not run
      - not run
      - *R21 review draw of mutants for release 1.1*
+   * - R22
+     - ``b764337``
+     - release 2.0 layout: trial builds, routed layout, partial sign-off (frozen footprint and every timing and logic check it reached passed), port model, views check
+     - +0.28 (flow estimate)
+     - 0.00
+     - +0.14 (flow estimate)
+     - 0 at every global route
+     - 0 (router)
+     - 1,050,897 placed with 11,748 of spare cells, 58.8 % utilization
+     - *R22 release 2.0 layout*
