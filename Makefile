@@ -26,7 +26,7 @@ SIGNOFF_CONFIG = signoff/lahti_bcd.toml
 comma = ,
 
 .DEFAULT_GOAL := place
-.PHONY: synth die-size floorplan place check equivalence images unit-placement ci-flow early cts route eco gds views write-views signoff clean unit ci ci-checks FORCE
+.PHONY: synth die-size floorplan place check equivalence images unit-placement ci-flow early cts route eco gds views write-views signoff clean unit ci ci-checks spare-trial FORCE
 FORCE:
 
 include tools/tools.mk
@@ -188,6 +188,12 @@ $(BUILD)/finish.inputs: $(BUILD)/6_eco.def $(SETTINGS) flow/finish.tcl scripts/m
 $(BUILD)/final.gds: $(BUILD)/finish.inputs
 	$(call run_layout,flow/finish.tcl,7_finish)
 	python3 scripts/merge_gds.py $(BUILD)/final.def $@
+
+# a trial metal-only fix with a spare buffer on the finished layout, and the proof that no base layer changed
+spare-trial: $(BUILD)/final.gds flow/spare_trial.tcl scripts/base_layers.py
+	$(call run_layout,flow/spare_trial.tcl,spare_trial)
+	python3 scripts/merge_gds.py $(BUILD)/spare_trial.def $(BUILD)/spare_trial.gds
+	python3 scripts/base_layers.py $(BUILD)/final.gds $(BUILD)/spare_trial.gds
 
 # hand-off views, all written afresh from the routed database
 VIEWS = $(BUILD)/views
