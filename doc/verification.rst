@@ -99,8 +99,8 @@ Runs
      - eight jobs alternating between banks 0 and 1 and run back to back, with background beats into both banks. Every job's start edge and ``stolen`` must be exact
      - R4
    * - ``core_reset``
-     - a core reset during an NR decode while beats stream, with an even number of accesses before it and a ``SLOT_CFG`` write raised 2 ns before, which must take effect after the reset. Beats sent during the reset must leave their slot word unchanged and uncounted, and a beat captured at the third edge after the release must be written. After the reset ``STATUS``, ``DISCARDS`` and ``SLOT_CFG`` read 0 and the NR job decodes again from the table written before the reset. A second reset, after an odd number of accesses, falls between a header and its payload with ``res_ready`` low, with a read raised at the first ``cfg_clk`` edge after the release. The next packet must start with a header. Four further core resets follow at both request-toggle parities, two right after a ``DESC_HI`` write and two with a ``DESC_HI`` write pending, with the request lines held at that write. A job slot that gets no data keeps the pushed jobs waiting, so ``STATUS[3:0]`` counts the pushes the core carried out. It must read 0 after a reset that followed a completed push and 1 after a reset across a pending push
-     - R5, R10, M6
+     - a core reset during an NR decode while beats stream, with an even number of accesses before it and a ``SLOT_CFG`` write raised 2 ns before, which must take effect after the reset. Beats sent during the reset must leave their slot word unchanged and uncounted, and a beat captured at the third edge after the release must be written. After the reset ``STATUS``, ``DISCARDS`` and ``SLOT_CFG`` read 0 and the NR job decodes again from the table written before the reset. A second reset, after an odd number of accesses, falls between a header and its payload with ``res_ready`` low, with a read raised at the first ``cfg_clk`` edge after the release. The next packet must start with a header. A third reset, with no beats flowing, is released with a beat that carries ``llr_start`` captured at the second edge after the release, one edge before the core domain acts. It must leave its slot word unchanged and uncounted. Four further core resets follow at both request-toggle parities, two right after a ``DESC_HI`` write and two with a ``DESC_HI`` write pending, with the request lines held at that write. A job slot that gets no data keeps the pushed jobs waiting, so ``STATUS[3:0]`` counts the pushes the core carried out. It must read 0 after a reset that followed a completed push and 1 after a reset across a pending push
+     - R5, R10, M6, M9
    * - ``cfg_reset``
      - four configuration resets while an NR job decodes: two during a ``SLOT_CFG`` write that the master holds across the reset (even and odd parity), two idle ones followed by a request sampled at the third edge after the release (even and odd parity). Every write must read back, the other registers and the queue are unchanged, the NR job and a job queued before a further reset complete bit exact. Then a reset sweep: a write is raised and a configuration reset falls 0 to 19 ``clk`` cycles after ``cfg_req`` rises, one write per step, with both parities. The master gives the write up and offers other address and data lines (``SLOT_CFG[0]``, ``DESC_LO``, word 0 of a bank) with ``cfg_req`` low. The target must read either its old value or exactly the new one, never at step 0, and every watched register and bank word must be unchanged. The sweep is made once for ``SLOT_CFG[3]`` and once for a bank-window half, and ends early once a write was acknowledged before its reset. At least one write must land
      - R5, M2
@@ -210,10 +210,16 @@ The mutation check of the sign-off flow alters the RTL and expects some run to f
    * - M8
      - path 3 loses bit 5 of its right-leaf sum, which shows only at a frozen odd leaf that follows an information bit
      - ``nr_hwpath_pairs_k56_e864``, whose mask moves every information bit at an odd position with a frozen even neighbour onto that neighbour, run in ``workload`` and drawn in ``random``
+   * - M9
+     - after a core reset that follows earlier clocking, the core domain acts one edge early, because the first stage of its reset synchronizer keeps its value through the reset
+     - the beat at the second edge after the third reset of ``core_reset``
+   * - M10
+     - each mask word of the job table is taken two leaves late, so leaves 1 and 2 of a 64-leaf block read the mask word of the block below
+     - ``nr_hwpath_block_start_k56_e864``, whose mask moves the two lowest information bits of a block onto its leaves 1 and 2 where the block below carries none, run in ``workload`` and drawn in ``random``
 
 In sign-off run R07 (``runs/``) the benches caught 27 of 30 mutants over all modules, with one more proved equivalent and replaced, and 19 of 20 in control logic, above the bars of 85% and 70%. The two survivors in ``bcd_cfg_port`` of the earlier runs (the core end's capture condition stuck at 1 and the request detector without its reset) are caught since the held request and the toggles were moved onto the core reset.
 
-The case ``nr_list_pdcch_k96_e432_path3`` was added for M7, the first of R07's four survivors. With that mutant the case decodes to verdict fail, path 0 and metric 368 instead of pass, path 3 and metric 375, and ``workload`` fails. The sign-off run of the design, bench, coverage and mutant checks on the sources with this case (``--only design,bench,coverage,mutants``) caught 28 of 30 mutants over all modules, with one more proved equivalent, and 19 of 20 in control logic. The case adds 1,573 cycles to ``workload``. The third survivor of R07, M8, changes the LLR of a right leaf by 32 without changing its hard decision. At an information position it changes only path 3's candidate against the hard decision, which never survives the sort, so it can show only at a frozen odd leaf that follows an information bit. No mask of the generator or of the 3GPP chain has such a leaf at N = 512, so the hardware-path case ``nr_hwpath_pairs_k56_e864`` moves each information bit at an odd position whose even neighbour is frozen onto that neighbour. With M8 the case decodes to verdict fail, path 0 and metric 354 in a copy of the reference model with the same change, instead of pass, path 3 and metric 367. The release runs R13 and R14 (``runs/``) caught 29 of 30 mutants over all modules with both cases, one more proved equivalent, and 19 of 20 in control logic. The other two survive every run, because no valid input tells them apart at the ports:
+The case ``nr_list_pdcch_k96_e432_path3`` was added for M7, the first of R07's four survivors. With that mutant the case decodes to verdict fail, path 0 and metric 368 instead of pass, path 3 and metric 375, and ``workload`` fails. The sign-off run of the design, bench, coverage and mutant checks on the sources with this case (``--only design,bench,coverage,mutants``) caught 28 of 30 mutants over all modules, with one more proved equivalent, and 19 of 20 in control logic. The case adds 1,573 cycles to ``workload``. The third survivor of R07, M8, changes the LLR of a right leaf by 32 without changing its hard decision. At an information position it changes only path 3's candidate against the hard decision, which never survives the sort, so it can show only at a frozen odd leaf that follows an information bit. No mask of the generator or of the 3GPP chain has such a leaf at N = 512, so the hardware-path case ``nr_hwpath_pairs_k56_e864`` moves each information bit at an odd position whose even neighbour is frozen onto that neighbour. With M8 the case decodes to verdict fail, path 0 and metric 354 in a copy of the reference model with the same change, instead of pass, path 3 and metric 367. The release runs R13 and R14 (``runs/``) caught 29 of 30 mutants over all modules with both cases, one more proved equivalent, and 19 of 20 in control logic. The other two survive every run, because no valid input tells them apart at the ports. So does a survivor of the review draw below, listed with them:
 
 .. list-table::
    :header-rows: 1
@@ -223,18 +229,23 @@ The case ``nr_list_pdcch_k96_e432_path3`` was added for M7, the first of R07's f
      - Mutation
      - Reason
    * - ``bcd_polar_ctrl``, ``n_lvl``
-     - one level comparison of the schedule stuck at 1
-     - The level register holds 0 instead of 1 at the sort of each information position and after the last leaf. Nothing reads it at those edges, since the sequencer uses the level only while it walks the tree and the execute stage decodes only levels 2 to 9. The mutant is equivalent, but the proof of the mutation check does not finish within its time limit.
+     - the condition ``lvl >= 2`` of the schedule stuck at 1 where it sets the next level
+     - At an information leaf and at the last leaf the level register takes ``lvl - 1``, which is 0, in place of keeping 1. Every other leaf, and the sort after an information leaf other than the last, set it from the next leaf's position (1 to 9) as before. The level and its copies in the step pipeline therefore differ only during the sort of an information position and from the last leaf until the next job starts. The sequencer reads the level only while it walks the tree, in which it is never below 1. The execute stage compares the copies only with 2 to 9: the level strobe of a PE step (2 to 9), the path memory read select (5 to 8), the own-memory copy (6 to 9) and the direct write of level 9. Levels 0 and 1 give the same result in each, so no input, valid or not, shows the mutant at a port. The proof of the mutation check does not finish within its time limit.
    * - ``bcd_viterbi``, ``reorder_write``
      - writes enabled outside the reorder state
      - After reset the buffer length ``3K`` reads 0, and after every reorder pass the word counter stands one word past the last buffer word. The write position is then ``8 ceil(3K / 8)``, never below ``3K``, and the write condition stays false in every other state. Only for ``3K`` from 249 to 255 (``K`` = 83 to 85) does the 5-bit word counter wrap to 0. LTE jobs take ``K`` from 24 to 64, so the mutant is equivalent for every valid descriptor.
+   * - ``bcd_polar_ctrl``, ``ps_en`` of path 0
+     - ``decide_frozen`` stuck at 1 in ``decide_frozen && ps_clear[s]`` (review draw, R21)
+     - Path 0 then loads level ``s`` of its partial sums at every unfrozen edge at which bits ``s:0`` of the leaf count ``ux`` are all 0, and not only at a frozen decision. Outside a sort the decided bit is 0, so the level is loaded with zeros. At a sort the enable is the same as without the mutant. At those edges level ``s`` holds the sums of a finished block, which nothing reads: a g step at level ``s + 1`` reads level ``s`` only when bit ``s`` of ``ux`` is 1, a right leaf reads level 0 only when bit 0 is 1, an f step ignores the sums, and a sort takes a parent's level ``s`` only while bits ``s:0`` are not all 0. The next decision, frozen or not, loads the whole level before any such read, as it does without the mutant. The mutant is equivalent for every input, and the proof of the mutation check does not finish within its time limit.
+
+A review draw of mutants with another seed (``--seed 2``, R21) left three survivors in logic that both releases share: M9, M10 and the path-state enable in the table above. M9 shows after every core reset but the first at power-up, since the first stage of the synchronizer is then already high. The third edge after ``rst_n`` rises is the first at which the core domain acts (*Interface*, section *Clocks and resets*), so a beat captured at the second edge must be dropped. ``core_reset`` sends one there with ``llr_start``, which a core domain that acts early writes into the slot word. M10 shows only at leaves 1 and 2 of a block whose mask bits there differ from those of the block below. The interface asks only that the mask have exactly ``K`` bits set and that the table lie in its range, and it sets no rule on which kernel positions carry them, so such a table is legal. No mask of the generator or of the 3GPP chain has an information bit at those leaves, so the hardware-path case ``nr_hwpath_block_start_k56_e864`` moves the two lowest information bits of each block whose block below carries none onto its leaves 1 and 2. At ``K = 56`` these are kernel positions 193, 194, 321 and 322. Moving a bit down inside its block keeps the entries in the order of the set bits. The case decodes to pass, path 0 and metric 137. With M10 it decodes to fail, path 0 and metric 251, both in the bench and in a copy of the reference model that reads those leaves from the mask word below. The case adds 7,896 cycles to ``workload``. With both checks the draw (``signoff run signoff/lahti_bcd.toml --only mutants --seed 2``) caught 30 of 30 mutants over all modules, with one more proved equivalent and two set aside by rule, and 19 of 20 in control logic. M9 failed ``core_reset``, and M10 failed ``random`` with ``+seed=1``, which drew the case, and fails ``workload`` as well. The one survivor is the path-state enable.
 
 Checks not done
 ---------------
 
 * The scan chains are not exercised. ``scan_en`` and ``scan_in`` are held low, and ``scan_mode`` is high only in the ``test_mode`` run.
 * The order of a register-port write and a beat to the same bank word is not checked, because the interface leaves it free.
-* The synchronizer latencies are not checked beyond the third-edge rule (the first-edge rule in test mode), and the access time of the register port is checked only against itself in the ``test_mode`` run.
+* The synchronizer latencies are not checked beyond the third-edge rule (the first-edge rule in test mode), and the access time of the register port is checked only against itself in the ``test_mode`` run. Only the core reset is checked on both sides of its third edge. After a configuration reset the bench checks that a request sampled at the third edge is taken, but not that one sampled at the second edge waits, since the access time it would show is not fixed by the interface.
 * A table rewritten under a running job is not checked, because the interface leaves the order of the writes and the job's reads free.
 * Each of ``cycles``, ``stolen`` and ``DISCARDS`` is read once after it has passed 65535, not at the edge at which it stops.
 * ``STATUS`` is checked exactly only at points where the queue is quiet. In the random run only its consistency is checked.
@@ -242,10 +253,10 @@ Checks not done
 * The starvation check of the start-on-beat part of ``alternate`` (the job must start while the beat stream lasts) is never the first to fail on a planted fault. A fault that holds a start back through a beat stream already changes the start edge of job 2 in the run's first part, as ``start_waits_for_quiet_bank`` shows, and the check reads the start edge that the scoreboard's start-edge check derives. It was seen to fail once on a bad input, a beat stream too short to last until the start, in a copy of the bench (R20).
 * A configuration reset that lands on the core end's load edge is checked only on the netlist's structure (``make reset-reach``), not in simulation.
 
-Release 1.1
------------
+Rejected descriptors
+--------------------
 
-The bench, the model and the runs of release 1.1 are the patches ``eco/bench.patch`` and ``eco/model.patch``, which ``make eco-source`` applies to a copy of the project together with the RTL patch (*Lahti-BCD specification*, section *Release 1.1 ECO*). ``make eco-bench`` runs the patched bench. They follow the interface's section *Rejected descriptors* and its rows for release 1.1 in *Where requests meet*.
+Release 1.1 added the check of descriptor fields (*Interface*, section *Rejected descriptors*) as patches on a copy of the project. From release 2.0 the bench, the model and the runs below are part of ``tb/``, ``model/`` and ``tests/``, and the RTL holds the change. They follow the interface's section *Rejected descriptors* and its rows for release 1.1 in *Where requests meet*, which hold for release 2.0 as well.
 
 The model gains ``descriptor_rejected``, the interface's rule for each type, with tests at every boundary: ``K`` of 0, 31, 32, 96, 97 and 127 for NR and 23, 24, 64 and 65 for LTE, ``table`` of 0, 255, 256 and 511, tables ending at 511 and 512 for ``K`` of 32, 33, 95 and 96, the table end for every ``K`` from 32 to 96, and every committed case at the table area where the bench places it.
 
@@ -274,7 +285,7 @@ Two runs change. In ``core_reset`` the ``DESC_HI`` write that is pending across 
 
 The interface does not fix the edge at which the core carries out a push relative to the register port's pins, so the bench cannot name the trial whose push falls on the leaving edge, only that the sweep passes across it one edge at a time. A temporary probe of the scheduler's push and pop, added to a copy of the bench and not committed, showed that the trials at free offset -1 of both sweeps carry out the push on the leaving edge, and that each of them, valid and rejected, reads ``STATUS[6]`` set: the push saw the queue as it stood before the edge (R18).
 
-Seventeen faults in ``tests/faults/eco/``, each a patch of the patched copy's RTL, are planted by the ECO's sign-off configuration. Each is caught by the ``descriptors`` run of the patched copy on the project's simulator (``make -C build/eco/src bench-descriptors``), whose first failing check the table names. The sign-off's own bench build is not used for them, because fifteen such builds side by side took 2.8 GB each and exhausted the machine's memory (R16). The last two were added with the part ``push_meets_pop``, and the ``descriptors`` run without that part passes with either of them planted (R18).
+Seventeen faults in ``tests/faults/descriptors/``, each a patch of the RTL, are planted by the sign-off configuration. Each is caught by the ``descriptors`` run on the project's simulator (``make bench-descriptors``), which prints the line that the configuration expects. In release 1.1 they were patches of the patched copy, named with an ``eco_`` prefix.
 
 .. list-table::
    :header-rows: 1
@@ -282,43 +293,43 @@ Seventeen faults in ``tests/faults/eco/``, each a patch of the patched copy's RT
 
    * - Fault
      - First failing check
-   * - ``eco_nr_k_above_range``
+   * - ``nr_k_above_range``
      - an NR descriptor with ``K = 97`` is queued
-   * - ``eco_lte_k_24_rejected``
+   * - ``lte_k_24_rejected``
      - an LTE descriptor with ``K = 24`` is rejected
-   * - ``eco_table_below_256``
+   * - ``table_below_256``
      - an NR table at word 255 is queued
-   * - ``eco_table_end_512``
+   * - ``table_end_512``
      - a table ending at word 512 (``K = 32``, table 489) is queued
-   * - ``eco_table_end_floor``
+   * - ``table_end_floor``
      - ``ceil(K / 2)`` taken as ``K / 2``, so ``K = 33`` at table 488 is queued
-   * - ``eco_rejected_push_queued``
+   * - ``rejected_push_queued``
      - a rejected push also enters the queue
-   * - ``eco_desc_hi_kept``
+   * - ``desc_hi_kept``
      - a rejected push leaves the staged ``DESC_HI`` unchanged
-   * - ``eco_clear_rejected_ignored``
+   * - ``clear_rejected_ignored``
      - ``CONTROL[2]`` does not clear ``STATUS[7]``
-   * - ``eco_clear_overflow_clears_rejected``
+   * - ``clear_overflow_clears_rejected``
      - ``CONTROL.clear_overflow`` clears ``STATUS[7]`` too
-   * - ``eco_clear_rejected_clears_overflow``
+   * - ``clear_rejected_clears_overflow``
      - ``CONTROL[2]`` clears ``STATUS[6]`` too
-   * - ``eco_full_queue_not_rejected``
+   * - ``full_queue_not_rejected``
      - a rejected push into a full queue sets only ``STATUS[6]``
-   * - ``eco_full_queue_sets_rejected``
+   * - ``full_queue_sets_rejected``
      - a valid push into a full queue sets ``STATUS[7]``
-   * - ``eco_rejected_no_reset``
+   * - ``rejected_no_reset``
      - a core reset leaves ``STATUS[7]`` set
-   * - ``eco_reset_in_range``
+   * - ``reset_in_range``
      - the range flag resets to 1, so a push from the cleared ``DESC_LO`` is queued
-   * - ``eco_rejected_push_steals``
+   * - ``rejected_push_steals``
      - a rejected push is counted in the running job's ``stolen``, so ``cycles - stolen`` of the first job in ``rejected_between`` reads 1,951 against the model's 1,967
-   * - ``eco_rejected_sees_pop``
+   * - ``rejected_sees_pop``
      - a rejected push sees the queue after the edge's completion, so at free offset -1 of the completion sweep the valid push is dropped and the rejected one leaves ``STATUS[6]`` clear
-   * - ``eco_clear_waits_for_abort``
+   * - ``clear_waits_for_abort``
      - ``CONTROL[2]`` does not act in a write whose abort waits for the packet register, so ``STATUS[7:0]`` reads 0xA8 where 0x28 is due
 
-The mutation check of the ECO's sign-off draws its mutants from the patched RTL with the same seed as release 1.0's and caught 29 of 30 over all modules, one more proved equivalent, and 19 of 20 in control logic (R15, R16, and R19 with the part ``push_meets_pop``). The survivors are those of release 1.0. The ``reorder_write`` mutant showed only for LTE descriptors with ``K`` of 83 to 85, which release 1.1 rejects, so in release 1.1 no input at all reaches it. None of the mutants lies in the new lines of the scheduler, so the mutation check says nothing about the new logic beyond the planted faults above. A review draw with another seed (R21) put none there either; it caught 28 of 30 over all modules and 19 of 20 in control, and its three survivors lie in logic that release 1.0 shares (the core reset synchronizer's first stage, the polar control's mask load and its frozen-decision path-state enable). No test has been added for them yet.
+In release 1.1 the mutation check of the ECO's sign-off drew its mutants from the patched RTL with the same seed as release 1.0's and caught 29 of 30 over all modules, one more proved equivalent, and 19 of 20 in control logic (R15, R16, and R19 with the part ``push_meets_pop``). The survivors are those of release 1.0. The ``reorder_write`` mutant showed only for LTE descriptors with ``K`` of 83 to 85, which release 1.1 rejects, so in release 1.1 no input at all reaches it. None of the mutants lies in the new lines of the scheduler, so the mutation check says nothing about the new logic beyond the planted faults above. A review draw with another seed (R21) put none there either; it caught 28 of 30 over all modules and 19 of 20 in control, and its three survivors lie in logic that release 1.0 shares (the core reset synchronizer's first stage, the polar control's mask load and its frozen-decision path-state enable). M9 and M10 under *Mutation check* answer the first two, and the third is equivalent.
 
-The release 1.0 bench reads ``$realtime`` in five places, to place a reset clear of clock edges and to sort a configuration reset in ``cfg_reset_access`` by its distance from the take edge. The sign-off's simulator gives ``$realtime`` only to the whole ns inside an expression, which showed when the first form of ``push_meets_pop`` planned a trial one cycle late there (R19). In the sign-off's runs those placements and classes can therefore be off by up to 1 ns; on the project's simulator they are exact. Both releases keep those parts as they are; ``push_meets_pop`` reads the clock generator's own time in ps.
+The sign-off's simulator gives ``$realtime`` only to the whole ns inside an expression, which showed when the first form of ``push_meets_pop`` planned a trial one cycle late there (R19). The bench therefore reads the clock generator's own time in ps (``clock_ps``) wherever it places a reset clear of clock edges or sorts a configuration reset in ``cfg_reset_access`` by its distance from the take edge, as ``push_meets_pop`` does, and both simulators place and sort them exactly. The release 1.0 bench reads ``$realtime`` in those five places, so in the sign-off's runs of that bench they can be off by up to 1 ns.
 
-Not checked for release 1.1: that the ``CONTROL`` write which carries an abort is acknowledged at its write edge, beyond its acknowledge arriving while the abort still waits. The bit-exact decodes of ``boundary_jobs`` and the equality across the two passes of ``rejected_between`` are never the first check to fail on a planted fault, because each fault that breaks them fails an earlier check of the run. Each was seen to fail once on a bad input in a copy of the bench: tables with their last word inverted, and a beat stream whose gaps differ between the two passes (R20). That a configuration reset keeps ``STATUS[7]`` and the staged ``DESC_LO`` cannot be broken by a fault in the scheduler, which that reset does not reach.
+Not checked for rejected descriptors: that the ``CONTROL`` write which carries an abort is acknowledged at its write edge, beyond its acknowledge arriving while the abort still waits. The bit-exact decodes of ``boundary_jobs`` and the equality across the two passes of ``rejected_between`` are never the first check to fail on a planted fault, because each fault that breaks them fails an earlier check of the run. Each was seen to fail once on a bad input in a copy of the bench: tables with their last word inverted, and a beat stream whose gaps differ between the two passes (R20). That a configuration reset keeps ``STATUS[7]`` and the staged ``DESC_LO`` cannot be broken by a fault in the scheduler, which that reset does not reach.

@@ -36,6 +36,7 @@ class CaseSpec:
     first_alone: int | None = None
     path: int | None = None
     paired_frozen: bool = False
+    block_start: bool = False
 
 
 PASS = model.VERDICT_PASS
@@ -94,6 +95,10 @@ CASES = [
              hardware_path="each information bit at an odd position whose even neighbour is frozen is moved "
                            "to that neighbour, so that frozen odd leaves follow information bits",
              paired_frozen=True),
+    CaseSpec("nr_hwpath_block_start_k56_e864", NR_PBCH, 56, 864, (-3.0,), 33, PASS,
+             hardware_path="the two lowest information bits of each 64-leaf block whose block below "
+                           "carries none are moved to its leaves 1 and 2, read from the block's mask word",
+             block_start=True),
     CaseSpec("nr_hwpath_shorten_k96_e200", NR_PBCH, 96, 200, (1.0,), 31, PASS,
              hardware_path="N = 256 by the NR rules for K = 96 and E = 200, "
                            "decoded here with N = 512 to exercise shortening"),
@@ -148,6 +153,21 @@ def pair_with_frozen(mask_bits):
     return mask
 
 
+def move_to_block_start(mask_bits):
+    # the lowest bits of a block move down inside it, so the entries keep their order
+    mask = list(mask_bits)
+    for block in range(1, len(mask) // 64):
+        base = 64 * block
+        if any(mask[base - 64:base]):
+            continue
+        lowest = [u for u in range(base, base + 64) if mask[u]][:2]
+        for u in lowest:
+            mask[u] = 0
+        for offset in range(len(lowest)):
+            mask[base + 1 + offset] = 1
+    return mask
+
+
 def build_case(spec):
     rng = random.Random(spec.seed)
     K = spec.K
@@ -163,6 +183,8 @@ def build_case(spec):
         mask_bits, entries = model.nr_table(K, spec.E)
         if spec.paired_frozen:
             mask_bits = pair_with_frozen(mask_bits)
+        if spec.block_start:
+            mask_bits = move_to_block_start(mask_bits)
         table = model.build_table(mask_bits, entries)
         bits = model.nr_attach_crc(model.random_bits(K - 24, rng), spec.scramble)
         if spec.scramble is None:

@@ -466,6 +466,7 @@ module lahti_bcd_tb;
   bit beat_hold = 1'b0;
   bit armed_valid = 1'b0;
   beat_t armed_beat;
+  int armed_edge = 3;
   int beat_gap = 4;
   int beat_seq = 0;
   int beat_done_seq = -1;
@@ -856,7 +857,7 @@ module lahti_bcd_tb;
       capture_beat(flight);
       beat_driven = 1'b0;
     end
-    if (armed_valid && at_clk.rst_n == (reset_edges > 1) && core_since == reset_edges - 1) begin
+    if (armed_valid && at_clk.rst_n == (armed_edge > 1) && core_since == armed_edge - 1) begin
       if (cycle + 1 - last_capture < 4)
         fail("bench: armed beat too close to the previous beat");
       flight = armed_beat;
@@ -1012,8 +1013,7 @@ module lahti_bcd_tb;
       cfg_rst_n = 1'b0;
       repeat (reset_before - 1)
         @(negedge cfg_clk);
-      while (!clear_of_edges(longint'($realtime * 1000.0) + CFG_PERIOD_PS, clk_half_ps(),
-                             2 * clk_half_ps()))
+      while (!clear_of_edges(clock_ps + CFG_PERIOD_PS, clk_half_ps(), 2 * clk_half_ps()))
         @(negedge cfg_clk);
     end
     @(posedge cfg_clk);
@@ -1317,7 +1317,7 @@ module lahti_bcd_tb;
   endtask
 
   // resets
-  function automatic void arm_beat(int slot, logic [47:0] data);
+  function automatic void arm_beat(int slot, logic [47:0] data, int edge_index);
     armed_beat.slot = slot;
     armed_beat.start = 1'b1;
     armed_beat.last = 1'b0;
@@ -1325,11 +1325,12 @@ module lahti_bcd_tb;
     armed_beat.gap = 4;
     armed_beat.seq = beat_seq;
     beat_seq++;
+    armed_edge = edge_index;
     armed_valid = 1'b1;
   endfunction
 
   task automatic pulse_core_reset(int low_cycles, bit arm, int arm_slot, logic [47:0] arm_data,
-                                  bit at_once = 1'b0);
+                                  bit at_once = 1'b0, bit arm_early = 1'b0);
     if (!at_once)
       @(negedge clk);
     rst_n = 1'b0;
@@ -1340,17 +1341,18 @@ module lahti_bcd_tb;
       @(negedge clk);
 
     // with the synchronizers bypassed the release must also keep clear of cfg_clk edges
-    while (reset_edges == 1 && !clear_of_edges(longint'($realtime * 1000.0) + 4 * clk_half_ps(),
-                                               CFG_RISE_PS, CFG_PERIOD_PS))
+    while (reset_edges == 1 && !clear_of_edges(clock_ps + 4 * clk_half_ps(), CFG_RISE_PS,
+                                               CFG_PERIOD_PS))
       @(negedge clk);
 
-    // the armed beat is decided at the last edge before the first one that may accept it
+    // the armed beat is decided at the edge before its capture, which is the first edge that may
+    // accept it, or with arm_early the one before, which must still drop it
     @(negedge clk);
     if (arm && reset_edges == 1)
-      arm_beat(arm_slot, arm_data);
+      arm_beat(arm_slot, arm_data, reset_edges);
     @(negedge clk);
     if (arm && reset_edges > 1)
-      arm_beat(arm_slot, arm_data);
+      arm_beat(arm_slot, arm_data, arm_early ? reset_edges - 1 : reset_edges);
     rst_n = 1'b1;
     core_release_edge = cfg_cycle + 1;
     repeat (4)
@@ -1365,8 +1367,7 @@ module lahti_bcd_tb;
     cfg_rst_n = 1'b0;
     repeat (low_cycles)
       @(negedge cfg_clk);
-    while (reset_edges == 1 && !clear_of_edges(longint'($realtime * 1000.0), clk_half_ps(),
-                                               2 * clk_half_ps()))
+    while (reset_edges == 1 && !clear_of_edges(clock_ps, clk_half_ps(), 2 * clk_half_ps()))
       @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
   endtask
@@ -1691,6 +1692,17 @@ module lahti_bcd_tb;
     stall_after_header_tag = -1;
     expect_bank_word(0, 128, sign_extend_beat(second_beat), "beat in the first cycle after reset");
     reg_expect(ADDR_STATUS, 32'h0, 32'h00ff_ffff, "status after a core reset");
+
+    // a beat one edge before the first accepting edge
+    stop_background();
+    write_bank_word(0, 128, pattern0);
+    dropped_before = dropped_in_reset;
+    pulse_core_reset(12, 1'b1, 2, first_beat, 1'b0, 1'b1);
+    if (dropped_in_reset != dropped_before + 1)
+      fail("bench: beat before the first accepting edge not taken as dropped in the reset");
+    expect_bank_word(0, 128, pattern0, "beat at the second edge after a core reset");
+    expect_discards("discards after a beat at the second edge after a core reset");
+
     start_background(7);
     run_job(lte, 4, -1, j);
     wait_job(j);
@@ -2503,11 +2515,11 @@ module lahti_bcd_tb;
     cfg_drive = '{1'b1, 1'b1, address, data};
     access_is_write = 1'b1;
     @(posedge cfg_req);
-    take_ps = cfg_rise_after(longint'($realtime * 1000.0));
+    take_ps = cfg_rise_after(clock_ps);
     repeat (delay)
       @(negedge clk);
 
-    reset_ps = longint'($realtime * 1000.0);
+    reset_ps = clock_ps;
     if (cfg_ack === 1'b1)
       cut = CUT_ACKED;
     else if (reset_ps < take_ps - 1000)

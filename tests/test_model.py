@@ -385,6 +385,14 @@ def test_cases_are_accepted_in_every_table_area():
             assert not model.descriptor_rejected(case["type"], case["k"], table), (path.name, slot)
 
 
+def test_block_start_case_has_information_where_a_mask_word_is_first_read():
+    case = read_case(CASE_DIR / "nr_hwpath_block_start_k56_e864.case")
+    mask = case["table"][:8]
+    assert sum(bin(word).count("1") for word in mask) == case["k"]
+    blocks = [m for m in range(1, 8) if mask[m] & 0b110 and not mask[m - 1] & 0b110]
+    assert blocks == [3, 5]
+
+
 # committed case files
 
 def test_case_files_match_generator(tmp_path):
