@@ -3518,64 +3518,102 @@ module lahti_bcd_tb;
     end
     bench_init();
     part_name = test_name;
-    case (test_name)
-      "workload": test_workload();
-      "steal": begin
-        test_steal();
-        next_part("steal_phase");
-        test_steal_phase();
-      end
-      "alternate": begin
-        test_alternate();
-        next_part("start_on_beat");
-        test_start_on_beat();
-      end
-      "core_reset": begin
-        test_core_reset();
-        next_part("discard_start");
-        test_discard_start();
-      end
-      "cfg_reset": begin
-        test_cfg_reset();
-        next_part("cfg_reset_access");
-        test_cfg_reset_access();
-      end
-      "backpressure": begin
-        test_backpressure();
-        next_part("saturation");
-        test_saturation();
-      end
-      "queue": begin
-        test_queue();
-        next_part("late_abort");
-        test_late_abort();
-        next_part("abort_at_start");
-        test_abort_at_start();
-        next_part("table_rewrite");
-        test_table_rewrite();
-      end
-      "random": test_random();
-      "test_mode": test_test_mode();
-      "lte_memory": begin
-        test_lte_memory();
-        next_part("lte_short");
-        test_lte_short();
-      end
-      "descriptors": begin
-        test_descriptors();
-        next_part("boundary_jobs");
-        test_boundary_jobs();
-        next_part("rejected_between");
-        test_rejected_between();
-        next_part("rejected_sticky");
-        test_rejected_sticky();
-        next_part("rejected_reset");
-        test_rejected_reset();
-        next_part("push_meets_pop");
-        test_push_meets_pop();
-      end
-      default: fail({"unknown test ", test_name});
-    endcase
+    if (!(test_name inside {"workload", "steal", "alternate", "core_reset", "cfg_reset", "backpressure",
+                            "queue", "random", "test_mode", "lte_memory", "descriptors"}))
+      fail({"unknown test ", test_name});
+
+    // each part is a statement of its own at the top of this process, because Verilator splits a
+    // process into functions only between such statements, and as one case statement the whole
+    // process became a single function that took the compiler over 20 minutes
+    if (test_name == "workload")
+      test_workload();
+
+    if (test_name == "steal")
+      test_steal();
+    if (test_name == "steal") begin
+      next_part("steal_phase");
+      test_steal_phase();
+    end
+
+    if (test_name == "alternate")
+      test_alternate();
+    if (test_name == "alternate") begin
+      next_part("start_on_beat");
+      test_start_on_beat();
+    end
+
+    if (test_name == "core_reset")
+      test_core_reset();
+    if (test_name == "core_reset") begin
+      next_part("discard_start");
+      test_discard_start();
+    end
+
+    if (test_name == "cfg_reset")
+      test_cfg_reset();
+    if (test_name == "cfg_reset") begin
+      next_part("cfg_reset_access");
+      test_cfg_reset_access();
+    end
+
+    if (test_name == "backpressure")
+      test_backpressure();
+    if (test_name == "backpressure") begin
+      next_part("saturation");
+      test_saturation();
+    end
+
+    if (test_name == "queue")
+      test_queue();
+    if (test_name == "queue") begin
+      next_part("late_abort");
+      test_late_abort();
+    end
+    if (test_name == "queue") begin
+      next_part("abort_at_start");
+      test_abort_at_start();
+    end
+    if (test_name == "queue") begin
+      next_part("table_rewrite");
+      test_table_rewrite();
+    end
+
+    if (test_name == "random")
+      test_random();
+
+    if (test_name == "test_mode")
+      test_test_mode();
+
+    if (test_name == "lte_memory")
+      test_lte_memory();
+    if (test_name == "lte_memory") begin
+      next_part("lte_short");
+      test_lte_short();
+    end
+
+    if (test_name == "descriptors")
+      test_descriptors();
+    if (test_name == "descriptors") begin
+      next_part("boundary_jobs");
+      test_boundary_jobs();
+    end
+    if (test_name == "descriptors") begin
+      next_part("rejected_between");
+      test_rejected_between();
+    end
+    if (test_name == "descriptors") begin
+      next_part("rejected_sticky");
+      test_rejected_sticky();
+    end
+    if (test_name == "descriptors") begin
+      next_part("rejected_reset");
+      test_rejected_reset();
+    end
+    if (test_name == "descriptors") begin
+      next_part("push_meets_pop");
+      test_push_meets_pop();
+    end
+
     final_checks();
     if (!failed)
       $display("BENCH PASS");
