@@ -236,3 +236,13 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - 0 (router)
      - 1,050,897 placed with 11,748 of spare cells, 58.8 % utilization
      - *R22 release 2.0 layout*
+   * - R23
+     - ``1571fec``
+     - bench parts for the review draw's survivors: seed 2 draw 100 % and 95 %, one equivalent survivor; sign-off draw 96.7 % and 95 %
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - *R23 bench parts for the survivors of the review draw*
