@@ -437,7 +437,7 @@ The floorplan fences the ``cfg_clk`` front end of ``bcd_cfg_port`` at the east c
 
 The core end (``u_req_sync``, ``req_seen``, ``ack_toggle``, ``creq_*`` and ``rdata_hold``) is not fenced and stays beside the scheduler, which it serves. The crossing wires therefore become the long ones, about 1,400 um: ``req_toggle`` to the first stage of ``u_req_sync``, ``held_*`` to the ``D`` pins of ``creq_*``, ``ack_toggle`` to the first stage of ``u_ack_sync`` and ``rdata_hold`` to the next-state logic of ``cfg_rdata``.
 
-*How far the crossings may run.* ``held_*`` and ``req_toggle`` change at the same ``cfg_clk`` edge. The core end loads ``creq_*`` at the ``clk`` edge after the second stage of ``u_req_sync`` shows the new toggle, which is at least two ``clk`` periods after the first edge that can capture it, so the held data may arrive up to ``2 x 8.138 - 0.3 - 0.6 = 15.4 ns`` after the toggle (setup and skew taken off). In the other direction ``rdata_hold`` and ``ack_toggle`` change at the same ``clk`` edge and ``cfg_rdata`` is loaded two ``cfg_clk`` periods (40 ns) after the first capture. The constraint of release 1.0, a maximum delay of one ``clk`` period without clock latency in each direction with no hold check (section *Exceptions*), is therefore stricter than either direction needs, by about 7.2 ns in the request direction. At the slow corner a buffered Metal3 to Metal5 wire takes about 0.7 ns per mm, so after clock-to-output (0.4 ns), setup (0.3 ns), uncertainty (0.25 ns) and the 5 % derate the bound allows about ``(8.138 - 0.95) / 1.05 / 0.7 = 9.8 mm``, more than the die's half perimeter (3.58 mm). Any placement in the die meets it, and at the fast corner and in shift mode (40 ns) the margin is larger. The two stages of each synchronizer must lie within 100 um of each other, which costs at most 0.07 ns of the settling time of a period, and ``make check`` measures them.
+*How far the crossings may run.* ``held_*`` and ``req_toggle`` change at the same ``cfg_clk`` edge. The core end loads ``creq_*`` at the ``clk`` edge after the second stage of ``u_req_sync`` shows the new toggle, which is at least two ``clk`` periods after the first edge that can capture it, so the held data may arrive up to ``2 x 8.138 - 0.3 - 0.6 = 15.4 ns`` after the toggle (setup and skew taken off). In the other direction ``rdata_hold`` and ``ack_toggle`` change at the same ``clk`` edge and ``cfg_rdata`` is loaded two ``cfg_clk`` periods (40 ns) after the first capture. The constraint of release 1.0, a maximum delay of one ``clk`` period without clock latency in each direction with no hold check (section *Exceptions*), is therefore stricter than either direction needs, by about 7.2 ns in the request direction. At the slow corner a buffered Metal3 to Metal5 wire takes about 0.7 ns per mm, so after clock-to-output (0.4 ns), setup (0.3 ns), uncertainty (0.25 ns) and the 5 % derate the bound allows about ``(8.138 - 0.95) / 1.05 / 0.7 = 9.8 mm``, more than the die's half perimeter (3.58 mm). Any placement in the die meets it, and at the fast corner and in shift mode (40 ns) the margin is larger. On the layout of release 2.0 the crossings take at most 0.74 ns at the slow corner and have at least 7.06 ns of slack (run R24). The two stages of each synchronizer must lie within 100 um of each other, which costs at most 0.07 ns of the settling time of a period, and ``make check`` measures them.
 
 *Port figures.* With the cells at the pins, a ``cfg_*`` input passes its pin buffer, at most about 240 um of wire and the enable tree of the 45 held registers before the flop, against a ``cfg_clk`` insertion delay of about 0.5 ns, and an output passes the flop and its pin buffer after that insertion delay. The 8 ns budgets leave such paths over 11 ns of slack, so repair would not size them. The placement, clock-tree and routing stages therefore time the ``cfg_*`` data inputs with an input delay of ``20 - 0.25 - 1.0 = 18.75 ns`` and the outputs with an output delay of ``20 - 0.25 - 2.0 = 17.75 ns``, both from the clock source, which hold the model's figures to their targets (``tighten_register_port`` in ``flow/settings.tcl``). The SDC, the sign-off and the views keep the 8 ns budgets of section *Port budgets*. ``make port-model`` reads the slow Liberty model of the views, whose clock latency is propagated and which carries no uncertainty. It judges setup at the sharpest clock edge over data transitions up to 0.174 ns and clock-to-output at the sharpest clock edge and the 20 fF load of the specification, at every ``cfg_*`` port but ``cfg_clk``.
 

@@ -246,3 +246,13 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - not run
      - not run
      - *R23 bench parts for the survivors of the review draw*
+   * - R24
+     - ``9ab0b3e``
+     - whole sign-off run of release 2.0 with ``--record``: SIGNOFF PASS, 30 checks; own checks pass
+     - +0.211
+     - 0.00
+     - +0.123
+     - 0 at every global route
+     - 0 (DRC deck and router)
+     - 1,114,089 finished, 71,243 cells with 945 spare and tie cells
+     - *R24 whole sign-off run of release 2.0*
