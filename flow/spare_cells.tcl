@@ -178,3 +178,6 @@ foreach point $points {
 }
 puts [format "spare cells: %d groups (%d on the base grid), %d cells with their ties, %.0f um2" \
   $group_index $base_points $cells_placed $area]
+
+# the new cells' supply pins join the grid
+global_connect
