@@ -12,7 +12,7 @@ The picture is the routed layout of release 2.0 (run R22, commit `b764337`) at 3
 
 The whole sign-off run `signoff run signoff/lahti_bcd.toml --record` (R24, commit `9ab0b3e`) ended in SIGNOFF PASS with 30 checks passed and nothing on a pending list, among them the footprint against release 1.0's routed layout, and wrote release 2.0's figures into `runs/signoff.csv`. The project's own checks passed on the same layout: scan shift through all eight chains, unknown values after reset, clock insertion delay and skew at three corners, bank clock skew, starting utilization, the reach of the configuration reset, the spare-cell census and the register port's timing model. `make signoff` from a clean checkout, which runs the sign-off with `--release`, has not yet been run on release 2.0.
 
-Closed in release 2.0: the `cfg_*` setup and clock-to-output targets in the slow model of the 2.0 views (R22, `make port-model`); spare cells, kept by every later stage (`make spare-cells`); the footprint of release 1.1, held by the sign-off's `[frozen]` table against release 1.0's routed layout, which `make signoff` builds from its release commit, and compared pin by pin in `make check`; the views written and checked once against the flat block (R22); two of the three survivors of the review draw of mutants killed by new bench parts, and the third and the `n_lvl` survivor argued equivalent (R23); the bench's time reads exact in the sign-off's simulator; and a sign-off bench build of minutes instead of half an hour, which brings CI towards its 20-minute aim.
+Closed in release 2.0: the `cfg_*` setup and clock-to-output targets in the slow model of the 2.0 views (R22, `make port-model`); spare cells, kept by every later stage (`make spare-cells`); the footprint of release 1.1, held by the sign-off's `[frozen]` table against release 1.0's routed layout, which `make signoff` builds from its release commit, and compared pin by pin in `make check`; the views written and checked once against the flat block (R22); two of the three survivors of the review draw of mutants killed by new bench parts, and the third and the `n_lvl` survivor argued equivalent (R23); the bench's time reads exact in the sign-off's simulator; and a sign-off bench build of minutes instead of half an hour, which brings CI to about 5 minutes (R26).
 
 Still open, and listed under *Known weaknesses*: the cell count, three mutants that no input can catch, the cases of the release 1.1 review that the interface leaves undefined, one port of the slow timing model outside the views check's tolerance (on the safe side), the density rules, and the supply pins, which the footprint check does not compare.
 
@@ -71,7 +71,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It starts the sign-off checks of the design, bench, coverage and mutants (`signoff run signoff/lahti_bcd.toml --only lock,design,bench,coverage,mutants`, on twelve cores) and, beside them, runs the model's tests, the unit benches, the top-level bench on the simulator, and the flow through global placement with its checks (pins against the table, the register port fence, synchronizer stages, scan chains and spare flops), the equivalence proof of the placed netlist and the early sign-off of the placed layout. The sign-off's build of the bench took 20 to 32 minutes of one compiler process until the bench dispatched its runs part by part (commit `9ab0b3e`); it now takes about two minutes in a scratch build. A CI run on a clean checkout of release 2.0 has not yet been measured; the last one, of release 1.1's commit `e280364`, passed in 1,266 s.
+It starts the sign-off checks of the design, bench, coverage and mutants (`signoff run signoff/lahti_bcd.toml --only lock,design,bench,coverage,mutants`, on twelve cores) and, beside them, runs the model's tests, the unit benches, the top-level bench on the simulator, and the flow through global placement with its checks (pins against the table, the register port fence, synchronizer stages, scan chains and spare flops), the equivalence proof of the placed netlist and the early sign-off of the placed layout. The sign-off's build of the bench took 20 to 32 minutes of one compiler process until the bench dispatched its runs part by part (commit `9ab0b3e`). A CI run on a clean checkout of commit `85746ff` with an empty home folder passed in 301 s, against the aim of 20 minutes (R26); its sign-off checks took 142 s for the bench, 156 s for coverage and 287 s for the mutants.
 
 `make signoff` rebuilds everything from a clean checkout: the layout of release 2.0 and its views, release 1.0's routed layout from its release commit (`make release-1.0`, which needs the clone's history), the whole sign-off run with the release bars (`signoff run signoff/lahti_bcd.toml --release`), and the project's own checks on the layout (`make signoff-scripts`: scan shift through every chain, unknown values after reset, clock insertion delay and skew at every corner, bank clock skew, starting utilization, the reach of the configuration reset, the spare-cell census and the register port's timing model). Other targets: `bench`, `unit`, `model-test`, `cases`, `synth`, `floorplan`, `place`, `check`, `cts`, `route`, `eco` (the bank clock ECO), `gds`, `views`, `views-check`, `spare-trial`, `images`, `unit-placement`, `area-growth`, `worst-paths` and `exception-endpoints`.
 
