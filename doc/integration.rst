@@ -93,9 +93,9 @@ There are 223 signal pins. Every input is modelled as driven by ``sg13g2_buf_2``
 Clocks and port timing
 ----------------------
 
-The chip must balance the demodulator's and the mailbox's clocks to the block's insertion delay on ``clk``. On the release layout (commit ``bbe8369``, run R13, extracted parasitics) the mean insertion delay is 2.080 ns at the slow corner, 1.332 ns typical and 0.898 ns fast, with a maximum of 2.342 ns and a skew of 0.359 ns at the slow corner, against the caps of 2.7 ns and 0.6 ns. ``cfg_clk`` drives only the front end of the register port, and its tree is short.
+The chip must balance the demodulator's and the mailbox's clocks to the block's insertion delay on ``clk``. On the layout of release 2.0 (commit ``8c30a1d``, run R25, extracted parasitics) the mean insertion delay is 2.277 ns at the slow corner and 0.934 ns fast, with a maximum of 2.471 ns and a skew of 0.345 ns at the slow corner, against the caps of 2.7 ns and 0.6 ns. Release 1.0 gave 2.080 ns mean and 2.342 ns maximum at the slow corner (R13). ``cfg_clk`` drives only the front end of the register port, and its tree is short.
 
-The timing models carry the insertion delay of each clock as an early clock tree path (``min_clock_tree_path``) and a late one (``max_clock_tree_path``). On the layout of release 2.0 (run R22) they are, at zero transition on the clock pin:
+The timing models carry the insertion delay of each clock as an early clock tree path (``min_clock_tree_path``) and a late one (``max_clock_tree_path``). On the layout of release 2.0 (run R25) they are, at zero transition on the clock pin:
 
 .. list-table::
    :header-rows: 1
@@ -106,16 +106,16 @@ The timing models carry the insertion delay of each clock as an early clock tree
      - Late (ns)
    * - ``clk``
      - slow
-     - 1.864
-     - 2.200
+     - 1.870
+     - 2.198
    * - ``clk``
      - fast
-     - 0.780
-     - 0.933
+     - 0.781
+     - 0.919
    * - ``cfg_clk``
      - slow
      - 0.369
-     - 0.380
+     - 0.383
    * - ``cfg_clk``
      - fast
      - 0.161
@@ -158,12 +158,12 @@ Resets
 IR drop
 -------
 
-The static IR drop limit is 3 % of the supply on each rail, and it is shared between the chip and the block because their drops add. The block's 3 % is counted from its TopMetal1 supply pins to its cells. The chip's own grid drop, from its supply to those pins, adds to it, and the chip must budget its grid so that the sum stays within its own limit. On the release layout the block's own drop is 0.049 % (0.59 mV) on VDD and 0.038 % (0.45 mV) on VSS on the workload at 30.6 mW (run R13, static, fed over all TopMetal1 straps), so nearly all of a 3 % chip budget is left to the chip's grid.
+The static IR drop limit is 3 % of the supply on each rail, and it is shared between the chip and the block because their drops add. The block's 3 % is counted from its TopMetal1 supply pins to its cells. The chip's own grid drop, from its supply to those pins, adds to it, and the chip must budget its grid so that the sum stays within its own limit. On the layout of release 2.0 the block's own drop is 0.087 % (1.04 mV) on the workload at 30.8 mW (run R25, static, fed over all TopMetal1 straps), against 0.049 % in release 1.0 (R13), so nearly all of a 3 % chip budget is left to the chip's grid.
 
 Register port timing
 --------------------
 
-In release 2.0 the front end of the register port lies in a fence at the east edge, level with the ``cfg_*`` pins (*Lahti-BCD specification*, section *Register port at its pins*). The slow timing model of its views gives at most 0.80 ns of setup (``cfg_req``) at a ``cfg_*`` input and at most 1.01 ns of clock-to-output at a ``cfg_*`` output, read at the sharpest clock edge, data transitions up to 0.174 ns and a 20 fF load (``make port-model``, run R22). In releases 1.0 and 1.1 the same model gave ``cfg_req`` 3.40 ns and ``cfg_ack`` 2.98 ns. The 8 ns budgets stay as they were.
+In release 2.0 the front end of the register port lies in a fence at the east edge, level with the ``cfg_*`` pins (*Lahti-BCD specification*, section *Register port at its pins*). The slow timing model of its views gives at most 0.82 ns of setup (``cfg_req``) at a ``cfg_*`` input and at most 1.01 ns of clock-to-output at a ``cfg_*`` output, read at the sharpest clock edge, data transitions up to 0.174 ns and a 20 fF load (``make port-model``, run R25). In releases 1.0 and 1.1 the same model gave ``cfg_req`` 3.40 ns and ``cfg_ack`` 2.98 ns. The 8 ns budgets stay as they were.
 
 Control processor
 -----------------
@@ -181,6 +181,8 @@ The control processor's driver has one rule more than for release 1.0. A descrip
 
 Status
 ------
+
+Release 2.0 (commit ``8c30a1d``) was signed off by ``make signoff`` from a clean checkout (R25): the whole sign-off run with ``--release`` ended in SIGNOFF PASS with 32 checks passed, the footprint held against release 1.0's layout and nothing on a pending list, and the project's own checks, the spare-cell census and the register port's timing model among them, passed on the same layout. In that run the worst setup slack was +0.205 ns (slow corner), the worst hold slack +0.068 ns (fast corner), the ``clk`` insertion delay 2.471 ns at most with a skew of 0.345 ns at the slow corner, and the static IR drop 0.087 % (1.04 mV) on the workload at 30.8 mW. The views were checked once against the flat block, with the same result as for the earlier releases. The density rules and the kit's extra DRC rules were not run, and the SRAM macros are black boxes to DRC and LVS.
 
 Release 1.0 was signed off by the whole sign-off run R13 with ``--release`` (``runs/``, commit ``bbe8369``), which ended in SIGNOFF PASS with nothing on a pending list, and by ``make signoff`` from a clean checkout of the same commit (R14). The project's own checks (scan shift, unknown values after reset, clock insertion delay and skew, bank clock skew, starting utilization, reach of the configuration reset) passed on the same layout. In that run the worst setup slack was +0.243 ns (slow corner), the worst hold slack +0.063 ns (fast corner), and the static IR drop 0.049 % on the workload. DRC ran the kit's main rules in these runs and its extra rules once on the same GDS (R10). The density rules were not run, and the SRAM macros are black boxes to DRC and LVS. The views in ``build/flow/views/`` are written by ``make views`` from the same routed layout.
 

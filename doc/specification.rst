@@ -446,19 +446,19 @@ The core end (``u_req_sync``, ``req_seen``, ``ack_toggle``, ``creq_*`` and ``rda
 
    * - Figure, slow model of the views
      - Release 1.1 (R17)
-     - Release 2.0 (R22)
+     - Release 2.0 (R25)
      - Target
    * - worst setup (``cfg_req``)
      - 3.48 ns (3.40 at the table's first entry)
-     - 0.80 ns (0.70)
+     - 0.82 ns (0.72)
      - at most 1.0 ns
    * - worst setup of the other inputs
      - 1.65 ns (``cfg_addr[5]``)
-     - 0.49 ns (``cfg_addr[0]``)
+     - 0.49 ns (``cfg_addr[6]``)
      - at most 1.0 ns
    * - worst clock-to-output
      - 3.07 ns (``cfg_ack``, 2.98 at the first entry)
-     - 1.01 ns (``cfg_rdata[8]``)
+     - 1.01 ns (``cfg_rdata[7]``, 0.93)
      - at most 2.0 ns
 
 The insertion delay of ``cfg_clk`` falls with the move, so the minimum arcs of the ``cfg_*`` ports change as well, and the top level must be timed again with the views of release 2.0 (*Integration notes*).

@@ -256,3 +256,23 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - 0 (DRC deck and router)
      - 1,114,089 finished, 71,243 cells with 945 spare and tie cells
      - *R24 whole sign-off run of release 2.0*
+   * - R25
+     - ``8c30a1d``
+     - ``make signoff`` from a clean checkout with the release bars: SIGNOFF PASS, 32 checks, lock and footprint compared; own checks pass
+     - +0.205
+     - 0.00
+     - +0.068
+     - 0 at every global route
+     - 0 (DRC deck and router)
+     - 1,106,113 finished, 69,909 cells with 945 spare and tie cells
+     - *R25 clean-checkout release run of release 2.0*
+   * - R26
+     - ``85746ff``
+     - CI on a clean checkout with an empty home: passed in 301 s (one earlier attempt failed on the spare cells' supply pins in the placed layout)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - *R26 CI on a clean checkout of release 2.0*

@@ -111,6 +111,11 @@ Exceptions
 
 ``make exception-endpoints`` on the routed netlist counted 176 endpoints under path exceptions in func and 16,948 in shift, and 26,336 and 26,333 timed endpoints. The spare flops' scan enables are tied low, so the case analysis on ``scan_en`` covers the 8,388 chained scan flops and 87 clock gates and no spare flop.
 
+Rebuild after the supply fix
+----------------------------
+
+The placement stage did not connect the spare cells' supply pins, which the routing stage did, so the layout of this run passed the sign-off (R24) but its placed layout failed the placement check in CI (R26). Commit ``85746ff`` connects them at placement. The rebuilt layout keeps the same global placement, fence, spare groups and pins, and differs in the later repair: flow estimates after routing of +0.28 ns setup and +0.10 ns hold, ``clk`` skew 0.291 ns after the bank clock ECO, and in the slow model 0.816 ns of setup at ``cfg_req`` and 1.010 ns of clock-to-output. That layout is the release layout, judged in R25, where the views check and the spare-cell trial were repeated with the same results.
+
 Not done
 --------
 
