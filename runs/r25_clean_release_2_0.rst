@@ -24,42 +24,69 @@ R25 clean-checkout release run of release 2.0
 
 The finished DEF of the clean build has the same content hash as the layout built in the work tree at commit ``85746ff``, which added the supply connection of the spare cells at placement after R24. The record check compared the run with ``runs/signoff.csv`` from R24, on the layout before that change, and every figure lay within 2 %.
 
-.. list-table::
+.. list-table:: Release 1.1 against release 2.0
    :header-rows: 1
 
    * - Figure
-     - R24 (layout before the supply fix)
-     - R25 (release)
+     - Release 1.1 (R16, R17)
+     - R24 (2.0 layout before the supply fix)
+     - R25 (release 2.0)
+   * - ``cfg_*`` setup in the slow model, worst (``cfg_req``)
+     - 3.40 ns at the table's first entry
+     - 0.797 ns (0.70 at the first entry)
+     - 0.816 ns (0.72 at the first entry)
+   * - ``cfg_*`` clock to output in the slow model, worst
+     - 2.98 ns (``cfg_ack``)
+     - 1.012 ns
+     - 1.010 ns (``cfg_rdata[7]``, 0.93 at the first entry)
    * - worst setup slack, func, slow
+     - +0.243 ns
      - +0.211 ns (list sort)
      - +0.205 ns (bank 1 read)
    * - worst hold slack, slow and fast
+     - +0.263 ns, +0.063 ns
      - +0.348 ns, +0.123 ns
      - +0.222 ns, +0.068 ns (bank 0 data input at fast)
    * - worst setup slack, shift, slow
+     - not recorded
      - +0.909 ns
      - +0.925 ns
    * - ``clk`` insertion at slow, max and mean, and skew
+     - 2.341 ns, 2.080 ns, 0.358 ns
      - 2.472 ns, 2.277 ns, 0.347 ns
      - 2.471 ns, 2.277 ns, 0.345 ns
    * - bank clock pin to capture flops, slow, worst
+     - 0.107 ns, 0.081 ns
      - 0.048 ns, 0.074 ns
      - 0.059 ns, 0.088 ns
    * - power on the workload, clock power
+     - 30.63 mW
      - 30.69 mW, 7.00 mW
      - 30.78 mW, 7.02 mW
    * - static IR drop
+     - 0.049 % (0.59 mV)
      - 0.066 % (0.79 mV)
      - 0.087 % (1.04 mV)
+   * - cells synthesized (sign-off's count)
+     - 55,556
+     - 55,556
+     - 55,556
    * - cells placed, cell area, utilization of the core
+     - 68,685, 1,094,305 um2, 60.4 %
      - 71,243, 1,114,089 um2, 61.1 %
      - 69,909, 1,106,113 um2, 60.8 %
-   * - register port in the slow model, setup and clock to output
-     - 0.797 ns, 1.012 ns
-     - 0.816 ns, 1.010 ns
+   * - spare cells and their area
+     - none
+     - 35 groups, 945 cells, 11,748 um2
+     - 35 groups, 945 cells, 11,748 um2
+   * - starting utilization
+     - 51.93 %
+     - 51.93 %
+     - 51.93 %
    * - coverage, mutants, planted faults
+     - 100 % and 99.0 %, 96.7 % and 95 %, 17 of 17
      - 100 % and 99.0 %, 96.7 % and 95 %, 24 of 24
-     - the same
+     - the same as R24
 
 On the same layout, in the work tree: the crossings of the register port have at least 7.057 ns of slack at slow and 7.699 ns at fast (flow extraction); ``make views-check`` gives the result of R22, every budgeted port within 0.02 ns but the slow hold slack of ``llr_valid`` (0.511 ns flat, 0.476 ns model); and ``make spare-trial`` changed only Metal1 to Metal3, Via1 and Via2 (28 shapes) and no layer below the first metal, with 0 router and antenna violations.
 
