@@ -341,9 +341,10 @@ def check_fence(design, settings, checker):
     limit = float(settings.get("sync_stage_distance", "100"))
     for name, (master, status, x, y, _) in sorted(components.items()):
         match = re.match(r"(.*\.)stage1(\$.*)?$", name)
-        if not match:
+        if not match or not re.match(r"sg13g2_s?dfr", master):
             continue
-        partners = [other for other in components if other.startswith(match.group(1) + "stage2")]
+        partners = [other for other, value in components.items()
+                    if other.startswith(match.group(1) + "stage2") and re.match(r"sg13g2_s?dfr", value[0])]
         if len(partners) != 1:
             checker.fail(f"{name} has {len(partners)} second stages")
             continue
