@@ -48,7 +48,7 @@ The worst setup path runs from bank 1's SRAM output into its capture register, w
 
 ## Release 2.0
 
-Release 2.0 is commit `8c30a1d` (tag `v2.0` where tags are kept), signed off by `make signoff` from a clean checkout of it (R25). Later commits change only the documents and the run records. Against release 1.1 it changes the RTL only by taking in release 1.1's patch (the twenty RTL files equal release 1.0's with that patch applied, R22), and the layout throughout. Integration receives the same footprint and new timing views.
+Release 2.0 is commit `8c30a1d` (tag `v2.0` where tags are kept), signed off by `make signoff` from a clean checkout of it (R25). Later commits change only the documents, the run records and the placement check, which now measures synchronizer stages between flops only (it had also measured a tie cell named after a first stage). Against release 1.1 it changes the RTL only by taking in release 1.1's patch (the twenty RTL files equal release 1.0's with that patch applied, R22), and the layout throughout. Integration receives the same footprint and new timing views.
 
 - Function: that of release 1.1. A descriptor push is rejected when `K` lies outside 32 to 96 (NR) or 24 to 64 (LTE), or an NR table starts below word 256 or ends above word 511. It is dropped as a push into a full queue is, sets `STATUS[7]`, and still updates the staged `DESC_HI`. Firmware clears the bit with `CONTROL[2]`.
 - Layout: the pins are placed from a table written from release 1.0's routed layout (`flow/pins.tcl`), the register port's `cfg_clk` front end (86 registers, 285 cells and the 79 pin buffers) lies in a 120 x 151 um fence at the east edge, the placement, clock-tree and routing stages repair the `cfg_*` ports against the model's targets with layout-only port delays, and 35 spare-cell groups lie on a 300 um grid and a 150 um grid over the scheduler, the register port's core end and the result unit. The rest of the flow is release 1.0's, the bank clock ECO after routing included.
