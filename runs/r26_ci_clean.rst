@@ -27,4 +27,6 @@ Beside the sign-off's checks ran the model tests, the unit benches, the twelve b
      - 301 s
      - the sign-off's mutant check, 287 s
 
-The run before it, on commit ``57d27cf``, failed in the placement check: the spare cells' 1,890 supply pins were not on their nets in the placed layout, because the placement stage did not run the global supply connection after inserting them. Commit ``85746ff`` adds it. The whole sign-off run R24 had passed on the earlier layout, since the routing stage connects every supply pin before the sign-off reads the layout.
+A second run, on commit ``922868b`` after the release documents and the placement check's change, passed in 279 s.
+
+The run before the first, on commit ``57d27cf``, failed in the placement check: the spare cells' 1,890 supply pins were not on their nets in the placed layout, because the placement stage did not run the global supply connection after inserting them. Commit ``85746ff`` adds it. The whole sign-off run R24 had passed on the earlier layout, since the routing stage connects every supply pin before the sign-off reads the layout.
