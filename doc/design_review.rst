@@ -247,3 +247,78 @@ Before its layout scripts were written, the plan of release 2.0 (the register po
      - minor
      - *Integration notes* say so, with the 2.0 figures.
      - the views check of release 2.0
+
+Review of the release 2.1 change
+--------------------------------
+
+Before its layout script was written, the plan of release 2.1 (the interface text of ``STATUS[24]``, ``CONTROL[3]`` and the metal revision in ``ID``, the gate list with the spare each gate takes, and the new paths' timing estimated on release 2.0's layout) was reviewed from the requirements, the specification and the plan alone, by a reviewer who had no part in it. The reset cases, a set and a clear on one edge, laps at the limits (504 + 512, 0 + 512, 256 + 256, 504 + 8, 496 + 17, 496 + 12) with ``keep`` set and clear for NR and LTE, and the spares against the frozen layers, antenna rules and timing at both corners and in shift were worked through. The set and clear logic, the read and ``ID`` injection into ``rdata_hold``, each reset alone, the laps and the spare counts held. Twelve findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The plan had no bench case for the new bit, so a wrong meaning of ``wrap`` (a 6-bit ``pos_next``, or a wrap taken from the slot's stored position for a start beat at 504) would be proved equal to the patched RTL and shipped.
+     - major
+     - Bench parts written from the interface: laps at the limits, a start beat at 504, a discarded beat at 504, each reset alone in mid-traffic, the first access after each reset, and a set and a clear on one edge.
+     - bench run ``lap_overrun`` of release 2.1 and its planted faults
+   * - R2
+     - The ECO connects nets by generated names of release 2.0's rebuilt layout, so a rebuild that differed would connect other nets and hold the base layers against the wrong start.
+     - major
+     - Release 2.0's layout is rebuilt from its release commit's scripts, and the rebuild is exact: the routed DEF and netlist of the clean-checkout run R25 and of the build that the ECO started from are byte for byte equal. The ECO script checks each named net's driver before it connects anything, the equivalence proof fails on a wrong net, and the sign-off's ``[frozen]`` holds the base layers against the rebuilt start.
+     - R27 (equal DEF and netlist, driver checks in the ECO log), equivalence proof of the routed ECO netlist
+   * - R3
+     - The select nets were picked by random simulation, which cannot tell a full address decode from a partial one (a read of 0x801 would be the only difference).
+     - medium
+     - The routed ECO netlist is proved equal to the patched RTL by the equivalence checker and by the sign-off's equiv check, which settle every address.
+     - equivalence proof (R27), sign-off equiv check
+   * - R4
+     - The hold estimate was wrong for ``lap_seen`` into ``rdata_hold[24]``, which passes two gates only.
+     - medium
+     - Hold is taken from the routed ECO layout at both corners and in shift mode. A spare buffer or a detour stands ready if it falls short.
+     - sign-off slack check of release 2.1 (R27)
+   * - R5
+     - The spare-cell census and the scan checks of release 2.0 would fail on the used spares, and the flag is a non-scan state element in capture.
+     - medium
+     - The census takes the gate list and checks the used spares against it. The flag stays off the chains with its written reason, and the integration notes say that ``rdata_hold[24]`` and the flag need masking in capture.
+     - ``make spare-cells`` with the gate list, ``make scan-shift`` on the ECO netlist
+   * - R6
+     - The antenna repair was undefined, and the router's diode repair adds cells, which the frozen layers forbid.
+     - medium
+     - No diode is inserted. The ECO stage checks antennas after routing, and the spare diodes would be wired in metal if a net broke the rule.
+     - antenna check of the ECO stage and the sign-off's antenna check (R27)
+   * - R7
+     - The interface said that every port behaves as in release 1.0 cycle for cycle, which ``ID``, ``STATUS[24]`` and ``CONTROL[3]`` no longer do.
+     - medium
+     - Both sentences now name the exceptions of release 2.1.
+     - *Interface*, sections *Beats* and *Rejected descriptors*
+   * - R8
+     - The setup estimate of the flag's beat path was optimistic (about 1.3 ns added, not 0.8 to 1.0).
+     - low
+     - Taken from the routed layout.
+     - R27: 1.17 ns of setup slack or more on every new path at the slow corner
+   * - R9
+     - The range of ``lap_start`` was not given, and a value of 512 or more gives positions outside 0 to 511.
+     - low
+     - The field's range is 0 to 504, and the outcomes of a lap past 511 are stated within it.
+     - *Interface*, section *Beats*
+   * - R10
+     - A read at the set edge, a ``CONTROL`` write with abort and the new clear bit, a clear repeated after a configuration reset, and the new ``ID`` value against firmware that compares the whole word had no stated outcome.
+     - low
+     - Each is now stated, and firmware masks ``ID[3:1]``.
+     - *Interface*, sections *Beats*, *Register map* and *Where requests meet*
+   * - R11
+     - The plan called ``beat_pos`` a slot word and named the synchronized reset by the pin's name, and its spare inventory left out the ``xnor2_1`` and the tie cells.
+     - low
+     - Plan text only. The RTL compares positions, and the flop's reset is the synchronized core reset.
+     - equivalence proof
+   * - R12
+     - The detailed router may reroute clock wires near the changed nets, and the spare flop's name differs from the RTL register's.
+     - low
+     - The sign-off's ``[frozen]`` holds the clock tree's cells, places and sinks, ``make clock-report`` is run on the ECO layout, and the equivalence checker matches registers by function.
+     - ``make clock-report`` on the ECO layout (R27), equivalence proof

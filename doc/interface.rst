@@ -172,7 +172,7 @@ Each slot ``s`` (0 to 7) has a slot configuration register ``SLOT_CFG[s]`` and t
      - Meaning
    * - ``lap_start``
      - 9:0
-     - position at which every lap starts (a multiple of 8)
+     - position at which every lap starts (a multiple of 8, 0 to 504)
    * - ``lap_length``
      - 19:10
      - positions in one lap, 1 to 512
@@ -187,6 +187,8 @@ Each slot ``s`` (0 to 7) has a slot configuration register ``SLOT_CFG[s]`` and t
      - 1 to add the first lap of a transmission to the sums already held, 0 to overwrite them
 
 A beat with ``llr_start`` high sets ``pos`` to ``lap_start`` and sets the first-lap flag before it is written. Every beat then writes the slot word ``word(pos)`` and advances ``pos`` by 8. When ``pos`` reaches or passes ``lap_start + lap_length`` it returns to ``lap_start`` and the first-lap flag clears. After a core reset every slot has ``pos = 0`` and its first-lap flag set.
+
+Positions are taken modulo 512, so a beat never leaves its own slot's 64 words. When ``lap_start + lap_length`` is above 512, the beat at ``pos = 504`` takes ``pos`` to 0 instead of ending the lap, and the first-lap flag keeps its value. ``pos + 8`` then never reaches the lap's end, so ``pos`` runs on through 0 to 504 of the same slot, and the lap ends only with the next ``llr_start``. A slot programmed so is a firmware error, because its decode reads the positions in the wrong order. Release 2.1 reports it in ``STATUS[24]``: the bit is set at the read edge (the edge after the capture) of an accepted beat at ``pos = 504`` whose lap does not end there. A discarded beat never sets it. The bit stays set until a write to ``CONTROL`` with bit 3 (``clear_lap_overrun``) set, or a core reset. A configuration reset leaves it unchanged. When a beat sets it at the edge at which such a ``CONTROL`` write is carried out, the bit stays set. A ``STATUS`` read carried out at the edge at which the bit is set returns the value from before that edge. In releases 1.0 to 2.0 the position behaves the same, ``STATUS[24]`` reads 0 and ``CONTROL[3]`` has no effect. Apart from ``ID``, ``STATUS[24]`` and ``CONTROL[3]``, release 2.1 behaves as release 2.0 at every port, cycle for cycle. These outcomes hold for ``lap_start`` within its range.
 
 The slot word for position ``n`` is ``n / 8`` for an LTE slot. For an NR slot it goes through the sub-block interleaver of the NR polar code with N = 512 (32 sub-blocks of 16 positions): ``word(n) = 2 P(n / 16) + (n / 8) mod 2``, with the pattern
 
@@ -232,15 +234,15 @@ Addresses are 32-bit word addresses on ``cfg_addr``. A write to a read-only regi
    * - 0x000
      - ``ID``
      - RO
-     - 0x42434431
+     - 0x42434431 in releases 1.0 to 2.0 and 0x42434433 in release 2.1. Bits 3:1 are the metal revision (0 in releases 1.0 to 2.0, 1 in release 2.1), and the other bits never change, so firmware identifies the block by ``ID`` with bits 3:1 masked
    * - 0x001
      - ``STATUS``
      - RO
-     - [3:0] jobs in the queue (0 to 8, the running job included); [4] a job is running; [5] the queue is full; [6] a descriptor was dropped because the queue was full (sticky, cleared by ``CONTROL.clear_overflow``); [7] a descriptor was rejected because a field lay outside its range (sticky, cleared by ``CONTROL.clear_rejected``, release 1.1, reads 0 in release 1.0); [15:8] ready flag of each slot; [23:16] lock flag of each slot
+     - [3:0] jobs in the queue (0 to 8, the running job included); [4] a job is running; [5] the queue is full; [6] a descriptor was dropped because the queue was full (sticky, cleared by ``CONTROL.clear_overflow``); [7] a descriptor was rejected because a field lay outside its range (sticky, cleared by ``CONTROL.clear_rejected``, release 1.1, reads 0 in release 1.0); [15:8] ready flag of each slot; [23:16] lock flag of each slot; [24] a beat took a slot's position past 511 without ending its lap (sticky, cleared by ``CONTROL.clear_lap_overrun``, release 2.1, reads 0 in releases 1.0 to 2.0); [31:25] 0
    * - 0x002
      - ``CONTROL``
      - WO
-     - [0] ``abort``: remove the head job if its tag equals ``abort_tag`` and it has not started; [1] ``clear_overflow``; [2] ``clear_rejected`` (release 1.1, no effect in release 1.0); [15:8] ``unlock``: clear ready and lock of each slot whose bit is 1; [23:16] ``abort_tag``. Reads return 0
+     - [0] ``abort``: remove the head job if its tag equals ``abort_tag`` and it has not started; [1] ``clear_overflow``; [2] ``clear_rejected`` (release 1.1, no effect in release 1.0); [3] ``clear_lap_overrun`` (release 2.1, no effect in releases 1.0 to 2.0); [15:8] ``unlock``: clear ready and lock of each slot whose bit is 1; [23:16] ``abort_tag``. Reads return 0
    * - 0x003
      - ``DISCARDS``
      - RW
@@ -314,11 +316,11 @@ From release 1.1 a descriptor is checked when its ``DESC_HI`` write is carried o
 
 A rejected descriptor is dropped in the same way as a push into a full queue. It never enters the queue, no engine and no slot flag sees it, and it returns no packet. The write sets ``STATUS[7]``, which stays set until a write to ``CONTROL`` with bit 2 (``clear_rejected``) set, or a core reset. The write still updates the staged ``DESC_HI`` as every ``DESC_HI`` write does. A push that is rejected and also meets a full queue sets both ``STATUS[6]`` and ``STATUS[7]``. ``tag``, ``slot`` and ``syndrome`` take every value and are not checked. After a core reset ``DESC_LO`` reads 0, which is an NR descriptor with ``K = 0``, so a ``DESC_HI`` write with no ``DESC_LO`` write since the reset is rejected. This holds for a ``DESC_HI`` write that was pending across the reset too. A configuration reset leaves both halves unchanged.
 
-For any sequence of accesses without a rejected push, every port behaves as in release 1.0, cycle for cycle, and ``STATUS[7]`` reads 0. A rejected push changes only ``STATUS[6]``, ``STATUS[7]`` and the staged ``DESC_HI``, so the jobs around it keep their results and cycle counts.
+For any sequence of accesses without a rejected push, every port of release 1.1 behaves as in release 1.0, cycle for cycle, and ``STATUS[7]`` reads 0. Release 2.0 behaves as release 1.1, and release 2.1 differs from it only as *Beats* states. A rejected push changes only ``STATUS[6]``, ``STATUS[7]`` and the staged ``DESC_HI``, so the jobs around it keep their results and cycle counts.
 
-Only the descriptor's fields are checked. The contents of a job table (a mask with a number of set bits other than ``K``, say) and a ``SLOT_CFG`` value outside its ranges are not checked, and their outcome is not defined in either release.
+Only the descriptor's fields are checked. The contents of a job table (a mask with a number of set bits other than ``K``, say) are not checked, and their outcome is not defined in any release. A ``SLOT_CFG`` value is not checked either. A lap that runs past position 511 has the outcome given under *Beats* in every release, and any other value outside the fields' ranges has no defined outcome.
 
-In release 1.0 no field is checked. A descriptor outside the ranges is handled as a valid one (queued when the queue has room, dropped with ``STATUS[6]`` when it is full), its decode is not defined, ``STATUS[7]`` reads 0 and ``CONTROL[2]`` has no effect. ``ID`` reads the same in every release.
+In release 1.0 no field is checked. A descriptor outside the ranges is handled as a valid one (queued when the queue has room, dropped with ``STATUS[6]`` when it is full), its decode is not defined, ``STATUS[7]`` reads 0 and ``CONTROL[2]`` has no effect. ``ID`` reads 0x42434431 in releases 1.0 to 2.0, so firmware can tell release 2.1 from the earlier ones by ``ID`` alone.
 
 Job tables
 ~~~~~~~~~~
@@ -450,7 +452,7 @@ Where requests meet
      - dropped, ``STATUS[7]`` stays set, and ``STATUS[6]`` and the staged ``DESC_HI`` change as for any rejected push
    * - a descriptor push and the completion or abort of the head job on one edge, with eight jobs queued
      - the push sees the queue as it stood before the edge, so it is dropped and sets ``STATUS[6]``. A rejected push sets ``STATUS[7]`` as well (release 1.1)
-   * - a ``CONTROL`` write with ``abort`` and either clear bit while the abort waits for the packet register
+   * - a ``CONTROL`` write with ``abort`` and any clear bit while the abort waits for the packet register
      - the clears act at the write edge and the write is acknowledged then. The abort acts later, and a push carried out at the edge at which it acts meets it as in the row above when eight jobs are queued
    * - a rejected descriptor push and a running or waiting job (release 1.1)
      - the jobs run on with the same results and cycle counts as without the push
@@ -460,6 +462,12 @@ Where requests meet
      - the bit clears. A rejected push as the first access after the reset is dropped and sets it
    * - a configuration reset and ``STATUS[7]`` (release 1.1)
      - the bit is unchanged. A rejected push as the first access after the reset is dropped and sets it
+   * - a beat that takes its slot's position past 511 and a ``CONTROL`` write with ``clear_lap_overrun`` on one edge (release 2.1)
+     - the bit stays set
+   * - a core reset and ``STATUS[24]`` (release 2.1)
+     - the bit clears, and every slot's position returns to 0
+   * - a configuration reset and ``STATUS[24]`` (release 2.1)
+     - the bit is unchanged. A ``CONTROL`` write with ``clear_lap_overrun`` in flight across the reset is carried out once in the core. A master that repeats it after the reset also clears an overrun seen in between, so firmware reads ``STATUS`` before it repeats a clear
    * - an abort and the head job's start on one edge
      - the start wins and the abort has no effect. This holds for an abort that has waited for the packet register too
    * - an abort and the ready edge of the job's slot (the write edge of its ``llr_end`` beat)
