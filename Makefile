@@ -227,14 +227,22 @@ release-1.0:
 	git archive $(RELEASE_1_0_COMMIT) | tar -x -C $(RELEASE_1_0_DIR)
 	$(MAKE) -C $(RELEASE_1_0_DIR) gds THREADS=$(THREADS)
 
-# the whole sign-off run of the release, then the project's own checks on the layout and its parasitics
+# the whole sign-off runs of releases 2.0 and 2.1, one after the other, then the project's own checks on both layouts
 signoff: views
 	$(MAKE) release-1.0
+	$(MAKE) eco-views
+	$(MAKE) eco-synth
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) > build/signoff/$(TOP).log 2>&1 || status=1; \
 	cat build/signoff/$(TOP).log; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) > build/signoff/$(ECO_NAME).log 2>&1 || status=1; \
+	cat build/signoff/$(ECO_NAME).log; \
 	$(MAKE) signoff-scripts || status=1; \
+	$(MAKE) eco-signoff-scripts || status=1; \
+	$(MAKE) eco-equivalence || status=1; \
+	$(MAKE) footprint-supply || status=1; \
+	$(MAKE) footprint-lef || status=1; \
 	exit $$status
 
 # unit benches of the engines and the top
@@ -244,10 +252,11 @@ unit:
 	$(MAKE) unit-top
 
 # continuous integration: the sign-off's bench checks with coverage and mutants side by side with the model, the
-# benches and the flow through global placement; the sign-off's build of the bench takes most of the time, so the
-# rest runs while it builds
+# benches and the flow through global placement, first for release 2.0 and then for release 2.1's patched copy; the
+# sign-off's build of the bench takes most of the time, so the rest runs while it builds
 CI_CHECKS = lock,design,bench,coverage,mutants
 ci:
+	$(MAKE) eco-source
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) --only $(CI_CHECKS) --out build/signoff/ci \
@@ -255,6 +264,11 @@ ci:
 	$(MAKE) ci-checks || status=1; \
 	wait $$release || status=1; \
 	cat build/signoff/ci.log; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) --only $(CI_CHECKS) --out build/signoff/eco_ci \
+	  > build/signoff/eco_ci.log 2>&1 & eco=$$!; \
+	$(MAKE) eco-ci-checks || status=1; \
+	wait $$eco || status=1; \
+	cat build/signoff/eco_ci.log; \
 	exit $$status
 
 ci-checks:
@@ -266,4 +280,4 @@ ci-checks:
 clean:
 	rm -rf $(BUILD) build/signoff/early
 
--include tb/bench.mk model/model.mk $(wildcard tests/unit/*/*.mk) scripts/checks.mk scripts/analysis.mk scripts/views.mk
+-include tb/bench.mk model/model.mk $(wildcard tests/unit/*/*.mk) scripts/checks.mk scripts/analysis.mk scripts/views.mk scripts/eco.mk $(wildcard scripts/footprint.mk)
