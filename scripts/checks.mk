@@ -24,6 +24,7 @@ UTILIZATION_TOLERANCE ?= 0.5
 REACH_NETLIST ?= build/flow/synth.v
 SPARE_DEF ?= build/flow/final.def
 SPARE_REFERENCE ?= build/flow/placed.def
+SPARE_USED ?=
 PORT_MODEL_LIB ?= build/flow/views/lahti_bcd_slow.lib
 PORT_SETUP_MAX ?= 1.0
 PORT_OUTPUT_MAX ?= 2.0
@@ -118,8 +119,8 @@ reset-reach: check-models
 # every spare cell of the placed layout still in the finished one, whole, tied off and with its outputs open
 spare-cells: check-models
 	@rm -f $(CHECKS_BUILD)/spare-cells.summary
-	@python3 scripts/spare_cells.py $(SPARE_DEF) --reference $(SPARE_REFERENCE) | tee $(CHECKS_BUILD)/spare.txt; \
-	  exit $${PIPESTATUS[0]}
+	@python3 scripts/spare_cells.py $(SPARE_DEF) --reference $(SPARE_REFERENCE) $(if $(SPARE_USED),--used $(SPARE_USED)) \
+	  | tee $(CHECKS_BUILD)/spare.txt; exit $${PIPESTATUS[0]}
 	@head -1 $(CHECKS_BUILD)/spare.txt | sed 's/^spare cells: //' > $(CHECKS_BUILD)/spare-cells.summary
 
 # setup and clock-to-output of the register port in the slow timing model of the views
