@@ -58,6 +58,80 @@ reason = "read data are held stable in clk and taken in cfg_clk only after the s
 # over 10,000 cells the kit's extra rules are left out, as at a release
 extra_rules = false
 
+# faults of release 2.1, each planted in the patched copy and caught by one run of its bench on the project's
+# simulator, as release 1.1's were; the last two release the configuration reset synchronizer one edge early
+[[fault]]
+name = "lap_overrun_at_496"
+build = "patch -p1 -s -d build/eco/src < tests/faults/eco/lap_overrun_at_496.patch"
+command = "make -C build/eco/src bench-lap_overrun"
+says = "FAIL  +test=lap_overrun"
+
+[[fault]]
+name = "lap_overrun_late"
+build = "patch -p1 -s -d build/eco/src < tests/faults/eco/lap_overrun_late.patch"
+command = "make -C build/eco/src bench-lap_overrun"
+says = "FAIL  +test=lap_overrun"
+
+[[fault]]
+name = "lap_overrun_at_lap_end"
+build = "patch -p1 -s -d build/eco/src < tests/faults/eco/lap_overrun_at_lap_end.patch"
+command = "make -C build/eco/src bench-lap_overrun"
+says = "FAIL  +test=lap_overrun"
+
+[[fault]]
+name = "lap_overrun_on_discard"
+build = "patch -p1 -s -d build/eco/src < tests/faults/eco/lap_overrun_on_discard.patch"
+command = "make -C build/eco/src bench-lap_overrun"
+says = "FAIL  +test=lap_overrun"
+
+[[fault]]
+name = "lap_clear_ignored"
+build = "patch -p1 -s -d build/eco/src < tests/faults/eco/lap_clear_ignored.patch"
+command = "make -C build/eco/src bench-lap_overrun"
+says = "FAIL  +test=lap_overrun"
+
+[[fault]]
+name = "lap_clear_wins"
+build = "patch -p1 -s -d build/eco/src < tests/faults/eco/lap_clear_wins.patch"
+command = "make -C build/eco/src bench-lap_overrun"
+says = "FAIL  +test=lap_overrun"
+
+[[fault]]
+name = "lap_overrun_read_through"
+build = "patch -p1 -s -d build/eco/src < tests/faults/eco/lap_overrun_read_through.patch"
+command = "make -C build/eco/src bench-lap_overrun"
+says = "FAIL  +test=lap_overrun"
+
+[[fault]]
+name = "lap_overrun_kept_by_core_reset"
+build = "patch -p1 -s -d build/eco/src < tests/faults/eco/lap_overrun_kept_by_core_reset.patch"
+command = "make -C build/eco/src bench-lap_overrun"
+says = "FAIL  +test=lap_overrun"
+
+[[fault]]
+name = "lap_overrun_cleared_by_cfg_reset"
+build = "patch -p1 -s -d build/eco/src < tests/faults/eco/lap_overrun_cleared_by_cfg_reset.patch"
+command = "make -C build/eco/src bench-lap_overrun"
+says = "FAIL  +test=lap_overrun"
+
+[[fault]]
+name = "id_metal_revision_0"
+build = "patch -p1 -s -d build/eco/src < tests/faults/eco/id_metal_revision_0.patch"
+command = "make -C build/eco/src bench-lap_overrun"
+says = "FAIL  +test=lap_overrun"
+
+[[fault]]
+name = "cfg_reset_release_early"
+build = "patch -p1 -s -d build/eco/src < tests/faults/eco/cfg_reset_release_early.patch"
+command = "make -C build/eco/src bench-cfg_reset"
+says = "FAIL  +test=cfg_reset"
+
+[[fault]]
+name = "cfg_pin_reset_release_early"
+build = "patch -p1 -s -d build/eco/src < tests/faults/eco/cfg_pin_reset_release_early.patch"
+command = "make -C build/eco/src bench-cfg_reset"
+says = "FAIL  +test=cfg_reset"
+
 # release 2.0's finished layout is the start: only wires and vias may change
 [frozen]
 start = "build/flow/final.def"
@@ -80,6 +154,13 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# the stage tears up the wires of 41 nets, and the router moves some neighbours where the new wires need tracks; the
+# spares used are counted by the project's spare census, since the sign-off has no figure for them
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 60
+
+[[goal]]
+figure = "placed_cells"
+min = 69909
+max = 69909

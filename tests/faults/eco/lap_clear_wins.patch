@@ -1,0 +1,20 @@
+deliberate test bug: a CONTROL.clear_lap_overrun on the edge that sets STATUS[24] clears it
+fails the bench run lap_overrun (+test=lap_overrun)
+
+diff -ru a/rtl/bcd_sched.sv b/rtl/bcd_sched.sv
+--- a/rtl/bcd_sched.sv
++++ b/rtl/bcd_sched.sv
+@@ -156,10 +156,10 @@
+         rejected <= 1'b1;
+       else if (write_control && creq_wdata[2])
+         rejected <= 1'b0;
+-      if (lap_overrun)
+-        lap_overrun_seen <= 1'b1;
+-      else if (write_control && creq_wdata[3])
++      if (write_control && creq_wdata[3])
+         lap_overrun_seen <= 1'b0;
++      else if (lap_overrun)
++        lap_overrun_seen <= 1'b1;
+       if (write_discards)
+         discards <= '0;
+       else if (discard && discards != 16'hffff)

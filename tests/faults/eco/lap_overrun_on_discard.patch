@@ -1,0 +1,15 @@
+deliberate test bug: STATUS[24] is set by a discarded beat at position 504
+fails the bench run lap_overrun (+test=lap_overrun)
+
+diff -ru a/rtl/bcd_ingest.sv b/rtl/bcd_ingest.sv
+--- a/rtl/bcd_ingest.sv
++++ b/rtl/bcd_ingest.sv
+@@ -161,7 +161,7 @@
+ 
+   // release 2.1: a beat at position 504 whose lap does not wrap there takes the position past 511 (to 0, as
+   // positions are taken modulo 512), which a lap_start + lap_length above 512 does
+-  assign lap_overrun = |beat_read & (&beat_pos) & ~wrap;
++  assign lap_overrun = (|beat_read | discard) & (&beat_pos) & ~wrap;
+ 
+   // combiner
+   logic [63:0] stored;
