@@ -23,13 +23,16 @@ def main():
     before, after = db.Layout(), db.Layout()
     before.read(arguments.before)
     after.read(arguments.after)
+    # hierarchical regions keep the cells' shapes in their cells, which takes minutes where flat ones take a quarter hour
+    store = db.DeepShapeStore()
+    store.threads = 4
     top_before, top_after = before.top_cell(), after.top_cell()
     found_before, found_after = layers(before), layers(after)
     failed = False
     metal_changed = []
     for key in sorted(set(found_before) | set(found_after)):
-        region_before = db.Region(top_before.begin_shapes_rec(found_before[key])) if key in found_before else db.Region()
-        region_after = db.Region(top_after.begin_shapes_rec(found_after[key])) if key in found_after else db.Region()
+        region_before = db.Region(top_before.begin_shapes_rec(found_before[key]), store) if key in found_before else db.Region()
+        region_after = db.Region(top_after.begin_shapes_rec(found_after[key]), store) if key in found_after else db.Region()
         difference = region_before ^ region_after
         if difference.is_empty():
             continue
