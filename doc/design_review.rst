@@ -266,7 +266,7 @@ Before its layout script was written, the plan of release 2.1 (the interface tex
      - The plan had no bench case for the new bit, so a wrong meaning of ``wrap`` (a 6-bit ``pos_next``, or a wrap taken from the slot's stored position for a start beat at 504) would be proved equal to the patched RTL and shipped.
      - major
      - Bench parts written from the interface: laps at the limits, a start beat at 504, a discarded beat at 504, each reset alone in mid-traffic, the first access after each reset, and a set and a clear on one edge.
-     - bench run ``lap_overrun`` of release 2.1 and its planted faults
+     - the lap overrun parts of bench run ``descriptors`` of release 2.1, and its planted faults
    * - R2
      - The ECO connects nets by generated names of release 2.0's rebuilt layout, so a rebuild that differed would connect other nets and hold the base layers against the wrong start.
      - major

@@ -177,7 +177,9 @@ Release 1.1 (commit ``5f8d237``) is the layout of release 1.0 with a functional 
 
 Release 2.0 is a new layout with the function of release 1.1, cycle for cycle at every port. It keeps the outline, the ports, the pin shapes, layers, positions and order and the power grid of release 1.1, so it drops into the chip's floorplan in place of release 1.1. Its timing is new: the ``cfg_clk`` clock tree path is about 0.3 ns shorter and the ``clk`` path about 0.05 ns longer (see *Clocks and port timing*), the ``cfg_*`` setup and clock-to-output figures are much smaller (see *Register port timing*), and the minimum arcs move with them. The chip must therefore be timed again with the views of release 2.0 at both corners, and its ``clk`` balance checked against the new insertion delay. The scan chains have new lengths and a new order, which the scan description of the 2.0 views gives. The block also carries 35 groups of spare cells for metal-only fixes (*Lahti-BCD specification*, section *Spare cells*), which are part of the netlist and the layout views.
 
-The control processor's driver has one rule more than for release 1.0. A descriptor push with ``K`` outside its type's range, or an NR table outside words 256 to 511, is dropped and sets ``STATUS[7]``, which ``CONTROL[2]`` clears. ``ID`` reads the same in every release, so the driver must be built for the release that the chip carries.
+Release 2.1 is release 2.0 with a metal-only change. Its cells, their places, the clock tree, the base layers, the pins and the abstract LEF are those of release 2.0, and only wires and vias differ, so it drops in for release 2.0 and can be carried by a new set of metal masks alone. Its timing views are written from its own routed layout (``make eco-views``), and the chip should be timed again with them, although the clock insertion delays and the port timing move by a few picoseconds only (R27). The scan chains and their description are those of release 2.0. The flop that holds ``STATUS[24]`` is a spare flop on no chain, reset by the core reset and loading its functional input in shift mode, so at the chip's scan capture it is not controlled and ``rdata_hold[24]`` must be masked. The driver identifies the block by ``ID`` with bits 3:1 masked, and reads the metal revision from them (1 in release 2.1).
+
+The control processor's driver has one rule more than for release 1.0. A descriptor push with ``K`` outside its type's range, or an NR table outside words 256 to 511, is dropped and sets ``STATUS[7]``, which ``CONTROL[2]`` clears. ``ID`` reads the same in releases 1.0 to 2.0, so for those the driver must be built for the release that the chip carries. Release 2.1 adds ``STATUS[24]``, a sticky report of a slot whose ``lap_start + lap_length`` passes 512, which ``CONTROL[3]`` clears.
 
 Status
 ------

@@ -841,7 +841,59 @@ Releases
      - ``5f8d237``
      - release 1.0 with rejected descriptors (*Interface*, section *Rejected descriptors*), made as a functional ECO on release 1.0's routed database: 75 cells added and 14 removed, none moved, 189 nets rerouted. ``make eco-gds`` in a checkout of that commit builds it
    * - 2.0
+     - ``8c30a1d``
+     - a new layout in the footprint of release 1.1 with release 1.1's function in the RTL, the register port's front end at its pins and spare cells. ``make gds`` builds it from this document's scripts, which are unchanged since that commit
+   * - 2.1
      - this document
-     - a new layout in the footprint of release 1.1 with release 1.1's function in the RTL, the register port's front end at its pins and spare cells
+     - release 2.0 with ``STATUS[24]``, ``CONTROL[3]`` and a metal revision in ``ID`` (*Interface*, section *Beats*), made as a metal-only change on release 2.0's spare cells: 15 spares used, no cell added, removed, moved or resized. ``make eco-gds`` builds it
 
 Release 2.0 drops into the top level in place of release 1.1. It keeps the outline, the ports, the pin shapes, layers, positions and order, and behaves as release 1.1 cycle for cycle at every port. Its flow is that of release 1.0, the bank clock ECO after routing included, with the pins placed from release 1.0's table, the fence of section *Register port at its pins*, the repair targets of the register port and the spare cells. Its sign-off configuration holds the footprint with a ``[frozen]`` table whose start is release 1.0's finished DEF and which keeps the ports, pins, pin order and outline. Release 1.1's sign-off already held its own footprint to that of release 1.0. The supply pins are not part of the table. They come from the power grid script of release 1.0, which is unchanged.
+
+Release 2.1 drops into the top level in place of release 2.0 as the chip's next metal spin would carry it. Every cell is where it was and of the same type, the clock tree is unchanged, the layers up to the contacts are unchanged, and only wires and vias differ. The outline, ports, pins and abstract equal release 2.0's. Its RTL, model and bench changes are patches in ``eco/`` that ``make eco-source`` applies to a copy of the project in ``build/eco/src``, so release 2.0's RTL and scripts stay as they are and ``make gds`` still rebuilds release 2.0. The change is the stage ``flow/metal_eco.tcl`` on release 2.0's finished database, driven by the gate list ``flow/metal_eco.gates``: each gate of the change is mapped by hand onto a spare type, from the group nearest its nets, and the list names the release 2.0 nets that it taps together with their drivers, which the stage checks before it connects anything. The stage tears up the wires of the touched nets alone and reroutes them, and it fails if any cell was added, removed, swapped or moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 10 60
+
+   * - Gate
+     - Spare
+     - Group
+     - Function
+   * - ``wrap``
+     - ``sg13g2_inv_1``
+     - g17
+     - the lap's end, from the complement of the ingest's ``wrap``, whose own inverter already drives eight loads
+   * - ``lap_set``
+     - ``sg13g2_nor3_1``
+     - g17
+     - a beat read at position 504 whose lap does not end there
+   * - ``lap_keep``
+     - ``sg13g2_nand2_1``
+     - g23
+     - no ``CONTROL`` write with bit 3
+   * - ``lap_flag``
+     - ``sg13g2_sdfrbpq_1``
+     - g20
+     - ``STATUS[24]``, on ``clk`` with its ``RESET_B`` moved to a branch of the synchronized core reset
+   * - ``lap_next_n``, ``lap_next``
+     - ``sg13g2_a21oi_1``, ``sg13g2_inv_1``
+     - g20
+     - the flag's next state, set winning over clear
+   * - ``status24_n``, ``status24``
+     - ``sg13g2_a21oi_1``, ``sg13g2_inv_1``
+     - g23
+     - the flag into ``rdata_hold[24]`` on a ``STATUS`` read
+   * - ``id_select``
+     - ``sg13g2_inv_1``
+     - g21
+     - a read of ``ID``
+   * - ``id1_n``, ``id1``
+     - ``sg13g2_a21oi_1``, ``sg13g2_inv_1``
+     - g23
+     - ``ID[1]`` from g23's tie-high cell
+   * - ``id2_n``, ``id2``, ``id3_n``, ``id3``
+     - ``sg13g2_a21oi_1``, ``sg13g2_inv_1``
+     - g24
+     - ``ID[2]`` and ``ID[3]`` from g24's tie-low cells
+
+A later metal change steps the revision by moving the ``A2`` wire of ``id1_n``, ``id2_n`` or ``id3_n`` between its group's tie-low and tie-high nets. The flag's flop stays off the scan chains. It is set, cleared and read through the register port, where the bench reaches it, and stitching it in metal would change a chain's length and the scan description that integration holds for a drop-in release. Its ``SCE`` and ``SCD`` stay on their tie-low net, so in shift mode it loads its functional input. The used spares lose their ``dont_touch`` attribute, and no tie cell is left without a load. The 2.1 sign-off configuration, ``signoff/lahti_bcd_2_1.toml``, has the same locked limits, holds ports, pins, pin order, outline, placement, clock tree and base layers with a ``[frozen]`` table whose start is release 2.0's finished DEF, and sets goals of no cell added, removed, moved or resized and at most 60 nets rerouted.

@@ -333,3 +333,79 @@ In release 1.1 the mutation check of the ECO's sign-off drew its mutants from th
 The sign-off's simulator gives ``$realtime`` only to the whole ns inside an expression, which showed when the first form of ``push_meets_pop`` planned a trial one cycle late there (R19). The bench therefore reads the clock generator's own time in ps (``clock_ps``) wherever it places a reset clear of clock edges or sorts a configuration reset in ``cfg_reset_access`` by its distance from the take edge, as ``push_meets_pop`` does, and both simulators place and sort them exactly. The release 1.0 bench reads ``$realtime`` in those five places, so in the sign-off's runs of that bench they can be off by up to 1 ns.
 
 Not checked for rejected descriptors: that the ``CONTROL`` write which carries an abort is acknowledged at its write edge, beyond its acknowledge arriving while the abort still waits. The bit-exact decodes of ``boundary_jobs`` and the equality across the two passes of ``rejected_between`` are never the first check to fail on a planted fault, because each fault that breaks them fails an earlier check of the run. Each was seen to fail once on a bad input in a copy of the bench: tables with their last word inverted, and a beat stream whose gaps differ between the two passes (R20). That a configuration reset keeps ``STATUS[7]`` and the staged ``DESC_LO`` cannot be broken by a fault in the scheduler, which that reset does not reach.
+
+Release 2.1
+-----------
+
+Release 2.1 adds ``STATUS[24]``, ``CONTROL[3]`` and the metal revision in ``ID`` (*Interface*, section *Beats*). Its bench, model and faults are patches on a copy of the project (``eco/bench.patch``, ``eco/model.patch``), which ``make eco-source`` applies with the RTL patch, and ``make eco-bench`` runs the thirteen runs of the copy.
+
+The model takes positions modulo 512: a beat at 504 whose lap does not end there takes the position to 0, keeps the first-lap flag and sets the sticky flag, where release 2.0's model stopped with an index error. ``register_id`` gives ``ID`` for each metal revision. The case generator writes ``tests/cases/lap_overrun.laps``, eight laps (NR 256 + 300, 504 + 16, 496 + 17, 0 + 512 and 256 + 256 with ``keep``, LTE 504 + 512 with ``keep`` in two transmissions, 504 + 8, and 496 + 12 with ``keep``), each with the slot's starting words, its beats, ``STATUS[24]`` after every beat and the 64 words the model expects. It is a generated file, committed with its generator in the model patch. The model's new tests cover a lap past 511 in its first lap, a lap that never ends before the next start, laps that end at 512, the limits 496 + 17, 496 + 12, 504 + 9, 504 + 8, 256 + 300 and 8 + 504, discarded beats and ``ID``. Fourteen of them fail on release 2.0's model, and six on a model that also sets the bit when a lap ends at 512.
+
+Four parts are added to the run ``descriptors``, ahead of its own six, because the sign-off allows at most twelve runs and the new parts, like that run's, check a firmware error that the block reports in ``STATUS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Checks
+   * - ``lap_overrun``
+     - each lap of the file on its slot, with fences in words 0, 1, 31, 32, 62 and 63 of the other slots and in the first and last words of the table areas. ``STATUS[24]`` is read after every beat and must equal the model's, and the 64 slot words read through the bank window must equal the model's, with every fence unchanged. Between the two LTE transmissions the bit must stay set through ``CONTROL`` writes of every other field and writes of ``DISCARDS``, ``DESC_LO``, ``SLOT_CFG``, ``ID`` and ``STATUS``, and clear with bit 3 only. Beats at position 504 that are discarded (into a locked slot, and after an unlock without ``llr_start``) must leave the bit and the word alone, and the same beat accepted must set it. ``ID`` must read 0x42434433
+   * - ``lap_overrun_traffic``
+     - six NR and LTE jobs on both banks with exact start-edge and ``stolen`` checks, beside streams into slots 3 and 7 whose laps run from 256 past 511. Every decode must be bit exact, and the bit set during the jobs and after them until it is cleared
+   * - ``lap_overrun_reset``
+     - with the bit set and an NR job decoding, a configuration reset and a ``STATUS`` read taken at the first accepting edge (the bit must still be set and the job decode), then a core reset with an LTE job running and a ``STATUS`` read raised as the reset ends (it must read 0), after which the bit must set again
+   * - ``lap_overrun_meets_clear``
+     - a ``CONTROL`` write with ``clear_lap_overrun`` and the unlock of slot 5, whose request is taken at a ``cfg_clk`` edge clear of ``clk`` edges, swept over twelve beat offsets. A start beat into locked slot 5, four edges after the overrun beat, is accepted only when it is captured after the write's edge, which names that edge from the ports. The first trial that keeps the bit must be the one whose read edge is the write's edge. ``STATUS`` reads at the meeting offsets -2 to +1 then show that a read carried out at the set edge returns the old value
+
+``cfg_reset`` gains the part ``cfg_reset_second_edge``: a request seen at the first or second ``cfg_clk`` edge after the configuration reset pin rises, and dropped before the third, must never be acknowledged and must leave ``SLOT_CFG[5]`` unchanged, while one held from the first edge is taken. It closes the open case of release 2.0's bench, which checked only that a request at the third edge is taken. Every part's idle ``STATUS`` check now includes bit 24, and every run's ``ID`` read expects 0x42434433.
+
+On the patched RTL the twelve runs pass on the simulator in 29 s, ``descriptors`` in 4.1 s of it. On release 2.0's RTL the patched bench fails every run at its first ``ID`` read, and the lap overrun parts alone fail at the first beat at position 504 of the NR lap 256 + 300. The laps file was made to fail the run once with a changed expected word and once truncated, and a fence once by overwriting it in a copy of the bench.
+
+Twelve faults in ``tests/faults/eco/``, each a patch of the patched copy's RTL, are planted by the 2.1 sign-off configuration and caught by one run of the patched bench on the project's simulator (``descriptors`` for the first ten, whose first failing check lies in the lap overrun parts).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Fault
+     - Run
+     - First failing check
+   * - ``lap_overrun_at_496``
+     - ``descriptors``
+     - the bit sets at the beat at 496 of the NR lap 256 + 300
+   * - ``lap_overrun_late``
+     - ``descriptors``
+     - the first trial that keeps the bit across the clear is one offset early
+   * - ``lap_overrun_at_lap_end``
+     - ``descriptors``
+     - the bit sets at the end of the NR lap 0 + 512
+   * - ``lap_overrun_on_discard``
+     - ``descriptors``
+     - a discarded beat at 504 of a locked slot sets the bit
+   * - ``lap_clear_ignored``
+     - ``descriptors``
+     - ``CONTROL.clear_lap_overrun`` leaves the bit set
+   * - ``lap_clear_wins``
+     - ``descriptors``
+     - the trial whose read edge is the clear's edge loses the bit
+   * - ``lap_overrun_read_through``
+     - ``descriptors``
+     - a read at the set edge returns 1
+   * - ``lap_overrun_kept_by_core_reset``
+     - ``descriptors``
+     - the read raised as a core reset ends returns the bit set
+   * - ``lap_overrun_cleared_by_cfg_reset``
+     - ``descriptors``
+     - the first read after a configuration reset returns the bit clear
+   * - ``id_metal_revision_0``
+     - ``descriptors``
+     - ``ID`` reads 0x42434431
+   * - ``cfg_reset_release_early``
+     - ``cfg_reset``
+     - ``u_cfg_reset`` released one edge early after either reset: a request seen only at the second edge is acknowledged. Release 2.0's ``core_reset`` run also fails on it, since that synchronizer carries the core reset too
+   * - ``cfg_pin_reset_release_early``
+     - ``cfg_reset``
+     - the same after a configuration reset alone. Release 2.0's bench passes it (12 of 12), and only the new second-edge part fails
+
+Not aimed at by any part: the return of every position to 0 at a core reset (no port shows it, since an accepted transmission starts with ``llr_start``), a decode job on a slot whose lap overruns, a beat at 504 during a core reset, a ``CONTROL[3]`` write cut by a configuration reset, and ``CONTROL[3]`` beside an abort waiting for the packet register. The second-edge part drops the request before the third edge, so a held request taken at the second edge instead of the third is seen only through the dropped request being taken. The clear sweep rests on two rules that the interface implies without stating them: a beat captured at the unlock's edge still sees its slot locked, and a read is carried out at the same offset as a write.

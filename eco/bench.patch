@@ -1,16 +1,3 @@
-diff -ruN a/design.json b/design.json
---- a/design.json
-+++ b/design.json
-@@ -69,7 +69,8 @@
-       "+test=random +seed=2",
-       "+test=test_mode",
-       "+test=lte_memory",
--      "+test=descriptors"
-+      "+test=descriptors",
-+      "+test=lap_overrun"
-     ]
-   },
-   "spec": "doc/specification.rst",
 diff -ruN a/tb/lahti_bcd_tb.sv b/tb/lahti_bcd_tb.sv
 --- a/tb/lahti_bcd_tb.sv
 +++ b/tb/lahti_bcd_tb.sv
@@ -58,7 +45,7 @@ diff -ruN a/tb/lahti_bcd_tb.sv b/tb/lahti_bcd_tb.sv
      end
    endtask
  
-@@ -3481,12 +3483,572 @@
+@@ -3481,6 +3483,567 @@
      end
    endtask
  
@@ -392,6 +379,7 @@ diff -ruN a/tb/lahti_bcd_tb.sv b/tb/lahti_bcd_tb.sv
 +    bench_case pdcch = find_case(1, 1, 0, 0);
 +    bench_case list[$];
 +    int slots[$] = '{0, 4, 1, 5, 2, 6};
++    int done_before = packets_done;
 +
 +    list = '{nr, lte, lte_short, pdcch, lte, nr};
 +    foreach (list[i])
@@ -400,7 +388,7 @@ diff -ruN a/tb/lahti_bcd_tb.sv b/tb/lahti_bcd_tb.sv
 +    start_background(7, OVERRUN_STREAM);
 +    foreach (list[i])
 +      launch_job(list[i], slots[i], 1'b1);
-+    while (packets_done < 1)
++    while (packets_done < done_before + 1)
 +      @(posedge clk);
 +    expect_lap_overrun(1'b1, "streams past 511 beside decoding jobs");
 +    wait_idle(60000);
@@ -625,23 +613,15 @@ diff -ruN a/tb/lahti_bcd_tb.sv b/tb/lahti_bcd_tb.sv
    // watchdog
    initial begin
      string name;
-     void'($value$plusargs("test=%s", name));
+@@ -3488,7 +4051,7 @@
      case (name)
--      "workload", "cfg_reset": timeout_us = 2000;
-+      "workload", "cfg_reset", "lap_overrun": timeout_us = 2000;
+       "workload", "cfg_reset": timeout_us = 2000;
        "steal": timeout_us = 1000;
-       "descriptors": timeout_us = 4000;
+-      "descriptors": timeout_us = 4000;
++      "descriptors": timeout_us = 6000;
        "alternate", "core_reset", "queue", "lte_memory": timeout_us = 600;
-@@ -3519,7 +4081,8 @@
-     bench_init();
-     part_name = test_name;
-     if (!(test_name inside {"workload", "steal", "alternate", "core_reset", "cfg_reset", "backpressure",
--                            "queue", "random", "test_mode", "lte_memory", "descriptors"}))
-+                            "queue", "random", "test_mode", "lte_memory", "descriptors",
-+                            "lap_overrun"}))
-       fail({"unknown test ", test_name});
- 
-     // each part is a statement of its own at the top of this process, because Verilator splits a
+       "backpressure": timeout_us = 4000;
+     endcase
 @@ -3555,6 +4118,10 @@
        next_part("cfg_reset_access");
        test_cfg_reset_access();
@@ -653,33 +633,39 @@ diff -ruN a/tb/lahti_bcd_tb.sv b/tb/lahti_bcd_tb.sv
  
      if (test_name == "backpressure")
        test_backpressure();
-@@ -3614,6 +4181,21 @@
-       test_push_meets_pop();
+@@ -3591,8 +4158,26 @@
+       test_lte_short();
      end
  
-+    if (test_name == "lap_overrun")
+-    if (test_name == "descriptors")
++    if (test_name == "descriptors") begin
++      part_name = "lap_overrun";
 +      test_lap_overrun();
-+    if (test_name == "lap_overrun") begin
++    end
++    if (test_name == "descriptors") begin
 +      next_part("lap_overrun_traffic");
 +      test_lap_overrun_traffic();
 +    end
-+    if (test_name == "lap_overrun") begin
++    if (test_name == "descriptors") begin
 +      next_part("lap_overrun_reset");
 +      test_lap_overrun_reset();
 +    end
-+    if (test_name == "lap_overrun") begin
++    if (test_name == "descriptors") begin
 +      next_part("lap_overrun_meets_clear");
 +      test_lap_overrun_meets_clear();
 +    end
++    if (test_name == "descriptors") begin
++      next_part("descriptors");
+       test_descriptors();
++    end
+     if (test_name == "descriptors") begin
+       next_part("boundary_jobs");
+       test_boundary_jobs();
+@@ -3614,6 +4199,7 @@
+       test_push_meets_pop();
+     end
+ 
 +
      final_checks();
      if (!failed)
        $display("BENCH PASS");
-diff -ruN a/tb/runs.txt b/tb/runs.txt
---- a/tb/runs.txt
-+++ b/tb/runs.txt
-@@ -10,3 +10,4 @@
- +test=test_mode
- +test=lte_memory
- +test=descriptors
-++test=lap_overrun

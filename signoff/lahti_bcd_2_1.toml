@@ -59,66 +59,67 @@ reason = "read data are held stable in clk and taken in cfg_clk only after the s
 extra_rules = false
 
 # faults of release 2.1, each planted in the patched copy and caught by one run of its bench on the project's
-# simulator, as release 1.1's were; the last two release the configuration reset synchronizer one edge early
+# simulator, as release 1.1's were: descriptors, which holds the lap overrun parts, or cfg_reset for the last two,
+# which release the configuration reset synchronizer one edge early
 [[fault]]
 name = "lap_overrun_at_496"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/lap_overrun_at_496.patch"
-command = "make -C build/eco/src bench-lap_overrun"
-says = "FAIL  +test=lap_overrun"
+command = "make -C build/eco/src bench-descriptors"
+says = "FAIL  +test=descriptors"
 
 [[fault]]
 name = "lap_overrun_late"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/lap_overrun_late.patch"
-command = "make -C build/eco/src bench-lap_overrun"
-says = "FAIL  +test=lap_overrun"
+command = "make -C build/eco/src bench-descriptors"
+says = "FAIL  +test=descriptors"
 
 [[fault]]
 name = "lap_overrun_at_lap_end"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/lap_overrun_at_lap_end.patch"
-command = "make -C build/eco/src bench-lap_overrun"
-says = "FAIL  +test=lap_overrun"
+command = "make -C build/eco/src bench-descriptors"
+says = "FAIL  +test=descriptors"
 
 [[fault]]
 name = "lap_overrun_on_discard"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/lap_overrun_on_discard.patch"
-command = "make -C build/eco/src bench-lap_overrun"
-says = "FAIL  +test=lap_overrun"
+command = "make -C build/eco/src bench-descriptors"
+says = "FAIL  +test=descriptors"
 
 [[fault]]
 name = "lap_clear_ignored"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/lap_clear_ignored.patch"
-command = "make -C build/eco/src bench-lap_overrun"
-says = "FAIL  +test=lap_overrun"
+command = "make -C build/eco/src bench-descriptors"
+says = "FAIL  +test=descriptors"
 
 [[fault]]
 name = "lap_clear_wins"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/lap_clear_wins.patch"
-command = "make -C build/eco/src bench-lap_overrun"
-says = "FAIL  +test=lap_overrun"
+command = "make -C build/eco/src bench-descriptors"
+says = "FAIL  +test=descriptors"
 
 [[fault]]
 name = "lap_overrun_read_through"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/lap_overrun_read_through.patch"
-command = "make -C build/eco/src bench-lap_overrun"
-says = "FAIL  +test=lap_overrun"
+command = "make -C build/eco/src bench-descriptors"
+says = "FAIL  +test=descriptors"
 
 [[fault]]
 name = "lap_overrun_kept_by_core_reset"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/lap_overrun_kept_by_core_reset.patch"
-command = "make -C build/eco/src bench-lap_overrun"
-says = "FAIL  +test=lap_overrun"
+command = "make -C build/eco/src bench-descriptors"
+says = "FAIL  +test=descriptors"
 
 [[fault]]
 name = "lap_overrun_cleared_by_cfg_reset"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/lap_overrun_cleared_by_cfg_reset.patch"
-command = "make -C build/eco/src bench-lap_overrun"
-says = "FAIL  +test=lap_overrun"
+command = "make -C build/eco/src bench-descriptors"
+says = "FAIL  +test=descriptors"
 
 [[fault]]
 name = "id_metal_revision_0"
 build = "patch -p1 -s -d build/eco/src < tests/faults/eco/id_metal_revision_0.patch"
-command = "make -C build/eco/src bench-lap_overrun"
-says = "FAIL  +test=lap_overrun"
+command = "make -C build/eco/src bench-descriptors"
+says = "FAIL  +test=descriptors"
 
 [[fault]]
 name = "cfg_reset_release_early"

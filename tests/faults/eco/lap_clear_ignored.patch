@@ -1,5 +1,5 @@
 deliberate test bug: CONTROL.clear_lap_overrun does not clear STATUS[24]
-fails the bench run lap_overrun (+test=lap_overrun)
+fails the lap overrun parts of the bench run descriptors (+test=descriptors)
 
 diff -ru a/rtl/bcd_sched.sv b/rtl/bcd_sched.sv
 --- a/rtl/bcd_sched.sv

@@ -1,5 +1,5 @@
 deliberate test bug: STATUS[24] is set by a beat at position 504 whose lap ends at 512
-fails the bench run lap_overrun (+test=lap_overrun)
+fails the lap overrun parts of the bench run descriptors (+test=descriptors)
 
 diff -ru a/rtl/bcd_ingest.sv b/rtl/bcd_ingest.sv
 --- a/rtl/bcd_ingest.sv

@@ -1,5 +1,5 @@
 deliberate test bug: STATUS[24] is set one edge after the read edge of the beat
-fails the bench run lap_overrun (+test=lap_overrun)
+fails the lap overrun parts of the bench run descriptors (+test=descriptors)
 
 diff -ru a/rtl/bcd_ingest.sv b/rtl/bcd_ingest.sv
 --- a/rtl/bcd_ingest.sv
