@@ -166,7 +166,7 @@ switch $view {
       [expr {$die_x1 + $margin}] $die_y1]
   }
   eco {
-    # the cells that the functional ECO added, on the routed layout around them
+    # the cells that an ECO added or used, on the routed layout around them
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Instances/Physical/*" visible false

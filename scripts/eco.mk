@@ -92,3 +92,10 @@ eco-signoff-scripts:
 eco-ci-checks:
 	$(MAKE) -C $(ECO_SRC) model-test
 	$(MAKE) -C $(ECO_SRC) bench
+
+# the spares that release 2.1 uses, on the routed layout around them
+ECO_IMAGE_CELLS = $(shell awk '$$1 == "gate" { print $$3 }' flow/metal_eco.gates)
+
+doc/metal_eco.png: $(ECO_FLOW)/final.def flow/image.tcl flow/metal_eco.gates scripts/png_palette.py
+	$(call draw_image,$<,$(IMAGES)/metal_eco.ppm,IMAGE_VIEW=eco IMAGE_CELLS="$(ECO_IMAGE_CELLS)" IMAGE_RESOLUTION=0.5)
+	python3 scripts/png_palette.py $(IMAGES)/metal_eco.ppm $@
