@@ -210,7 +210,7 @@ write-views:
 	python3 scripts/abstract_lef.py $(VIEWS)/$(TOP).raw.lef $(TECH_LEF) $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).lef
 	rm $(VIEWS)/$(TOP).raw.lef
 	python3 scripts/scan_chains.py $(VIEWS)/$(TOP).v --json $(VIEWS)/$(TOP)_scan.json \
-	  --sdc func=$(VIEWS)/$(TOP)_func.sdc --sdc shift=$(VIEWS)/$(TOP)_shift.sdc
+	  --sdc func=$(VIEWS)/$(TOP)_func.sdc --sdc shift=$(VIEWS)/$(TOP)_shift.sdc $(if $(SCAN_USED),--used $(SCAN_USED))
 	@grep -l 'at_mean_arrival\|$(SDC_HELPER_DIR)\|-library' $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc; \
 	  [ $$? = 1 ] || { echo "views: constraints missing, or tied to the sign-off installation or to one library"; exit 1; }
 	cp $(BUILD)/final.gds $(VIEWS)/$(TOP).gds

@@ -38,7 +38,7 @@ check-models:
 # scan shift through every chain of the routed netlist, lengths traced from the netlist
 scan-shift: check-models
 	@rm -f $(CHECKS_BUILD)/scan-shift.summary
-	@python3 scripts/scan_chains.py $(SCAN_NETLIST) --plusargs $(CHECKS_BUILD)/scan/plusargs.txt \
+	@python3 scripts/scan_chains.py $(SCAN_NETLIST) --plusargs $(CHECKS_BUILD)/scan/plusargs.txt $(if $(SCAN_USED),--used $(SCAN_USED)) \
 	  | tee $(CHECKS_BUILD)/scan/chains.txt; exit $${PIPESTATUS[0]}
 	@printf '%s\n' $(SCAN_NETLIST) $(CHECK_MODELS) tests/scan/scan_shift_tb.sv > $(CHECKS_BUILD)/scan/files.f
 	@$(call run_simulation,$(CHECKS_BUILD)/scan/files.f,scan_shift_tb,$(gate_simulation_options) \

@@ -74,7 +74,7 @@ eco-run-equivalence:
 
 # hand-off views of release 2.1, and their one-time check against the flat block
 eco-views: eco-gds
-	$(MAKE) --no-print-directory write-views BUILD=$(ECO_FLOW)
+	$(MAKE) --no-print-directory write-views BUILD=$(ECO_FLOW) SCAN_USED=flow/metal_eco.gates
 
 eco-views-check:
 	$(MAKE) --no-print-directory views-check BUILD=$(ECO_FLOW) VIEWS_CHECK_BUILD=build/views_check_eco \
@@ -85,7 +85,7 @@ eco-signoff-scripts:
 	$(MAKE) --no-print-directory signoff-scripts CHECKS_BUILD=build/checks_eco CHECK_RTL="$(ECO_RTL)" \
 	  SCAN_NETLIST=$(ECO_FLOW)/final.v XCHECK_NETLIST=$(ECO_FLOW)/final.v CLOCK_DEF=$(ECO_FLOW)/final.def \
 	  CLOCK_SPEF_DIR=build/signoff/$(ECO_NAME)/parasitics UTILIZATION_NETLIST=$(BUILD)/synth.v \
-	  REACH_NETLIST=$(ECO_FLOW)/synth.v SPARE_DEF=$(ECO_FLOW)/final.def SPARE_USED=flow/metal_eco.gates \
+	  REACH_NETLIST=$(ECO_FLOW)/synth.v SPARE_DEF=$(ECO_FLOW)/final.def SPARE_USED=flow/metal_eco.gates SCAN_USED=flow/metal_eco.gates \
 	  PORT_MODEL_LIB=$(ECO_FLOW)/views/$(TOP)_slow.lib
 
 # continuous integration of release 2.1: the patched copy's model tests and bench

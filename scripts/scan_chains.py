@@ -140,12 +140,32 @@ def main():
     parser.add_argument("--json", help="write the description of the chains for the tester to this file")
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
                         help="constraints of a mode, whose clocks and case analysis go into the description")
+    parser.add_argument("--used", help="a metal-only change's gate list, whose spare flops are in use off the chains")
     arguments = parser.parse_args()
+
+    used = set()
+    if arguments.used:
+        with open(arguments.used) as gate_list:
+            for line in gate_list:
+                fields = line.split()
+                if fields and fields[0] == "gate":
+                    used.add(fields[2])
 
     cells, loads, drivers = read_netlist(arguments.netlist)
     scan_flops = sum(1 for name, (cell, _) in cells.items() if cell.startswith("sg13g2_sdf") and not name.startswith("spare_"))
     spares = [name for name, (cell, pins) in cells.items() if cell.startswith("sg13g2_sdf") and name.startswith("spare_")]
+    # a used spare flop keeps its scan inputs tied, so it stays off the chains
+    in_use = [name for name in spares if name in used]
+    for name in in_use:
+        pins = cells[name][1]
+        if drivers.get(pins.get("SCE"), ("", ""))[1] != "L_LO" or drivers.get(pins.get("SCD"), ("", ""))[1] != "L_LO":
+            sys.exit(f"scan chains: used spare flop {name} does not keep SCE and SCD tied low")
+    missing = sorted(name for name in used if name.startswith("spare_") and "sdf" in name and name not in cells)
+    if missing:
+        sys.exit(f"scan chains: used spare flops not in the netlist: {', '.join(missing)}")
     for name in spares:
+        if name in used:
+            continue
         pins = cells[name][1]
         tie_driven = all(drivers.get(pins.get(pin), ("", ""))[1] in ("L_LO", "L_HI") for pin in ("D", "SCD", "SCE", "RESET_B"))
         if not tie_driven or (pins.get("Q") and loads.get(pins["Q"])):
@@ -169,7 +189,8 @@ def main():
     except (ValueError, OSError) as error:
         sys.exit(f"scan chains: {error}")
     print(f"{total} flops on {arguments.chains} chains, {scan_flops} scan flops in the netlist "
-          f"and {len(spares)} spare flops, tied off")
+          f"and {len(spares)} spare flops, {len(spares) - len(in_use)} tied off"
+          + (f" and {len(in_use)} in use off the chains ({', '.join(in_use)})" if in_use else ""))
     if total != scan_flops:
         sys.exit("scan chains: some scan flops are on no chain")
     if arguments.plusargs:
@@ -184,6 +205,9 @@ def main():
             "modes": modes,
             "chains": chains,
         }
+        if in_use:
+            description["flops_off_chains"] = [{"flop": name, "loads": "functional input in shift mode, not controlled"
+                                                " at capture"} for name in in_use]
         with open(arguments.json, "w") as output:
             json.dump(description, output, indent=1)
             output.write("\n")
