@@ -12,6 +12,7 @@ CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 SCAN_NETLIST ?= build/flow/final.v
 XCHECK_NETLIST ?= build/flow/final.v
+XCHECK_TB ?= tests/xcheck/xcheck_tb.sv
 CLOCK_DEF ?= build/flow/final.def
 CLOCK_SPEF_DIR ?= build/signoff/lahti_bcd/parasitics
 CLOCK_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -54,8 +55,8 @@ scan-shift: check-models
 # no unknown control output after reset, on the RTL and on the routed netlist
 xcheck: check-models
 	@rm -f $(CHECKS_BUILD)/xcheck.summary
-	@printf '%s\n' $(CHECK_RTL) $(CHECK_MODELS) tests/xcheck/xcheck_tb.sv > $(CHECKS_BUILD)/xcheck/rtl.f
-	@printf '%s\n' $(XCHECK_NETLIST) $(CHECK_MODELS) tests/xcheck/xcheck_tb.sv > $(CHECKS_BUILD)/xcheck/netlist.f
+	@printf '%s\n' $(CHECK_RTL) $(CHECK_MODELS) $(XCHECK_TB) > $(CHECKS_BUILD)/xcheck/rtl.f
+	@printf '%s\n' $(XCHECK_NETLIST) $(CHECK_MODELS) $(XCHECK_TB) > $(CHECKS_BUILD)/xcheck/netlist.f
 	@status=0; \
 	for view in rtl netlist; do \
 	  options='$(simulation_options)'; \

@@ -83,7 +83,7 @@ eco-views-check:
 # the project's own checks on the ECO layout and the parasitics of its sign-off run
 eco-signoff-scripts:
 	$(MAKE) --no-print-directory signoff-scripts CHECKS_BUILD=build/checks_eco CHECK_RTL="$(ECO_RTL)" \
-	  SCAN_NETLIST=$(ECO_FLOW)/final.v XCHECK_NETLIST=$(ECO_FLOW)/final.v CLOCK_DEF=$(ECO_FLOW)/final.def \
+	  SCAN_NETLIST=$(ECO_FLOW)/final.v XCHECK_NETLIST=$(ECO_FLOW)/final.v XCHECK_TB=$(ECO_SRC)/tests/xcheck/xcheck_tb.sv CLOCK_DEF=$(ECO_FLOW)/final.def \
 	  CLOCK_SPEF_DIR=build/signoff/$(ECO_NAME)/parasitics UTILIZATION_NETLIST=$(BUILD)/synth.v \
 	  REACH_NETLIST=$(ECO_FLOW)/synth.v SPARE_DEF=$(ECO_FLOW)/final.def SPARE_USED=flow/metal_eco.gates SCAN_USED=flow/metal_eco.gates \
 	  PORT_MODEL_LIB=$(ECO_FLOW)/views/$(TOP)_slow.lib
