@@ -276,3 +276,33 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - not run
      - not run
      - *R26 CI on a clean checkout of release 2.0*
+   * - R27
+     - ``f1739f9``
+     - release 2.1's metal-only ECO on release 2.0's finished layout, equivalence proof, sign-off checks of the layout
+     - +0.203
+     - 0.00
+     - +0.068
+     - incremental, none
+     - 0 (DRC deck and router)
+     - 1,106,113, no cell added, removed, moved or resized, 15 spares used
+     - *R27 metal-only ECO of release 2.1*
+   * - R28
+     - ``f7baca2``
+     - whole sign-off run of release 2.1 with ``--record``: SIGNOFF PASS, 31 checks
+     - +0.203
+     - 0.00
+     - +0.068
+     - not rerun
+     - 0 (DRC deck and router)
+     - 1,106,113
+     - *R28 whole sign-off run of release 2.1*
+   * - R29
+     - ``ef4bc38``
+     - the project's own checks, views, views check and footprint of release 2.1
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - *R29 own checks and views of release 2.1*

@@ -13,3 +13,17 @@ lahti_bcd,setup_slack_ns,0.211064
 lahti_bcd,synth_cells,55556
 lahti_bcd,timed_endpoints,52669
 lahti_bcd,wire_length_um,4.84434e+06
+lahti_bcd-2_1,bench_nr_decode_cycles,1969
+lahti_bcd-2_1,cell_area_um2,1.10611e+06
+lahti_bcd-2_1,core_area_um2,2.79933e+06
+lahti_bcd-2_1,die_area_um2,2.85356e+06
+lahti_bcd-2_1,excepted_endpoints,17126
+lahti_bcd-2_1,exceptions,16
+lahti_bcd-2_1,hold_slack_ns,0.068433
+lahti_bcd-2_1,max_delays_ns,8.138
+lahti_bcd-2_1,period_ns,8.138
+lahti_bcd-2_1,power_mw,30.7787
+lahti_bcd-2_1,setup_slack_ns,0.203099
+lahti_bcd-2_1,synth_cells,55605
+lahti_bcd-2_1,timed_endpoints,52673
+lahti_bcd-2_1,wire_length_um,4.82097e+06
