@@ -10,13 +10,13 @@ The picture is the routed layout of release 2.0 (run R22, commit `b764337`) at 3
 
 **Release 2.1, a metal-only change on release 2.0, signed off by the whole sign-off run R28 (SIGNOFF PASS, 31 checks).** Release 2.1 flags a firmware error that release 2.0 leaves invisible and tells the releases apart by `ID`. A beat that takes a slot's write position past 511 without ending its lap, which happens when `lap_start + lap_length` is above 512, sets a sticky `STATUS[24]`, which `CONTROL[3]` clears, and `ID[3:1]` is a metal revision that reads 1 (`ID` = 0x42434433, against 0x42434431 in releases 1.0 to 2.0). In every release such a lap takes its positions modulo 512, inside its own slot (*Interface*, section *Beats*), which corrects the E6 row of the release 1.1 review. Every other register and port behaves as in release 2.0, cycle for cycle. The change uses 15 of release 2.0's spare cells (one scan flop, five `a21oi_1`, seven `inv_1`, one `nand2_1` and one `nor3_1`, in groups g17, g20, g21, g23 and g24) and changes only Metal1 to Metal5 and their vias: no cell was added, removed, moved or resized, the clock tree and every layer up to the contacts are release 2.0's, and the outline, pins and abstract are the same, so release 2.1 drops in for release 2.0 and can be carried by a new set of metal masks (R27). Its plan was reviewed before the layout script was written (R1 to R12 in *Design review*).
 
-The sign-off of release 2.1 uses its own configuration, `signoff/lahti_bcd_2_1.toml`, with the same locked limits. Its `[frozen]` table holds ports, pins, pin order, outline, placement, clock tree and base layers against release 2.0's finished layout, which `make gds` rebuilds byte for byte, and its goals ask for no cell added, removed, moved or resized, 69,909 placed cells and at most 60 nets rerouted (55 were). In R28 every check passed, among them the full DRC and LVS decks on the ECO layout, the equivalence of the routed ECO netlist with the patched RTL, the twelve planted faults of the change, and the mutants and coverage of the patched copy. The routed ECO netlist was also proved equal to the patched RTL by the project's own proof (`make eco-equivalence`, R27).
+The sign-off of release 2.1 uses its own configuration, `signoff/lahti_bcd_2_1.toml`, with the same locked limits. Its `[frozen]` table holds ports, pins, pin order, outline, placement, clock tree and base layers against release 2.0's finished layout, which `make gds` rebuilds byte for byte, and its goals ask for no cell added, removed, moved or resized, 69,909 placed cells and at most 60 nets rerouted (55 were). In R28 every check passed, among them the DRC deck (its main rules) and the LVS deck on the ECO layout, the equivalence of the routed ECO netlist with the patched RTL, the twelve planted faults of the change, and the mutants and coverage of the patched copy. The routed ECO netlist was also proved equal to the patched RTL by the project's own proof (`make eco-equivalence`, R27).
 
 Release 2.0 stays signed off by one `make signoff` from a clean checkout of its release commit with the release bars (R25).
 
 Still open, and listed under *Known weaknesses*: the cell count, three mutants that no input can catch, the job-table case of the release 1.1 review that the interface leaves undefined, one port of the slow timing model outside the views check's tolerance (on the safe side), the density rules and the kit's extra DRC rules, and the SRAMs, which are black boxes to DRC and LVS.
 
-Release 2.1's figures come from R28 (commit `f1739f9`, whole sign-off run with `--record`), R27 (the ECO stage and its checks) and R29 (the project's own checks and the views on the R28 layout) unless a row names another run; release 2.0's from the clean-checkout release run R25 on commit `8c30a1d`.
+Release 2.1's figures come from R28 (commit `f7baca2`, whole sign-off run with `--record`), R27 (the ECO stage and its checks) and R29 (the project's own checks and the views on the R28 layout) unless a row names another run; release 2.0's from the clean-checkout release run R25 on commit `8c30a1d`.
 
 | Target | Limit | Release 2.0 (R25) | Release 2.1 (R28) | Run |
 | --- | --- | --- | --- | --- |
