@@ -99,3 +99,20 @@ ECO_IMAGE_CELLS = $(shell awk '$$1 == "gate" { print $$3 }' flow/metal_eco.gates
 doc/metal_eco.png: $(ECO_FLOW)/final.def flow/image.tcl flow/metal_eco.gates scripts/png_palette.py
 	$(call draw_image,$<,$(IMAGES)/metal_eco.ppm,IMAGE_VIEW=eco IMAGE_CELLS="$(ECO_IMAGE_CELLS)" IMAGE_RESOLUTION=0.5)
 	python3 scripts/png_palette.py $(IMAGES)/metal_eco.ppm $@
+
+# the kit's extra DRC rules on release 2.1's layout, which the sign-off leaves out at a release of this size: a copy
+# of the configuration that differs only in its name and in the extra rules, run for the drc check alone
+ECO_EXTRA_RULES_NAME = $(ECO_NAME)-extra_rules
+ECO_EXTRA_RULES_CONFIG = build/signoff/$(ECO_EXTRA_RULES_NAME).toml
+EXTRA_RULES_CORES ?= 4
+.PHONY: eco-drc-extra-rules eco-drc-extra-rules-config
+eco-drc-extra-rules-config:
+	mkdir -p build/signoff
+	sed -e 's/^name = "$(ECO_NAME)"$$/name = "$(ECO_EXTRA_RULES_NAME)"/' -e 's/^extra_rules = false$$/extra_rules = true/' \
+	  $(ECO_SIGNOFF_CONFIG) > $(ECO_EXTRA_RULES_CONFIG)
+	@[ "$$(diff $(ECO_SIGNOFF_CONFIG) $(ECO_EXTRA_RULES_CONFIG) | grep -c '^>')" = 2 ] \
+	  || { echo "eco-drc-extra-rules: the copy of $(ECO_SIGNOFF_CONFIG) does not differ in its name and extra rules alone"; exit 1; }
+	signoff validate $(ECO_EXTRA_RULES_CONFIG)
+
+eco-drc-extra-rules: eco-gds eco-drc-extra-rules-config
+	signoff run $(ECO_EXTRA_RULES_CONFIG) --only drc -j $(EXTRA_RULES_CORES) --out build/signoff/eco_drc_extra_rules
