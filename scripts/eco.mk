@@ -101,7 +101,8 @@ doc/metal_eco.png: $(ECO_FLOW)/final.def flow/image.tcl flow/metal_eco.gates scr
 	python3 scripts/png_palette.py $(IMAGES)/metal_eco.ppm $@
 
 # the kit's extra DRC rules on release 2.1's layout, which the sign-off leaves out at a release of this size: a copy
-# of the configuration that differs only in its name and in the extra rules, run for the drc check alone
+# of the configuration that differs only in its name and in the extra rules, run for the drc check alone (it reads
+# the patched copy's design description, which eco-source writes)
 ECO_EXTRA_RULES_NAME = $(ECO_NAME)-extra_rules
 ECO_EXTRA_RULES_CONFIG = build/signoff/$(ECO_EXTRA_RULES_NAME).toml
 EXTRA_RULES_CORES ?= 4
@@ -114,5 +115,5 @@ eco-drc-extra-rules-config:
 	  || { echo "eco-drc-extra-rules: the copy of $(ECO_SIGNOFF_CONFIG) does not differ in its name and extra rules alone"; exit 1; }
 	signoff validate $(ECO_EXTRA_RULES_CONFIG)
 
-eco-drc-extra-rules: eco-gds eco-drc-extra-rules-config
+eco-drc-extra-rules: eco-gds eco-source eco-drc-extra-rules-config
 	signoff run $(ECO_EXTRA_RULES_CONFIG) --only drc -j $(EXTRA_RULES_CORES) --out build/signoff/eco_drc_extra_rules
