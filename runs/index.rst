@@ -306,3 +306,13 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - not rerun
      - not rerun
      - *R29 own checks and views of release 2.1*
+   * - R33
+     - ``6cd56e3``
+     - probe of the bench compiled with random start values: the reset checks fail where a reset synchronizer starts at 0
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - *R33 random start values and the bench's reset checks*
