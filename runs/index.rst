@@ -307,7 +307,7 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - not rerun
      - *R29 own checks and views of release 2.1*
    * - R33
-     - ``6cd56e3``
+     - ``a56fc87``
      - probe of the bench compiled with random start values: the reset checks fail where a reset synchronizer starts at 0
      - not run
      - not run

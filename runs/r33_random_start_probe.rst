@@ -1,7 +1,7 @@
 R33 random start values and the bench's reset checks
 ====================================================
 
-A probe of the listed weakness that every bench run stops at 2 ns when the bench is compiled with random start values. It ran on commit ``6cd56e3``, whose ``rtl/`` and ``tb/`` are release 2.0's; release 2.1's patched bench was not probed.
+A probe of the listed weakness that every bench run stops at 2 ns when the bench is compiled with random start values. It ran on commit ``a56fc87``, whose ``rtl/`` and ``tb/`` are release 2.0's; release 2.1's patched bench was not probed.
 
 The bench's file list (``make bench-files``) was compiled with Verilator 5.046 outside the project, with ``--binary --timing --x-initial unique --x-assign unique``, and the ``workload`` run was started with ``+period_ns=8.138 +verilator+rand+reset+2`` and ``+verilator+seed+N`` for N from 1 to 6. A second build added a probe module, bound into the bench and not kept in the project, that printed the last stage of the core and configuration reset synchronizers (``u_core_reset.stage2``, ``u_cfg_reset.stage2``), the synchronized resets, the result unit's ``fill`` count (``res_valid`` is ``fill != 0``) and ``cfg_ack`` at 0.5 ns and 2.0 ns. ``rst_n`` and ``cfg_rst_n`` fall at 1 ns::
 
