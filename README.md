@@ -131,6 +131,6 @@ The RTL was frozen at commit `6954156`, after the first whole sign-off runs foun
 - Release 2.1's layout taps twelve nets of release 2.0 by their generated names. `make gds` rebuilds release 2.0 byte for byte at the pinned thread count (R25, R27), and the stage stops if a tapped net's driver differs, but a tool version that renamed nets would need the gate list redone.
 - The clock-tree stage balances the bank clock pins on estimated wires, and a scripted ECO after routing balances them on extracted wires, as in release 1.0 (R12, R13). It delays the bank ports' clock gates, which raises the clock skew.
 - The SRAMs are black boxes to DRC and LVS, and the density rules and the kit's extra DRC rules were not run on the layouts of releases 1.1, 2.0 and 2.1. Release 2.1's DRC and LVS ran the sign-off's main decks on the ECO layout.
-- Compiled with random start values for every register and unknown value (`--x-initial unique`, `--x-assign unique`, `+verilator+rand+reset+2`), bench runs stop at 2 ns for some seeds, because `res_valid`, or `cfg_ack` and `cfg_rdata`, are not low 1 ns after their reset pin falls (four of six seeds of `workload`, on the benches of releases 2.0 and 2.1 alike, R33). A probe showed why: where a reset synchronizer's last stage starts at 0, the synchronized reset never falls, and the simulator, which runs the RTL's registers on its falling edge, leaves them at their start values until the next clock edge. The layout's flops are cleared by the level of their reset pin, so this is reasoned to be the simulator's model and not a fault of the block, but no gate-level run with random start values was made. With the simulator's default start values, as in the sign-off's bench check, every run passes.
+- Compiled by Verilator with random start values for every register and unknown value (`--x-initial unique`, `--x-assign unique`, `+verilator+rand+reset+2`), bench runs stop at 2 ns for some seeds, because `res_valid`, or `cfg_ack` and `cfg_rdata`, are not low 1 ns after their reset pin falls (four of six seeds of `workload`, on the benches of releases 2.0 and 2.1 alike, R33). A probe showed why: where a reset synchronizer's last stage starts at 0, the synchronized reset never falls, and Verilator, which runs the RTL's registers on its falling edge, leaves them at their start values until the next clock edge. The layout's flops are cleared by the level of their reset pin, so this is reasoned to be the simulator's model and not a fault of the block, but no gate-level run with random start values was made. With the simulator's default start values, as in the sign-off's bench check, every run passes.
 - The NR cases use the polarization-weight information set and a stand-in CRC interleaver, except the five cases built by the 3GPP chain through py3gpp, and the block decodes only N = 512 codes.
 - The release 1.0 and 1.1 benches read `$realtime` in five places, which the sign-off's simulator gives only to the whole nanosecond there, so in their sign-off runs those reset placements and classes could be off by up to 1 ns. Release 2.0's bench reads the clock generator's own time (R23).
