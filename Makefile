@@ -245,6 +245,19 @@ signoff: views
 	$(MAKE) footprint-lef || status=1; \
 	exit $$status
 
+# the kit's extra DRC rules on release 2.0's layout, which the sign-off leaves out at a release of this size: a copy
+# of the configuration that differs only in extra_rules, run for the drc check alone
+EXTRA_RULES_CORES ?= 4
+EXTRA_RULES_CONFIG = build/signoff/$(TOP)-extra_rules.toml
+.PHONY: drc-extra-rules
+drc-extra-rules: gds
+	mkdir -p build/signoff
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(EXTRA_RULES_CONFIG)
+	@[ "$$(diff $(SIGNOFF_CONFIG) $(EXTRA_RULES_CONFIG) | grep -c '^>')" = 1 ] \
+	  || { echo "drc-extra-rules: the copy of $(SIGNOFF_CONFIG) does not differ in extra_rules alone"; exit 1; }
+	signoff validate $(EXTRA_RULES_CONFIG)
+	signoff run $(EXTRA_RULES_CONFIG) --only drc -j $(EXTRA_RULES_CORES) --out build/signoff/drc_extra_rules
+
 # unit benches of the engines and the top
 unit:
 	$(MAKE) unit-polar

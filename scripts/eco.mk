@@ -105,7 +105,6 @@ doc/metal_eco.png: $(ECO_FLOW)/final.def flow/image.tcl flow/metal_eco.gates scr
 # the patched copy's design description, which eco-source writes)
 ECO_EXTRA_RULES_NAME = $(ECO_NAME)-extra_rules
 ECO_EXTRA_RULES_CONFIG = build/signoff/$(ECO_EXTRA_RULES_NAME).toml
-EXTRA_RULES_CORES ?= 4
 .PHONY: eco-drc-extra-rules eco-drc-extra-rules-config
 eco-drc-extra-rules-config:
 	mkdir -p build/signoff
