@@ -306,6 +306,36 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - not rerun
      - not rerun
      - *R29 own checks and views of release 2.1*
+   * - R30
+     - ``84d87b1``
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS for release 2.0 and for release 2.1 with the release bars, 32 checks each; own checks, equivalence and footprints pass on both layouts
+     - +0.205 (2.0), +0.203 (2.1)
+     - 0.00
+     - +0.068
+     - 0 at every global route; incremental, none
+     - 0 (DRC deck and router)
+     - 1,106,113, 69,909 cells in each release
+     - *R30 clean-checkout release run of releases 2.0 and 2.1*
+   * - R31
+     - ``84d87b1``
+     - CI on a clean checkout with an empty home, with release 2.1's patched copy: passed in 621 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - *R31 CI on a clean checkout of release 2.1*
+   * - R32
+     - ``a56fc87``
+     - the kit's extra DRC rules on release 2.1's GDS: 862 rules, no marker
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (main and extra rules)
+     - not run
+     - *R32 the kit's extra DRC rules on releases 2.1 and 2.0*
    * - R33
      - ``a56fc87``
      - probe of the bench compiled with random start values: the reset checks fail where a reset synchronizer starts at 0

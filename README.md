@@ -8,15 +8,15 @@ The picture is the routed layout of release 2.0 (run R22, commit `b764337`) at 3
 
 ## Status
 
-**Release 2.1, a metal-only change on release 2.0, signed off by the whole sign-off run R28 (SIGNOFF PASS, 31 checks).** Release 2.1 flags a firmware error that release 2.0 leaves invisible and tells the releases apart by `ID`. A beat that takes a slot's write position past 511 without ending its lap, which happens when `lap_start + lap_length` is above 512, sets a sticky `STATUS[24]`, which `CONTROL[3]` clears, and `ID[3:1]` is a metal revision that reads 1 (`ID` = 0x42434433, against 0x42434431 in releases 1.0 to 2.0). In every release such a lap takes its positions modulo 512, inside its own slot (*Interface*, section *Beats*), which corrects the E6 row of the release 1.1 review. Every other register and port behaves as in release 2.0, cycle for cycle. The change uses 15 of release 2.0's spare cells (one scan flop, five `a21oi_1`, seven `inv_1`, one `nand2_1` and one `nor3_1`, in groups g17, g20, g21, g23 and g24) and changes only Metal1 to Metal5 and their vias: no cell was added, removed, moved or resized, the clock tree and every layer up to the contacts are release 2.0's, and the outline, pins and abstract are the same, so release 2.1 drops in for release 2.0 and can be carried by a new set of metal masks (R27). Its plan was reviewed before the layout script was written (R1 to R12 in *Design review*).
+**Release 2.1, a metal-only change on release 2.0, is commit `84d87b1`, signed off by one `make signoff` from a clean checkout of that commit (R30): SIGNOFF PASS for release 2.0 and for release 2.1 with the release bars, 32 checks each, and the project's own checks on both layouts.** Release 2.1 flags a firmware error that release 2.0 leaves invisible and tells the releases apart by `ID`. A beat that takes a slot's write position past 511 without ending its lap, which happens when `lap_start + lap_length` is above 512, sets a sticky `STATUS[24]`, which `CONTROL[3]` clears, and `ID[3:1]` is a metal revision that reads 1 (`ID` = 0x42434433, against 0x42434431 in releases 1.0 to 2.0). In every release such a lap takes its positions modulo 512, inside its own slot (*Interface*, section *Beats*), which corrects the E6 row of the release 1.1 review. Every other register and port behaves as in release 2.0, cycle for cycle. The change uses 15 of release 2.0's spare cells (one scan flop, five `a21oi_1`, seven `inv_1`, one `nand2_1` and one `nor3_1`, in groups g17, g20, g21, g23 and g24) and changes only Metal1 to Metal5 and their vias: no cell was added, removed, moved or resized, the clock tree and every layer up to the contacts are release 2.0's, and the outline, pins and abstract are the same, so release 2.1 drops in for release 2.0 and can be carried by a new set of metal masks (R27). Its plan was reviewed before the layout script was written (R1 to R12 in *Design review*).
 
-The sign-off of release 2.1 uses its own configuration, `signoff/lahti_bcd_2_1.toml`, with the same locked limits. Its `[frozen]` table holds ports, pins, pin order, outline, placement, clock tree and base layers against release 2.0's finished layout, which `make gds` rebuilds byte for byte, and its goals ask for no cell added, removed, moved or resized, 69,909 placed cells and at most 60 nets rerouted (55 were). In R28 every check passed, among them the DRC deck (its main rules) and the LVS deck on the ECO layout, the equivalence of the routed ECO netlist with the patched RTL, the twelve planted faults of the change, and the mutants and coverage of the patched copy. The routed ECO netlist was also proved equal to the patched RTL by the project's own proof (`make eco-equivalence`, R27).
+The sign-off of release 2.1 uses its own configuration, `signoff/lahti_bcd_2_1.toml`, with the same locked limits. Its `[frozen]` table holds ports, pins, pin order, outline, placement, clock tree and base layers against release 2.0's finished layout, which `make gds` rebuilds byte for byte, and its goals ask for no cell added, removed, moved or resized, 69,909 placed cells and at most 60 nets rerouted (55 were). In R28 and R30 every check passed, among them the DRC deck (its main rules) and the LVS deck on the ECO layout, the equivalence of the routed ECO netlist with the patched RTL, the twelve planted faults of the change, and the mutants and coverage of the patched copy. The routed ECO netlist was also proved equal to the patched RTL by the project's own proof (`make eco-equivalence`, R27, R30), and the kit's extra DRC rules, which the sign-off leaves out at a release of this size, found nothing in the ECO layout's GDS (`make eco-drc-extra-rules`, R32).
 
-Release 2.0 stays signed off by one `make signoff` from a clean checkout of its release commit with the release bars (R25).
+Release 2.0 stays signed off by one `make signoff` from a clean checkout of its release commit with the release bars (R25), and was signed off again, with the same layout and figures, in R30.
 
-Still open, and listed under *Known weaknesses*: the cell count, three mutants that no input can catch, the job-table case of the release 1.1 review that the interface leaves undefined, one port of the slow timing model outside the views check's tolerance (on the safe side), the density rules and the kit's extra DRC rules, and the SRAMs, which are black boxes to DRC and LVS.
+Still open, and listed under *Known weaknesses*: the cell count, three mutants that no input can catch, the job-table case of the release 1.1 review that the interface leaves undefined, one port of the slow timing model outside the views check's tolerance (on the safe side), the density rules, the kit's extra DRC rules on the layouts before release 2.1, and the SRAMs, which are black boxes to DRC and LVS.
 
-Release 2.1's figures come from R28 (commit `f7baca2`, whole sign-off run with `--record`), R27 (the ECO stage and its checks) and R29 (the project's own checks and the views on the R28 layout) unless a row names another run; release 2.0's from the clean-checkout release run R25 on commit `8c30a1d`.
+Release 2.1's figures come from R28 (commit `f7baca2`, whole sign-off run with `--record`), R27 (the ECO stage and its checks) and R29 (the project's own checks and the views on the R28 layout) unless a row names another run; release 2.0's from the clean-checkout release run R25 on commit `8c30a1d`. The clean-checkout release run R30 on commit `84d87b1` rebuilt both layouts and gave every one of these figures again.
 
 | Target | Limit | Release 2.0 (R25) | Release 2.1 (R28) | Run |
 | --- | --- | --- | --- | --- |
@@ -39,7 +39,7 @@ Release 2.1's figures come from R28 (commit `f7baca2`, whole sign-off run with `
 | Bit-exact outputs with beats every fourth cycle, cycles plus exactly those stolen | bench | every run passes on the RTL, the synthesized and the routed netlist | every run of the patched bench passes on the patched RTL, its synthesized netlist and the routed ECO netlist | R25, R28 |
 | Spare cells | about 1% of the standard-cell area, kept to the end | 35 groups, 945 cells, 11,748 um2 (1.1%), all in the finished layout | 15 used, 685 left (see *Release 2.1*) | R25, R27, `make spare-cells` |
 | Cell count | about 30,000 (limit 90,000 logic cells) | 55,563 after synthesis (51,755 logic), 69,909 in the finished layout: about twice the estimate | 69,909 in the finished layout, none added; the patched RTL synthesizes alone to 55,605 | R25, R28 |
-| DRC and LVS | no marker, no waiver | pass, main rules | pass, main rules, on the ECO layout | R25, R28 |
+| DRC and LVS | no marker, no waiver | pass, main rules | pass, main rules, on the ECO layout; the kit's extra rules pass too (R32) | R25, R28, R30, R32 |
 | Coverage | 90% lines and branches | 100% lines, 99.0% branches | 100% lines, 99.0% branches, on the patched copy | R25, R28 |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30, one more proved equivalent), 95% (19 of 20) | 96.7% (29 of 30), 95% (19 of 20), on the patched copy; the survivors are the `n_lvl` comparison and `reorder_write`, as in release 2.0 | R25, R28 |
 | Planted faults | each caught | 24 of 24 | 12 of 12 of the change | R25, R28 |
@@ -48,7 +48,7 @@ The worst setup path runs from bank 1's SRAM output into its capture register, w
 
 ## Release 2.1
 
-Release 2.1 is the commit that carries these figures; the closing record names it. It is release 2.0 with the metal-only change of R27, and it drops in for release 2.0: every cell where it was and of the same type, the base layers, clock tree, outline, pins and abstract unchanged, and only wires and vias changed.
+Release 2.1 is commit `84d87b1` (tag `v2.1` where tags are kept), signed off by `make signoff` from a clean checkout of it (R30). Later commits change only the documents and the run records, and add the extra-rules DRC targets (`make eco-drc-extra-rules`, `make drc-extra-rules`). It is release 2.0 with the metal-only change of R27, and it drops in for release 2.0: every cell where it was and of the same type, the base layers, clock tree, outline, pins and abstract unchanged, and only wires and vias changed.
 
 - Function: a beat that takes a slot's position past 511 without ending its lap sets `STATUS[24]`, which `CONTROL[3]` (`clear_lap_overrun`) clears and a core reset clears, and which a configuration reset leaves. A set and a clear on one edge leave it set. `ID[3:1]` is the metal revision: 0 in releases 1.0 to 2.0, 1 in release 2.1, so `ID` reads 0x42434433. A later metal change steps it by moving the `A2` wire of a spare `a21oi_1` between its group's tie-low and tie-high nets (*Lahti-BCD specification*, section *Releases*).
 - Layout: the stage `flow/metal_eco.tcl` wires the gate list `flow/metal_eco.gates` onto release 2.0's spares and reroutes only the touched nets. The flop of `STATUS[24]` stays off the scan chains, since stitching it in metal would change a chain's length and the scan description that integration holds; it is reached through the register port, and the chip's scan capture must mask `rdata_hold[24]` (*Integration notes*, section *Releases*).
@@ -60,7 +60,7 @@ To rebuild the releases:
 
 | Release | Commit | Command |
 | --- | --- | --- |
-| 2.1 | this one | `make eco-gds` (layout), `make eco-views` (views), `make signoff` (both 2.0 and 2.1 and their checks) |
+| 2.1 | `84d87b1`, or this one, whose release 2.1 scripts and patches are unchanged | `make eco-gds` (layout), `make eco-views` (views), `make signoff` (both 2.0 and 2.1 and their checks) |
 | 2.0 | `8c30a1d`, or this one, whose release 2.0 scripts are unchanged | `make gds`, `make views` |
 | 1.1 | `5f8d237` | `make eco-gds` in a checkout of that commit |
 | 1.0 | `6bfb631` | `make gds` in a checkout of that commit, or `make release-1.0` here |
@@ -90,9 +90,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It first builds release 2.1's patched copy (`make eco-source`). It then starts the sign-off checks of the design, bench, coverage and mutants of release 2.0 (`signoff run signoff/lahti_bcd.toml --only lock,design,bench,coverage,mutants`, on twelve cores) and, beside them, runs the model's tests, the unit benches, the top-level bench on the simulator, and the flow through global placement with its checks (pins against the table, the register port fence, synchronizer stages, scan chains and spare flops), the equivalence proof of the placed netlist and the early sign-off of the placed layout. Then the same sign-off checks run on release 2.1's configuration, beside the patched copy's model tests and bench (`make eco-ci-checks`). The sign-off's build of the bench took 20 to 32 minutes of one compiler process until the bench dispatched its runs part by part (commit `9ab0b3e`). A CI run on a clean checkout of commit `85746ff` with an empty home folder passed in 301 s, against the aim of 20 minutes (R26); its sign-off checks took 142 s for the bench, 156 s for coverage and 287 s for the mutants.
+It first builds release 2.1's patched copy (`make eco-source`). It then starts the sign-off checks of the design, bench, coverage and mutants of release 2.0 (`signoff run signoff/lahti_bcd.toml --only lock,design,bench,coverage,mutants`, on twelve cores) and, beside them, runs the model's tests, the unit benches, the top-level bench on the simulator, and the flow through global placement with its checks (pins against the table, the register port fence, synchronizer stages, scan chains and spare flops), the equivalence proof of the placed netlist and the early sign-off of the placed layout. Then the same sign-off checks run on release 2.1's configuration, beside the patched copy's model tests and bench (`make eco-ci-checks`). The sign-off's build of the bench took 20 to 32 minutes of one compiler process until the bench dispatched its runs part by part (commit `9ab0b3e`). A CI run on a clean checkout of commit `85746ff` with an empty home folder passed in 301 s, against the aim of 20 minutes (R26); its sign-off checks took 142 s for the bench, 156 s for coverage and 287 s for the mutants. With release 2.1's patched copy, a CI run on a clean checkout of commit `84d87b1` passed in 621 s, with a layout build beside it for the first ten minutes (R31); each release's part takes about as long as its mutant check, about five minutes.
 
-`make signoff` rebuilds everything from a clean checkout: the layout of release 2.0 and its views, release 1.0's routed layout from its release commit (`make release-1.0`, which needs the clone's history), release 2.1's patched copy, its synthesis, its metal-only stage on release 2.0's finished layout and its views, then the whole sign-off run of each release with the release bars (`signoff run signoff/lahti_bcd.toml --release`, then `signoff run signoff/lahti_bcd_2_1.toml --release`), and the project's own checks on both layouts (`make signoff-scripts` and `make eco-signoff-scripts`: scan shift through every chain, unknown values after reset, clock insertion delay and skew at every corner, bank clock skew, starting utilization, the reach of the configuration reset, the spare-cell census with the used spares, and the register port's timing model), the equivalence proof of release 2.1's routed netlist (`make eco-equivalence`), release 2.0's supply pins against release 1.0's (`make footprint-supply`) and release 2.1's abstract against release 2.0's (`make footprint-lef`). Other targets: `bench`, `unit`, `model-test`, `cases`, `synth`, `floorplan`, `place`, `check`, `cts`, `route`, `eco` (the bank clock ECO), `gds`, `views`, `views-check`, `spare-trial`, `eco-source`, `eco-bench`, `eco-synth`, `eco-gds`, `eco-views`, `eco-views-check`, `eco-equivalence`, `doc/metal_eco.png`, `images`, `unit-placement`, `area-growth`, `worst-paths` and `exception-endpoints`.
+`make signoff` rebuilds everything from a clean checkout: the layout of release 2.0 and its views, release 1.0's routed layout from its release commit (`make release-1.0`, which needs the clone's history), release 2.1's patched copy, its synthesis, its metal-only stage on release 2.0's finished layout and its views, then the whole sign-off run of each release with the release bars (`signoff run signoff/lahti_bcd.toml --release`, then `signoff run signoff/lahti_bcd_2_1.toml --release`), and the project's own checks on both layouts (`make signoff-scripts` and `make eco-signoff-scripts`: scan shift through every chain, unknown values after reset, clock insertion delay and skew at every corner, bank clock skew, starting utilization, the reach of the configuration reset, the spare-cell census with the used spares, and the register port's timing model), the equivalence proof of release 2.1's routed netlist (`make eco-equivalence`), release 2.0's supply pins against release 1.0's (`make footprint-supply`) and release 2.1's abstract against release 2.0's (`make footprint-lef`). Other targets: `bench`, `unit`, `model-test`, `cases`, `synth`, `floorplan`, `place`, `check`, `cts`, `route`, `eco` (the bank clock ECO), `gds`, `views`, `views-check`, `spare-trial`, `eco-source`, `eco-bench`, `eco-synth`, `eco-gds`, `eco-views`, `eco-views-check`, `eco-equivalence`, `drc-extra-rules` and `eco-drc-extra-rules` (the kit's extra DRC rules, about an hour each), `doc/metal_eco.png`, `images`, `unit-placement`, `area-growth`, `worst-paths` and `exception-endpoints`.
 
 The project needs the IHP SG13G2 kit at `$PDK_ROOT`, OpenROAD-flow-scripts at `$FLOW_HOME` (for the platform views), OpenROAD, KLayout with its Python module, Verilator, git, Python 3 with NumPy, pytest and py3gpp 0.6.0 (for the case generator), and the machine's `signoff` command, which is the project's sign-off. The synthesis, layout, simulation and equivalence tools, their versions and which step each runs are described in [tools/README.rst](tools/README.rst).
 
@@ -130,7 +130,7 @@ The RTL was frozen at commit `6954156`, after the first whole sign-off runs foun
 - In release 2.1 the flop of `STATUS[24]` is a spare flop on no scan chain. It loads its functional input in shift mode and is not controlled at the chip's scan capture, so `rdata_hold[24]` must be masked there. Release 2.1's bench does not aim at a decode job on a slot whose lap overruns, a beat at position 504 during a core reset, a `CONTROL[3]` write cut by a configuration reset, or `CONTROL[3]` beside an abort that waits for the packet register. Its set-and-clear sweep rests on two rules that the interface implies without stating them (*Verification*, section *Release 2.1*).
 - Release 2.1's layout taps twelve nets of release 2.0 by their generated names. `make gds` rebuilds release 2.0 byte for byte at the pinned thread count (R25, R27), and the stage stops if a tapped net's driver differs, but a tool version that renamed nets would need the gate list redone.
 - The clock-tree stage balances the bank clock pins on estimated wires, and a scripted ECO after routing balances them on extracted wires, as in release 1.0 (R12, R13). It delays the bank ports' clock gates, which raises the clock skew.
-- The SRAMs are black boxes to DRC and LVS, and the density rules and the kit's extra DRC rules were not run on the layouts of releases 1.1, 2.0 and 2.1. Release 2.1's DRC and LVS ran the sign-off's main decks on the ECO layout.
+- The SRAMs are black boxes to DRC and LVS, and the density rules were not run on any layout. The kit's extra DRC rules ran on release 1.0's GDS (R10) and release 2.1's (R32), and not on the layouts of releases 1.1 and 2.0. The sign-off runs of every release ran the main rules.
 - Compiled by Verilator with random start values for every register and unknown value (`--x-initial unique`, `--x-assign unique`, `+verilator+rand+reset+2`), bench runs stop at 2 ns for some seeds, because `res_valid`, or `cfg_ack` and `cfg_rdata`, are not low 1 ns after their reset pin falls (four of six seeds of `workload`, on the benches of releases 2.0 and 2.1 alike, R33). A probe showed why: where a reset synchronizer's last stage starts at 0, the synchronized reset never falls, and Verilator, which runs the RTL's registers on its falling edge, leaves them at their start values until the next clock edge. The layout's flops are cleared by the level of their reset pin, so this is reasoned to be the simulator's model and not a fault of the block, but no gate-level run with random start values was made. With the simulator's default start values, as in the sign-off's bench check, every run passes.
 - The NR cases use the polarization-weight information set and a stand-in CRC interleaver, except the five cases built by the 3GPP chain through py3gpp, and the block decodes only N = 512 codes.
 - The release 1.0 and 1.1 benches read `$realtime` in five places, which the sign-off's simulator gives only to the whole nanosecond there, so in their sign-off runs those reset placements and classes could be off by up to 1 ns. Release 2.0's bench reads the clock generator's own time (R23).
