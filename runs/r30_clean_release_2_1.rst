@@ -38,7 +38,7 @@ Release 2.1's run counts 32 checks where R28 counted 31, since ``record`` now co
     pass  spare-cells   (2.0) 35 groups, 945 cells with their ties, 70 flops on clock nets
     pass  spare-cells   (2.1) the same, 15 used (sdfrbpq_1 1, a21oi_1 5, nand2_1 1, nor3_1 1, inv_1 7), 685 left
     pass  port-model    worst setup 0.816 ns, worst clock to output 1.010 ns (limits 1.0, 2.0)
-    equivalence of the routed ECO netlist with the patched RTL: EQUIVALENT (exit 0)
+    make eco-equivalence: the routed ECO netlist proved equal to the patched RTL
     footprint: pass, 2 supply pins (VDD, VSS) with 97 shapes on TopMetal1, die (0 0) (2388.96 1194.48) um
       as in build/release_1_0/src/build/flow/final.def
     footprint: pass, 225 pins (2 supply pins with 97 shapes), 320 pin shapes, 538 obstruction shapes as in
