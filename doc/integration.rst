@@ -186,7 +186,7 @@ Status
 
 Release 2.1 (commit ``84d87b1``) was signed off by ``make signoff`` from a clean checkout (R30), which rebuilt release 2.0's layout, release 1.0's and release 2.1's metal-only change on release 2.0's finished layout, and ran the whole sign-off of each release with ``--release``: SIGNOFF PASS for both, 32 checks each, with nothing on a pending list. Release 2.1's run held the footprint, the placement, the clock tree and the base layers against release 2.0's finished layout, and passed its goals (no cell added, removed, moved or resized, 55 nets rerouted). The project's own checks, the spare-cell census with the used spares and the register port's timing model among them, the equivalence proof of the routed ECO netlist and the comparisons of the supply pins and of the abstract passed on the same layouts. Release 2.1's figures are those of release 2.0 within a few picoseconds: worst setup slack +0.203 ns (slow corner), worst hold slack +0.068 ns (fast corner), ``clk`` insertion delay 2.471 ns at most with a skew of 0.345 ns, and static IR drop 0.087 % on the workload at 30.8 mW. The kit's extra DRC rules found nothing in release 2.1's GDS (R32). The density rules were not run, and the SRAM macros are black boxes to DRC and LVS. The views were checked once against the flat block (R29), with the same result as for the earlier releases, and the abstract LEF equals release 2.0's.
 
-Release 2.0 (commit ``8c30a1d``) was signed off by ``make signoff`` from a clean checkout (R25): the whole sign-off run with ``--release`` ended in SIGNOFF PASS with 32 checks passed, the footprint held against release 1.0's layout and nothing on a pending list, and the project's own checks, the spare-cell census and the register port's timing model among them, passed on the same layout. In that run the worst setup slack was +0.205 ns (slow corner), the worst hold slack +0.068 ns (fast corner), the ``clk`` insertion delay 2.471 ns at most with a skew of 0.345 ns at the slow corner, and the static IR drop 0.087 % (1.04 mV) on the workload at 30.8 mW. The views were checked once against the flat block, with the same result as for the earlier releases. The density rules and the kit's extra DRC rules were not run, and the SRAM macros are black boxes to DRC and LVS.
+Release 2.0 (commit ``8c30a1d``) was signed off by ``make signoff`` from a clean checkout (R25): the whole sign-off run with ``--release`` ended in SIGNOFF PASS with 32 checks passed, the footprint held against release 1.0's layout and nothing on a pending list, and the project's own checks, the spare-cell census and the register port's timing model among them, passed on the same layout. In that run the worst setup slack was +0.205 ns (slow corner), the worst hold slack +0.068 ns (fast corner), the ``clk`` insertion delay 2.471 ns at most with a skew of 0.345 ns at the slow corner, and the static IR drop 0.087 % (1.04 mV) on the workload at 30.8 mW. The views were checked once against the flat block, with the same result as for the earlier releases. The kit's extra DRC rules found nothing in its GDS (R32). The density rules were not run, and the SRAM macros are black boxes to DRC and LVS.
 
 Release 1.0 was signed off by the whole sign-off run R13 with ``--release`` (``runs/``, commit ``bbe8369``), which ended in SIGNOFF PASS with nothing on a pending list, and by ``make signoff`` from a clean checkout of the same commit (R14). The project's own checks (scan shift, unknown values after reset, clock insertion delay and skew, bank clock skew, starting utilization, reach of the configuration reset) passed on the same layout. In that run the worst setup slack was +0.243 ns (slow corner), the worst hold slack +0.063 ns (fast corner), and the static IR drop 0.049 % on the workload. DRC ran the kit's main rules in these runs and its extra rules once on the same GDS (R10). The density rules were not run, and the SRAM macros are black boxes to DRC and LVS. The views in ``build/flow/views/`` are written by ``make views`` from the same routed layout.
 

@@ -328,7 +328,7 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - *R31 CI on a clean checkout of release 2.1*
    * - R32
      - ``a56fc87``
-     - the kit's extra DRC rules on release 2.1's GDS: 862 rules, no marker
+     - the kit's extra DRC rules on the GDS of release 2.1 (commit ``a56fc87``) and of release 2.0 (``d8941f4``): 862 rules, no marker in either
      - not run
      - not run
      - not run

@@ -14,7 +14,7 @@ The sign-off of release 2.1 uses its own configuration, `signoff/lahti_bcd_2_1.t
 
 Release 2.0 stays signed off by one `make signoff` from a clean checkout of its release commit with the release bars (R25), and was signed off again, with the same layout and figures, in R30.
 
-Still open, and listed under *Known weaknesses*: the cell count, three mutants that no input can catch, the job-table case of the release 1.1 review that the interface leaves undefined, one port of the slow timing model outside the views check's tolerance (on the safe side), the density rules, the kit's extra DRC rules on the layouts before release 2.1, and the SRAMs, which are black boxes to DRC and LVS.
+Still open, and listed under *Known weaknesses*: the cell count, three mutants that no input can catch, the job-table case of the release 1.1 review that the interface leaves undefined, one port of the slow timing model outside the views check's tolerance (on the safe side), the density rules, the kit's extra DRC rules on release 1.1's layout, and the SRAMs, which are black boxes to DRC and LVS.
 
 Release 2.1's figures come from R28 (commit `f7baca2`, whole sign-off run with `--record`), R27 (the ECO stage and its checks) and R29 (the project's own checks and the views on the R28 layout) unless a row names another run; release 2.0's from the clean-checkout release run R25 on commit `8c30a1d`. The clean-checkout release run R30 on commit `84d87b1` rebuilt both layouts and gave every one of these figures again.
 
@@ -39,7 +39,7 @@ Release 2.1's figures come from R28 (commit `f7baca2`, whole sign-off run with `
 | Bit-exact outputs with beats every fourth cycle, cycles plus exactly those stolen | bench | every run passes on the RTL, the synthesized and the routed netlist | every run of the patched bench passes on the patched RTL, its synthesized netlist and the routed ECO netlist | R25, R28 |
 | Spare cells | about 1% of the standard-cell area, kept to the end | 35 groups, 945 cells, 11,748 um2 (1.1%), all in the finished layout | 15 used, 685 left (see *Release 2.1*) | R25, R27, `make spare-cells` |
 | Cell count | about 30,000 (limit 90,000 logic cells) | 55,563 after synthesis (51,755 logic), 69,909 in the finished layout: about twice the estimate | 69,909 in the finished layout, none added; the patched RTL synthesizes alone to 55,605 | R25, R28 |
-| DRC and LVS | no marker, no waiver | pass, main rules | pass, main rules, on the ECO layout; the kit's extra rules pass too (R32) | R25, R28, R30, R32 |
+| DRC and LVS | no marker, no waiver | pass, main rules; the kit's extra rules pass too (R32) | pass, main rules, on the ECO layout; the kit's extra rules pass too (R32) | R25, R28, R30, R32 |
 | Coverage | 90% lines and branches | 100% lines, 99.0% branches | 100% lines, 99.0% branches, on the patched copy | R25, R28 |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30, one more proved equivalent), 95% (19 of 20) | 96.7% (29 of 30), 95% (19 of 20), on the patched copy; the survivors are the `n_lvl` comparison and `reorder_write`, as in release 2.0 | R25, R28 |
 | Planted faults | each caught | 24 of 24 | 12 of 12 of the change | R25, R28 |
@@ -90,7 +90,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It first builds release 2.1's patched copy (`make eco-source`). It then starts the sign-off checks of the design, bench, coverage and mutants of release 2.0 (`signoff run signoff/lahti_bcd.toml --only lock,design,bench,coverage,mutants`, on twelve cores) and, beside them, runs the model's tests, the unit benches, the top-level bench on the simulator, and the flow through global placement with its checks (pins against the table, the register port fence, synchronizer stages, scan chains and spare flops), the equivalence proof of the placed netlist and the early sign-off of the placed layout. Then the same sign-off checks run on release 2.1's configuration, beside the patched copy's model tests and bench (`make eco-ci-checks`). The sign-off's build of the bench took 20 to 32 minutes of one compiler process until the bench dispatched its runs part by part (commit `9ab0b3e`). A CI run on a clean checkout of commit `85746ff` with an empty home folder passed in 301 s, against the aim of 20 minutes (R26); its sign-off checks took 142 s for the bench, 156 s for coverage and 287 s for the mutants. With release 2.1's patched copy, a CI run on a clean checkout of commit `84d87b1` passed in 621 s, with a layout build beside it for the first ten minutes (R31); each release's part takes about as long as its mutant check, about five minutes.
+It first builds release 2.1's patched copy (`make eco-source`). It then starts the sign-off checks of the design, bench, coverage and mutants of release 2.0 (`signoff run signoff/lahti_bcd.toml --only lock,design,bench,coverage,mutants`, on twelve cores) and, beside them, runs the model's tests, the unit benches, the top-level bench on the simulator, and the flow through global placement with its checks (pins against the table, the register port fence, synchronizer stages, scan chains and spare flops), the equivalence proof of the placed netlist and the early sign-off of the placed layout. Then the same sign-off checks run on release 2.1's configuration, beside the patched copy's model tests and bench (`make eco-ci-checks`). The sign-off's build of the bench took 20 to 32 minutes of one compiler process until the bench dispatched its runs part by part (commit `9ab0b3e`). A CI run on a clean checkout of commit `85746ff` with an empty home folder passed in 301 s, against the aim of 20 minutes (R26); its sign-off checks took 142 s for the bench, 156 s for coverage and 287 s for the mutants. With release 2.1's patched copy, a CI run on a clean checkout of commit `84d87b1` passed in 621 s, with a layout build beside it for the first ten minutes, and one on commit `cd22cbd` in 678 s (R31); each release's part takes about as long as its mutant check, about five minutes.
 
 `make signoff` rebuilds everything from a clean checkout: the layout of release 2.0 and its views, release 1.0's routed layout from its release commit (`make release-1.0`, which needs the clone's history), release 2.1's patched copy, its synthesis, its metal-only stage on release 2.0's finished layout and its views, then the whole sign-off run of each release with the release bars (`signoff run signoff/lahti_bcd.toml --release`, then `signoff run signoff/lahti_bcd_2_1.toml --release`), and the project's own checks on both layouts (`make signoff-scripts` and `make eco-signoff-scripts`: scan shift through every chain, unknown values after reset, clock insertion delay and skew at every corner, bank clock skew, starting utilization, the reach of the configuration reset, the spare-cell census with the used spares, and the register port's timing model), the equivalence proof of release 2.1's routed netlist (`make eco-equivalence`), release 2.0's supply pins against release 1.0's (`make footprint-supply`) and release 2.1's abstract against release 2.0's (`make footprint-lef`). Other targets: `bench`, `unit`, `model-test`, `cases`, `synth`, `floorplan`, `place`, `check`, `cts`, `route`, `eco` (the bank clock ECO), `gds`, `views`, `views-check`, `spare-trial`, `eco-source`, `eco-bench`, `eco-synth`, `eco-gds`, `eco-views`, `eco-views-check`, `eco-equivalence`, `drc-extra-rules` and `eco-drc-extra-rules` (the kit's extra DRC rules, about an hour each), `doc/metal_eco.png`, `images`, `unit-placement`, `area-growth`, `worst-paths` and `exception-endpoints`.
 
@@ -130,7 +130,7 @@ The RTL was frozen at commit `6954156`, after the first whole sign-off runs foun
 - In release 2.1 the flop of `STATUS[24]` is a spare flop on no scan chain. It loads its functional input in shift mode and is not controlled at the chip's scan capture, so `rdata_hold[24]` must be masked there. Release 2.1's bench does not aim at a decode job on a slot whose lap overruns, a beat at position 504 during a core reset, a `CONTROL[3]` write cut by a configuration reset, or `CONTROL[3]` beside an abort that waits for the packet register. Its set-and-clear sweep rests on two rules that the interface implies without stating them (*Verification*, section *Release 2.1*).
 - Release 2.1's layout taps twelve nets of release 2.0 by their generated names. `make gds` rebuilds release 2.0 byte for byte at the pinned thread count (R25, R27), and the stage stops if a tapped net's driver differs, but a tool version that renamed nets would need the gate list redone.
 - The clock-tree stage balances the bank clock pins on estimated wires, and a scripted ECO after routing balances them on extracted wires, as in release 1.0 (R12, R13). It delays the bank ports' clock gates, which raises the clock skew.
-- The SRAMs are black boxes to DRC and LVS, and the density rules were not run on any layout. The kit's extra DRC rules ran on release 1.0's GDS (R10) and release 2.1's (R32), and not on the layouts of releases 1.1 and 2.0. The sign-off runs of every release ran the main rules.
+- The SRAMs are black boxes to DRC and LVS, and the density rules were not run on any layout. The kit's extra DRC rules ran on the GDS of releases 1.0 (R10), 2.0 and 2.1 (R32), and not on release 1.1's. The sign-off runs of every release ran the main rules.
 - Compiled by Verilator with random start values for every register and unknown value (`--x-initial unique`, `--x-assign unique`, `+verilator+rand+reset+2`), bench runs stop at 2 ns for some seeds, because `res_valid`, or `cfg_ack` and `cfg_rdata`, are not low 1 ns after their reset pin falls (four of six seeds of `workload`, on the benches of releases 2.0 and 2.1 alike, R33). A probe showed why: where a reset synchronizer's last stage starts at 0, the synchronized reset never falls, and Verilator, which runs the RTL's registers on its falling edge, leaves them at their start values until the next clock edge. The layout's flops are cleared by the level of their reset pin, so this is reasoned to be the simulator's model and not a fault of the block, but no gate-level run with random start values was made. With the simulator's default start values, as in the sign-off's bench check, every run passes.
 - The NR cases use the polarization-weight information set and a stand-in CRC interleaver, except the five cases built by the 3GPP chain through py3gpp, and the block decodes only N = 512 codes.
 - The release 1.0 and 1.1 benches read `$realtime` in five places, which the sign-off's simulator gives only to the whole nanosecond there, so in their sign-off runs those reset placements and classes could be off by up to 1 ns. Release 2.0's bench reads the clock generator's own time (R23).
