@@ -337,7 +337,7 @@ Not checked for rejected descriptors: that the ``CONTROL`` write which carries a
 Release 2.1
 -----------
 
-Release 2.1 adds ``STATUS[24]``, ``CONTROL[3]`` and the metal revision in ``ID`` (*Interface*, section *Beats*). Its bench, model and faults are patches on a copy of the project (``eco/bench.patch``, ``eco/model.patch``), which ``make eco-source`` applies with the RTL patch, and ``make eco-bench`` runs the thirteen runs of the copy.
+Release 2.1 adds ``STATUS[24]``, ``CONTROL[3]`` and the metal revision in ``ID`` (*Interface*, section *Beats*). Its bench, model and faults are patches on a copy of the project (``eco/bench.patch``, ``eco/model.patch``), which ``make eco-source`` applies with the RTL patch, and ``make eco-bench`` runs the twelve runs of the copy.
 
 The model takes positions modulo 512: a beat at 504 whose lap does not end there takes the position to 0, keeps the first-lap flag and sets the sticky flag, where release 2.0's model stopped with an index error. ``register_id`` gives ``ID`` for each metal revision. The case generator writes ``tests/cases/lap_overrun.laps``, eight laps (NR 256 + 300, 504 + 16, 496 + 17, 0 + 512 and 256 + 256 with ``keep``, LTE 504 + 512 with ``keep`` in two transmissions, 504 + 8, and 496 + 12 with ``keep``), each with the slot's starting words, its beats, ``STATUS[24]`` after every beat and the 64 words the model expects. It is a generated file, committed with its generator in the model patch. The model's new tests cover a lap past 511 in its first lap, a lap that never ends before the next start, laps that end at 512, the limits 496 + 17, 496 + 12, 504 + 9, 504 + 8, 256 + 300 and 8 + 504, discarded beats and ``ID``. Fourteen of them fail on release 2.0's model, and six on a model that also sets the bit when a lap ends at 512.
 
@@ -359,6 +359,25 @@ Four parts are added to the run ``descriptors``, ahead of its own six, because t
      - a ``CONTROL`` write with ``clear_lap_overrun`` and the unlock of slot 5, whose request is taken at a ``cfg_clk`` edge clear of ``clk`` edges, swept over twelve beat offsets. A start beat into locked slot 5, four edges after the overrun beat, is accepted only when it is captured after the write's edge, which names that edge from the ports. The first trial that keeps the bit must be the one whose read edge is the write's edge. ``STATUS`` reads at the meeting offsets -2 to +1 then show that a read carried out at the set edge returns the old value
 
 ``cfg_reset`` gains the part ``cfg_reset_second_edge``: a request seen at the first or second ``cfg_clk`` edge after the configuration reset pin rises, and dropped before the third, must never be acknowledged and must leave ``SLOT_CFG[5]`` unchanged, while one held from the first edge is taken. It closes the open case of release 2.0's bench, which checked only that a request at the third edge is taken. Every part's idle ``STATUS`` check now includes bit 24, and every run's ``ID`` read expects 0x42434433.
+
+Four more parts aim at cases that the first bench of release 2.1 left out (R34). They sit in existing runs, since the sign-off allows at most twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Checks
+   * - ``lap_overrun_decode`` (``descriptors``)
+     - two punctured NR cases (``nr_pdcch_k64_al4_e432`` on slot 1, ``nr_list_pdcch_k32_al2_e216_path3`` on slot 6), each sent with its lap length raised to 512, so that its beat at 504 runs on to position 0 and further beats fill the punctured positions up to the lap start. The NR decode does not read ``lap_length`` and reads punctured positions as 0, so each case's own result must hold, bit exact with the exact start edge and ``stolen``. ``STATUS[24]`` must be set after the last beat and after the decode, each position from 0 up must be in its own slot word, 48 fence words in the bank's other slots must be unchanged, and ``CONTROL[3]`` must then clear the bit
+   * - ``lap_overrun_abort`` (``descriptors``)
+     - with the result link and the packet register full, two jobs queued before their data and the bit set, one ``CONTROL`` write carries the abort of the head, ``clear_lap_overrun`` and the head's tag. The write must be acknowledged while the abort waits, with ``STATUS`` reading 0x2. A beat at 504 while the abort waits sets the bit again, which must outlast the abort (0x01000001), the aborted header must follow the three packets, and the slot must be freed and the next job decode as in release 2.0
+   * - ``lap_overrun_core_reset`` (``core_reset``)
+     - in two passes, slot 5 is left at position 504 with the bit set. During a core reset one beat would continue slot 5 at 504 and a start beat would put slot 6 there, and after the release a beat continuing slot 5 is captured at the third edge (first pass) or the second (second pass). ``STATUS`` must read 0 after the reset, words 0, 1, 31, 32, 62 and 63 of slots 5 and 6 must be unchanged, ``DISCARDS`` must count the beat at the third edge and no other, and the bit must set again once the slot is configured anew
+   * - ``lap_clear_cut`` (``cfg_reset``)
+     - with the bit set, a ``CONTROL[3]`` write cut by a configuration reset 0, 1, 2 and more ``clk`` cycles after ``cfg_req`` rises, until a write is acknowledged (two trials fell before the take edge, ten between it and the acknowledge, one after it). A clear cut before its take edge must leave the bit set, one cut after it must clear the bit, no other ``STATUS`` bit may change, and the clear repeated after the reset must clear the bit. A reset within 1 ns of the take edge would leave the bit either way and is not checked; no trial fell there
+
+Each new check was made to fail once, on the unchanged run where no earlier part fails first and otherwise on a copy of the bench that runs the new part alone: by the planted faults ``lap_overrun_kept_by_core_reset``, ``lap_overrun_cleared_by_cfg_reset`` and ``lap_clear_ignored``, and by changes in a copy of the RTL that lose a clear while the configuration domain is in reset, block a clear while an abort waits, clear the bit when the abort acts or at a job's completion, return an overrunning lap to ``lap_start``, end the first lap at the overrun, never set the bit, keep a slot's accepting flag through a core reset, arm the bit only after a clear, or keep the first stage of the core reset synchronizer (M9). The fence check failed on a copy of the bench that overwrites a fence word. The four parts add about 181 µs of simulated time to ``descriptors``, 29 µs to ``core_reset`` and 14 µs to ``cfg_reset``, each inside its watchdog.
 
 On the patched RTL the twelve runs pass on the simulator in 29 s, ``descriptors`` in 4.1 s of it. On release 2.0's RTL the patched bench fails every run at its first ``ID`` read, and the lap overrun parts alone fail at the first beat at position 504 of the NR lap 256 + 300. The laps file was made to fail the run once with a changed expected word and once truncated, and a fence once by overwriting it in a copy of the bench.
 
@@ -408,4 +427,4 @@ Twelve faults in ``tests/faults/eco/``, each a patch of the patched copy's RTL, 
      - ``cfg_reset``
      - the same after a configuration reset alone. Release 2.0's bench passes it (12 of 12), and only the new second-edge part fails
 
-Not aimed at by any part: the return of every position to 0 at a core reset (no port shows it, since an accepted transmission starts with ``llr_start``), a decode job on a slot whose lap overruns, a beat at 504 during a core reset, a ``CONTROL[3]`` write cut by a configuration reset, and ``CONTROL[3]`` beside an abort waiting for the packet register. The second-edge part drops the request before the third edge, so a held request taken at the second edge instead of the third is seen only through the dropped request being taken. The clear sweep rests on two rules that the interface implies without stating them: a beat captured at the unlock's edge still sees its slot locked, and a read is carried out at the same offset as a write.
+Not aimed at by any part: the return of every position to 0 at a core reset (no port shows it, since an accepted transmission starts with ``llr_start``), an LTE decode on a slot whose lap overruns (an LTE job reads ``lap_length`` as 3K, so it needs a case made for it), and a start beat taken just after a core reset, which meets ``SLOT_CFG`` = 0, whose outcome the interface leaves undefined. The second-edge part drops the request before the third edge, so a held request taken at the second edge instead of the third is seen only through the dropped request being taken. The clear sweep rests on two rules that the interface implies without stating them: a beat captured at the unlock's edge still sees its slot locked, and a read is carried out at the same offset as a write. ``lap_clear_cut`` takes a request's take edge to be the first ``cfg_clk`` edge that samples ``cfg_req`` high, which the interface states only for the first access after a reset, as ``cfg_reset_access`` does.

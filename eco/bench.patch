@@ -23,6 +23,40 @@ diff -ruN a/tb/lahti_bcd_tb.sv b/tb/lahti_bcd_tb.sv
      if (!background_on[slot]) begin
        background_on[slot] = 1'b1;
        fork
+@@ -1317,9 +1319,9 @@
+   endtask
+ 
+   // resets
+-  function automatic void arm_beat(int slot, logic [47:0] data, int edge_index);
++  function automatic void arm_beat(int slot, logic [47:0] data, int edge_index, bit start = 1'b1);
+     armed_beat.slot = slot;
+-    armed_beat.start = 1'b1;
++    armed_beat.start = start;
+     armed_beat.last = 1'b0;
+     armed_beat.data = data;
+     armed_beat.gap = 4;
+@@ -1330,7 +1332,7 @@
+   endfunction
+ 
+   task automatic pulse_core_reset(int low_cycles, bit arm, int arm_slot, logic [47:0] arm_data,
+-                                  bit at_once = 1'b0, bit arm_early = 1'b0);
++                                  bit at_once = 1'b0, bit arm_early = 1'b0, bit arm_start = 1'b1);
+     if (!at_once)
+       @(negedge clk);
+     rst_n = 1'b0;
+@@ -1349,10 +1351,10 @@
+     // accept it, or with arm_early the one before, which must still drop it
+     @(negedge clk);
+     if (arm && reset_edges == 1)
+-      arm_beat(arm_slot, arm_data, reset_edges);
++      arm_beat(arm_slot, arm_data, reset_edges, arm_start);
+     @(negedge clk);
+     if (arm && reset_edges > 1)
+-      arm_beat(arm_slot, arm_data, arm_early ? reset_edges - 1 : reset_edges);
++      arm_beat(arm_slot, arm_data, arm_early ? reset_edges - 1 : reset_edges, arm_start);
+     rst_n = 1'b1;
+     core_release_edge = cfg_cycle + 1;
+     repeat (4)
 @@ -1395,7 +1397,7 @@
      stop_background();
      wait_idle();
@@ -45,7 +79,7 @@ diff -ruN a/tb/lahti_bcd_tb.sv b/tb/lahti_bcd_tb.sv
      end
    endtask
  
-@@ -3481,6 +3483,567 @@
+@@ -3481,6 +3483,795 @@
      end
    endtask
  
@@ -610,10 +644,238 @@ diff -ruN a/tb/lahti_bcd_tb.sv b/tb/lahti_bcd_tb.sv
 +    clear_lap_overrun();
 +  endtask
 +
++  // sub-block interleaver of NR, N = 512
++  localparam int SUB_BLOCK_PATTERN[32] = '{0, 1, 2, 4, 3, 5, 6, 7, 8, 16, 9, 17, 10, 18, 11, 19,
++                                           12, 20, 13, 21, 14, 22, 15, 23, 24, 25, 26, 28, 27, 29, 30, 31};
++
++  function automatic int nr_slot_word(int position);
++    return 2 * SUB_BLOCK_PATTERN[position / 16] + (position / 8) % 2;
++  endfunction
++
++  // A punctured NR case whose one lap ends at 512 is sent with its lap length raised to 512. Its beat
++  // at 504 then runs on to position 0 instead of ending the lap, and further beats up to the lap start
++  // fill the punctured words, which the decode reads as 0, so the case's result still holds.
++  function automatic bench_case overrun_case(bench_case c);
++    bench_case o = new;
++    int lap_start = int'(c.tx_cfg[0][9:0]);
++    int count = c.tx_beats[0];
++
++    if (c.kind >= 2 || c.tx_cfg.size() != 1 || lap_start == 0
++        || lap_start + int'(c.tx_cfg[0][19:10]) != 512 || !c.beat_end[count - 1])
++      fail({"bench: ", c.name, " is not one punctured NR lap ending at 512"});
++    o.name = {c.name, "_overrun"};
++    o.kind = c.kind;
++    o.k = c.k;
++    o.syndrome = c.syndrome;
++    o.table_words = c.table_words;
++    o.verdict = c.verdict;
++    o.path = c.path;
++    o.metric = c.metric;
++    o.payload = c.payload;
++    o.unstalled = c.unstalled;
++    o.tx_cfg.push_back({c.tx_cfg[0][31:20], 10'd512, c.tx_cfg[0][9:0]});
++    for (int i = 0; i < count; i++) begin
++      o.beat_start.push_back(c.beat_start[i]);
++      o.beat_end.push_back(c.beat_end[i] && i < count - 1);
++      o.beat_data.push_back(c.beat_data[i]);
++    end
++    for (int i = 0; i < lap_start / 8; i++) begin
++      o.beat_start.push_back(1'b0);
++      o.beat_end.push_back(i == lap_start / 8 - 1);
++      o.beat_data.push_back(random_beat());
++    end
++    o.tx_beats.push_back(count + lap_start / 8);
++    return o;
++  endfunction
++
++  task automatic lap_overrun_decode(bench_case c, int slot);
++    bench_case o = overrun_case(c);
++    int bank = slot / 4;
++    int base = 64 * (slot % 4);
++    int count = c.tx_beats[0];
++    int wrapped = int'(c.tx_cfg[0][9:0]) / 8;
++    index_list_t fences;
++    job_entry j;
++
++    // the first 16 words of the other slots in the bank
++    for (int s = 0; s < 4; s++)
++      if (s != slot % 4)
++        for (int w = 0; w < 16; w++)
++          fences.push_back(64 * s + w);
++    foreach (fences[k])
++      write_bank_word(bank, fences[k], fence_value(bank, fences[k]));
++    clear_lap_overrun();
++    expect_lap_overrun(1'b0, {o.name, ": before the transmission"});
++
++    run_job(o, slot, -1, j, -1, 1'b1);
++    expect_lap_overrun(1'b1, {o.name, ": after the last beat"});
++    wait_job(j);
++    expect_lap_overrun(1'b1, {o.name, ": after the decode"});
++
++    // beats after position 504 land at positions 0 onwards of the slot, overwritten in the first lap
++    for (int i = 0; i < wrapped; i++)
++      expect_bank_word(bank, base + nr_slot_word(8 * i), sign_extend_beat(o.beat_data[count + i]),
++                       $sformatf("%s: slot %0d position %0d after the lap ran past 511", o.name, slot, 8 * i));
++    foreach (fences[k])
++      expect_bank_word(bank, fences[k], fence_value(bank, fences[k]),
++                       $sformatf("%s: bank %0d word %0d outside slot %0d", o.name, bank, fences[k], slot));
++    clear_lap_overrun();
++    expect_lap_overrun(1'b0, {o.name, ": after CONTROL.clear_lap_overrun"});
++    $display("lap_overrun_decode: %s on slot %0d, %0d beats past position 504, decoded bit exact", o.name,
++             slot, wrapped);
++  endtask
++
++  task automatic test_lap_overrun_decode();
++    lap_overrun_decode(named_case("nr_pdcch_k64_al4_e432"), 1);
++    lap_overrun_decode(named_case("nr_list_pdcch_k32_al2_e216_path3"), 6);
++  endtask
++
++  // CONTROL.clear_lap_overrun in the write that carries an abort waiting for the packet register
++  task automatic test_lap_overrun_abort();
++    bench_case quick = named_case("lte_pdcch_k43_e72");
++    bench_case nr = find_case(1, 1, 0, 0);
++    job_entry first;
++    job_entry second;
++    int packets_before;
++
++    write_slot_cfg(2, {1'b1, 1'b1, 10'd512, 10'd512, 10'd504});
++    fill_result_link(quick, 4);
++    queue_job(quick, 0, first);
++    queue_job(nr, 1, second);
++    send_beat(2, 1'b1, 1'b0, random_beat());
++    reg_expect(ADDR_STATUS, LAP_OVERRUN | 32'h2, 32'h01ff_ffff, "two jobs queued, STATUS[24] set");
++
++    packets_before = packets_done;
++    first.aborted = 1'b1;
++    first.abort_req = cycle;
++    reg_write(ADDR_CONTROL, 32'h1 | CLEAR_LAP_OVERRUN | (32'(first.tag) << 16));
++    first.abort_ack = cycle;
++    if (packets_done != packets_before)
++      fail("bench: the result link moved while the abort waited");
++    reg_expect(ADDR_STATUS, 32'h2, 32'h01ff_ffff,
++               "abort waiting for the packet register, STATUS[24] cleared by its write");
++
++    // set again while the abort waits, the bit must outlast the abort
++    send_beat(2, 1'b1, 1'b0, random_beat());
++    reg_expect(ADDR_STATUS, LAP_OVERRUN | 32'h2, 32'h01ff_ffff, "STATUS[24] set while the abort waits");
++    if (packets_done != packets_before)
++      fail("bench: the result link moved while the abort waited");
++    ready_mode = READY_HIGH;
++    wait_job(first);
++    wait_cycles(100);
++    reg_expect(ADDR_STATUS, LAP_OVERRUN | 32'h1, 32'h01ff_ffff,
++               "next head after the abort that waited, STATUS[24] set after the write");
++    send_beats(nr, 1, 0, nr.tx_beats[0]);
++    wait_job(second);
++    expect_lap_overrun(1'b1, "after the job behind the aborted head");
++    clear_lap_overrun();
++    expect_lap_overrun(1'b0, "after CONTROL.clear_lap_overrun");
++  endtask
++
++  // Beats into slots whose position stands at 504 fall before, during and right after a core reset.
++  // The reset clears the bit and every slot's accepting flag and configuration, so no beat around it
++  // may set the bit again or write the words it would have written at 504.
++  task automatic lap_overrun_across_reset(bit arm_early);
++    logic [31:0] overrun_cfg = {1'b0, 1'b1, 10'd512, 10'd512, 10'd504};
++    logic [63:0] pattern = 64'h36c9_5aa5_0ff0_c936;
++    int dropped_before;
++    int seq;
++
++    // slot 5 left at position 504, the bit set by its first beat
++    write_slot_cfg(5, overrun_cfg);
++    write_slot_cfg(6, overrun_cfg);
++    clear_lap_overrun();
++    seq = queue_beat(5, 1'b1, 1'b0, random_beat(), 4);
++    for (int i = 0; i < 63; i++)
++      seq = queue_beat(5, 1'b0, 1'b0, random_beat(), 4);
++    while (beat_done_seq < seq)
++      @(posedge clk);
++    foreach (FENCED_WORDS[k]) begin
++      write_bank_word(1, 64 + FENCED_WORDS[k], pattern ^ 64'(k));
++      write_bank_word(1, 128 + FENCED_WORDS[k], ~pattern ^ 64'(k));
++    end
++    reg_expect(ADDR_STATUS, LAP_OVERRUN, 32'h01ff_ffff, "slot 5 at position 504, STATUS[24] set");
++
++    // during the reset a beat that would continue slot 5 at 504 and one that would start slot 6 there,
++    // then one continuing slot 5 armed at the first accepting edge or the one before
++    dropped_before = dropped_in_reset;
++    fork
++      pulse_core_reset(30, 1'b1, 5, random_beat(), 1'b0, arm_early, 1'b0);
++      begin
++        @(negedge rst_n);
++        void'(queue_beat(5, 1'b0, 1'b0, random_beat(), 4));
++        void'(queue_beat(6, 1'b1, 1'b0, random_beat(), 4));
++      end
++    join
++    wait_cycles(4);
++    if (dropped_in_reset != dropped_before + (arm_early ? 3 : 2))
++      fail("bench: beats meant for the core reset not taken as dropped in it");
++    reg_expect(ADDR_STATUS, 32'h0, 32'h01ff_ffff,
++               $sformatf("beats at position 504 across a core reset, armed beat at edge %0d after it",
++                         arm_early ? reset_edges - 1 : reset_edges));
++    foreach (FENCED_WORDS[k]) begin
++      expect_bank_word(1, 64 + FENCED_WORDS[k], pattern ^ 64'(k), $sformatf("slot 5 word %0d after a core reset",
++                                                                            FENCED_WORDS[k]));
++      expect_bank_word(1, 128 + FENCED_WORDS[k], ~pattern ^ 64'(k), $sformatf("slot 6 word %0d after a core reset",
++                                                                              FENCED_WORDS[k]));
++    end
++    expect_discards("beats at position 504 across a core reset");
++
++    // the bit sets again once the slot is configured anew
++    write_slot_cfg(6, overrun_cfg);
++    send_beat(6, 1'b1, 1'b0, random_beat());
++    expect_lap_overrun(1'b1, "beat at position 504 after a core reset");
++    clear_lap_overrun();
++    expect_lap_overrun(1'b0, "after CONTROL.clear_lap_overrun");
++  endtask
++
++  task automatic test_lap_overrun_core_reset();
++    lap_overrun_across_reset(1'b0);
++    lap_overrun_across_reset(1'b1);
++  endtask
++
++  // CONTROL.clear_lap_overrun cut by a configuration reset, one clk cycle later at each step. The
++  // master then offers a CONTROL write of 0 with cfg_req low, which must not be carried out instead.
++  task automatic test_lap_clear_cut();
++    string cut_names[4] = '{"before the take edge", "within 1 ns of the take edge",
++                            "between the take edge and the acknowledge", "after the acknowledge"};
++    int cuts[4] = '{0, 0, 0, 0};
++    logic [31:0] data;
++    int cut;
++
++    write_slot_cfg(2, {1'b1, 1'b1, 10'd512, 10'd512, 10'd504});
++    for (int delay = 0; delay < 48; delay++) begin
++      send_beat(2, 1'b1, 1'b0, random_beat());
++      expect_lap_overrun(1'b1, $sformatf("before a clear cut %0d cycles in", delay));
++      cut_write(ADDR_CONTROL, CLEAR_LAP_OVERRUN, delay, ADDR_CONTROL, 32'h0, cut);
++      cuts[cut]++;
++
++      // a clear taken before the reset is carried out, one not yet taken is lost
++      reg_read(ADDR_STATUS, data);
++      if ((data & 32'hfeff_ffff) != 0)
++        fail($sformatf("STATUS %08h after a clear cut %0d cycles in, expected only bit 24 or none", data,
++                       delay));
++      if (cut != CUT_AT && data[24] !== (cut == CUT_BEFORE))
++        fail($sformatf("CONTROL.clear_lap_overrun cut %0d cycles in, reset %s: STATUS[24] reads %0d, expected %0d",
++                       delay, cut_names[cut], data[24], cut == CUT_BEFORE));
++
++      // a clear repeated after the reset always clears the bit
++      clear_lap_overrun();
++      expect_lap_overrun(1'b0, $sformatf("clear repeated after one cut %0d cycles in", delay));
++      if (cut == CUT_ACKED)
++        break;
++    end
++    $display("lap_clear_cut: resets %0d before the take edge, %0d within 1 ns of it, %0d between it and the acknowledge, %0d after the acknowledge",
++             cuts[CUT_BEFORE], cuts[CUT_AT], cuts[CUT_AFTER], cuts[CUT_ACKED]);
++    foreach (cuts[c])
++      if (c != CUT_AT && cuts[c] == 0)
++        fail({"no configuration reset fell ", cut_names[c]});
++  endtask
++
    // watchdog
    initial begin
      string name;
-@@ -3488,7 +4051,7 @@
+@@ -3488,7 +4279,7 @@
      case (name)
        "workload", "cfg_reset": timeout_us = 2000;
        "steal": timeout_us = 1000;
@@ -622,7 +884,18 @@ diff -ruN a/tb/lahti_bcd_tb.sv b/tb/lahti_bcd_tb.sv
        "alternate", "core_reset", "queue", "lte_memory": timeout_us = 600;
        "backpressure": timeout_us = 4000;
      endcase
-@@ -3555,6 +4118,10 @@
+@@ -3548,6 +4339,10 @@
+       next_part("discard_start");
+       test_discard_start();
+     end
++    if (test_name == "core_reset") begin
++      next_part("lap_overrun_core_reset");
++      test_lap_overrun_core_reset();
++    end
+ 
+     if (test_name == "cfg_reset")
+       test_cfg_reset();
+@@ -3555,6 +4350,14 @@
        next_part("cfg_reset_access");
        test_cfg_reset_access();
      end
@@ -630,10 +903,14 @@ diff -ruN a/tb/lahti_bcd_tb.sv b/tb/lahti_bcd_tb.sv
 +      next_part("cfg_reset_second_edge");
 +      test_cfg_reset_second_edge();
 +    end
++    if (test_name == "cfg_reset") begin
++      next_part("lap_clear_cut");
++      test_lap_clear_cut();
++    end
  
      if (test_name == "backpressure")
        test_backpressure();
-@@ -3591,8 +4158,26 @@
+@@ -3591,8 +4394,34 @@
        test_lte_short();
      end
  
@@ -655,13 +932,21 @@ diff -ruN a/tb/lahti_bcd_tb.sv b/tb/lahti_bcd_tb.sv
 +      test_lap_overrun_meets_clear();
 +    end
 +    if (test_name == "descriptors") begin
++      next_part("lap_overrun_decode");
++      test_lap_overrun_decode();
++    end
++    if (test_name == "descriptors") begin
++      next_part("lap_overrun_abort");
++      test_lap_overrun_abort();
++    end
++    if (test_name == "descriptors") begin
 +      next_part("descriptors");
        test_descriptors();
 +    end
      if (test_name == "descriptors") begin
        next_part("boundary_jobs");
        test_boundary_jobs();
-@@ -3614,6 +4199,7 @@
+@@ -3614,6 +4443,7 @@
        test_push_meets_pop();
      end
  

@@ -346,3 +346,13 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - not run
      - not run
      - *R33 random start values and the bench's reset checks*
+   * - R34
+     - ``71a63b1`` with the new bench patch
+     - four more bench parts of release 2.1 and the sign-off's bench checks of its configuration: all pass, faults 12 of 12
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - *R34 four more bench parts of release 2.1*

@@ -48,7 +48,7 @@ The worst setup path runs from bank 1's SRAM output into its capture register, w
 
 ## Release 2.1
 
-Release 2.1 is commit `84d87b1` (tag `v2.1` where tags are kept), signed off by `make signoff` from a clean checkout of it (R30). Later commits change only the documents and the run records, and add the extra-rules DRC targets (`make eco-drc-extra-rules`, `make drc-extra-rules`). It is release 2.0 with the metal-only change of R27, and it drops in for release 2.0: every cell where it was and of the same type, the base layers, clock tree, outline, pins and abstract unchanged, and only wires and vias changed.
+Release 2.1 is commit `84d87b1` (tag `v2.1` where tags are kept), signed off by `make signoff` from a clean checkout of it (R30). Later commits change the documents and the run records, add the extra-rules DRC targets (`make eco-drc-extra-rules`, `make drc-extra-rules`) and add four parts to release 2.1's bench (R34); the RTL and model patches, the layout scripts and the gate list are those of `84d87b1`. It is release 2.0 with the metal-only change of R27, and it drops in for release 2.0: every cell where it was and of the same type, the base layers, clock tree, outline, pins and abstract unchanged, and only wires and vias changed.
 
 - Function: a beat that takes a slot's position past 511 without ending its lap sets `STATUS[24]`, which `CONTROL[3]` (`clear_lap_overrun`) clears and a core reset clears, and which a configuration reset leaves. A set and a clear on one edge leave it set. `ID[3:1]` is the metal revision: 0 in releases 1.0 to 2.0, 1 in release 2.1, so `ID` reads 0x42434433. A later metal change steps it by moving the `A2` wire of a spare `a21oi_1` between its group's tie-low and tie-high nets (*Lahti-BCD specification*, section *Releases*).
 - Layout: the stage `flow/metal_eco.tcl` wires the gate list `flow/metal_eco.gates` onto release 2.0's spares and reroutes only the touched nets. The flop of `STATUS[24]` stays off the scan chains, since stitching it in metal would change a chain's length and the scan description that integration holds; it is reached through the register port, and the chip's scan capture must mask `rdata_hold[24]` (*Integration notes*, section *Releases*).
@@ -60,7 +60,7 @@ To rebuild the releases:
 
 | Release | Commit | Command |
 | --- | --- | --- |
-| 2.1 | `84d87b1`, or this one, whose release 2.1 scripts and patches are unchanged | `make eco-gds` (layout), `make eco-views` (views), `make signoff` (both 2.0 and 2.1 and their checks) |
+| 2.1 | `84d87b1`, or this one, whose release 2.1 layout scripts, gate list and RTL patch are unchanged | `make eco-gds` (layout), `make eco-views` (views), `make signoff` (both 2.0 and 2.1 and their checks) |
 | 2.0 | `8c30a1d`, or this one, whose release 2.0 scripts are unchanged | `make gds`, `make views` |
 | 1.1 | `5f8d237` | `make eco-gds` in a checkout of that commit |
 | 1.0 | `6bfb631` | `make gds` in a checkout of that commit, or `make release-1.0` here |
@@ -127,7 +127,7 @@ The RTL was frozen at commit `6954156`, after the first whole sign-off runs foun
 - In the views check of every release, the hold slack of `llr_valid` in the slow timing model is 0.030 to 0.035 ns lower than in the flat block, outside the check's 0.02 ns but on the safe side (R11, R17, R22, R25).
 - The register port's timing-model targets are met by layout-only port delays in the placement, clock-tree and routing stages. The SDC, the sign-off and the views keep the 8 ns budgets, so the sign-off does not hold the targets; `make port-model` does.
 - The sign-off's footprint items leave the supply pins out. The project's own comparisons hold them: release 2.0's against release 1.0's and release 2.1's abstract against release 2.0's.
-- In release 2.1 the flop of `STATUS[24]` is a spare flop on no scan chain. It loads its functional input in shift mode and is not controlled at the chip's scan capture, so `rdata_hold[24]` must be masked there. Release 2.1's bench does not aim at a decode job on a slot whose lap overruns, a beat at position 504 during a core reset, a `CONTROL[3]` write cut by a configuration reset, or `CONTROL[3]` beside an abort that waits for the packet register. Its set-and-clear sweep rests on two rules that the interface implies without stating them (*Verification*, section *Release 2.1*).
+- In release 2.1 the flop of `STATUS[24]` is a spare flop on no scan chain. It loads its functional input in shift mode and is not controlled at the chip's scan capture, so `rdata_hold[24]` must be masked there. Release 2.1's bench does not aim at an LTE decode on a slot whose lap overruns, or at a start beat taken just after a core reset, whose outcome the interface leaves undefined. The bench of the release commit `84d87b1` also left out an NR decode on such a slot, a beat at position 504 during a core reset, a `CONTROL[3]` write cut by a configuration reset and `CONTROL[3]` beside an abort that waits for the packet register; four later parts aim at them (R34). Its set-and-clear sweep and the cut-clear part rest on rules that the interface implies without stating them (*Verification*, section *Release 2.1*).
 - Release 2.1's layout taps twelve nets of release 2.0 by their generated names. `make gds` rebuilds release 2.0 byte for byte at the pinned thread count (R25, R27), and the stage stops if a tapped net's driver differs, but a tool version that renamed nets would need the gate list redone.
 - The clock-tree stage balances the bank clock pins on estimated wires, and a scripted ECO after routing balances them on extracted wires, as in release 1.0 (R12, R13). It delays the bank ports' clock gates, which raises the clock skew.
 - The SRAMs are black boxes to DRC and LVS, and the density rules were not run on any layout. The kit's extra DRC rules ran on the GDS of releases 1.0 (R10), 2.0 and 2.1 (R32), and not on release 1.1's. The sign-off runs of every release ran the main rules.
