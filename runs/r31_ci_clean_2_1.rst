@@ -21,4 +21,4 @@ beside the model tests (139 passed), the unit benches (51, 51, 21, 21 and 243 ch
 
 beside the patched copy's model tests (152 passed) and its twelve bench runs (12 passed). Each part takes about as long as its mutant check, so the two parts take about five minutes each, against 301 s for release 2.0 alone in R26.
 
-A second run, on a clean checkout of commit ``cd22cbd`` after the run records and the extra-rules targets, passed in 678 s, with one deck process of R32 beside it; its mutant checks took 328 s and 344 s.
+A second run, on a clean checkout of commit ``cd22cbd`` after the run records and the extra-rules targets, passed in 678 s, with one deck process of R32 beside it; its mutant checks took 328 s and 344 s. A third, on a clean checkout of commit ``85939b4`` with the bench parts of R34, passed in 756 s with the layout build of R35 beside it; its mutant checks took 356 s and 392 s.

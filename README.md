@@ -90,7 +90,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It first builds release 2.1's patched copy (`make eco-source`). It then starts the sign-off checks of the design, bench, coverage and mutants of release 2.0 (`signoff run signoff/lahti_bcd.toml --only lock,design,bench,coverage,mutants`, on twelve cores) and, beside them, runs the model's tests, the unit benches, the top-level bench on the simulator, and the flow through global placement with its checks (pins against the table, the register port fence, synchronizer stages, scan chains and spare flops), the equivalence proof of the placed netlist and the early sign-off of the placed layout. Then the same sign-off checks run on release 2.1's configuration, beside the patched copy's model tests and bench (`make eco-ci-checks`). The sign-off's build of the bench took 20 to 32 minutes of one compiler process until the bench dispatched its runs part by part (commit `9ab0b3e`). A CI run on a clean checkout of commit `85746ff` with an empty home folder passed in 301 s, against the aim of 20 minutes (R26); its sign-off checks took 142 s for the bench, 156 s for coverage and 287 s for the mutants. With release 2.1's patched copy, a CI run on a clean checkout of commit `84d87b1` passed in 621 s, with a layout build beside it for the first ten minutes, and one on commit `cd22cbd` in 678 s (R31); each release's part takes about as long as its mutant check, about five minutes.
+It first builds release 2.1's patched copy (`make eco-source`). It then starts the sign-off checks of the design, bench, coverage and mutants of release 2.0 (`signoff run signoff/lahti_bcd.toml --only lock,design,bench,coverage,mutants`, on twelve cores) and, beside them, runs the model's tests, the unit benches, the top-level bench on the simulator, and the flow through global placement with its checks (pins against the table, the register port fence, synchronizer stages, scan chains and spare flops), the equivalence proof of the placed netlist and the early sign-off of the placed layout. Then the same sign-off checks run on release 2.1's configuration, beside the patched copy's model tests and bench (`make eco-ci-checks`). The sign-off's build of the bench took 20 to 32 minutes of one compiler process until the bench dispatched its runs part by part (commit `9ab0b3e`). A CI run on a clean checkout of commit `85746ff` with an empty home folder passed in 301 s, against the aim of 20 minutes (R26); its sign-off checks took 142 s for the bench, 156 s for coverage and 287 s for the mutants. With release 2.1's patched copy, a CI run on a clean checkout of commit `84d87b1` passed in 621 s, with a layout build beside it for the first ten minutes, one on commit `cd22cbd` in 678 s and one on commit `85939b4`, with the bench parts of R34 and a layout build beside it, in 756 s (R31); each release's part takes about as long as its mutant check, about five minutes.
 
 `make signoff` rebuilds everything from a clean checkout: the layout of release 2.0 and its views, release 1.0's routed layout from its release commit (`make release-1.0`, which needs the clone's history), release 2.1's patched copy, its synthesis, its metal-only stage on release 2.0's finished layout and its views, then the whole sign-off run of each release with the release bars (`signoff run signoff/lahti_bcd.toml --release`, then `signoff run signoff/lahti_bcd_2_1.toml --release`), and the project's own checks on both layouts (`make signoff-scripts` and `make eco-signoff-scripts`: scan shift through every chain, unknown values after reset, clock insertion delay and skew at every corner, bank clock skew, starting utilization, the reach of the configuration reset, the spare-cell census with the used spares, and the register port's timing model), the equivalence proof of release 2.1's routed netlist (`make eco-equivalence`), release 2.0's supply pins against release 1.0's (`make footprint-supply`) and release 2.1's abstract against release 2.0's (`make footprint-lef`). Other targets: `bench`, `unit`, `model-test`, `cases`, `synth`, `floorplan`, `place`, `check`, `cts`, `route`, `eco` (the bank clock ECO), `gds`, `views`, `views-check`, `spare-trial`, `eco-source`, `eco-bench`, `eco-synth`, `eco-gds`, `eco-views`, `eco-views-check`, `eco-equivalence`, `drc-extra-rules` and `eco-drc-extra-rules` (the kit's extra DRC rules, about an hour each), `doc/metal_eco.png`, `images`, `unit-placement`, `area-growth`, `worst-paths` and `exception-endpoints`.
 
