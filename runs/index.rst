@@ -356,3 +356,13 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - not rerun
      - not rerun
      - *R34 four more bench parts of release 2.1*
+   * - R35
+     - ``85939b4``
+     - ``make signoff`` from a clean checkout with release 2.1's new bench parts: SIGNOFF PASS for releases 2.0 and 2.1, 32 checks each; own checks, equivalence and footprints pass; layouts equal to R30's
+     - +0.205 (2.0), +0.203 (2.1)
+     - 0.00
+     - +0.068
+     - 0 at every global route; incremental, none
+     - 0 (DRC deck and router)
+     - 1,106,113, 69,909 cells in each release
+     - *R35 clean-checkout run with release 2.1's new bench parts*

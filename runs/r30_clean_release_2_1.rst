@@ -44,7 +44,7 @@ Release 2.1's run counts 32 checks where R28 counted 31, since ``record`` now co
     footprint: pass, 225 pins (2 supply pins with 97 shapes), 320 pin shapes, 538 obstruction shapes as in
       build/flow/views/lahti_bcd.lef
 
-Every figure of the sign-off's reports equals that of R25 (release 2.0) and R28 (release 2.1): setup slack +0.205 and +0.203 ns at the slow corner, hold slack +0.068 ns at the fast corner for both, wire 4,817,384 and 4,820,966 um, power on the workload 30.776 and 30.779 mW, static drop 0.087 %, 69,909 placed cells with 1,106,113 um2 for both, and ``nets_rerouted`` 55 for release 2.1. The content hashes (SHA-256, first 16 digits) of this run's finished files, for later runs to compare::
+Every figure of the sign-off's reports equals that of R25 (release 2.0) and R28 (release 2.1): setup slack +0.205 and +0.203 ns at the slow corner, hold slack +0.068 ns at the fast corner for both, wire 4,817,384 and 4,820,966 um, power on the workload 30.776 and 30.779 mW, static drop 0.087 %, 69,909 placed cells with 1,106,113 um2 for both, and ``nets_rerouted`` 55 for release 2.1. The content hashes (SHA-256, first 16 digits) of this run's finished files are below. A GDS file carries the time at which it and each of its cells were written, so its hash differs between builds of the same layout, and later runs compare the DEFs and the GDS records other than those times (R35)::
 
     build/flow/final.def       b51a86586f62401e      build/flow/final.gds       b386d1fa84097d2c
     build/eco/flow/final.def   3e4a64d143de02dd      build/eco/flow/final.gds   659646c8fccdfebf

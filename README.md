@@ -12,7 +12,7 @@ The picture is the routed layout of release 2.0 (run R22, commit `b764337`) at 3
 
 The sign-off of release 2.1 uses its own configuration, `signoff/lahti_bcd_2_1.toml`, with the same locked limits. Its `[frozen]` table holds ports, pins, pin order, outline, placement, clock tree and base layers against release 2.0's finished layout, which `make gds` rebuilds byte for byte, and its goals ask for no cell added, removed, moved or resized, 69,909 placed cells and at most 60 nets rerouted (55 were). In R28 and R30 every check passed, among them the DRC deck (its main rules) and the LVS deck on the ECO layout, the equivalence of the routed ECO netlist with the patched RTL, the twelve planted faults of the change, and the mutants and coverage of the patched copy. The routed ECO netlist was also proved equal to the patched RTL by the project's own proof (`make eco-equivalence`, R27, R30), and the kit's extra DRC rules, which the sign-off leaves out at a release of this size, found nothing in the ECO layout's GDS (`make eco-drc-extra-rules`, R32).
 
-Release 2.0 stays signed off by one `make signoff` from a clean checkout of its release commit with the release bars (R25), and was signed off again, with the same layout and figures, in R30.
+Release 2.0 stays signed off by one `make signoff` from a clean checkout of its release commit with the release bars (R25), and was signed off again, with the same layout and figures, in R30. `make signoff` from a clean checkout of commit `85939b4`, which adds four parts to release 2.1's bench (R34), ended the same way for both releases, with the same layouts and figures (R35).
 
 Still open, and listed under *Known weaknesses*: the cell count, three mutants that no input can catch, the job-table case of the release 1.1 review that the interface leaves undefined, one port of the slow timing model outside the views check's tolerance (on the safe side), the density rules, the kit's extra DRC rules on release 1.1's layout, and the SRAMs, which are black boxes to DRC and LVS.
 
