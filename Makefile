@@ -215,32 +215,41 @@ write-views:
 	  [ $$? = 1 ] || { echo "views: constraints missing, or tied to the sign-off installation or to one library"; exit 1; }
 	cp $(BUILD)/final.gds $(VIEWS)/$(TOP).gds
 
-# release 1.0's routed layout, built from its release commit in a folder of its own, is the start against which
-# release 2.0's sign-off holds the footprint (ports, pins, pin order and outline)
+# earlier releases, each built from its release commit in a folder of its own; release 2.1's finished layout and
+# abstract are the start against which release 3.0's sign-off and footprint checks hold the footprint
 RELEASE_1_0_COMMIT = 6bfb631
-RELEASE_1_0_DIR = build/release_1_0/src
-.PHONY: release-1.0
-release-1.0:
-	@git cat-file -e $(RELEASE_1_0_COMMIT)^{commit} 2>/dev/null \
-	  || { echo "release-1.0: commit $(RELEASE_1_0_COMMIT) is not in this clone; fetch the full history"; exit 1; }
-	mkdir -p $(RELEASE_1_0_DIR)
-	git archive $(RELEASE_1_0_COMMIT) | tar -x -C $(RELEASE_1_0_DIR)
-	$(MAKE) -C $(RELEASE_1_0_DIR) gds THREADS=$(THREADS)
+RELEASE_2_0_COMMIT = 8c30a1d
+RELEASE_2_1_COMMIT = 84d87b1
+.PHONY: release-1.0 release-2.0 release-2.1
 
-# the whole sign-off runs of releases 2.0 and 2.1, one after the other, then the project's own checks on both layouts
+define release_source
+	@git cat-file -e $(1)^{commit} 2>/dev/null \
+	  || { echo "$@: commit $(1) is not in this clone; fetch the full history"; exit 1; }
+	mkdir -p $(2)
+	git archive $(1) | tar -x -C $(2)
+endef
+
+release-1.0:
+	$(call release_source,$(RELEASE_1_0_COMMIT),build/release_1_0/src)
+	$(MAKE) -C build/release_1_0/src gds THREADS=$(THREADS)
+
+release-2.0:
+	$(call release_source,$(RELEASE_2_0_COMMIT),build/release_2_0/src)
+	$(MAKE) -C build/release_2_0/src views THREADS=$(THREADS)
+
+# release 2.1 is a metal-only change on release 2.0's layout, so its commit builds release 2.0 first
+release-2.1:
+	$(call release_source,$(RELEASE_2_1_COMMIT),build/release_2_1/src)
+	$(MAKE) -C build/release_2_1/src eco-views THREADS=$(THREADS)
+
+# the whole sign-off run with the release bars, then the project's own checks on the layout
 signoff: views
-	$(MAKE) release-1.0
-	$(MAKE) eco-views
-	$(MAKE) eco-synth
+	$(MAKE) release-2.1
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) > build/signoff/$(TOP).log 2>&1 || status=1; \
 	cat build/signoff/$(TOP).log; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) > build/signoff/$(ECO_NAME).log 2>&1 || status=1; \
-	cat build/signoff/$(ECO_NAME).log; \
 	$(MAKE) signoff-scripts || status=1; \
-	$(MAKE) eco-signoff-scripts || status=1; \
-	$(MAKE) eco-equivalence || status=1; \
 	$(MAKE) footprint-supply || status=1; \
 	$(MAKE) footprint-lef || status=1; \
 	exit $$status
@@ -265,23 +274,17 @@ unit:
 	$(MAKE) unit-top
 
 # continuous integration: the sign-off's bench checks with coverage and mutants side by side with the model, the
-# benches and the flow through global placement, first for release 2.0 and then for release 2.1's patched copy; the
-# sign-off's build of the bench takes most of the time, so the rest runs while it builds
+# benches and the flow through global placement; the sign-off's build of the bench takes most of the time, so the
+# rest runs while it builds
 CI_CHECKS = lock,design,bench,coverage,mutants
 ci:
-	$(MAKE) eco-source
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) --only $(CI_CHECKS) --out build/signoff/ci \
-	  > build/signoff/ci.log 2>&1 & release=$$!; \
+	  > build/signoff/ci.log 2>&1 & checks=$$!; \
 	$(MAKE) ci-checks || status=1; \
-	wait $$release || status=1; \
+	wait $$checks || status=1; \
 	cat build/signoff/ci.log; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) --only $(CI_CHECKS) --out build/signoff/eco_ci \
-	  > build/signoff/eco_ci.log 2>&1 & eco=$$!; \
-	$(MAKE) eco-ci-checks || status=1; \
-	wait $$eco || status=1; \
-	cat build/signoff/eco_ci.log; \
 	exit $$status
 
 ci-checks:
@@ -293,4 +296,4 @@ ci-checks:
 clean:
 	rm -rf $(BUILD) build/signoff/early
 
--include tb/bench.mk model/model.mk $(wildcard tests/unit/*/*.mk) scripts/checks.mk scripts/analysis.mk scripts/views.mk scripts/eco.mk $(wildcard scripts/footprint.mk)
+-include tb/bench.mk model/model.mk $(wildcard tests/unit/*/*.mk) scripts/checks.mk scripts/analysis.mk scripts/views.mk scripts/footprint.mk

@@ -804,7 +804,7 @@ These lengths are from ``make check`` on the placed layout of release 2.0 (run R
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``6954156``, the last change to ``rtl/`` (``ACS_UNITS`` set to 32). The first whole sign-off runs found no fault in the RTL: the equivalence and RTL comparisons, structure, size and the bench passed, and the gate-simulation failure that they showed came from a testbench check of ``scan_out``, which was changed in the bench. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, written in its commit and in ``runs/``, and coverage is part of continuous integration. Since the freeze the RTL has changed once, for three findings of the second design review (S1, S3 and S5 in *Design review*), at commits ``9924310``, ``b609df1`` and ``26e4c39``, with the reasons in run R07. The outline did not change. Release 2.0 changes the RTL once more, for the change of release 1.1 (findings E1 to E8 in *Design review*), which that release made as a patch on a copy: the scheduler of release 2.0 is the text of release 1.0's with that patch applied, and no other RTL file differs from release 1.0 (run R22).
+The RTL is frozen at commit ``6954156``, the last change to ``rtl/`` (``ACS_UNITS`` set to 32). The first whole sign-off runs found no fault in the RTL: the equivalence and RTL comparisons, structure, size and the bench passed, and the gate-simulation failure that they showed came from a testbench check of ``scan_out``, which was changed in the bench. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, written in its commit and in ``runs/``, and coverage is part of continuous integration. Since the freeze the RTL has changed once, for three findings of the second design review (S1, S3 and S5 in *Design review*), at commits ``9924310``, ``b609df1`` and ``26e4c39``, with the reasons in run R07. The outline did not change. Release 2.0 changes the RTL once more, for the change of release 1.1 (findings E1 to E8 in *Design review*), which that release made as a patch on a copy: the scheduler of release 2.0 is the text of release 1.0's with that patch applied, and no other RTL file differs from release 1.0 (run R22). Release 3.0 takes in release 2.1's patch of the ingest, the scheduler and the top in the same way, and its RTL starts as the text of that patched copy (run R36).
 
 The outline is frozen with the RTL:
 
@@ -842,14 +842,17 @@ Releases
      - release 1.0 with rejected descriptors (*Interface*, section *Rejected descriptors*), made as a functional ECO on release 1.0's routed database: 75 cells added and 14 removed, none moved, 189 nets rerouted. ``make eco-gds`` in a checkout of that commit builds it
    * - 2.0
      - ``8c30a1d``
-     - a new layout in the footprint of release 1.1 with release 1.1's function in the RTL, the register port's front end at its pins and spare cells. ``make gds`` builds it from this document's scripts, which are unchanged since that commit
+     - a new layout in the footprint of release 1.1 with release 1.1's function in the RTL, the register port's front end at its pins and spare cells. ``make gds`` in a checkout of that commit builds it, and ``make release-2.0`` builds it in ``build/release_2_0``
    * - 2.1
+     - ``84d87b1``
+     - release 2.0 with ``STATUS[24]``, ``CONTROL[3]`` and a metal revision in ``ID`` (*Interface*, section *Beats*), made as a metal-only change on release 2.0's spare cells: 15 spares used, no cell added, removed, moved or resized. ``make eco-gds`` in a checkout of that commit builds it, and ``make release-2.1`` builds it and its views in ``build/release_2_1`` as the start of release 3.0's footprint checks
+   * - 3.0
      - this document
-     - release 2.0 with ``STATUS[24]``, ``CONTROL[3]`` and a metal revision in ``ID`` (*Interface*, section *Beats*), made as a metal-only change on release 2.0's spare cells: 15 spares used, no cell added, removed, moved or resized. ``make eco-gds`` builds it
+     - a new layout in release 2.1's footprint with release 2.1's function in the RTL and a lower power draw, in progress
 
 Release 2.0 drops into the top level in place of release 1.1. It keeps the outline, the ports, the pin shapes, layers, positions and order, and behaves as release 1.1 cycle for cycle at every port. Its flow is that of release 1.0, the bank clock ECO after routing included, with the pins placed from release 1.0's table, the fence of section *Register port at its pins*, the repair targets of the register port and the spare cells. Its sign-off configuration holds the footprint with a ``[frozen]`` table whose start is release 1.0's finished DEF and which keeps the ports, pins, pin order and outline. Release 1.1's sign-off already held its own footprint to that of release 1.0. The supply pins are not part of the table. They come from the power grid script of release 1.0, which is unchanged.
 
-Release 2.1 drops into the top level in place of release 2.0 as the chip's next metal spin would carry it. Every cell is where it was and of the same type, the clock tree is unchanged, the layers up to the contacts are unchanged, and only wires and vias differ. The outline, ports, pins and abstract equal release 2.0's. Its RTL, model and bench changes are patches in ``eco/`` that ``make eco-source`` applies to a copy of the project in ``build/eco/src``, so release 2.0's RTL and scripts stay as they are and ``make gds`` still rebuilds release 2.0. The change is the stage ``flow/metal_eco.tcl`` on release 2.0's finished database, driven by the gate list ``flow/metal_eco.gates``: each gate of the change is mapped by hand onto a spare type, from the group nearest its nets, and the list names the release 2.0 nets that it taps together with their drivers, which the stage checks before it connects anything. The stage tears up the wires of the touched nets alone and reroutes them, and it fails if any cell was added, removed, swapped or moved.
+Release 2.1 drops into the top level in place of release 2.0 as the chip's next metal spin would carry it. Every cell is where it was and of the same type, the clock tree is unchanged, the layers up to the contacts are unchanged, and only wires and vias differ. The outline, ports, pins and abstract equal release 2.0's. Its RTL, model and bench changes were patches that its commit applies to a copy of the project, so that release 2.0's RTL and scripts stayed as they were. From release 3.0 on they are part of the sources, which equal that copy file for file. The change is a stage on release 2.0's finished database, driven by a gate list (both in release 2.1's commit): each gate of the change is mapped by hand onto a spare type, from the group nearest its nets, and the list names the release 2.0 nets that it taps together with their drivers, which the stage checks before it connects anything. The stage tears up the wires of the touched nets alone and reroutes them, and it fails if any cell was added, removed, swapped or moved.
 
 .. list-table::
    :header-rows: 1
@@ -896,4 +899,4 @@ Release 2.1 drops into the top level in place of release 2.0 as the chip's next 
      - g24
      - ``ID[2]`` and ``ID[3]`` from g24's tie-low cells
 
-A later metal change steps the revision by moving the ``A2`` wire of ``id1_n``, ``id2_n`` or ``id3_n`` between its group's tie-low and tie-high nets. The flag's flop stays off the scan chains. It is set, cleared and read through the register port, where the bench reaches it, and stitching it in metal would change a chain's length and the scan description that integration holds for a drop-in release. Its ``SCE`` and ``SCD`` stay on their tie-low net, so in shift mode it loads its functional input. The used spares lose their ``dont_touch`` attribute, and no tie cell is left without a load. The 2.1 sign-off configuration, ``signoff/lahti_bcd_2_1.toml``, has the same locked limits, holds ports, pins, pin order, outline, placement, clock tree and base layers with a ``[frozen]`` table whose start is release 2.0's finished DEF, and sets goals of no cell added, removed, moved or resized and at most 60 nets rerouted.
+A later metal change steps the revision by moving the ``A2`` wire of ``id1_n``, ``id2_n`` or ``id3_n`` between its group's tie-low and tie-high nets. The flag's flop stays off the scan chains. It is set, cleared and read through the register port, where the bench reaches it, and stitching it in metal would change a chain's length and the scan description that integration holds for a drop-in release. Its ``SCE`` and ``SCD`` stay on their tie-low net, so in shift mode it loads its functional input. The used spares lose their ``dont_touch`` attribute, and no tie cell is left without a load. Release 2.1's sign-off configuration has the same locked limits, holds ports, pins, pin order, outline, placement, clock tree and base layers with a ``[frozen]`` table whose start is release 2.0's finished DEF, and sets goals of no cell added, removed, moved or resized and at most 60 nets rerouted.

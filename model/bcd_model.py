@@ -30,6 +30,7 @@ N_POLAR = 512
 METRIC_MAX = 4095
 LLR_MAX = 127
 SLOT_WORDS = 64
+SLOT_POSITIONS = 8 * SLOT_WORDS
 
 VERDICT_PASS = 0
 VERDICT_FAIL = 1
@@ -122,6 +123,7 @@ class IngestState:
     first_lap: bool = True
     accepting: bool = False
     discards: int = 0
+    lap_overrun: bool = False
 
 
 def ingest(slot_words, slot_cfg, beats, state=None, locked=False):
@@ -130,6 +132,10 @@ def ingest(slot_words, slot_cfg, beats, state=None, locked=False):
     A transmission is taken only from an accepted start: beats of one whose
     start was discarded, or cut by a reset (a fresh state), are counted in
     state.discards up to its end.
+
+    Positions are taken modulo 512. An accepted beat that takes the position
+    past 511 without ending its lap sets state.lap_overrun, the sticky
+    STATUS[24] of release 2.1, which only the caller clears.
     """
     cfg = _cfg(slot_cfg)
     words = list(slot_words)
@@ -157,6 +163,9 @@ def ingest(slot_words, slot_cfg, beats, state=None, locked=False):
         if state.pos >= cfg.lap_start + cfg.lap_length:
             state.pos = cfg.lap_start
             state.first_lap = False
+        elif state.pos == SLOT_POSITIONS:
+            state.pos = 0
+            state.lap_overrun = True
     return words
 
 
@@ -418,6 +427,13 @@ def viterbi_decode(triples, K, syndrome):
     received = sum(c[K - 16 + j] << (15 - j) for j in range(16))
     verdict = VERDICT_PASS if remainder ^ received == syndrome & 0xFFFF else VERDICT_FAIL
     return ViterbiResult(verdict, decoded)
+
+
+# register values
+
+def register_id(metal_revision):
+    """ID, whose bits 3:1 are 0 up to release 2.0 and 1 in release 2.1."""
+    return 0x42434431 | (metal_revision & 7) << 1
 
 
 # descriptor ranges, checked from release 1.1

@@ -26,7 +26,8 @@ module bcd_ingest (
   output logic         slot_set,
   output logic [2:0]   slot_set_index,
   output logic         discard,
-  output logic         freeze
+  output logic         freeze,
+  output logic         lap_overrun
 );
 
   // nr sub-block interleaver pattern, entry i in bits 5i+4:5i
@@ -157,6 +158,10 @@ module bcd_ingest (
       first_lap[beat_slot] <= beat_first & ~wrap;
     end
   end
+
+  // release 2.1: a beat at position 504 whose lap does not wrap there takes the position past 511 (to 0, as
+  // positions are taken modulo 512), which a lap_start + lap_length above 512 does
+  assign lap_overrun = |beat_read & (&beat_pos) & ~wrap;
 
   // combiner
   logic [63:0] stored;

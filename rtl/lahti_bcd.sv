@@ -107,6 +107,7 @@ module lahti_bcd (
   logic [2:0]   slot_set_index;
   logic         discard;
   logic         freeze;
+  logic         lap_overrun;
   logic         own_next;
   logic         bank_next;
   logic         job_start;
@@ -153,6 +154,7 @@ module lahti_bcd (
     .slot_set_index  (slot_set_index),
     .discard         (discard),
     .freeze          (freeze),
+    .lap_overrun     (lap_overrun),
     .own_next        (own_next),
     .bank_next       (bank_next),
     .job_start       (job_start),
@@ -204,7 +206,8 @@ module lahti_bcd (
     .slot_set       (slot_set),
     .slot_set_index (slot_set_index),
     .discard        (discard),
-    .freeze         (freeze)
+    .freeze         (freeze),
+    .lap_overrun    (lap_overrun)
   );
 
   // llr banks

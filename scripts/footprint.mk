@@ -1,12 +1,12 @@
 FOOTPRINT_BUILD ?= build/checks
 FOOTPRINT_DEF ?= build/flow/final.def
-FOOTPRINT_REFERENCE_DEF ?= build/release_1_0/src/build/flow/final.def
-FOOTPRINT_LEF ?= build/eco/flow/views/lahti_bcd.lef
-FOOTPRINT_REFERENCE_LEF ?= build/flow/views/lahti_bcd.lef
+FOOTPRINT_REFERENCE_DEF ?= build/release_2_1/src/build/eco/flow/final.def
+FOOTPRINT_LEF ?= build/flow/views/lahti_bcd.lef
+FOOTPRINT_REFERENCE_LEF ?= build/release_2_1/src/build/eco/flow/views/lahti_bcd.lef
 
 .PHONY: footprint-supply footprint-lef
 
-# supply pins and die of the routed layout against release 1.0's
+# supply pins and die of the routed layout against release 2.1's
 footprint-supply:
 	@mkdir -p $(FOOTPRINT_BUILD)
 	@rm -f $(FOOTPRINT_BUILD)/footprint-supply.summary

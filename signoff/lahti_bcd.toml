@@ -192,8 +192,88 @@ patch = "tests/faults/descriptors/table_end_floor.patch"
 command = "make bench-descriptors"
 says = "FAIL  +test=descriptors"
 
-# release 2.0 drops in for release 1.1, whose footprint is that of release 1.0, built from its release commit
+# faults of the lap overrun flag and the metal revision (release 2.1), caught by the descriptors run, which holds
+# the lap overrun parts, or by the cfg_reset run for the two that release the configuration reset synchronizer one
+# edge early
+[[fault]]
+name = "lap_overrun_at_496"
+patch = "tests/faults/lap_overrun/lap_overrun_at_496.patch"
+command = "make bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "lap_overrun_late"
+patch = "tests/faults/lap_overrun/lap_overrun_late.patch"
+command = "make bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "lap_overrun_at_lap_end"
+patch = "tests/faults/lap_overrun/lap_overrun_at_lap_end.patch"
+command = "make bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "lap_overrun_on_discard"
+patch = "tests/faults/lap_overrun/lap_overrun_on_discard.patch"
+command = "make bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "lap_clear_ignored"
+patch = "tests/faults/lap_overrun/lap_clear_ignored.patch"
+command = "make bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "lap_clear_wins"
+patch = "tests/faults/lap_overrun/lap_clear_wins.patch"
+command = "make bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "lap_overrun_read_through"
+patch = "tests/faults/lap_overrun/lap_overrun_read_through.patch"
+command = "make bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "lap_overrun_kept_by_core_reset"
+patch = "tests/faults/lap_overrun/lap_overrun_kept_by_core_reset.patch"
+command = "make bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "lap_overrun_cleared_by_cfg_reset"
+patch = "tests/faults/lap_overrun/lap_overrun_cleared_by_cfg_reset.patch"
+command = "make bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "id_metal_revision_0"
+patch = "tests/faults/lap_overrun/id_metal_revision_0.patch"
+command = "make bench-descriptors"
+says = "FAIL  +test=descriptors"
+
+[[fault]]
+name = "cfg_reset_release_early"
+patch = "tests/faults/lap_overrun/cfg_reset_release_early.patch"
+command = "make bench-cfg_reset"
+says = "FAIL  +test=cfg_reset"
+
+[[fault]]
+name = "cfg_pin_reset_release_early"
+patch = "tests/faults/lap_overrun/cfg_pin_reset_release_early.patch"
+command = "make bench-cfg_reset"
+says = "FAIL  +test=cfg_reset"
+
+# release 3.0 drops in for release 2.1, built from its release commit
 [frozen]
-start = "build/release_1_0/src/build/flow/final.def"
+start = "build/release_2_1/src/build/eco/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the new layout must keep the outline, ports, pin shapes, pin layers, pin positions and pin order of release 1.1"
+reason = "the new layout must keep the outline, ports, pin shapes, pin layers, pin positions and pin order of release 2.1"
+
+# release 3.0's power recovery, on the workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 26.0

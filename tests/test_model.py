@@ -224,6 +224,97 @@ def test_transmission_cut_by_reset_is_dropped_to_its_end():
     assert state.discards == len(beats) - 20
 
 
+# positions past 511
+
+def lane_beats(count, first=0):
+    # every lane of beat i holds the 6-bit value i % 63 - 31
+    beats = []
+    for i in range(first, first + count):
+        data = 0
+        for j in range(8):
+            data |= ((i % 63 - 31) & 0x3F) << (6 * j)
+        beats.append((int(i == first), 0, data))
+    return beats
+
+
+def test_lap_past_511_goes_on_from_0_in_its_first_lap():
+    cfg = model.SlotConfig(256, 300, 512, 0, 0)
+    stale = [0x0505050505050505] * 64
+    state = model.IngestState()
+    words = stale
+    for i, beat in enumerate(lane_beats(40)):
+        words = model.ingest(words, cfg, [beat], state)
+        assert state.lap_overrun == (i >= 31), i
+    assert state.pos == 64
+    assert state.first_lap
+    for n in range(0, 512, 8):
+        if n >= 256:
+            beat = (n - 256) // 8
+        elif n < 64:
+            beat = 32 + n // 8
+        else:
+            assert words[model.nr_word(n)] == stale[0], n
+            continue
+        assert model.lane(words[model.nr_word(n)], 0) == beat % 63 - 31, n
+
+
+def test_lap_past_511_never_ends_before_the_next_start():
+    cfg = model.SlotConfig(504, 512, 512, 1, 1)
+    state = model.IngestState()
+    words = model.ingest([0] * 64, cfg, lane_beats(130), state)
+    assert state.lap_overrun
+    assert state.first_lap
+    assert state.pos == 8 * ((130 - 1) % 64)
+    assert model.lane(words[63], 0) == sum(i % 63 - 31 for i in (0, 64, 128))
+
+    # a new start goes back to the lap start and overwrites nothing, since keep is set
+    state.lap_overrun = False
+    words = model.ingest(words, cfg, lane_beats(1, 5), state)
+    assert state.lap_overrun
+    assert state.pos == 0
+
+
+@pytest.mark.parametrize("lap_start, lap_length", [(0, 512), (256, 256), (504, 8)])
+def test_lap_ending_at_512_sets_no_overrun(lap_start, lap_length):
+    cfg = model.SlotConfig(lap_start, lap_length, 512, 0, 0)
+    state = model.IngestState()
+    model.ingest([0] * 64, cfg, lane_beats(2 * lap_length // 8 + 1), state)
+    assert not state.lap_overrun
+    assert state.pos == lap_start + 8 % lap_length
+    assert not state.first_lap
+
+
+@pytest.mark.parametrize("lap_start, lap_length, setting_beat", [
+    (496, 17, 1), (496, 12, None), (504, 9, 0), (504, 8, None), (256, 300, 31), (8, 504, None)])
+def test_overrun_at_the_limits(lap_start, lap_length, setting_beat):
+    cfg = model.SlotConfig(lap_start, lap_length, 512, 1, 1)
+    state = model.IngestState()
+    for i, beat in enumerate(lane_beats(70)):
+        model.ingest([0] * 64, cfg, [beat], state)
+        assert state.lap_overrun == (setting_beat is not None and i >= setting_beat), i
+
+
+def test_discarded_beat_sets_no_overrun():
+    cfg = model.SlotConfig(504, 512, 512, 1, 0)
+    state = model.IngestState()
+    start = lane_beats(1)
+    words = model.ingest([0] * 64, cfg, start + start, state, locked=True)
+    assert not state.lap_overrun
+    words = model.ingest(words, cfg, [(0, 0, start[0][2])], state)
+    assert not state.lap_overrun
+    assert words == [0] * 64
+    assert state.discards == 3
+
+    words = model.ingest(words, cfg, start, state)
+    assert state.lap_overrun
+    assert words[63] != 0
+
+
+def test_register_id_of_each_metal_revision():
+    assert model.register_id(0) == 0x42434431
+    assert model.register_id(1) == 0x42434433
+
+
 @pytest.mark.parametrize("job", ["nr", "lte"])
 def test_result_ignores_stale_slot_contents(job):
     rng = random.Random(9)
@@ -399,7 +490,7 @@ def test_case_files_match_generator(tmp_path):
     names = gen_cases.write_cases(tmp_path)
     on_disk = sorted(path.name for path in CASE_DIR.glob("*.case"))
     assert on_disk == names
-    for name in names + ["index.txt"]:
+    for name in names + ["index.txt", gen_cases.LAPS_FILE]:
         assert (CASE_DIR / name).read_text() == (tmp_path / name).read_text(), name
 
 

@@ -147,7 +147,7 @@ module xcheck_tb;
 
     // register accesses
     access(1'b0, ADDR_ID, '0, read_data);
-    if (read_data !== 32'h4243_4431) $error("XCHECK FAIL: ID reads %h", read_data);
+    if (read_data !== 32'h4243_4433) $error("XCHECK FAIL: ID reads %h", read_data);
     access(1'b1, ADDR_SLOT_CFG0, {1'b0, 1'b0, 10'd64, 10'd64, 10'd0}, read_data);
     access(1'b1, ADDR_DISCARDS, '0, read_data);
 
