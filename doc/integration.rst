@@ -6,7 +6,7 @@ Lahti-BCD is delivered as one flat hard macro of 2388.96 x 1194.48 um with seven
 Views
 -----
 
-``make gds`` builds the layout from a clean checkout, and ``make views`` writes every view that integration takes from the routed database into ``build/flow/views/``. The folder is emptied and written again on each call, so all views in it belong to one layout. Timing views are written for the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C for the cells). The kit has no fast view of the SRAMs at -40 C, so the fast views use its SRAM views at 1.32 V, -55 C. Each corner loads the kit's Liberty of that corner for the cells and the SRAMs alike, so no view rests on the SRAMs' typical views.
+``make gds`` builds the layout from a clean checkout, and ``make views`` writes every view that integration takes from the routed database into ``build/flow/views/``. A release's views are built from its own commit (see *Releases*), since at the head these targets build the layout of release 3.0, which is in progress. The folder is emptied and written again on each call, so all views in it belong to one layout. Timing views are written for the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C for the cells). The kit has no fast view of the SRAMs at -40 C, so the fast views use its SRAM views at 1.32 V, -55 C. Each corner loads the kit's Liberty of that corner for the cells and the SRAMs alike, so no view rests on the SRAMs' typical views.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +93,7 @@ There are 223 signal pins. Every input is modelled as driven by ``sg13g2_buf_2``
 Clocks and port timing
 ----------------------
 
-The chip must balance the demodulator's and the mailbox's clocks to the block's insertion delay on ``clk``. On the layout of release 2.0 (commit ``8c30a1d``, run R25, extracted parasitics) the mean insertion delay is 2.277 ns at the slow corner and 0.934 ns fast, with a maximum of 2.471 ns and a skew of 0.345 ns at the slow corner, against the caps of 2.7 ns and 0.6 ns. Release 1.0 gave 2.080 ns mean and 2.342 ns maximum at the slow corner (R13). ``cfg_clk`` drives only the front end of the register port, and its tree is short.
+The chip must balance the demodulator's and the mailbox's clocks to the block's insertion delay on ``clk``. On the layout of release 2.0 (commit ``8c30a1d``, run R25, extracted parasitics) the mean insertion delay is 2.277 ns at the slow corner and 0.934 ns fast, with a maximum of 2.471 ns and a skew of 0.345 ns at the slow corner, against the caps of 2.7 ns and 0.6 ns. Release 2.1's own checks give the same maximum and skew (R29). Release 1.0 gave 2.080 ns mean and 2.342 ns maximum at the slow corner (R13). ``cfg_clk`` drives only the front end of the register port, and its tree is short.
 
 The timing models carry the insertion delay of each clock as an early clock tree path (``min_clock_tree_path``) and a late one (``max_clock_tree_path``). On the layout of release 2.0 (run R25) they are, at zero transition on the clock pin:
 
@@ -173,21 +173,136 @@ The control processor's driver must follow three rules of the interface that wer
 Releases
 --------
 
-Release 1.1 (commit ``5f8d237``) is the layout of release 1.0 with a functional ECO (*Lahti-BCD specification*, section *Releases*). Its ports, pin shapes, pin order, outline and clock tree are those of release 1.0, so a chip built for release 1.0 takes it without a change of floorplan, grid or clock balance. Chain 2 holds its two new registers (1,189 flops). A checkout of that commit writes its views with ``make eco-views``.
+Every release keeps the outline, the ports and the pin shapes, layers, positions and order of release 1.0, so each drops into the chip's floorplan in place of the one before. The releases differ in function, in timing and in how far a chip must be checked again.
 
-Release 2.0 is a new layout with the function of release 1.1, cycle for cycle at every port. It keeps the outline, the ports, the pin shapes, layers, positions and order and the power grid of release 1.1, so it drops into the chip's floorplan in place of release 1.1. Its timing is new: the ``cfg_clk`` clock tree path is about 0.3 ns shorter and the ``clk`` path about 0.05 ns longer (see *Clocks and port timing*), the ``cfg_*`` setup and clock-to-output figures are much smaller (see *Register port timing*), and the minimum arcs move with them. The chip must therefore be timed again with the views of release 2.0 at both corners, and its ``clk`` balance checked against the new insertion delay. The scan chains have new lengths and a new order, which the scan description of the 2.0 views gives. The block also carries 35 groups of spare cells for metal-only fixes (*Lahti-BCD specification*, section *Spare cells*), which are part of the netlist and the layout views.
+.. list-table::
+   :header-rows: 1
+   :widths: 9 11 30 16 34
 
-Release 2.1 is release 2.0 with a metal-only change. Its cells, their places, the clock tree, the base layers, the pins and the abstract LEF are those of release 2.0, and only wires and vias differ, so it drops in for release 2.0 and can be carried by a new set of metal masks alone. Its timing views are written from its own routed layout (``make eco-views``), and the chip should be timed again with them, although the clock insertion delays and the port timing move by a few picoseconds only (R27). The scan chains and their description are those of release 2.0. The flop that holds ``STATUS[24]`` is a spare flop on no chain, reset by the core reset and loading its functional input in shift mode, so at the chip's scan capture it is not controlled and ``rdata_hold[24]`` must be masked. The driver identifies the block by ``ID`` with bits 3:1 masked, and reads the metal revision from them (1 in release 2.1).
+   * - Release
+     - Commit
+     - Made as
+     - Signed off
+     - Built by
+   * - 2.1
+     - ``84d87b1``
+     - a metal-only change on release 2.0's spare cells
+     - R28, R30, R35
+     - ``make release-2.1``, or ``make eco-gds`` and ``make eco-views`` in a checkout of the commit
+   * - 2.0
+     - ``8c30a1d``
+     - a new layout with the function of release 1.1
+     - R25, R30, R35
+     - ``make release-2.0``, or ``make gds`` and ``make views`` in a checkout of the commit
+   * - 1.1
+     - ``5f8d237``
+     - a functional ECO on release 1.0's routed database
+     - R16, R19
+     - ``make eco-gds`` and ``make eco-views`` in a checkout of the commit
+   * - 1.0
+     - ``6bfb631``
+     - the first layout
+     - R13, R14
+     - ``make release-1.0``, or ``make gds`` and ``make views`` in a checkout of the commit
 
-The control processor's driver has one rule more than for release 1.0. A descriptor push with ``K`` outside its type's range, or an NR table outside words 256 to 511, is dropped and sets ``STATUS[7]``, which ``CONTROL[2]`` clears. ``ID`` reads the same in releases 1.0 to 2.0, so for those the driver must be built for the release that the chip carries. Release 2.1 adds ``STATUS[24]``, a sticky report of a slot whose ``lap_start + lap_length`` passes 512, which ``CONTROL[3]`` clears.
+The ``make release-*`` targets extract the release commit into a folder of its own (``build/release_2_1/src`` for release 2.1) and build there, so they need the clone's history. ``make release-2.1`` runs ``make eco-views`` in release 2.1's tree, which builds release 2.0's layout, the metal-only change and its views (in ``build/release_2_1/src/build/eco/flow/views/``). ``make release-2.0`` writes release 2.0's views into ``build/release_2_0/src/build/flow/views/``, and ``make release-1.0`` builds release 1.0's layout alone. ``make signoff`` in a checkout of ``84d87b1`` or ``5f8d237`` signs off that release together with the one it was made on.
+
+Release 2.1
+~~~~~~~~~~~
+
+A beat that takes a slot's write position past 511 without ending its lap, which happens when ``lap_start + lap_length`` is above 512, sets the sticky bit ``STATUS[24]``. ``CONTROL[3]`` (``clear_lap_overrun``) and a core reset clear it, and a configuration reset leaves it. A set and a clear on one edge leave it set. In every release such a lap takes its positions modulo 512 inside its own slot (*Interface*, section *Beats*). ``ID[3:1]`` holds the metal revision, which reads 1, so ``ID`` reads 0x42434433 against 0x42434431 in releases 1.0 to 2.0. Every other register and port behaves as in release 2.0, cycle for cycle. The change follows its review (R1 to R12 in *Design review*, section *Review of the release 2.1 change*).
+
+The change is wired in Metal1 to Metal5 and their vias alone. Every cell is where it was in release 2.0 and of the same type, and the clock tree, the layers up to the contacts, the outline, the pins and the abstract are release 2.0's, so release 2.1 can be carried by a new set of metal masks. A stage of the release commit wires a gate list onto 15 of release 2.0's spare cells, in groups g17, g20, g21, g23 and g24, tears up the 41 nets it touches and reroutes them (R27). The sign-off counted 55 rerouted nets, since the router also moved 14 neighbouring nets (R28). No tie cell was left without a load, and no antenna diode was needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cell
+     - Used
+     - Left
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 69
+   * - ``sg13g2_a21oi_1``
+     - 5
+     - 65
+   * - ``sg13g2_o21ai_1``
+     - 0
+     - 70
+   * - ``sg13g2_a22oi_1``
+     - 0
+     - 35
+   * - ``sg13g2_nand2_1``
+     - 1
+     - 69
+   * - ``sg13g2_nor2_1``
+     - 0
+     - 70
+   * - ``sg13g2_nand3_1``
+     - 0
+     - 35
+   * - ``sg13g2_nor3_1``
+     - 1
+     - 34
+   * - ``sg13g2_inv_1``
+     - 7
+     - 63
+   * - ``sg13g2_xnor2_1``
+     - 0
+     - 35
+   * - ``sg13g2_mux2_1``
+     - 0
+     - 35
+   * - ``sg13g2_buf_2``
+     - 0
+     - 35
+   * - antenna diode
+     - 0
+     - 70
+   * - all
+     - 15
+     - 685
+
+The gate list taps twelve nets of release 2.0 by their generated names. Release 2.0's layout is rebuilt byte for byte from its scripts at the pinned thread count (R25, R27), and the stage stops if a tapped net's driver differs, but a tool version that renamed nets would need the gate list redone. A later metal change steps the revision by moving the ``A2`` wire of a spare ``a21oi_1`` between its group's tie-low and tie-high nets (*Lahti-BCD specification*, section *Releases*).
+
+The views are the same set as release 2.0's, written from release 2.1's own routed layout. The chip should be timed again with them, although the clock insertion delays and the port timing move by a few picoseconds only (R27). The new paths keep at least 1.17 ns of setup slack at the slow corner and 0.34 ns of hold slack at the fast corner, and the worst paths stay those of release 2.0, setup from bank 1's SRAM output into its capture register and hold into bank 0's data input at the fast corner (R25, R27). The views were checked once against the flat block (R29). The pins agree with the GDS, the fast model lies within 0.02 ns of the flat block at all 219 budgeted ports, and the slow model does too but for the hold slack of ``llr_valid``, which is 0.035 ns lower in the model, on the safe side, as in every release. The abstract equals release 2.0's, supply pins and obstructions included.
+
+The scan chains and their description are those of release 2.0. The flop that holds ``STATUS[24]`` is a spare flop on no chain, because stitching it in metal would change a chain's length and the scan description that integration holds. It is reset by the core reset, and its ``SCE`` and ``SCD`` stay tied low, so it loads its functional input in shift mode. At the chip's scan capture it is not controlled, and ``rdata_hold[24]`` must be masked there. The driver identifies the block by ``ID`` with bits 3:1 masked, and reads the metal revision from them.
+
+In the release commit the RTL, model and bench changes are patches that ``make eco-source`` applies to a copy of the project in ``build/eco/src``, and ``rtl/``, ``model/`` and ``tb/`` hold release 2.0's. The bench of the release commit left out four cases, which commit ``85939b4`` adds (R34), and the clean-checkout sign-off was repeated with them (R35). From release 3.0 on the changes are part of the sources, which equal that copy file for file (R36), and the metal-only stage, its gate list and release 2.1's own sign-off configuration stay in the release commit.
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is a new layout with the function of release 1.1, cycle for cycle at every port. Its RTL is release 1.0's with release 1.1's patch of the scheduler applied, and no other RTL file differs (R22). It keeps the power grid of release 1.1 as well as its footprint. The pins are placed from a table written from release 1.0's routed layout. The register port's ``cfg_clk`` front end, 285 cells with 86 registers and the 79 pin buffers, lies in a fence of 120.0 x 151.2 um at the east edge, level with the ``cfg_*`` pins. The placement, clock tree and routing stages repair the ``cfg_*`` ports against the timing model's targets with port delays that only the layout uses, while the SDC, the sign-off and the views keep the 8 ns budgets. The 35 spare-cell groups lie on a 300 um grid over the core and a 150 um grid over the scheduler, the register port's core end and the result unit (*Lahti-BCD specification*, section *Spare cells*). They are part of the netlist and the layout views. The rest of the flow is release 1.0's, with the bank clock ECO after routing, which balances the bank clock pins on extracted wires by delaying the bank ports' clock gates and so raises the clock skew.
+
+The timing is new. The ``cfg_clk`` clock tree path of the slow model falls from 0.68 to 0.38 ns and the ``clk`` path grows by about 0.05 ns (see *Clocks and port timing*), the ``cfg_*`` setup and clock-to-output figures are much smaller (see *Register port timing*), and the minimum arcs move with them. The chip must therefore be timed again with the views of release 2.0 at both corners, and its ``clk`` balance checked against the new insertion delay. The scan chains have new lengths and a new order, which the scan description of the views gives. The views check, made on the first routed layout (R22) and again on the final one (R25), gives the result of the earlier releases: every budgeted port within 0.02 ns but the hold slack of ``llr_valid`` at the slow corner, 0.035 ns lower in the model.
+
+The commits after ``8c30a1d`` up to release 2.1 change the documents, the run records and the placement check, which measures synchronizer stages between flops only, and they add release 2.1's patches and stage. ``make gds`` at those commits still builds release 2.0, with the same finished DEF (R27, R30, R35).
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 (tag ``v1.1`` where tags are kept) is the routed database of release 1.0 with a functional ECO (*Lahti-BCD specification*, section *Releases*). It adds 75 cells and removes 14, moves none and reroutes 189 nets. Its ports, pin shapes, pin order, outline and clock tree are those of release 1.0, so a chip built for release 1.0 takes it without a change of floorplan, grid or clock balance. Chain 2 holds its two new registers (1,189 flops). Its RTL, bench and model changes are patches on a copy of the project.
+
+A descriptor push is rejected when ``K`` lies outside 32 to 96 (NR) or 24 to 64 (LTE), or when an NR table starts below word 256 or ends above word 511. It is dropped as a push into a full queue is, sets ``STATUS[7]`` and still updates the staged ``DESC_HI``, and the driver clears the bit with ``CONTROL[2]`` (*Interface*, section *Rejected descriptors*). Releases 2.0 and 2.1 keep this rule. ``ID`` reads the same in releases 1.0 to 2.0, so for those the driver must be built for the release that the chip carries.
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 (tag ``v1.0`` where tags are kept) has the sources and layout scripts of commit ``bbe8369``, on which both of its release runs were made. Its views are the set listed under *Views*. ``make release-1.0`` built it as the start of release 2.0's footprint check.
 
 Status
 ------
 
-Release 2.1 (commit ``84d87b1``) was signed off by ``make signoff`` from a clean checkout (R30), which rebuilt release 2.0's layout, release 1.0's and release 2.1's metal-only change on release 2.0's finished layout, and ran the whole sign-off of each release with ``--release``: SIGNOFF PASS for both, 32 checks each, with nothing on a pending list. Release 2.1's run held the footprint, the placement, the clock tree and the base layers against release 2.0's finished layout, and passed its goals (no cell added, removed, moved or resized, 55 nets rerouted). The project's own checks, the spare-cell census with the used spares and the register port's timing model among them, the equivalence proof of the routed ECO netlist and the comparisons of the supply pins and of the abstract passed on the same layouts. Release 2.1's figures are those of release 2.0 within a few picoseconds: worst setup slack +0.203 ns (slow corner), worst hold slack +0.068 ns (fast corner), ``clk`` insertion delay 2.471 ns at most with a skew of 0.345 ns, and static IR drop 0.087 % on the workload at 30.8 mW. The kit's extra DRC rules found nothing in release 2.1's GDS (R32). The density rules were not run, and the SRAM macros are black boxes to DRC and LVS. The views were checked once against the flat block (R29), with the same result as for the earlier releases, and the abstract LEF equals release 2.0's.
+Release 2.1 (commit ``84d87b1``) is the latest signed-off release and the one to integrate. The head of the repository holds release 2.1's RTL, model and bench in its sources, and the locked bench passes on them (R36). It is where release 3.0 is built, a new layout in release 2.1's footprint with release 2.1's function at every port, cycle for cycle, and less power: at most 26.0 mW on the workload, against release 2.1's 30.78 mW (R28, R35), and half of release 2.1's idle power with both clocks running. Its sign-off configuration holds the outline, ports, pins and pin order against release 2.1's finished layout, and the project's own comparisons hold the supply pins, the die and the abstract against release 2.1's. Nothing of release 3.0 is built yet, and the head is not signed off. The open items are listed in ``tb/pending``.
 
-Release 2.0 (commit ``8c30a1d``) was signed off by ``make signoff`` from a clean checkout (R25): the whole sign-off run with ``--release`` ended in SIGNOFF PASS with 32 checks passed, the footprint held against release 1.0's layout and nothing on a pending list, and the project's own checks, the spare-cell census and the register port's timing model among them, passed on the same layout. In that run the worst setup slack was +0.205 ns (slow corner), the worst hold slack +0.068 ns (fast corner), the ``clk`` insertion delay 2.471 ns at most with a skew of 0.345 ns at the slow corner, and the static IR drop 0.087 % (1.04 mV) on the workload at 30.8 mW. The views were checked once against the flat block, with the same result as for the earlier releases. The kit's extra DRC rules found nothing in its GDS (R32). The density rules were not run, and the SRAM macros are black boxes to DRC and LVS.
+Release 2.1 was signed off by ``make signoff`` from a clean checkout (R30), which rebuilt release 2.0's layout, release 1.0's and release 2.1's metal-only change on release 2.0's finished layout, and ran the whole sign-off of each release with ``--release``: SIGNOFF PASS for both, 32 checks each, with nothing on a pending list. Release 2.1's run held the footprint, the placement, the clock tree and the base layers against release 2.0's finished layout, and passed its goals (no cell added, removed, moved or resized, 69,909 placed cells, 55 nets rerouted). The project's own checks, the spare-cell census with the used spares and the register port's timing model among them, the equivalence proof of the routed ECO netlist and the comparisons of the supply pins and of the abstract passed on the same layouts. Release 2.1's figures are those of release 2.0 within a few picoseconds: worst setup slack +0.203 ns (slow corner), worst hold slack +0.068 ns (fast corner), ``clk`` insertion delay 2.471 ns at most with a skew of 0.345 ns, and static IR drop 0.087 % on the workload at 30.78 mW. ``make signoff`` from a clean checkout of commit ``85939b4``, with the four bench parts of R34, ended the same way for both releases, with the same layouts and figures (R35). The kit's extra DRC rules found nothing in release 2.1's GDS (R32).
 
-Release 1.0 was signed off by the whole sign-off run R13 with ``--release`` (``runs/``, commit ``bbe8369``), which ended in SIGNOFF PASS with nothing on a pending list, and by ``make signoff`` from a clean checkout of the same commit (R14). The project's own checks (scan shift, unknown values after reset, clock insertion delay and skew, bank clock skew, starting utilization, reach of the configuration reset) passed on the same layout. In that run the worst setup slack was +0.243 ns (slow corner), the worst hold slack +0.063 ns (fast corner), and the static IR drop 0.049 % on the workload. DRC ran the kit's main rules in these runs and its extra rules once on the same GDS (R10). The density rules were not run, and the SRAM macros are black boxes to DRC and LVS. The views in ``build/flow/views/`` are written by ``make views`` from the same routed layout.
+Release 2.0 (commit ``8c30a1d``) was signed off by ``make signoff`` from a clean checkout (R25): the whole sign-off run with ``--release`` ended in SIGNOFF PASS with 32 checks passed, the footprint held against release 1.0's layout and nothing on a pending list, and the project's own checks, the spare-cell census and the register port's timing model among them, passed on the same layout. In that run the worst setup slack was +0.205 ns (slow corner), the worst hold slack +0.068 ns (fast corner), the ``clk`` insertion delay 2.471 ns at most with a skew of 0.345 ns at the slow corner, and the static IR drop 0.087 % (1.04 mV) on the workload at 30.8 mW. R30 and R35 signed it off again with the same layout and figures. The kit's extra DRC rules found nothing in its GDS (R32).
 
-Release 1.1 was signed off by the whole sign-off run of its ECO, R16 (``signoff run signoff/lahti_bcd_eco.toml --record``, commit ``268df71``), which ended in SIGNOFF PASS with nothing on a pending list. The project's own checks passed on the ECO layout (R15), the routed ECO netlist was proved equal to the patched RTL, and its views were checked once (R17). ``make signoff`` from a clean checkout of commit ``5f8d237`` (R19) rebuilt both releases, with layouts and netlists identical to those of R13 and R16, and signed off both: SIGNOFF PASS for each, the project's own checks on both layouts and the equivalence proof of the ECO netlist passed. Release 1.1 is commit ``5f8d237``.
+Release 1.1 was signed off by the whole sign-off run of its ECO, R16 (``signoff run signoff/lahti_bcd_eco.toml --record``, commit ``268df71``), which ended in SIGNOFF PASS with nothing on a pending list. The project's own checks passed on the ECO layout (R15), the routed ECO netlist was proved equal to the patched RTL, and its views were checked once (R17). ``make signoff`` from a clean checkout of commit ``5f8d237`` (R19) rebuilt both releases, with layouts and netlists identical to those of R13 and R16, and signed off both: SIGNOFF PASS for each, the project's own checks on both layouts and the equivalence proof of the ECO netlist passed. The kit's extra DRC rules were not run on its layout.
+
+Release 1.0 was signed off by the whole sign-off run R13 with ``--release`` (commit ``bbe8369``), which ended in SIGNOFF PASS with nothing on a pending list, and by ``make signoff`` from a clean checkout of the same commit (R14). The project's own checks (scan shift, unknown values after reset, clock insertion delay and skew, bank clock skew, starting utilization, reach of the configuration reset) passed on the same layout. In that run the worst setup slack was +0.243 ns (slow corner), the worst hold slack +0.063 ns (fast corner), and the static IR drop 0.049 % on the workload. The kit's extra DRC rules ran once on the same GDS (R10).
+
+The sign-off runs of every release ran the kit's main DRC rules. The density rules were not run on any layout, and the SRAM macros are black boxes to DRC and LVS.

@@ -65,7 +65,7 @@ The following checks run at every edge in every run.
    * - ``scan_out``
      - never unknown. Its value is not checked, because after scan insertion each bit shows the last flop of its chain
 
-Every run ends by reading ``STATUS`` (0 in bits 23:0 once the queue is idle), ``DISCARDS`` (the number of beats that the testbench expects to be discarded, for a locked slot or in a transmission whose start was discarded) and ``ID``.
+Every run ends by reading ``STATUS`` (0 in bits 24:0 once the queue is idle), ``DISCARDS`` (the number of beats that the testbench expects to be discarded, for a locked slot or in a transmission whose start was discarded) and ``ID`` (0x42434433).
 
 Start edge and steal window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -130,7 +130,7 @@ A reset that lands on the core end's load edge cannot be shown in a zero-delay s
 Planted faults
 ~~~~~~~~~~~~~~
 
-``signoff/lahti_bcd.toml`` lists seven planted faults as patches in ``tests/faults/``, the four of the second design review and three of the queue and the start rule. The sign-off run applies each to a copy of the project and expects the named check to fail: ``accept_mid_transmission``, ``untagged_abort`` and ``freeze_wrong_bank`` the bench, ``held_request_reset`` the ``reset-reach`` script after a new synthesis, ``held_abort_untagged`` and ``held_abort_after_start`` the ``queue`` run, and ``start_waits_for_quiet_bank`` the ``alternate`` run. The two held-abort faults let an abort that waits for the packet register remove a head it does not name, or a head that has started since. Each fails a ``STATUS`` read of the ``late_abort`` part, made while the link holds back every header behind the packets that filled it. ``start_waits_for_quiet_bank`` lets a job start only after four edges without a beat into its bank. It fails the exact start edge of job 2 in the first part of ``alternate``, which starts at a completion while beats stream into its bank every fourth cycle, and six other runs.
+``signoff/lahti_bcd.toml`` plants 36 faults, each a patch in ``tests/faults/``. Seventeen belong to the descriptor check (see *Rejected descriptors*) and twelve to the lap overrun flag (see *Release 2.1*). The other seven are the four of the second design review and three of the queue and the start rule. The sign-off run applies each to a copy of the project and expects the named check to fail: ``accept_mid_transmission``, ``untagged_abort`` and ``freeze_wrong_bank`` the bench, ``held_request_reset`` the ``reset-reach`` script after a new synthesis, ``held_abort_untagged`` and ``held_abort_after_start`` the ``queue`` run, and ``start_waits_for_quiet_bank`` the ``alternate`` run. The two held-abort faults let an abort that waits for the packet register remove a head it does not name, or a head that has started since. Each fails a ``STATUS`` read of the ``late_abort`` part, made while the link holds back every header behind the packets that filled it. ``start_waits_for_quiet_bank`` lets a job start only after four edges without a beat into its bank. It fails the exact start edge of job 2 in the first part of ``alternate``, which starts at a completion while beats stream into its bank every fourth cycle, and six other runs.
 
 Six runs have a second part for a case of the second design review (S1 to S6 in *Design review*). It starts once the block is idle with every job done, ``STATUS``, ``DISCARDS`` and ``ID`` are checked and ``DISCARDS`` is cleared, and it ends with a log line naming the part.
 
@@ -245,7 +245,7 @@ Checks not done
 
 * The scan chains are not exercised. ``scan_en`` and ``scan_in`` are held low, and ``scan_mode`` is high only in the ``test_mode`` run.
 * The order of a register-port write and a beat to the same bank word is not checked, because the interface leaves it free.
-* The synchronizer latencies are not checked beyond the third-edge rule (the first-edge rule in test mode), and the access time of the register port is checked only against itself in the ``test_mode`` run. Only the core reset is checked on both sides of its third edge. After a configuration reset the bench checks that a request sampled at the third edge is taken, but not that one sampled at the second edge waits, since the access time it would show is not fixed by the interface.
+* The synchronizer latencies are not checked beyond the third-edge rule (the first-edge rule in test mode), and the access time of the register port is checked only against itself in the ``test_mode`` run. Only the core reset is checked on both sides of its third edge. After a configuration reset the bench checks that a request sampled at the third edge is taken, and from release 2.1 on that a request seen only at the first or second edge and dropped before the third is never taken (``cfg_reset_second_edge``). A held request is not checked to wait for the third edge, since the access time it would show is not fixed by the interface.
 * A table rewritten under a running job is not checked, because the interface leaves the order of the writes and the job's reads free.
 * Each of ``cycles``, ``stolen`` and ``DISCARDS`` is read once after it has passed 65535, not at the edge at which it stops.
 * ``STATUS`` is checked exactly only at points where the queue is quiet. In the random run only its consistency is checked.
@@ -281,11 +281,11 @@ The bench gains a twelfth run, ``descriptors``, of six parts.
    * - ``push_meets_pop``
      - a push with eight jobs queued at and around the edge at which the head leaves the queue (E3 and E4 in *Design review*). Three jobs fill the result link and the packet register, and the head then waits for the packet register, decoded in one sweep and with an abort waiting in the other. The ``DESC_HI`` request is taken by the register port's front end at a ``cfg_clk`` edge clear of ``clk`` edges, and the packet register is freed at ten offsets, one edge apart, around it, once with a valid and once with a rejected push at each offset. At every offset the rejected push must set ``STATUS[6]`` exactly when the valid push is dropped, and ``STATUS[7]`` always; each sweep must pass once from queued to dropped. Before each trial with an abort, a valid and a rejected push into the full queue set both sticky bits, and the ``CONTROL`` write that carries the abort and both clear bits must be acknowledged, and read back with both bits clear and eight jobs queued, while the abort still waits
 
-Two runs change. In ``core_reset`` the ``DESC_HI`` write that is pending across a reset is carried out against the cleared ``DESC_LO``, a ``K = 0`` descriptor, so ``STATUS[7:0]`` must read 0x80 where release 1.0 counted one job. ``random`` pushes random out-of-range descriptors in turn with its jobs, clears ``STATUS[7]`` at random points and checks the bit in its consistency reads. No other run sends a descriptor outside the ranges, which the model's test of the committed cases shows. With the simulator the twelve runs took 31 s, ``descriptors`` 2.3 s of it (``make eco-bench``, R15); with the part ``push_meets_pop`` the run takes 3.7 s (R18).
+Two runs change. In ``core_reset`` the ``DESC_HI`` write that is pending across a reset is carried out against the cleared ``DESC_LO``, a ``K = 0`` descriptor, so ``STATUS[7:0]`` must read 0x80 where release 1.0 counted one job. ``random`` pushes random out-of-range descriptors in turn with its jobs, clears ``STATUS[7]`` at random points and checks the bit in its consistency reads. No other run sends a descriptor outside the ranges, which the model's test of the committed cases shows. With the simulator the twelve runs took 31 s, ``descriptors`` 2.3 s of it (``make eco-bench`` in release 1.1's copy, R15); with the part ``push_meets_pop`` the run takes 3.7 s (R18).
 
 The interface does not fix the edge at which the core carries out a push relative to the register port's pins, so the bench cannot name the trial whose push falls on the leaving edge, only that the sweep passes across it one edge at a time. A temporary probe of the scheduler's push and pop, added to a copy of the bench and not committed, showed that the trials at free offset -1 of both sweeps carry out the push on the leaving edge, and that each of them, valid and rejected, reads ``STATUS[6]`` set: the push saw the queue as it stood before the edge (R18).
 
-Seventeen faults in ``tests/faults/descriptors/``, each a patch of the RTL, are planted by the sign-off configuration. Each is caught by the ``descriptors`` run on the project's simulator (``make bench-descriptors``), which prints the line that the configuration expects. In release 1.1 they were patches of the patched copy, named with an ``eco_`` prefix.
+Seventeen faults in ``tests/faults/descriptors/``, each a patch of the RTL, are planted by the sign-off configuration. Each is caught by the ``descriptors`` run on the project's simulator (``make bench-descriptors``), which prints the line that the configuration expects. In release 1.1 they were patches of the patched copy, named with an ``eco_`` prefix. Five of them (``clear_overflow_clears_rejected``, ``clear_rejected_ignored``, ``clear_waits_for_abort``, ``rejected_no_reset`` and ``reset_in_range``) were made again on the scheduler that holds release 2.1's change, with the same change and new context lines.
 
 .. list-table::
    :header-rows: 1
@@ -337,9 +337,9 @@ Not checked for rejected descriptors: that the ``CONTROL`` write which carries a
 Release 2.1
 -----------
 
-Release 2.1 adds ``STATUS[24]``, ``CONTROL[3]`` and the metal revision in ``ID`` (*Interface*, section *Beats*). Its bench, model and faults are patches on a copy of the project (``eco/bench.patch``, ``eco/model.patch``), which ``make eco-source`` applies with the RTL patch, and ``make eco-bench`` runs the twelve runs of the copy.
+Release 2.1 adds ``STATUS[24]``, ``CONTROL[3]`` and the metal revision in ``ID`` (*Interface*, section *Beats*). Its bench, model, cases and faults are in ``tb/``, ``model/``, ``tests/`` and ``tests/faults/lap_overrun/``, and ``tb/`` is locked as release 2.1's bench, with the four parts of R34. In the release commit they were patches that ``make eco-source`` applied, with the RTL patch, to a copy of the project, which is where R28, R30, R34 and R35 ran them. That copy equals today's sources file for file, and the locked bench passes its twelve runs on the sources as well (R36).
 
-The model takes positions modulo 512: a beat at 504 whose lap does not end there takes the position to 0, keeps the first-lap flag and sets the sticky flag, where release 2.0's model stopped with an index error. ``register_id`` gives ``ID`` for each metal revision. The case generator writes ``tests/cases/lap_overrun.laps``, eight laps (NR 256 + 300, 504 + 16, 496 + 17, 0 + 512 and 256 + 256 with ``keep``, LTE 504 + 512 with ``keep`` in two transmissions, 504 + 8, and 496 + 12 with ``keep``), each with the slot's starting words, its beats, ``STATUS[24]`` after every beat and the 64 words the model expects. It is a generated file, committed with its generator in the model patch. The model's new tests cover a lap past 511 in its first lap, a lap that never ends before the next start, laps that end at 512, the limits 496 + 17, 496 + 12, 504 + 9, 504 + 8, 256 + 300 and 8 + 504, discarded beats and ``ID``. Fourteen of them fail on release 2.0's model, and six on a model that also sets the bit when a lap ends at 512.
+The model takes positions modulo 512: a beat at 504 whose lap does not end there takes the position to 0, keeps the first-lap flag and sets the sticky flag, where release 2.0's model stopped with an index error. ``register_id`` gives ``ID`` for each metal revision. The case generator writes ``tests/cases/lap_overrun.laps``, eight laps (NR 256 + 300, 504 + 16, 496 + 17, 0 + 512 and 256 + 256 with ``keep``, LTE 504 + 512 with ``keep`` in two transmissions, 504 + 8, and 496 + 12 with ``keep``), each with the slot's starting words, its beats, ``STATUS[24]`` after every beat and the 64 words the model expects. It is a generated file, committed with its generator. The model's new tests cover a lap past 511 in its first lap, a lap that never ends before the next start, laps that end at 512, the limits 496 + 17, 496 + 12, 504 + 9, 504 + 8, 256 + 300 and 8 + 504, discarded beats and ``ID``. Fourteen of them fail on release 2.0's model, and six on a model that also sets the bit when a lap ends at 512.
 
 Four parts are added to the run ``descriptors``, ahead of its own six, because the sign-off allows at most twelve runs and the new parts, like that run's, check a firmware error that the block reports in ``STATUS``.
 
@@ -379,9 +379,9 @@ Four more parts aim at cases that the first bench of release 2.1 left out (R34).
 
 Each new check was made to fail once, on the unchanged run where no earlier part fails first and otherwise on a copy of the bench that runs the new part alone: by the planted faults ``lap_overrun_kept_by_core_reset``, ``lap_overrun_cleared_by_cfg_reset`` and ``lap_clear_ignored``, and by changes in a copy of the RTL that lose a clear while the configuration domain is in reset, block a clear while an abort waits, clear the bit when the abort acts or at a job's completion, return an overrunning lap to ``lap_start``, end the first lap at the overrun, never set the bit, keep a slot's accepting flag through a core reset, arm the bit only after a clear, or keep the first stage of the core reset synchronizer (M9). The fence check failed on a copy of the bench that overwrites a fence word. The four parts add about 181 µs of simulated time to ``descriptors``, 29 µs to ``core_reset`` and 14 µs to ``cfg_reset``, each inside its watchdog.
 
-On the patched RTL the twelve runs pass on the simulator in 29 s, ``descriptors`` in 4.1 s of it. On release 2.0's RTL the patched bench fails every run at its first ``ID`` read, and the lap overrun parts alone fail at the first beat at position 504 of the NR lap 256 + 300. The laps file was made to fail the run once with a changed expected word and once truncated, and a fence once by overwriting it in a copy of the bench.
+On release 2.1's RTL the twelve runs pass on the simulator, ``descriptors`` in 4.1 s, ``core_reset`` in 1.2 s and ``cfg_reset`` in 1.8 s (R34). On release 2.0's RTL release 2.1's bench fails every run at its first ``ID`` read, and the lap overrun parts alone fail at the first beat at position 504 of the NR lap 256 + 300. The laps file was made to fail the run once with a changed expected word and once truncated, and a fence once by overwriting it in a copy of the bench.
 
-Twelve faults in ``tests/faults/eco/``, each a patch of the patched copy's RTL, are planted by the 2.1 sign-off configuration and caught by one run of the patched bench on the project's simulator (``descriptors`` for the first ten, whose first failing check lies in the lap overrun parts).
+Twelve faults in ``tests/faults/lap_overrun/``, each a patch of the RTL, are planted by the sign-off configuration and caught by one run of the bench on the project's simulator (``make bench-descriptors`` for the first ten, whose first failing check lies in the lap overrun parts, and ``make bench-cfg_reset`` for the last two). In release 2.1's commit they lay in ``tests/faults/eco/`` as patches of the patched copy's RTL, and release 2.1's own sign-off configuration caught all twelve (R28, R30, R34, R35). The patches did not change when they moved.
 
 .. list-table::
    :header-rows: 1

@@ -366,3 +366,13 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - 0 (DRC deck and router)
      - 1,106,113, 69,909 cells in each release
      - *R35 clean-checkout run with release 2.1's new bench parts*
+   * - R36
+     - ``f9164cc``
+     - release 2.1 folded into the sources: RTL equal to release 2.1's patched copy file for file, locked bench passes (12 of 12 runs, sign-off lock, design and bench)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - *R36 release 2.1 folded into the sources*
