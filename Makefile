@@ -296,4 +296,4 @@ ci-checks:
 clean:
 	rm -rf $(BUILD) build/signoff/early
 
--include tb/bench.mk model/model.mk $(wildcard tests/unit/*/*.mk) scripts/checks.mk scripts/analysis.mk scripts/views.mk scripts/footprint.mk
+-include tb/bench.mk model/model.mk $(wildcard tests/unit/*/*.mk) scripts/checks.mk scripts/analysis.mk scripts/views.mk scripts/footprint.mk scripts/power.mk

@@ -376,3 +376,13 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - not run
      - not run
      - *R36 release 2.1 folded into the sources*
+   * - R37
+     - ``84d87b1``
+     - release 2.1's power by unit: 30.779 mW on the workload (sign-off's power check), 12.562 mW idle (``make idle-power``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - *R37 where release 2.1's power goes*
