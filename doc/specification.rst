@@ -748,6 +748,192 @@ Each mode has the eight exceptions below and no multicycle path, clock group or 
 
 The sign-off sums the endpoints covered by every path exception over both modes into its figure ``excepted_endpoints``, and the endpoints timed in each mode into ``timed_endpoints``. On the routed layout of release 2.0 these are 17,124 and 52,669 (26,336 in func and 26,333 in shift), counted in run R22. The two reset exceptions of the shift mode account for 16,790 of the 17,124, because ``scan_mode`` bypasses the synchronizers there and both reset pins reach the reset pin of every flop. Case analysis is not part of the figure.
 
+Power
+-----
+
+Release 2.1 draws 30.78 mW on the workload and 12.56 mW idle at the typical corner (run R37). Release 3.0 must draw at most 26.0 mW on the workload, the sign-off's figure, and at most half of release 2.1's idle figure, 6.28 mW, by the project's own measurement (``make idle-power``: both clocks running after a finished job, with no beat, job or register access). It keeps release 2.1's function at every port, cycle for cycle, and its footprint.
+
+In release 2.1 the clock runs where nothing loads. 2,358 flops sit on the free-running clock and draw 10.9 mW on the workload and 6.1 mW idle, because a flop's clock pin draws about 2.6 uW at 122.88 MHz whatever its data. Their enables are multiplexers in front of ``D``. The 87 clock gates sit at the leaves of the engines and the bank ports, so the trunk (2.64 mW) and each branch above them run every cycle. Bank 0 draws 4.0 mW on the workload, of which about 1.8 mW is its byte-mask and data inputs, which the bank port moves twice a beat whether or not the macro is enabled. The SRAMs draw no clock energy while ``A_MEN`` is low, so their enables are left as they are.
+
+Gated register groups
+~~~~~~~~~~~~~~~~~~~~~
+
+Each group below is clocked through one ``bcd_clock_gate`` whose enable, high before edge ``e``, is the OR of the load conditions of every register in the group at ``e``. The registers keep their own load conditions in front of ``D``, so the gate only drops edges at which no register of the group would change, and the function does not depend on the gate opening any earlier. Each gate is a leaf gate, placed by the placer near its registers like the gates of release 2.1, and its enable comes from flops of the same unit or, for ``u_beat_gate``, from ``llr_valid``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 12 42
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable before edge ``e``
+   * - ``u_sched.u_queue_gate``
+     - the eight queue entries
+     - 424
+     - ``push | pop``
+   * - ``u_sched.u_slot_gate``
+     - ``SLOT_CFG`` words
+     - 256
+     - ``write_slot``
+   * - ``u_sched.u_desc_gate``
+     - ``DESC_LO``, its range flag, ``DESC_HI``
+     - 54
+     - ``write_desc_lo | write_desc_hi``
+   * - ``u_sched.u_discards_gate``
+     - ``DISCARDS``
+     - 16
+     - ``write_discards | discard``
+   * - ``u_sched.u_counter_gate``
+     - ``cycles``, ``stolen``
+     - 32
+     - ``start_now | running``
+   * - ``u_sched.u_head_gate``
+     - the head slot's ``lap_start``, ``lap_length``, ``fill_end``
+     - 30
+     - ``~own_next`` and the next slot word differs from the registers
+   * - ``u_sched.u_abort_gate``
+     - ``abort_tag``
+     - 8
+     - ``abort_write``
+   * - ``u_result.u_packet_gate``
+     - packet register and its word count
+     - 194
+     - ``packet_load``
+   * - ``u_result.u_buffer_gate``
+     - the four output words
+     - 264
+     - ``move``
+   * - ``u_ingest.u_beat_gate``
+     - input register and ``accepting``
+     - 76
+     - ``llr_valid``
+   * - ``u_ingest.u_position_gate``
+     - slot positions and first-lap flags
+     - 56
+     - ``beat_read[0] | beat_read[1]``
+   * - ``u_cfg_port.u_request_gate``
+     - core copy of the request and ``rdata_hold``
+     - 78
+     - ``accept | creq_done``
+
+The head slot's fields load at every edge after which no job owns the decoder, so their load condition is true through every idle cycle. Their gate opens only where the next slot word differs from the registers, which loads the same values at the same edges. The few flops left on the free clock in these units are state, pointers, flags and counters of one to four bits (about 60 in all), whose gates would cost about what they save.
+
+Engine gates
+~~~~~~~~~~~~
+
+Each engine's whole clock branch, its leaf gates, ungated flops and its SRAMs' clock pins included, hangs from one ``bcd_clock_gate`` in the top level, ``u_polar_gate`` and ``u_viterbi_gate``. The scheduler's ``running`` flop, which is high after every edge from the start edge to the completion edge of a job, becomes an output of the scheduler. The enables before edge ``e`` are
+
+* ``u_polar_gate``: ``(job_start | running) & ~job_type[1]``,
+* ``u_viterbi_gate``: ``(job_start | running) & job_type[1]``,
+
+where ``job_type`` is the head entry's, which stays fixed while the job runs. An engine's gate is therefore open at its start edge, at every edge of its job, frozen edges and the completion edge included, and closed from the edge after the completion edge to the next start edge of the same engine.
+
+Gating is safe because an idle engine is a fixed point. At its own completion edge ``job_clear`` returns every engine register to its idle value, and from then on no input but the engine's own ``job_start`` moves any of them: the engine's requests, done flag and result are zero, its pipeline is drained before ``eng_done`` rises, its loads from ``eng_rdata`` happen only on its own requests, and a later ``job_clear`` of the other engine sets it to the values it already holds. An abort removes a head that has not started, so it needs no engine clock. A core reset clears ``running`` and the engines' registers asynchronously, and the gates close with it.
+
+The enable is launched by the scheduler's flops at a leaf of the tree and captured by the gate at the end of the trunk. At the slow corner with release 2.1's tree the difference is about 1.3 ns (2.3 ns against 1.0 ns), which leaves ``8.138 - 1.3 - 0.25 - 0.2 = 6.4 ns`` for the flops' clock-to-output, the five gate levels of ``start_now`` and the wire from the scheduler to the gate. The enable must keep at least 1.0 ns of setup slack at the slow corner after the tree is built.
+
+In scan shift ``scan_en`` opens every gate, old and new. In capture with ``scan_mode`` high and ``scan_en`` low each gate follows its enable, as the leaf gates of release 2.1 do. After a configuration reset nothing changes in the core domain.
+
+Bank port inputs
+~~~~~~~~~~~~~~~~
+
+When neither a beat, the register port nor the engine writes the bank, the bank port drives the byte mask to all ones and the data to the combiner's sum, which are the values of a beat's write, and the address to the beat's address unless the engine accesses the bank. The inputs of a bank then move only when the beat's sum moves or when the register port or the engine writes it. ``A_MEN``, ``A_WEN`` and ``A_REN`` keep their release 2.1 logic, so no access is added, removed or moved.
+
+What stays as it was
+~~~~~~~~~~~~~~~~~~~~
+
+* The spare flops stay on the clock, so that a metal-only fix finds a flop whose clock the tree already balances, as release 2.1's did (0.26 mW with their branch).
+* The register port's ``cfg_clk`` side stays ungated (0.19 mW). A gate on its held request would take its enable from ``cfg_req`` and add setup at that pin, against the 1.0 ns target of section *Register port at its pins*.
+* The beat read of a first lap without ``keep`` is not dropped. Such beats were about 7 % of the workload's, and the read's slot must stay for the freeze, the stall counts and the capture register.
+* The freeze, its registered stall and the one-cycle loops of the engines stay as they are.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built through the new gates, so a gated branch stops as a whole. The targets stay: 2.7 ns insertion delay and 0.6 ns skew at every sink, the macros included, and 0.2 ns between each bank's clock pin and its capture flops. The engine gates add one level to each engine's sinks, about 0.3 ns at the slow corner. Release 2.1 has a maximum insertion delay of 2.471 ns, so the branch below an engine gate must be about 0.1 ns shorter than the same sinks' branch in release 2.1, which the smaller tree above the gates allows.
+
+Power budget
+~~~~~~~~~~~~
+
+The budget takes each measured figure of R37 and removes what the plan stops: the clock pins of gated flops on the edges at which they are closed, the branches below closed gates, and the bank inputs' extra transitions.
+
+.. list-table:: Power budget (mW, typical corner)
+   :header-rows: 1
+
+   * - Unit
+     - Workload, 2.1
+     - Workload, 3.0
+     - Idle, 2.1
+     - Idle, 3.0
+   * - polar engine and its branch
+     - 9.06
+     - 8.40
+     - 2.54
+     - 0.05
+   * - Viterbi engine and its branch
+     - 1.25
+     - 1.00
+     - 0.62
+     - 0.05
+   * - scheduler and its branch
+     - 5.14
+     - 1.10
+     - 3.23
+     - 0.40
+   * - result unit and its branch
+     - 2.78
+     - 0.50
+     - 1.96
+     - 0.10
+   * - ingest and its branch
+     - 1.30
+     - 0.80
+     - 0.59
+     - 0.15
+   * - register port and its branches
+     - 0.71
+     - 0.45
+     - 0.44
+     - 0.25
+   * - LLR banks, their ports and branch
+     - 5.61
+     - 3.60
+     - 0.10
+     - 0.10
+   * - path memories and survivor memory
+     - 1.61
+     - 1.61
+     - 0.00
+     - 0.00
+   * - trunk of ``clk``
+     - 2.64
+     - 2.50
+     - 2.64
+     - 2.50
+   * - clock gates
+     - 0.21
+     - 0.30
+     - 0.16
+     - 0.25
+   * - spare cells and the rest
+     - 0.47
+     - 0.47
+     - 0.27
+     - 0.27
+   * - total
+     - 30.78
+     - 20.73
+     - 12.56
+     - 4.12
+
+The budget leaves 5.3 mW of margin on the workload and 2.2 mW idle. Each change is judged at placement and then by the sign-off's power on the routed layout, and by ``make idle-power`` with the same script as R37.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+``ID[3:1]`` comes from ``bcd_metal_revision``, which holds one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` cell kept from synthesis to the finished layout and drives the revision, 1, from their nets. A later metal-only change steps it by moving a bit's wire from one tie net to the other. The flop of ``STATUS[24]`` is an ordinary scan flop on a chain.
+
 Reset of one domain
 -------------------
 
