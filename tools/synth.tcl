@@ -22,6 +22,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 link_design $env(TOP)
+
+# the metal revision's tie cells and nets stay, so that a metal-only change can rewire the revision bits
+set_dont_touch {u_sched.u_metal_revision.u_high u_sched.u_metal_revision.u_low
+  u_sched.u_metal_revision.high u_sched.u_metal_revision.low}
 read_sdc -read_dir $env(SDC_HELPER_DIR) $env(SYNTH_SDC)
 
 synthesize -stages $env(SYNTH_STAGES)
