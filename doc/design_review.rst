@@ -322,3 +322,68 @@ Before its layout script was written, the plan of release 2.1 (the interface tex
      - low
      - The sign-off's ``[frozen]`` holds the clock tree's cells, places and sinks, ``make clock-report`` is run on the ECO layout, and the equivalence checker matches registers by function.
      - ``make clock-report`` on the ECO layout (R27), equivalence proof
+
+Review of the release 3.0 power plan
+------------------------------------
+
+Before the RTL was changed, the power plan of release 3.0 (*Lahti-BCD specification*, section *Power*) was reviewed from the requirements, the specification and the plan alone, by a reviewer who had no part in it. The engine gates were worked edge by edge at a job's start and completion, with frozen edges next to both, for back-to-back jobs of one engine and of both, and with the shared ``job_clear``. Aborts of a head that has not started, of one that waits for the packet register and in a ``CONTROL`` write with other bits, a core reset in mid-job, mid-beat and mid-access, a configuration reset, scan shift and capture, and the enable timing of the engine gates at the slow corner were worked too. These held as written, and the budget's arithmetic added up. Ten findings follow. The plan was changed for each before the RTL was committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The packet register's gate opens only at ``packet_load``, which reads as if the word count that falls at every move were behind it, so the register would never read empty and the next completion would never come.
+     - major
+     - Plan text only. The gated register is the packet and its length, which load only with the packet, and the word index and empty flag stay on the free clock. The output buffer's entries are written at ``move`` and never shift.
+     - every bench run, the lock-step run, the planted fault of ``u_packet_gate``
+   * - P2
+     - The bank port's hold values as written would give a register-port read of the bank the beat's address, and an engine request at a frozen edge or into the other bank could steer the address.
+     - major
+     - The granted requester (beat, then register port, then the engine when its job is in this bank and the edge is unfrozen) drives the address, and the hold values apply only to a read's data and mask and to an edge with no grant.
+     - bench runs ``lte_memory``, ``steal`` and ``descriptors``, the lock-step run, planted faults on the hold values
+   * - P3
+     - An extra gate level on about three quarters of the sinks could take the insertion delay over 2.7 ns, raise the skew, and move the mean arrival that the port budgets count from, and the idle target depends on the engine gates.
+     - major
+     - A trial layout was built before the RTL was committed. Its tree met 2.453 ns of insertion delay and 0.227 ns of skew at the slow corner, with both banks within 0.1 ns of their capture flops. The mean arrival rose from 2.277 to 2.350 ns, which the integration notes give.
+     - R38, ``make clock-report`` at every corner on the finished layout
+   * - P4
+     - The budget claimed savings larger than a unit's idle saving allows, and counted the data pins of both banks as held.
+     - medium
+     - The budget is replaced by the measured figures of the trial layout (R38), with the workload's own activity.
+     - R38, the sign-off's power check, ``make idle-power``
+   * - P5
+     - The head fields' enable compared the next slot word with the registers, a long path into an early-clocked gate, and a compare against the wrong head would start a job with the last job's fields.
+     - medium
+     - The enable is the fields' own load condition, ``~own_next``, which saves power only while a job runs.
+     - bench runs ``queue`` and ``descriptors``, the lock-step run, the planted fault of ``u_head_gate``
+   * - P6
+     - That each enable covers every edge at which its registers change, and that an idle engine holds still, was asserted and not checked. Reset values that differ from the ``job_clear`` values, an abort's header counts and a prefetch in flight at completion were named.
+     - medium
+     - Each register keeps its own load condition, so a group's gate only drops edges at which nothing would change. A lock-step simulation runs release 2.1's RTL beside release 3.0's under every run of the locked testbench and compares every output at every edge of both clocks.
+     - ``make lockstep`` (12 runs, no difference), the planted faults
+   * - P7
+     - ``running``, ``start_now``, ``push``, ``pop``, ``move``, ``packet_load`` and ``own_next`` were used without a definition, and ``running`` read as high after the completion edge.
+     - low
+     - Each is defined in the plan by its register and edge.
+     - *Lahti-BCD specification*, section *Power*
+   * - P8
+     - Synthesis could fold the revision's constants into the ``ID`` logic and leave the tie cells without a load, so no metal change could step the revision.
+     - medium
+     - The tie cells and their nets are ``dont_touch`` in synthesis and layout, and a check of the finished netlist finds both cells and the three gates that read them.
+     - ``make metal-revision``
+   * - P9
+     - ``STATUS[24]`` on a chain and 14 new gates change the chain lengths, the count of scan enables under case analysis and the scan description, and new hold paths in shift were not budgeted. The plan did not state the frozen footprint or the spare grid of release 3.0.
+     - low
+     - The chains are traced again from the finished netlist and the scan description is written from it. Shift hold is repaired with the rest. The footprint is release 2.1's, held by ``[frozen]`` and the project's comparisons, and the spare grid is release 2.0's rule.
+     - ``make scan-shift``, the sign-off's slack check in shift mode, ``make footprint-supply``, ``make footprint-lef``, ``make spare-cells``
+   * - P10
+     - Paths between gated and ungated branches (engine requests into the banks, ``eng_done`` into the scheduler's enables, ``llr_valid`` into ``u_beat_gate``, ``freeze`` and the reset into the engines) had no budget.
+     - medium
+     - Taken from the trial layout's timing after the tree and after routing, at both corners.
+     - R38, the sign-off's slack check

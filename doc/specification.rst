@@ -791,13 +791,13 @@ Each group below is clocked through one ``bcd_clock_gate`` whose enable, high be
    * - ``u_sched.u_head_gate``
      - the head slot's ``lap_start``, ``lap_length``, ``fill_end``
      - 30
-     - ``~own_next`` and the next slot word differs from the registers
+     - ``~own_next``
    * - ``u_sched.u_abort_gate``
      - ``abort_tag``
      - 8
      - ``abort_write``
    * - ``u_result.u_packet_gate``
-     - packet register and its word count
+     - packet register and its length in words
      - 194
      - ``packet_load``
    * - ``u_result.u_buffer_gate``
@@ -817,12 +817,14 @@ Each group below is clocked through one ``bcd_clock_gate`` whose enable, high be
      - 78
      - ``accept | creq_done``
 
-The head slot's fields load at every edge after which no job owns the decoder, so their load condition is true through every idle cycle. Their gate opens only where the next slot word differs from the registers, which loads the same values at the same edges. The few flops left on the free clock in these units are state, pointers, flags and counters of one to four bits (about 60 in all), whose gates would cost about what they save.
+The signals are those of the RTL. ``push`` is a ``DESC_HI`` write that enters the queue and ``pop`` the head leaving it, at its completion edge or by an abort. ``packet_load`` equals ``pop``, and ``move`` is a word passed from the packet register to the output buffer. ``own_next`` is high before an edge after which a job owns the decoder (``start_now``, which is ``job_start``, or a running job that does not complete at that edge), and ``running`` is ``own_next`` registered. The packet register's length in words loads only with the packet, and the word index and the empty flag, which move with every word, stay on the free clock. The output buffer's entries are written at ``move`` and never shift, because its read and write pointers, on the free clock, do the addressing.
+
+The head slot's fields load at every edge after which no job owns the decoder, so their gate opens at each such edge and saves power only while a job runs. A narrower enable would have to follow every write of ``SLOT_CFG`` and ``DESC_LO`` and every change of the head one edge ahead, for about 0.1 mW idle. The few flops left on the free clock in these units are state, pointers, flags and counters of one to four bits (about 60 in all), whose gates would cost about what they save.
 
 Engine gates
 ~~~~~~~~~~~~
 
-Each engine's whole clock branch, its leaf gates, ungated flops and its SRAMs' clock pins included, hangs from one ``bcd_clock_gate`` in the top level, ``u_polar_gate`` and ``u_viterbi_gate``. The scheduler's ``running`` flop, which is high after every edge from the start edge to the completion edge of a job, becomes an output of the scheduler. The enables before edge ``e`` are
+Each engine's whole clock branch, its leaf gates, ungated flops and its SRAMs' clock pins included, hangs from one ``bcd_clock_gate`` in the top level, ``u_polar_gate`` and ``u_viterbi_gate``. The scheduler's ``running`` flop becomes an output of the scheduler. It is set at the start edge, stays high through the job, and is cleared at the completion edge, so it is high before every edge after the start edge up to the completion edge. The enables before edge ``e`` are
 
 * ``u_polar_gate``: ``(job_start | running) & ~job_type[1]``,
 * ``u_viterbi_gate``: ``(job_start | running) & job_type[1]``,
@@ -838,7 +840,7 @@ In scan shift ``scan_en`` opens every gate, old and new. In capture with ``scan_
 Bank port inputs
 ~~~~~~~~~~~~~~~~
 
-When neither a beat, the register port nor the engine writes the bank, the bank port drives the byte mask to all ones and the data to the combiner's sum, which are the values of a beat's write, and the address to the beat's address unless the engine accesses the bank. The inputs of a bank then move only when the beat's sum moves or when the register port or the engine writes it. ``A_MEN``, ``A_WEN`` and ``A_REN`` keep their release 2.1 logic, so no access is added, removed or moved.
+The bank port grants an edge as in release 2.1: to a beat's read or write, else to a planned register-port access, else to the engine when the job is in this bank and the edge is not frozen. The granted requester drives the address, and a write drives the data and the byte mask. Where the grant is a read, or nothing is granted, the byte mask is all ones and the data is the combiner's sum, the values of a beat's write, and where nothing is granted the address is the beat's. ``A_MEN``, ``A_WEN`` and ``A_REN`` keep their release 2.1 logic, so no access is added, removed or moved. The byte mask then moves only around register-port and engine writes, and the data with the combiner's sum.
 
 What stays as it was
 ~~~~~~~~~~~~~~~~~~~~
@@ -932,7 +934,7 @@ The budget leaves 5.3 mW of margin on the workload and 2.2 mW idle. Each change 
 Metal revision
 ~~~~~~~~~~~~~~
 
-``ID[3:1]`` comes from ``bcd_metal_revision``, which holds one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` cell kept from synthesis to the finished layout and drives the revision, 1, from their nets. A later metal-only change steps it by moving a bit's wire from one tie net to the other. The flop of ``STATUS[24]`` is an ordinary scan flop on a chain.
+``ID[3:1]`` comes from ``bcd_metal_revision``, which holds one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` cell and drives the revision, 1, from their nets. Synthesis and the layout keep both cells and both nets (``dont_touch``), so the gates that read ``ID[1]`` from the high net and ``ID[2]`` and ``ID[3]`` from the low net stay, and a later metal-only change steps the revision by moving a bit's wire from one tie net to the other. The finished layout is checked for both cells and for the readers of both nets. The flop of ``STATUS[24]`` is an ordinary scan flop on a chain.
 
 Reset of one domain
 -------------------
