@@ -291,9 +291,10 @@ ci-checks:
 	$(MAKE) model-test
 	$(MAKE) unit
 	$(MAKE) bench
+	$(MAKE) lockstep
 	$(MAKE) ci-flow
 
 clean:
 	rm -rf $(BUILD) build/signoff/early
 
--include tb/bench.mk model/model.mk $(wildcard tests/unit/*/*.mk) scripts/checks.mk scripts/analysis.mk scripts/views.mk scripts/footprint.mk scripts/power.mk
+-include tb/bench.mk model/model.mk $(wildcard tests/unit/*/*.mk) $(wildcard tests/lockstep/*.mk) scripts/checks.mk scripts/analysis.mk scripts/views.mk scripts/footprint.mk scripts/power.mk

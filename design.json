@@ -4,6 +4,7 @@
     "rtl/bcd_sync.sv",
     "rtl/bcd_reset_sync.sv",
     "rtl/bcd_clock_gate.sv",
+    "rtl/bcd_metal_revision.sv",
     "rtl/bcd_sram_512x64.sv",
     "rtl/bcd_sram_256x64.sv",
     "rtl/bcd_sram_64x64.sv",

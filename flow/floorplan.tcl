@@ -10,6 +10,22 @@ read_verilog $build_dir/synth.v
 link_design $design
 read_sdc $func_sdc
 
+# the metal revision's tie cells and their nets are kept to the end, so that a metal-only change can rewire them
+foreach name $metal_revision_cells {
+  set inst [[block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "metal revision: no cell $name in the netlist"
+  }
+  $inst setDoNotTouch 1
+}
+foreach name $metal_revision_nets {
+  set net [[block] findNet $name]
+  if {$net eq "NULL"} {
+    error "metal revision: no net $name in the netlist"
+  }
+  $net setDoNotTouch 1
+}
+
 # outline
 lassign $die_size die_width die_height
 initialize_floorplan -site CoreSite \

@@ -40,6 +40,10 @@ set fence_width 120.0
 set fence_height 150.0
 set fence_centre_y 562.8
 
+# metal revision, kept to the end
+set metal_revision_cells {u_sched.u_metal_revision.u_high u_sched.u_metal_revision.u_low}
+set metal_revision_nets {u_sched.u_metal_revision.high u_sched.u_metal_revision.low}
+
 # power grid
 set rail_width 0.44
 set core_strap_width 2.2

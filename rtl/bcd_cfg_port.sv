@@ -2,6 +2,7 @@ module bcd_cfg_port (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        link_rst_n,
+  input  logic        scan_en,
 
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
@@ -127,7 +128,16 @@ module bcd_cfg_port (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic request_clk;
+
+  bcd_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (accept | creq_done),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       creq_valid <= 1'b0;
       creq_write <= 1'b0;

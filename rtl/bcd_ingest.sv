@@ -1,6 +1,7 @@
 module bcd_ingest (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         llr_valid,
   input  logic [47:0]  llr_data,
@@ -98,7 +99,16 @@ module bcd_ingest (
   logic        beat_overwrite;
   logic        beat_end;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic beat_clk;
+
+  bcd_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (llr_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_data      <= '0;
       beat_slot      <= '0;
@@ -133,7 +143,7 @@ module bcd_ingest (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n)
       accepting <= '0;
     else if (llr_valid)
@@ -149,7 +159,16 @@ module bcd_ingest (
   assign lap_end = {1'b0, lap_start[beat_slot]} + {1'b0, lap_length[beat_slot]};
   assign wrap = {1'b0, pos_next, 3'b000} >= lap_end;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic position_clk;
+
+  bcd_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (|beat_read),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       pos       <= '0;
       first_lap <= '1;

@@ -37,9 +37,13 @@ module bcd_llr_port (
   // arbitration, every select comes from a register
   logic beat_go;
   logic eng_go;
+  logic eng_write;
 
   assign beat_go = beat_read | beat_write;
   assign eng_go = job_here & ~freeze & (eng_rd | eng_wr);
+  assign eng_write = eng_go & eng_wr;
+
+  // a macro input that no access uses keeps the beat's value, so it moves only with the beat's sum
 
   always_comb begin
     if (beat_go) begin
@@ -54,15 +58,20 @@ module bcd_llr_port (
       sram_wen  = creq_write;
       sram_ren  = ~creq_write;
       sram_addr = creq_addr[9:1];
-      sram_din  = {creq_wdata, creq_wdata};
-      sram_bm   = creq_addr[0] ? {{32{1'b1}}, 32'h0} : {32'h0, {32{1'b1}}};
+      if (creq_write) begin
+        sram_din = {creq_wdata, creq_wdata};
+        sram_bm  = creq_addr[0] ? {{32{1'b1}}, 32'h0} : {32'h0, {32{1'b1}}};
+      end else begin
+        sram_din = beat_sum;
+        sram_bm  = '1;
+      end
     end else begin
       sram_men  = eng_go;
-      sram_wen  = eng_go & eng_wr;
+      sram_wen  = eng_write;
       sram_ren  = eng_go & eng_rd;
-      sram_addr = eng_addr;
-      sram_din  = eng_wdata;
-      sram_bm   = eng_bm;
+      sram_addr = eng_go ? eng_addr : {1'b0, beat_addr};
+      sram_din  = eng_write ? eng_wdata : beat_sum;
+      sram_bm   = eng_write ? eng_bm : '1;
     end
   end
 

@@ -1,6 +1,7 @@
 module bcd_result (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         packet_load,
   input  logic [63:0]  packet_header,
@@ -22,15 +23,30 @@ module bcd_result (
   logic             move;
   logic             move_last;
 
+  logic packet_clk;
+
+  bcd_clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (packet_load),
+    .test_enable (scan_en),
+    .gated_clk   (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet <= '0;
+      words  <= '0;
+    end else if (packet_load) begin
+      packet <= {packet_payload, packet_header};
+      words  <= packet_words;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      packet       <= '0;
-      words        <= '0;
       index        <= '0;
       packet_empty <= 1'b1;
     end else if (packet_load) begin
-      packet       <= {packet_payload, packet_header};
-      words        <= packet_words;
       index        <= '0;
       packet_empty <= 1'b0;
     end else if (move) begin
@@ -53,17 +69,30 @@ module bcd_result (
   assign word = index[1] ? packet[2] : packet[index[0]];
   assign take = res_valid & res_ready;
 
+  logic buffer_clk;
+
+  bcd_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (move),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
+    if (!rst_n)
+      buffer <= '0;
+    else if (move)
+      buffer[write_ptr] <= {index == 2'd0, move_last, word};
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer    <= '0;
       write_ptr <= '0;
       read_ptr  <= '0;
       fill      <= '0;
     end else begin
-      if (move) begin
-        buffer[write_ptr] <= {index == 2'd0, move_last, word};
+      if (move)
         write_ptr <= write_ptr + 2'd1;
-      end
       if (take)
         read_ptr <= read_ptr + 2'd1;
       fill <= fill + {2'b00, move} - {2'b00, take};

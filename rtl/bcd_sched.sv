@@ -1,6 +1,7 @@
 module bcd_sched (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         creq_valid,
   input  logic         creq_write,
@@ -31,6 +32,7 @@ module bcd_sched (
   output logic [9:0]   slot_lap_length,
   output logic [9:0]   slot_fill_end,
   output logic         job_clear,
+  output logic         job_running,
   input  logic         eng_done,
   input  logic [1:0]   eng_verdict,
   input  logic [1:0]   eng_path,
@@ -42,10 +44,17 @@ module bcd_sched (
   output logic [1:0]   packet_words
 );
 
-  // release 2.1: ID[3:1] is the metal revision, 0 in releases 1.0 to 2.0 and 1 in release 2.1
-  localparam logic [2:0]  METAL_REVISION = 3'd1;
-  localparam logic [31:0] ID = {28'h4243443, METAL_REVISION, 1'b1};
   localparam logic [1:0]  VERDICT_ABORTED = 2'd2;
+
+  // ID[3:1] is the metal revision, wired from tie cells that a metal-only change can swap
+  logic [2:0]  metal_revision;
+  logic [31:0] id;
+
+  bcd_metal_revision u_metal_revision (
+    .revision (metal_revision)
+  );
+
+  assign id = {28'h4243443, metal_revision, 1'b1};
 
   // register access
   logic reg_write;
@@ -108,19 +117,32 @@ module bcd_sched (
   assign push = write_desc_hi & (count != 4'd8) & desc_in_range;
   assign count_after_pop = count - {3'b000, pop};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  logic queue_clk;
+
+  bcd_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (push | pop),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
+    if (!rst_n)
       queue <= '0;
-      count <= '0;
-    end else begin
+    else
       for (int i = 0; i < 8; i++) begin
         if (push && count_after_pop == 4'(i))
           queue[i] <= pushed;
         else if (pop && i < 7)
           queue[i] <= queue[i+1];
       end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      count <= '0;
+    else
       count <= count_after_pop + {3'b000, push};
-    end
   end
 
   // slot configuration, descriptor staging and status bits
@@ -129,25 +151,68 @@ module bcd_sched (
   logic [7:0]       slot_ready;
   logic             lap_overrun_seen;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  logic slot_clk;
+  logic desc_clk;
+  logic discards_clk;
+
+  bcd_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (write_slot),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  bcd_clock_gate u_desc_gate (
+    .clk         (clk),
+    .enable      (write_desc_lo | write_desc_hi),
+    .test_enable (scan_en),
+    .gated_clk   (desc_clk)
+  );
+
+  bcd_clock_gate u_discards_gate (
+    .clk         (clk),
+    .enable      (write_discards | discard),
+    .test_enable (scan_en),
+    .gated_clk   (discards_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n)
       slot_word <= '0;
-      desc_lo   <= '0;
-      desc_hi   <= '0;
-      overflow  <= 1'b0;
-      rejected  <= 1'b0;
+    else if (write_slot)
+      slot_word[creq_addr[2:0]] <= creq_wdata;
+  end
+
+  always_ff @(posedge desc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_lo       <= '0;
+      desc_hi       <= '0;
       desc_in_range <= 1'b0;
-      lap_overrun_seen <= 1'b0;
-      discards  <= '0;
     end else begin
-      if (write_slot)
-        slot_word[creq_addr[2:0]] <= creq_wdata;
       if (write_desc_lo) begin
         desc_lo <= creq_wdata[28:0];
         desc_in_range <= staged_in_range;
       end
       if (write_desc_hi)
         desc_hi <= creq_wdata[23:0];
+    end
+  end
+
+  always_ff @(posedge discards_clk or negedge rst_n) begin
+    if (!rst_n)
+      discards <= '0;
+    else if (write_discards)
+      discards <= '0;
+    else if (discard && discards != 16'hffff)
+      discards <= discards + 16'd1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow  <= 1'b0;
+      rejected  <= 1'b0;
+      lap_overrun_seen <= 1'b0;
+    end else begin
       if (write_desc_hi && count == 4'd8)
         overflow <= 1'b1;
       else if (write_control && creq_wdata[1])
@@ -160,10 +225,6 @@ module bcd_sched (
         lap_overrun_seen <= 1'b1;
       else if (write_control && creq_wdata[3])
         lap_overrun_seen <= 1'b0;
-      if (write_discards)
-        discards <= '0;
-      else if (discard && discards != 16'hffff)
-        discards <= discards + 16'd1;
     end
   end
 
@@ -193,6 +254,7 @@ module bcd_sched (
 
   assign job_start = start_now;
   assign job_clear = complete_now;
+  assign job_running = running;
   assign job_type = head.job_type;
   assign job_slot = head.slot;
   assign job_k = head.k;
@@ -214,15 +276,27 @@ module bcd_sched (
   assign abort_now = abort_wanted & packet_empty;
   assign pop = complete_now | abort_now;
 
+  logic abort_clk;
+
+  bcd_clock_gate u_abort_gate (
+    .clk         (clk),
+    .enable      (abort_write),
+    .test_enable (scan_en),
+    .gated_clk   (abort_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       abort_pending <= 1'b0;
-      abort_tag     <= '0;
-    end else begin
+    else
       abort_pending <= abort_wanted & ~packet_empty;
-      if (abort_write)
-        abort_tag <= creq_wdata[23:16];
-    end
+  end
+
+  always_ff @(posedge abort_clk or negedge rst_n) begin
+    if (!rst_n)
+      abort_tag <= '0;
+    else if (abort_write)
+      abort_tag <= creq_wdata[23:16];
   end
 
   // ready and lock flags
@@ -263,7 +337,17 @@ module bcd_sched (
       next_slot_word = slot_word[next_head_slot][29:0];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the fields load at every idle edge, so the gate opens only where they would change
+  logic head_clk;
+
+  bcd_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (~own_next & (next_slot_word != {slot_fill_end, slot_lap_length, slot_lap_start})),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_lap_start  <= '0;
       slot_lap_length <= '0;
@@ -279,7 +363,16 @@ module bcd_sched (
   logic [15:0] cycles;
   logic [15:0] stolen;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic counter_clk;
+
+  bcd_clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (start_now | running),
+    .test_enable (scan_en),
+    .gated_clk   (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       cycles <= '0;
       stolen <= '0;
@@ -324,7 +417,7 @@ module bcd_sched (
     reg_rdata = '0;
     if (reg_done) begin
       case (creq_addr)
-        12'h000: reg_rdata = ID;
+        12'h000: reg_rdata = id;
         12'h001: reg_rdata = status;
         12'h003: reg_rdata = {16'h0000, discards};
         12'h004: reg_rdata = {3'b000, desc_lo};

@@ -76,6 +76,7 @@ module lahti_bcd (
     .clk              (clk),
     .rst_n            (rst_core_n),
     .link_rst_n       (rst_link_n),
+    .scan_en          (scan_en),
     .cfg_clk          (cfg_clk),
     .cfg_rst_n        (rst_cfg_n),
     .cfg_req          (cfg_req),
@@ -120,6 +121,7 @@ module lahti_bcd (
   logic [9:0]   slot_lap_length;
   logic [9:0]   slot_fill_end;
   logic         job_clear;
+  logic         job_running;
   logic         packet_empty;
   logic         packet_load;
   logic [63:0]  packet_header;
@@ -140,6 +142,7 @@ module lahti_bcd (
   bcd_sched u_sched (
     .clk             (clk),
     .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
     .creq_valid      (creq_valid),
     .creq_write      (creq_write),
     .creq_addr       (creq_addr),
@@ -167,6 +170,7 @@ module lahti_bcd (
     .slot_lap_length (slot_lap_length),
     .slot_fill_end   (slot_fill_end),
     .job_clear       (job_clear),
+    .job_running     (job_running),
     .eng_done        (eng_done),
     .eng_verdict     (eng_verdict),
     .eng_path        (eng_path),
@@ -184,6 +188,7 @@ module lahti_bcd (
   bcd_ingest u_ingest (
     .clk            (clk),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .llr_valid      (llr_valid),
     .llr_data       (llr_data),
     .llr_slot       (llr_slot),
@@ -316,6 +321,24 @@ module lahti_bcd (
                     | (port_done[0] ? port_rdata[0] : 32'h0)
                     | (port_done[1] ? port_rdata[1] : 32'h0);
 
+  // engine branches, each open from its job's start edge to its completion edge
+  logic polar_clk;
+  logic viterbi_clk;
+
+  bcd_clock_gate u_polar_gate (
+    .clk         (clk),
+    .enable      ((job_start | job_running) & ~job_type[1]),
+    .test_enable (scan_en),
+    .gated_clk   (polar_clk)
+  );
+
+  bcd_clock_gate u_viterbi_gate (
+    .clk         (clk),
+    .enable      ((job_start | job_running) & job_type[1]),
+    .test_enable (scan_en),
+    .gated_clk   (viterbi_clk)
+  );
+
   // polar engine and its path memories
   logic         polar_done;
   logic [1:0]   polar_verdict;
@@ -336,7 +359,7 @@ module lahti_bcd (
   logic [255:0] path_mem_dout;
 
   bcd_polar u_polar (
-    .clk             (clk),
+    .clk             (polar_clk),
     .rst_n           (rst_core_n),
     .scan_en         (scan_en),
     .freeze          (freeze),
@@ -371,7 +394,7 @@ module lahti_bcd (
   );
 
   bcd_sram_64x64 u_path_mem0 (
-    .clk  (clk),
+    .clk  (polar_clk),
     .men  (path_mem_men[0]),
     .wen  (path_mem_wen[0]),
     .ren  (path_mem_ren[0]),
@@ -382,7 +405,7 @@ module lahti_bcd (
   );
 
   bcd_sram_64x64 u_path_mem1 (
-    .clk  (clk),
+    .clk  (polar_clk),
     .men  (path_mem_men[1]),
     .wen  (path_mem_wen[1]),
     .ren  (path_mem_ren[1]),
@@ -393,7 +416,7 @@ module lahti_bcd (
   );
 
   bcd_sram_64x64 u_path_mem2 (
-    .clk  (clk),
+    .clk  (polar_clk),
     .men  (path_mem_men[2]),
     .wen  (path_mem_wen[2]),
     .ren  (path_mem_ren[2]),
@@ -404,7 +427,7 @@ module lahti_bcd (
   );
 
   bcd_sram_64x64 u_path_mem3 (
-    .clk  (clk),
+    .clk  (polar_clk),
     .men  (path_mem_men[3]),
     .wen  (path_mem_wen[3]),
     .ren  (path_mem_ren[3]),
@@ -436,7 +459,7 @@ module lahti_bcd (
   bcd_viterbi #(
     .ACS_UNITS (ACS_UNITS)
   ) u_viterbi (
-    .clk             (clk),
+    .clk             (viterbi_clk),
     .rst_n           (rst_core_n),
     .scan_en         (scan_en),
     .freeze          (freeze),
@@ -469,7 +492,7 @@ module lahti_bcd (
   );
 
   bcd_sram_256x64 u_survivor (
-    .clk  (clk),
+    .clk  (viterbi_clk),
     .men  (survivor_men),
     .wen  (survivor_wen),
     .ren  (survivor_ren),
@@ -495,6 +518,7 @@ module lahti_bcd (
   bcd_result u_result (
     .clk            (clk),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .packet_load    (packet_load),
     .packet_header  (packet_header),
     .packet_payload (eng_payload),

@@ -1,5 +1,5 @@
 CHECKS_BUILD := build/checks
-CHECKS := scan-shift xcheck clock-report utilization reset-reach spare-cells port-model
+CHECKS := scan-shift xcheck clock-report utilization reset-reach spare-cells port-model metal-revision idle-power
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_MODELS := \
 	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -27,6 +27,7 @@ SPARE_DEF ?= build/flow/final.def
 SPARE_REFERENCE ?= build/flow/placed.def
 SPARE_USED ?=
 PORT_MODEL_LIB ?= build/flow/views/lahti_bcd_slow.lib
+REVISION_NETLIST ?= build/flow/final.v
 PORT_SETUP_MAX ?= 1.0
 PORT_OUTPUT_MAX ?= 2.0
 
@@ -132,6 +133,12 @@ port-model: check-models
 	@echo "worst setup $$(grep ' setup ' $(CHECKS_BUILD)/port_model.txt | awk '{print $$3}' | sort -n | tail -1) ns," \
 	  "worst clock to output $$(grep 'clock to output' $(CHECKS_BUILD)/port_model.txt | awk '{print $$5}' | sort -n \
 	  | tail -1) ns (limits $(PORT_SETUP_MAX), $(PORT_OUTPUT_MAX))" > $(CHECKS_BUILD)/port-model.summary
+
+# the metal revision's tie cells and the gates that read them, kept to the finished layout
+metal-revision: check-models
+	@rm -f $(CHECKS_BUILD)/metal-revision.summary
+	@python3 scripts/metal_revision.py $(REVISION_NETLIST) | tee $(CHECKS_BUILD)/metal_revision.txt; exit $${PIPESTATUS[0]}
+	@sed -n 's/^metal revision: pass, //p' $(CHECKS_BUILD)/metal_revision.txt > $(CHECKS_BUILD)/metal-revision.summary
 
 # every check runs, whatever the one before it gave
 signoff-scripts:

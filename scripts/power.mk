@@ -7,6 +7,8 @@ IDLE_POWER_WINDOW ?= 2500
 IDLE_POWER_SETTLE ?= 400
 IDLE_POWER_MAX_UNANNOTATED ?= 0
 IDLE_POWER_THREADS ?= 4
+# half of release 2.1's idle power by this script, 12.562 mW (run R37)
+IDLE_POWER_LIMIT ?= 6.281
 POWER_UNITS_TSV ?= $(IDLE_POWER_OUT)/instances.tsv
 POWER_UNITS_NETLIST ?= $(IDLE_POWER_NETLIST)
 POWER_UNITS_OUT ?= $(IDLE_POWER_OUT)/units.tsv
@@ -45,8 +47,12 @@ idle-power:
 	[ $$status = 0 ] && grep -q '^power: total' $(IDLE_POWER_OUT)/idle_power.log || exit 1; \
 	echo "power session $$(( $$(date +%s) - start )) s"
 	@echo "$$(sed -n 's/^power: total \([0-9.]*\) mW, \([0-9]*\) pins.*/\1 mW idle at the typical corner, \2 pins without activity/p' \
-	  $(IDLE_POWER_OUT)/idle_power.log) over $(IDLE_POWER_WINDOW) clk cycles" > $(IDLE_POWER_OUT)/idle-power.summary
+	  $(IDLE_POWER_OUT)/idle_power.log) over $(IDLE_POWER_WINDOW) clk cycles (limit $(IDLE_POWER_LIMIT) mW)" > $(IDLE_POWER_OUT)/idle-power.summary
 	@cat $(IDLE_POWER_OUT)/idle-power.summary
+	@mkdir -p $(CHECKS_BUILD) && cp $(IDLE_POWER_OUT)/idle-power.summary $(CHECKS_BUILD)/idle-power.summary
+	@total=$$(sed -n 's/^power: total \([0-9.]*\) mW.*/\1/p' $(IDLE_POWER_OUT)/idle_power.log); \
+	  [ -n "$$total" ] && awk -v total=$$total -v limit=$(IDLE_POWER_LIMIT) 'BEGIN { exit !(total <= limit) }' \
+	  || { echo "idle-power: $$total mW is above the limit of $(IDLE_POWER_LIMIT) mW"; rm -f $(CHECKS_BUILD)/idle-power.summary; exit 1; }
 
 # power of one instances.tsv by unit, idle or workload
 power-units:
