@@ -386,3 +386,13 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - not run
      - not run
      - *R37 where release 2.1's power goes*
+   * - R38
+     - ``7157384``
+     - release 3.0's first layout: tree 2.453 ns max, 0.227 ns skew through the new gates; 18.975 mW on the workload, 1.966 mW idle
+     - +0.49 (flow estimate)
+     - not run
+     - +0.10 (flow estimate)
+     - 0
+     - 0 (router)
+     - not run
+     - *R38 release 3.0's first layout and its power*

@@ -28,8 +28,10 @@ OWNERS = {
     "u_path_mem1": "polar engine",
     "u_path_mem2": "polar engine",
     "u_path_mem3": "polar engine",
+    "u_polar_gate": "polar engine",
     "u_viterbi": "Viterbi engine",
     "u_survivor": "Viterbi engine",
+    "u_viterbi_gate": "Viterbi engine",
     "u_llr_port0": "LLR banks and ports",
     "u_llr_port1": "LLR banks and ports",
     "u_llr_bank0": "LLR banks and ports",
@@ -259,7 +261,7 @@ def classify(design):
             continue
         owner = name.split(".")[0]
         if owner == "u_cfg_port":
-            if kind != "flop":
+            if kind not in ("flop", "gate"):
                 continue
             row = "register port, cfg side" if clock_root.get(name) == "cfg_clk" else "register port, core side"
         elif owner in OWNERS:
