@@ -853,14 +853,14 @@ What stays as it was
 Clock tree
 ~~~~~~~~~~
 
-The tree is built through the new gates, so a gated branch stops as a whole. The targets stay: 2.7 ns insertion delay and 0.6 ns skew at every sink, the macros included, and 0.2 ns between each bank's clock pin and its capture flops. The engine gates add one level to each engine's sinks, about 0.3 ns at the slow corner. Release 2.1 has a maximum insertion delay of 2.471 ns, so the branch below an engine gate must be about 0.1 ns shorter than the same sinks' branch in release 2.1, which the smaller tree above the gates allows.
+The tree is built through the new gates, so a gated branch stops as a whole. The targets stay: 2.7 ns insertion delay and 0.6 ns skew at every sink, the macros included, and 0.2 ns between each bank's clock pin and its capture flops. The engine gates add one level to each engine's sinks. On the first layout of the plan (run R38) the tree met 2.453 ns of insertion delay at most, 2.350 ns on average, and 0.227 ns of skew at the slow corner after routing, with each bank's clock pin within 0.1 ns of its capture flops, against 2.471, 2.277 and 0.345 ns in release 2.1. The mean arrival, which the port budgets count from, is 0.07 ns later, and the chip balances to it with release 3.0's views.
 
 Power budget
 ~~~~~~~~~~~~
 
-The budget takes each measured figure of R37 and removes what the plan stops: the clock pins of gated flops on the edges at which they are closed, the branches below closed gates, and the bank inputs' extra transitions.
+Each unit's budget is its release 2.1 figure less what the plan stops, and gating can take from a unit at most what it saves idle. The first layout of the plan (run R38) gave the figures below, each unit with its clock branch and gates, from the sign-off's power check and ``make idle-power``.
 
-.. list-table:: Power budget (mW, typical corner)
+.. list-table:: Power by unit (mW, typical corner)
    :header-rows: 1
 
    * - Unit
@@ -868,68 +868,58 @@ The budget takes each measured figure of R37 and removes what the plan stops: th
      - Workload, 3.0
      - Idle, 2.1
      - Idle, 3.0
-   * - polar engine and its branch
-     - 9.06
-     - 8.40
-     - 2.54
-     - 0.05
-   * - Viterbi engine and its branch
-     - 1.25
-     - 1.00
-     - 0.62
-     - 0.05
-   * - scheduler and its branch
+   * - polar engine and path memories
+     - 10.80
+     - 11.29
+     - 2.68
+     - 0.01
+   * - Viterbi engine and survivor memory
+     - 1.29
+     - 0.32
+     - 0.64
+     - 0.00
+   * - scheduler
      - 5.14
-     - 1.10
+     - 0.52
      - 3.23
-     - 0.40
-   * - result unit and its branch
+     - 0.19
+   * - result unit
      - 2.78
-     - 0.50
+     - 0.08
      - 1.96
-     - 0.10
-   * - ingest and its branch
+     - 0.06
+   * - ingest
      - 1.30
-     - 0.80
+     - 0.69
      - 0.59
-     - 0.15
-   * - register port and its branches
+     - 0.06
+   * - register port
      - 0.71
-     - 0.45
+     - 0.42
      - 0.44
      - 0.25
-   * - LLR banks, their ports and branch
-     - 5.61
-     - 3.60
-     - 0.10
-     - 0.10
-   * - path memories and survivor memory
-     - 1.61
-     - 1.61
-     - 0.00
-     - 0.00
+   * - LLR banks and their ports
+     - 5.64
+     - 4.19
+     - 0.11
+     - 0.11
    * - trunk of ``clk``
      - 2.64
-     - 2.50
+     - 0.78
      - 2.64
-     - 2.50
-   * - clock gates
-     - 0.21
-     - 0.30
-     - 0.16
-     - 0.25
-   * - spare cells and the rest
+     - 0.78
+   * - spare cells, resets and ties
      - 0.47
-     - 0.47
+     - 0.69
      - 0.27
-     - 0.27
+     - 0.51
    * - total
      - 30.78
-     - 20.73
+     - 18.98
      - 12.56
-     - 4.12
+     - 1.97
 
-The budget leaves 5.3 mW of margin on the workload and 2.2 mW idle. Each change is judged at placement and then by the sign-off's power on the routed layout, and by ``make idle-power`` with the same script as R37.
+The workload stays 7.0 mW under its 26.0 mW goal and the idle figure 4.3 mW under its 6.28 mW limit. The polar branch now carries the buffers that hung from the trunk above the polar engine's leaf gates, so it rose while the trunk fell. Bank 1's data pins follow the combiner's sum at every beat, which costs 0.19 mW, and the spare flops' branch is now a branch of its own. Either could be taken further, but neither target needs it.
 
 Metal revision
 ~~~~~~~~~~~~~~
