@@ -267,6 +267,110 @@ patch = "tests/faults/lap_overrun/cfg_pin_reset_release_early.patch"
 command = "make bench-cfg_reset"
 says = "FAIL  +test=cfg_reset"
 
+# clock gates of release 3.0, each opened one edge late
+[[fault]]
+name = "queue_gate_late"
+patch = "tests/faults/power/queue_gate_late.patch"
+command = "make bench-test_mode"
+says = "FAIL  +test=test_mode"
+
+[[fault]]
+name = "slot_gate_late"
+patch = "tests/faults/power/slot_gate_late.patch"
+command = "make bench-test_mode"
+says = "FAIL  +test=test_mode"
+
+[[fault]]
+name = "desc_gate_late"
+patch = "tests/faults/power/desc_gate_late.patch"
+command = "make bench-queue"
+says = "FAIL  +test=queue"
+
+[[fault]]
+name = "discards_gate_late"
+patch = "tests/faults/power/discards_gate_late.patch"
+command = "make bench-core_reset"
+says = "FAIL  +test=core_reset"
+
+[[fault]]
+name = "counter_gate_late"
+patch = "tests/faults/power/counter_gate_late.patch"
+command = "make bench-lte_memory"
+says = "FAIL  +test=lte_memory"
+
+[[fault]]
+name = "head_gate_late"
+patch = "tests/faults/power/head_gate_late.patch"
+command = "make bench-backpressure"
+says = "FAIL  +test=backpressure"
+
+[[fault]]
+name = "abort_gate_late"
+patch = "tests/faults/power/abort_gate_late.patch"
+command = "make bench-queue"
+says = "FAIL  +test=queue"
+
+[[fault]]
+name = "packet_gate_late"
+patch = "tests/faults/power/packet_gate_late.patch"
+command = "make bench-test_mode"
+says = "FAIL  +test=test_mode"
+
+[[fault]]
+name = "buffer_gate_late"
+patch = "tests/faults/power/buffer_gate_late.patch"
+command = "make bench-test_mode"
+says = "FAIL  +test=test_mode"
+
+[[fault]]
+name = "beat_gate_late"
+patch = "tests/faults/power/beat_gate_late.patch"
+command = "make bench-test_mode"
+says = "FAIL  +test=test_mode"
+
+[[fault]]
+name = "position_gate_late"
+patch = "tests/faults/power/position_gate_late.patch"
+command = "make bench-test_mode"
+says = "FAIL  +test=test_mode"
+
+[[fault]]
+name = "request_gate_late"
+patch = "tests/faults/power/request_gate_late.patch"
+command = "make bench-test_mode"
+says = "FAIL  +test=test_mode"
+
+[[fault]]
+name = "polar_gate_late"
+patch = "tests/faults/power/polar_gate_late.patch"
+command = "make bench-test_mode"
+says = "FAIL  +test=test_mode"
+
+[[fault]]
+name = "viterbi_gate_late"
+patch = "tests/faults/power/viterbi_gate_late.patch"
+command = "make bench-test_mode"
+says = "FAIL  +test=test_mode"
+
+# bank inputs held at the beat's values through a write
+[[fault]]
+name = "register_write_mask_held"
+patch = "tests/faults/power/register_write_mask_held.patch"
+command = "make bench-queue"
+says = "FAIL  +test=queue"
+
+[[fault]]
+name = "engine_write_mask_held"
+patch = "tests/faults/power/engine_write_mask_held.patch"
+command = "make bench-test_mode"
+says = "FAIL  +test=test_mode"
+
+[[fault]]
+name = "engine_write_data_held"
+patch = "tests/faults/power/engine_write_data_held.patch"
+command = "make bench-test_mode"
+says = "FAIL  +test=test_mode"
+
 # release 3.0 drops in for release 2.1, built from its release commit
 [frozen]
 start = "build/release_2_1/src/build/eco/flow/final.def"
