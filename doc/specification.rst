@@ -758,7 +758,7 @@ In release 2.1 the clock runs where nothing loads. 2,358 flops sit on the free-r
 Gated register groups
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each group below is clocked through one ``bcd_clock_gate`` whose enable, high before edge ``e``, is the OR of the load conditions of every register in the group at ``e``. The registers keep their own load conditions in front of ``D``, so the gate only drops edges at which no register of the group would change, and the function does not depend on the gate opening any earlier. Each gate is a leaf gate, placed by the placer near its registers like the gates of release 2.1, and its enable comes from flops of the same unit or, for ``u_beat_gate``, from ``llr_valid``.
+Each group below is clocked through one ``bcd_clock_gate`` whose enable, high before edge ``e``, is the OR of the load conditions of every register in the group at ``e``, and of the synchronized core reset. The reset term keeps the clock running while the registers are held in reset, as it ran on the free clock (see *Engine gates*). The registers keep their own load conditions in front of ``D``, so the gate only drops edges at which no register of the group would change, and the function does not depend on the gate opening any earlier. Each gate is a leaf gate, placed by the placer near its registers like the gates of release 2.1, and its enable comes from flops of the same unit or, for ``u_beat_gate``, from ``llr_valid``.
 
 .. list-table::
    :header-rows: 1
@@ -826,12 +826,12 @@ Engine gates
 
 Each engine's whole clock branch, its leaf gates, ungated flops and its SRAMs' clock pins included, hangs from one ``bcd_clock_gate`` in the top level, ``u_polar_gate`` and ``u_viterbi_gate``. The scheduler's ``running`` flop becomes an output of the scheduler. It is set at the start edge, stays high through the job, and is cleared at the completion edge, so it is high before every edge after the start edge up to the completion edge. The enables before edge ``e`` are
 
-* ``u_polar_gate``: ``(job_start | running) & ~job_type[1]``,
-* ``u_viterbi_gate``: ``(job_start | running) & job_type[1]``,
+* ``u_polar_gate``: ``((job_start | running) & ~job_type[1]) | ~rst_core_n``,
+* ``u_viterbi_gate``: ``((job_start | running) & job_type[1]) | ~rst_core_n``,
 
 where ``job_type`` is the head entry's, which stays fixed while the job runs. An engine's gate is therefore open at its start edge, at every edge of its job, frozen edges and the completion edge included, and closed from the edge after the completion edge to the next start edge of the same engine.
 
-Gating is safe because an idle engine is a fixed point. At its own completion edge ``job_clear`` returns every engine register to its idle value, and from then on no input but the engine's own ``job_start`` moves any of them: the engine's requests, done flag and result are zero, its pipeline is drained before ``eng_done`` rises, its loads from ``eng_rdata`` happen only on its own requests, and a later ``job_clear`` of the other engine sets it to the values it already holds. An abort removes a head that has not started, so it needs no engine clock. A core reset clears ``running`` and the engines' registers asynchronously, and the gates close with it.
+Gating is safe because an idle engine is a fixed point. At its own completion edge ``job_clear`` returns every engine register to its idle value, and from then on no input but the engine's own ``job_start`` moves any of them: the engine's requests, done flag and result are zero, its pipeline is drained before ``eng_done`` rises, its loads from ``eng_rdata`` happen only on its own requests, and a later ``job_clear`` of the other engine sets it to the values it already holds. An abort removes a head that has not started, so it needs no engine clock. A core reset clears ``running`` and the engines' registers asynchronously. The gates stay open while the reset is asserted and close at the edge at which it is released. A gate that stayed closed through the reset would change nothing in the hardware, whose flops clear on the level of their reset pin, but a simulator that applies an asynchronous reset only at a clock or reset edge then leaves the engine at its start values where the reset pin is low from time zero. In the sign-off's simulator that started the polar engine's path pointers and path metrics at zero, and the first NR list decode after reset of run ``random`` with seed 2 gave the wrong metric (run R39).
 
 The enable is launched by the scheduler's flops at a leaf of the tree and captured by the gate at the end of the trunk. At the slow corner with release 2.1's tree the difference is about 1.3 ns (2.3 ns against 1.0 ns), which leaves ``8.138 - 1.3 - 0.25 - 0.2 = 6.4 ns`` for the flops' clock-to-output, the five gate levels of ``start_now`` and the wire from the scheduler to the gate. The enable must keep at least 1.0 ns of setup slack at the slow corner after the tree is built.
 

@@ -428,3 +428,14 @@ Twelve faults in ``tests/faults/lap_overrun/``, each a patch of the RTL, are pla
      - the same after a configuration reset alone. Release 2.0's bench passes it (12 of 12), and only the new second-edge part fails
 
 Not aimed at by any part: the return of every position to 0 at a core reset (no port shows it, since an accepted transmission starts with ``llr_start``), an LTE decode on a slot whose lap overruns (an LTE job reads ``lap_length`` as 3K, so it needs a case made for it), and a start beat taken just after a core reset, which meets ``SLOT_CFG`` = 0, whose outcome the interface leaves undefined. The second-edge part drops the request before the third edge, so a held request taken at the second edge instead of the third is seen only through the dropped request being taken. The clear sweep rests on two rules that the interface implies without stating them: a beat captured at the unlock's edge still sees its slot locked, and a read is carried out at the same offset as a write. ``lap_clear_cut`` takes a request's take edge to be the first ``cfg_clk`` edge that samples ``cfg_req`` high, which the interface states only for the first access after a reset, as ``cfg_reset_access`` does.
+
+Release 3.0
+-----------
+
+Release 3.0 keeps release 2.1's function at every port, cycle for cycle, and adds the clock gates and the bank input hold values of the power plan (*Lahti-BCD specification*, section *Power*). The testbench in ``tb/`` is release 2.1's and is not changed for it. Three checks of the project's own stand beside it.
+
+The lock-step run (``make lockstep``, part of ``make ci``) builds a wrapper named ``lahti_bcd`` that holds two renamed copies of the design, release 2.1's RTL from commit ``f9164cc`` and the current RTL, drives both from its inputs and drives its outputs from the current copy. It compares every output of the two copies at both edges of ``clk`` and of ``cfg_clk`` through each of the twelve runs of the locked testbench, which runs unchanged against the wrapper. A run passes when the testbench passes and the wrapper reports no difference. On release 3.0's RTL every run passed with no difference over 3.4 million compared edges. A copy whose polar gate opened one edge late failed eleven runs and a copy whose counter gate did failed all twelve, each with a ``LOCKSTEP FAIL`` line half a cycle ahead of the testbench's own failure. The wrapper samples each output just before each edge, so a glitch between edges is not compared, and it compares ports only.
+
+Each of the fourteen new clock gates has a planted fault in ``tests/faults/power/`` that opens it one edge late, and three more keep the bank's idle byte mask or data through a register-port or engine write. The sign-off configuration plants each and expects the named run of the locked testbench to fail. Each was seen to fail its run and that run to pass without it. Closing the engine gates one edge early was also caught by ten and eleven runs and is not planted. Closing the counter gate one edge early would not be seen at the ports, because the header takes ``cycles`` and ``stolen`` before the completion edge and the next start resets them, so it is not planted either.
+
+``make idle-power`` runs one LTE job on the routed netlist, checks its header and payload, waits 400 cycles and weighs 2,500 idle cycles with both clocks running at the typical corner, and fails above half of release 2.1's figure by the same script. ``make metal-revision`` finds the metal revision's tie cells in the finished netlist with their nets and the three gates that read them. Each was seen to fail on a bad input: the idle script on a missing or truncated parasitics file, a wrong payload word, a dump without activity and the wrong scope (R37), and the revision check on a netlist without the high tie cell and on one whose low net has no reader.

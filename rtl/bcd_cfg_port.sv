@@ -132,7 +132,7 @@ module bcd_cfg_port (
 
   bcd_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (accept | creq_done),
+    .enable      (accept | creq_done | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );

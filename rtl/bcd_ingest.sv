@@ -103,7 +103,7 @@ module bcd_ingest (
 
   bcd_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (llr_valid),
+    .enable      (llr_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
@@ -163,7 +163,7 @@ module bcd_ingest (
 
   bcd_clock_gate u_position_gate (
     .clk         (clk),
-    .enable      (|beat_read),
+    .enable      (|beat_read | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (position_clk)
   );

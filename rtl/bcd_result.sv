@@ -27,7 +27,7 @@ module bcd_result (
 
   bcd_clock_gate u_packet_gate (
     .clk         (clk),
-    .enable      (packet_load),
+    .enable      (packet_load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (packet_clk)
   );
@@ -73,7 +73,7 @@ module bcd_result (
 
   bcd_clock_gate u_buffer_gate (
     .clk         (clk),
-    .enable      (move),
+    .enable      (move | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (buffer_clk)
   );

@@ -121,7 +121,7 @@ module bcd_sched (
 
   bcd_clock_gate u_queue_gate (
     .clk         (clk),
-    .enable      (push | pop),
+    .enable      (push | pop | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (queue_clk)
   );
@@ -157,21 +157,21 @@ module bcd_sched (
 
   bcd_clock_gate u_slot_gate (
     .clk         (clk),
-    .enable      (write_slot),
+    .enable      (write_slot | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (slot_clk)
   );
 
   bcd_clock_gate u_desc_gate (
     .clk         (clk),
-    .enable      (write_desc_lo | write_desc_hi),
+    .enable      (write_desc_lo | write_desc_hi | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (desc_clk)
   );
 
   bcd_clock_gate u_discards_gate (
     .clk         (clk),
-    .enable      (write_discards | discard),
+    .enable      (write_discards | discard | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (discards_clk)
   );
@@ -280,7 +280,7 @@ module bcd_sched (
 
   bcd_clock_gate u_abort_gate (
     .clk         (clk),
-    .enable      (abort_write),
+    .enable      (abort_write | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (abort_clk)
   );
@@ -337,12 +337,11 @@ module bcd_sched (
       next_slot_word = slot_word[next_head_slot][29:0];
   end
 
-  // the fields load at every idle edge, so the gate opens only where they would change
   logic head_clk;
 
   bcd_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (~own_next & (next_slot_word != {slot_fill_end, slot_lap_length, slot_lap_start})),
+    .enable      (~own_next | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
@@ -367,7 +366,7 @@ module bcd_sched (
 
   bcd_clock_gate u_counter_gate (
     .clk         (clk),
-    .enable      (start_now | running),
+    .enable      (start_now | running | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (counter_clk)
   );

@@ -327,14 +327,14 @@ module lahti_bcd (
 
   bcd_clock_gate u_polar_gate (
     .clk         (clk),
-    .enable      ((job_start | job_running) & ~job_type[1]),
+    .enable      (((job_start | job_running) & ~job_type[1]) | ~rst_core_n),
     .test_enable (scan_en),
     .gated_clk   (polar_clk)
   );
 
   bcd_clock_gate u_viterbi_gate (
     .clk         (clk),
-    .enable      ((job_start | job_running) & job_type[1]),
+    .enable      (((job_start | job_running) & job_type[1]) | ~rst_core_n),
     .test_enable (scan_en),
     .gated_clk   (viterbi_clk)
   );

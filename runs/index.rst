@@ -396,3 +396,13 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - 0 (router)
      - not run
      - *R38 release 3.0's first layout and its power*
+   * - R39
+     - ``04dfc5b``
+     - first whole sign-off of release 3.0: layout checks pass; bench, coverage and mutants fail one run in the sign-off's simulator, where a closed engine gate kept the polar engine from its reset values
+     - +0.49 (flow estimate)
+     - passed
+     - passed
+     - 0
+     - 0 (DRC deck and router)
+     - not kept
+     - *R39 first sign-off run of release 3.0*
