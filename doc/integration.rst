@@ -93,42 +93,42 @@ There are 223 signal pins. Every input is modelled as driven by ``sg13g2_buf_2``
 Clocks and port timing
 ----------------------
 
-The chip must balance the demodulator's and the mailbox's clocks to the block's insertion delay on ``clk``. On the layout of release 2.0 (commit ``8c30a1d``, run R25, extracted parasitics) the mean insertion delay is 2.277 ns at the slow corner and 0.934 ns fast, with a maximum of 2.471 ns and a skew of 0.345 ns at the slow corner, against the caps of 2.7 ns and 0.6 ns. Release 2.1's own checks give the same maximum and skew (R29). Release 1.0 gave 2.080 ns mean and 2.342 ns maximum at the slow corner (R13). ``cfg_clk`` drives only the front end of the register port, and its tree is short.
+The chip must balance the demodulator's and the mailbox's clocks to the block's insertion delay on ``clk``. On the layout of release 3.0 (run R40, extracted parasitics) the mean insertion delay is 2.513 ns at the slow corner, 1.593 ns typical and 1.050 ns fast, with a maximum of 2.679 ns and a skew of 0.275 ns at the slow corner, against the caps of 2.7 ns and 0.6 ns. Release 3.0's engines sit behind a gate at the root of their branch as well as behind their leaf gates, so its ``clk`` tree is about 0.2 ns longer than release 2.1's, which had 2.277 ns mean and 2.471 ns maximum with a skew of 0.345 ns (R25, R29). Release 1.0 gave 2.080 ns mean and 2.342 ns maximum at the slow corner (R13). ``cfg_clk`` drives only the front end of the register port, and its tree is short.
 
-The timing models carry the insertion delay of each clock as an early clock tree path (``min_clock_tree_path``) and a late one (``max_clock_tree_path``). On the layout of release 2.0 (run R25) they are, at zero transition on the clock pin:
+The timing models carry the insertion delay of each clock as an early clock tree path (``min_clock_tree_path``) and a late one (``max_clock_tree_path``). At zero transition on the clock pin they are:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Early (ns)
-     - Late (ns)
+     - Release 3.0, early and late (ns)
+     - Release 2.1, early and late (ns)
    * - ``clk``
      - slow
-     - 1.870
-     - 2.198
+     - 2.116, 2.376
+     - 1.870, 2.198
    * - ``clk``
      - fast
-     - 0.781
-     - 0.919
+     - 0.869, 1.023
+     - 0.782, 0.919
    * - ``cfg_clk``
      - slow
-     - 0.369
-     - 0.383
+     - 0.378, 0.391
+     - 0.369, 0.383
    * - ``cfg_clk``
      - fast
-     - 0.161
-     - 0.171
+     - 0.165, 0.174
+     - 0.162, 0.171
 
-Both grow with the transition on the clock pin, on ``clk`` by 0.09 ns at 0.17 ns at the slow corner. The figures change with every new layout and are read from the models of that layout. Releases 1.0 and 1.1 gave ``clk`` 1.802 and 2.159 ns and ``cfg_clk`` 0.670 and 0.676 ns at the slow corner. The ``cfg_clk`` tree of release 2.0 is about 0.3 ns shorter, because the front end of the register port now lies at its pins.
+Both grow with the transition on the clock pin. The figures change with every new layout and are read from the models of that layout, so the chip must balance ``clk`` again for release 3.0. Releases 1.0 and 1.1 gave ``clk`` 1.802 and 2.159 ns and ``cfg_clk`` 0.670 and 0.676 ns at the slow corner. The ``cfg_clk`` tree of release 2.0 is about 0.3 ns shorter, because the front end of the register port now lies at its pins.
 
 The port budgets are the delays allowed outside the block, counted from the mean clock arrival at the block's registers. The chip may take up to 3.3 ns to the ``llr_*`` inputs and 4.1 ns at ``res_*`` in both directions on ``clk``, and 8.0 ns at ``cfg_*`` in both directions on ``cfg_clk``. The scan inputs allow 3.3 ns and the scan outputs 4.1 ns against their chain's clock. The block closes its own paths in the rest of the period, and the specification's section *Port budgets* lists every port.
 
 Scan
 ----
 
-Every flop except the five synchronizer first stages and the spare flops is on one of eight scan chains, which are stitched after placement and are present in the netlist view. No chain inverts. On the layout of release 2.0 (run R22) the chains are:
+Every flop except the five synchronizer first stages and the spare flops is on one of eight scan chains, which are stitched after placement and are present in the netlist view. No chain inverts. On the layout of release 3.0 (run R40) the chains are:
 
 .. list-table::
    :header-rows: 1
@@ -141,14 +141,14 @@ Every flop except the five synchronizer first stages and the spare flops is on o
      - 1,187
    * - ``scan_in[6]``, ``scan_out[6]``
      - ``clk``
-     - 1,183
+     - 1,184
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``cfg_clk``
      - 83
 
-The 70 spare flops (*Lahti-BCD specification*, section *Spare cells*) are on no chain, with ``SCE``, ``SCD`` and ``D`` tied low and ``RESET_B`` tied high. The stitching follows the placement, so the lengths and the order of the flops can change with every layout. ``make views`` therefore traces the chains again from the netlist view and writes the scan description for the tester, ``lahti_bcd_scan.json``. It is a generated JSON file and is not edited by hand. For each chain it gives the scan-in and scan-out ports, the clock port and its active edge, the length, whether the chain inverts, and the flops in shift order from the scan-in port. For each mode it gives the clock periods and the ports held by case analysis, read from the constraints views, and for shift mode the ports that the tester holds.
+The 8,389 flops on the chains include the flop of ``STATUS[24]``, which release 2.1 kept off them. The 64 spare flops (*Lahti-BCD specification*, section *Spare cells*) are on no chain, with ``SCE``, ``SCD`` and ``D`` tied low and ``RESET_B`` tied high. The stitching follows the placement, so the lengths and the order of the flops can change with every layout. ``make views`` therefore traces the chains again from the netlist view and writes the scan description for the tester, ``lahti_bcd_scan.json``. It is a generated JSON file and is not edited by hand. For each chain it gives the scan-in and scan-out ports, the clock port and its active edge, the length, whether the chain inverts, and the flops in shift order from the scan-in port. For each mode it gives the clock periods and the ports held by case analysis, read from the constraints views, and for shift mode the ports that the tester holds.
 
-In shift mode both clocks run at 40 ns and ``scan_mode`` and ``scan_en`` are high. ``scan_en`` opens all clock gates, and ``scan_mode`` bypasses the reset synchronizers, so the tester drives ``rst_n`` and ``cfg_rst_n`` directly and holds both high while it shifts. Chain 7 must be shifted with ``cfg_clk``. Capture with ``scan_mode`` high and ``scan_en`` low has no constraints of its own and is not timed. In functional operation ``scan_mode`` and ``scan_en`` must be held low. The SRAMs are not in the chains and their BIST ports are tied inactive inside the block.
+In shift mode both clocks run at 40 ns and ``scan_mode`` and ``scan_en`` are high. ``scan_en`` opens all 101 clock gates, the engine gates among them, and ``scan_mode`` bypasses the reset synchronizers, so the tester drives ``rst_n`` and ``cfg_rst_n`` directly and holds both high while it shifts. Chain 7 must be shifted with ``cfg_clk``. Capture with ``scan_mode`` high and ``scan_en`` low has no constraints of its own and is not timed. In functional operation ``scan_mode`` and ``scan_en`` must be held low. The SRAMs are not in the chains and their BIST ports are tied inactive inside the block.
 
 Resets
 ------
@@ -158,12 +158,32 @@ Resets
 IR drop
 -------
 
-The static IR drop limit is 3 % of the supply on each rail, and it is shared between the chip and the block because their drops add. The block's 3 % is counted from its TopMetal1 supply pins to its cells. The chip's own grid drop, from its supply to those pins, adds to it, and the chip must budget its grid so that the sum stays within its own limit. On the layout of release 2.0 the block's own drop is 0.087 % (1.04 mV) on the workload at 30.8 mW (run R25, static, fed over all TopMetal1 straps), against 0.049 % in release 1.0 (R13), so nearly all of a 3 % chip budget is left to the chip's grid.
+The static IR drop limit is 3 % of the supply on each rail, and it is shared between the chip and the block because their drops add. The block's 3 % is counted from its TopMetal1 supply pins to its cells. The chip's own grid drop, from its supply to those pins, adds to it, and the chip must budget its grid so that the sum stays within its own limit. On the layout of release 3.0 the block's own drop is 0.035 % (0.42 mV) on the workload at 18.8 mW (run R40, static, fed over all TopMetal1 straps), against 0.087 % in releases 2.0 and 2.1 (R25, R28) and 0.049 % in release 1.0 (R13), so nearly all of a 3 % chip budget is left to the chip's grid.
+
+Power
+-----
+
+The sign-off measures power on the final netlist with its extracted parasitics at the typical corner (1.2 V, 25 C), with the activity of the testbench's workload run simulated on that netlist without cell delays, so glitches are not counted. Both clocks run at their periods. The workload decodes NR and LTE jobs, with beats every fourth cycle, for 1,096 us. The idle figure comes from the project's own script (``make idle-power``): a gate-level run of the routed netlist that resets the block, runs one LTE job and takes its result, then dumps 2,500 cycles of ``clk`` with both clocks running and no beat, job or register access, weighed by the same engine at the same corner with the same parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0 (R40)
+     - Release 2.1 (R28, R37)
+   * - workload
+     - 18.79 mW
+     - 30.78 mW
+   * - idle, both clocks running
+     - 1.91 mW
+     - 12.56 mW
+
+The chip's supply and thermal budgets can take release 3.0's figures. Between searches the block draws the idle figure, because every register group that waits for an event and each decoding engine's whole clock branch stop until the event. Most of what remains idle is the clock trunk (0.8 mW) and the spare flops with their branch (0.4 mW).
 
 Register port timing
 --------------------
 
-In release 2.0 the front end of the register port lies in a fence at the east edge, level with the ``cfg_*`` pins (*Lahti-BCD specification*, section *Register port at its pins*). The slow timing model of its views gives at most 0.82 ns of setup (``cfg_req``) at a ``cfg_*`` input and at most 1.01 ns of clock-to-output at a ``cfg_*`` output, read at the sharpest clock edge, data transitions up to 0.174 ns and a 20 fF load (``make port-model``, run R25). In releases 1.0 and 1.1 the same model gave ``cfg_req`` 3.40 ns and ``cfg_ack`` 2.98 ns. The 8 ns budgets stay as they were.
+From release 2.0 on the front end of the register port lies in a fence at the east edge, level with the ``cfg_*`` pins (*Lahti-BCD specification*, section *Register port at its pins*). The slow timing model of release 3.0's views gives at most 0.81 ns of setup at a ``cfg_*`` input and at most 1.03 ns of clock-to-output at a ``cfg_*`` output, read at the sharpest clock edge, data transitions up to 0.174 ns and a 20 fF load (``make port-model``, run R40). Release 2.0 gave 0.82 and 1.01 ns (R25). In releases 1.0 and 1.1 the same model gave ``cfg_req`` 3.40 ns and ``cfg_ack`` 2.98 ns. The 8 ns budgets stay as they were.
 
 Control processor
 -----------------
@@ -184,6 +204,11 @@ Every release keeps the outline, the ports and the pin shapes, layers, positions
      - Made as
      - Signed off
      - Built by
+   * - 3.0
+     - this document
+     - a new layout in release 2.1's footprint with release 2.1's function and a lower power draw
+     - R40
+     - ``make gds`` and ``make views``
    * - 2.1
      - ``84d87b1``
      - a metal-only change on release 2.0's spare cells
@@ -206,6 +231,19 @@ Every release keeps the outline, the ports and the pin shapes, layers, positions
      - ``make release-1.0``, or ``make gds`` and ``make views`` in a checkout of the commit
 
 The ``make release-*`` targets extract the release commit into a folder of its own (``build/release_2_1/src`` for release 2.1) and build there, so they need the clone's history. ``make release-2.1`` runs ``make eco-views`` in release 2.1's tree, which builds release 2.0's layout, the metal-only change and its views (in ``build/release_2_1/src/build/eco/flow/views/``). ``make release-2.0`` writes release 2.0's views into ``build/release_2_0/src/build/flow/views/``, and ``make release-1.0`` builds release 1.0's layout alone. ``make signoff`` in a checkout of ``84d87b1`` or ``5f8d237`` signs off that release together with the one it was made on.
+
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 is a new layout with release 2.1's function at every port, cycle for cycle, ``ID`` included (0x42434433), in release 2.1's footprint. It draws 18.8 mW on the workload against 30.8 mW and 1.9 mW idle against 12.6 mW (see *Power*). Fourteen new clock gates stop the scheduler's, result unit's, ingest's and register port's waiting register groups and each decoding engine's whole clock branch between its jobs, and the LLR banks' byte-mask and data inputs hold a beat write's values while no write is granted (*Lahti-BCD specification*, section *Power*). The plan was reviewed before the RTL changed (P1 to P10 in *Design review*, section *Review of the release 3.0 power plan*).
+
+Release 3.0 drops in for release 2.1: the outline, the ports, the pin shapes, layers, positions and order, the supply pins and the abstract LEF equal release 2.1's, and its power grid is the same. The chip must redo the following with release 3.0's views.
+
+* Timing at both corners. The ``clk`` tree is about 0.2 ns longer (see *Clocks and port timing*), so the port arcs, the clock tree paths and the minimum arcs all move.
+* Clock balance. The demodulator's and the mailbox's clocks must be balanced again to the new mean insertion delay on ``clk``, 2.513 ns at the slow corner against 2.277 ns.
+* Scan. The chains have new lengths and a new order, and the flop of ``STATUS[24]`` is now on a chain, so ``rdata_hold[24]`` no longer needs masking at capture. The scan description of the views gives the chains.
+
+``ID[3:1]`` still reads the metal revision 1. It is wired from a tie-high and a tie-low cell behind a wrapper, both kept with their nets to the finished layout, so a later metal-only change can step it by moving a wire (``make metal-revision`` checks the cells and the three gates that read them). The 32 spare-cell groups (864 cells) follow release 2.0's mix and grid, all unused and off the chains. The views were checked once against the flat block (R40): the pins agree with the GDS and every budgeted port agrees within 0.02 ns but the hold slack of ``llr_valid``, 0.044 ns lower in the slow model and 0.020 ns lower in the fast one, on the safe side.
 
 Release 2.1
 ~~~~~~~~~~~
@@ -295,7 +333,7 @@ Release 1.0 (tag ``v1.0`` where tags are kept) has the sources and layout script
 Status
 ------
 
-Release 2.1 (commit ``84d87b1``) is the latest signed-off release and the one to integrate. The head of the repository holds release 2.1's RTL, model and bench in its sources, and the locked bench passes on them (R36). It is where release 3.0 is built, a new layout in release 2.1's footprint with release 2.1's function at every port, cycle for cycle, and less power: at most 26.0 mW on the workload, against release 2.1's 30.78 mW (R28, R35), and half of release 2.1's idle power with both clocks running. Its sign-off configuration holds the outline, ports, pins and pin order against release 2.1's finished layout, and the project's own comparisons hold the supply pins, the die and the abstract against release 2.1's. Nothing of release 3.0 is built yet, and the head is not signed off. The open items are listed in ``tb/pending``.
+Release 3.0 is built and has passed the whole sign-off run R40 but for the fault check, eight of whose older patches no longer applied to the gated scheduler and were made again. Its release run from a clean checkout has not been made yet, so release 2.1 (commit ``84d87b1``) is still the latest signed-off release. Release 3.0 keeps release 2.1's function at every port, cycle for cycle, and its footprint, and draws 18.79 mW on the workload and 1.91 mW idle against 30.78 and 12.56 mW. In R40 the worst setup slack was +0.391 ns (slow corner), the worst hold slack +0.074 ns (fast corner), the ``clk`` insertion delay 2.679 ns at most with a skew of 0.275 ns at the slow corner, and the static IR drop 0.035 % on the workload. The project's own checks, the idle power, the metal revision, the spare-cell census and the register port's timing model among them, and the comparisons of the supply pins and of the abstract with release 2.1's passed on the same layout. The open items are listed in ``tb/pending``.
 
 Release 2.1 was signed off by ``make signoff`` from a clean checkout (R30), which rebuilt release 2.0's layout, release 1.0's and release 2.1's metal-only change on release 2.0's finished layout, and ran the whole sign-off of each release with ``--release``: SIGNOFF PASS for both, 32 checks each, with nothing on a pending list. Release 2.1's run held the footprint, the placement, the clock tree and the base layers against release 2.0's finished layout, and passed its goals (no cell added, removed, moved or resized, 69,909 placed cells, 55 nets rerouted). The project's own checks, the spare-cell census with the used spares and the register port's timing model among them, the equivalence proof of the routed ECO netlist and the comparisons of the supply pins and of the abstract passed on the same layouts. Release 2.1's figures are those of release 2.0 within a few picoseconds: worst setup slack +0.203 ns (slow corner), worst hold slack +0.068 ns (fast corner), ``clk`` insertion delay 2.471 ns at most with a skew of 0.345 ns, and static IR drop 0.087 % on the workload at 30.78 mW. ``make signoff`` from a clean checkout of commit ``85939b4``, with the four bench parts of R34, ended the same way for both releases, with the same layouts and figures (R35). The kit's extra DRC rules found nothing in release 2.1's GDS (R32).
 

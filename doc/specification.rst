@@ -853,12 +853,12 @@ What stays as it was
 Clock tree
 ~~~~~~~~~~
 
-The tree is built through the new gates, so a gated branch stops as a whole. The targets stay: 2.7 ns insertion delay and 0.6 ns skew at every sink, the macros included, and 0.2 ns between each bank's clock pin and its capture flops. The engine gates add one level to each engine's sinks. On the first layout of the plan (run R38) the tree met 2.453 ns of insertion delay at most, 2.350 ns on average, and 0.227 ns of skew at the slow corner after routing, with each bank's clock pin within 0.1 ns of its capture flops, against 2.471, 2.277 and 0.345 ns in release 2.1. The mean arrival, which the port budgets count from, is 0.07 ns later, and the chip balances to it with release 3.0's views.
+The tree is built through the new gates, so a gated branch stops as a whole. The targets stay: 2.7 ns insertion delay and 0.6 ns skew at every sink, the macros included, and 0.2 ns between each bank's clock pin and its capture flops. The engine gates add one level to each engine's sinks. On the release layout (run R40, ``make clock-report`` on the sign-off's parasitics) the tree meets 2.679 ns of insertion delay at most, 2.513 ns on average, and 0.275 ns of skew at the slow corner, with the banks' clock pins within 0.059 and 0.139 ns of their capture flops, against 2.471, 2.277 and 0.345 ns in release 2.1. The maximum keeps 21 ps under its cap. The mean arrival, which the port budgets count from, is 0.24 ns later, and the chip balances to it with release 3.0's views. The flow's own estimate after routing, on the first layout of the plan (R38), was 2.453 ns at most, so the sign-off's extraction at the maximum RC reads about 0.2 ns longer.
 
 Power budget
 ~~~~~~~~~~~~
 
-Each unit's budget is its release 2.1 figure less what the plan stops, and gating can take from a unit at most what it saves idle. The first layout of the plan (run R38) gave the figures below, each unit with its clock branch and gates, from the sign-off's power check and ``make idle-power``.
+Each unit's budget is its release 2.1 figure less what the plan stops, and gating can take from a unit at most what it saves idle. The release layout (run R40) gave the figures below, each unit with its clock branch and gates, from the sign-off's power check and ``make idle-power``. The first layout of the plan (R38) gave 18.98 and 1.97 mW.
 
 .. list-table:: Power by unit (mW, typical corner)
    :header-rows: 1
@@ -870,7 +870,7 @@ Each unit's budget is its release 2.1 figure less what the plan stops, and gatin
      - Idle, 3.0
    * - polar engine and path memories
      - 10.80
-     - 11.29
+     - 11.25
      - 2.68
      - 0.01
    * - Viterbi engine and survivor memory
@@ -880,46 +880,46 @@ Each unit's budget is its release 2.1 figure less what the plan stops, and gatin
      - 0.00
    * - scheduler
      - 5.14
-     - 0.52
+     - 0.47
      - 3.23
-     - 0.19
+     - 0.25
    * - result unit
      - 2.78
-     - 0.08
+     - 0.09
      - 1.96
      - 0.06
    * - ingest
      - 1.30
      - 0.69
      - 0.59
-     - 0.06
+     - 0.04
    * - register port
      - 0.71
-     - 0.42
+     - 0.37
      - 0.44
-     - 0.25
+     - 0.20
    * - LLR banks and their ports
      - 5.64
-     - 4.19
+     - 4.17
      - 0.11
-     - 0.11
+     - 0.09
    * - trunk of ``clk``
      - 2.64
-     - 0.78
+     - 0.79
      - 2.64
-     - 0.78
+     - 0.79
    * - spare cells, resets and ties
      - 0.47
-     - 0.69
+     - 0.64
      - 0.27
-     - 0.51
+     - 0.45
    * - total
      - 30.78
-     - 18.98
+     - 18.79
      - 12.56
-     - 1.97
+     - 1.91
 
-The workload stays 7.0 mW under its 26.0 mW goal and the idle figure 4.3 mW under its 6.28 mW limit. The polar branch now carries the buffers that hung from the trunk above the polar engine's leaf gates, so it rose while the trunk fell. Bank 1's data pins follow the combiner's sum at every beat, which costs 0.19 mW, and the spare flops' branch is now a branch of its own. Either could be taken further, but neither target needs it.
+The workload stays 7.2 mW under its 26.0 mW goal and the idle figure 4.4 mW under its 6.28 mW limit. The polar branch now carries the buffers that hung from the trunk above the polar engine's leaf gates, so it rose while the trunk fell. Bank 1's data pins follow the combiner's sum at every beat, which costs 0.19 mW, and the spare flops' branch is now a branch of its own. Either could be taken further, but neither target needs it.
 
 Metal revision
 ~~~~~~~~~~~~~~

@@ -439,3 +439,5 @@ The lock-step run (``make lockstep``, part of ``make ci``) builds a wrapper name
 Each of the fourteen new clock gates has a planted fault in ``tests/faults/power/`` that opens it one edge late, and three more keep the bank's idle byte mask or data through a register-port or engine write. The sign-off configuration plants each and expects the named run of the locked testbench to fail. Each was seen to fail its run and that run to pass without it. Closing the engine gates one edge early was also caught by ten and eleven runs and is not planted. Closing the counter gate one edge early would not be seen at the ports, because the header takes ``cycles`` and ``stolen`` before the completion edge and the next start resets them, so it is not planted either.
 
 ``make idle-power`` runs one LTE job on the routed netlist, checks its header and payload, waits 400 cycles and weighs 2,500 idle cycles with both clocks running at the typical corner, and fails above half of release 2.1's figure by the same script. ``make metal-revision`` finds the metal revision's tie cells in the finished netlist with their nets and the three gates that read them. Each was seen to fail on a bad input: the idle script on a missing or truncated parasitics file, a wrong payload word, a dump without activity and the wrong scope (R37), and the revision check on a netlist without the high tie cell and on one whose low net has no reader.
+
+Coverage falls from 99.0 % to 97.0 % of branches (R40). Behind a new gate each register keeps its own load condition in front of ``D``, and the gate passes an edge only where that condition or the core reset holds, so the condition's false arm is never reached at an edge. Ten such arms, one for each gated group whose register holds an ``if``, are now unreached, and so is the idle Viterbi engine's wait for ``job_start``, which its gate no longer clocks. Lines stay at 100 %. The mutation check caught 29 of 30 mutants over all modules and 19 of 20 in control logic, with the two survivors of every release (``n_lvl`` and ``reorder_write``), and none of its mutants lies in a new enable, so the new enables are covered by the planted faults and the lock-step run alone.

@@ -406,3 +406,13 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - 0 (DRC deck and router)
      - not kept
      - *R39 first sign-off run of release 3.0*
+   * - R40
+     - ``0511dc7``
+     - whole sign-off of release 3.0 with ``--record``: 30 checks pass, faults fail on eight stale patches, made again; own checks, footprints and views check pass; 18.785 mW, idle 1.907 mW
+     - +0.391
+     - 0.00
+     - +0.074
+     - 0
+     - 0 (DRC deck and router)
+     - 1,110,266, 69,969 cells
+     - *R40 whole sign-off run of release 3.0*
