@@ -513,7 +513,7 @@ The groups lie on two grids. The base grid has a pitch of 300 um over the core, 
    * - placed utilization, cells and macros over the core
      - 58.8 %
 
-The gates and tie cells are kept from placement on, and the flops from the clock tree on, so that no repair removes or resizes them. The fill stage fills around them, and the bank clock ECO leaves them alone. ``make spare-cells`` checks on the finished layout that every spare cell of the placed layout is still there, each group whole, every input but the clock on a tie cell of its own group and every output open. The placement check recognizes a spare flop by its tie-offs and open ``Q``, and fails on any other scan flop that is on no chain. Timing analysis propagates the tie cells' constants, so a spare flop is no unconstrained endpoint, and the sign-off's equivalence, structure and constraint checks pass with the spares in place (run R22).
+In release 3.0 the same rule gives 32 groups with 864 cells (10,741 um2) and 64 flops, because the scheduler's and the register port's core-end registers span other boxes and the finer grid finds 8 points over them (run R40). The gates and tie cells are kept from placement on, and the flops from the clock tree on, so that no repair removes or resizes them. The fill stage fills around them, and the bank clock ECO leaves them alone. ``make spare-cells`` checks on the finished layout that every spare cell of the placed layout is still there, each group whole, every input but the clock on a tie cell of its own group and every output open. The placement check recognizes a spare flop by its tie-offs and open ``Q``, and fails on any other scan flop that is on no chain. Timing analysis propagates the tie cells' constants, so a spare flop is no unconstrained endpoint, and the sign-off's equivalence, structure and constraint checks pass with the spares in place (run R22).
 
 A metal-only fix takes the nearest group, disconnects the inputs it needs from their tie cells and wires them and the cell's output to the changed nets on Metal1 to Metal5, and clears the keep attribute of the cells it takes. A spare flop already has its clock. Its ``RESET_B`` can be moved to a reset net and its ``SCE`` to ``scan_en`` to join a chain. A long new wire can take one of the group's antenna diodes. No metal-only fix has been tried on the 2.0 layout.
 
@@ -977,7 +977,7 @@ The chains are stitched by location after global placement. Chains 0 to 6 take t
      - ``cfg_clk``
      - 83
 
-These lengths are from ``make check`` on the placed layout of release 2.0 (run R22), 8,388 scan flops in all, with the two registers that release 1.1 added to the scheduler, and 70 spare flops besides. In shift mode ``scan_en`` opens all clock gates and ``scan_mode`` bypasses the reset synchronizers. The SRAMs are not in the chains. Their BIST ports are tied inactive and ``A_DLY`` is tied high in the wrappers.
+These lengths are from ``make check`` on the placed layout of release 2.0 (run R22), 8,388 scan flops in all, with the two registers that release 1.1 added to the scheduler, and 70 spare flops besides. In release 3.0 the chains hold 8,389 flops, the flop of ``STATUS[24]`` among them, in six chains of 1,187 and one of 1,184 on ``clk`` and 83 on ``cfg_clk``, with 64 spare flops besides (run R40). In shift mode ``scan_en`` opens all clock gates and ``scan_mode`` bypasses the reset synchronizers. The SRAMs are not in the chains. Their BIST ports are tied inactive and ``A_DLY`` is tied high in the wrappers.
 
 RTL freeze
 ----------

@@ -1,7 +1,7 @@
 Verification
 ============
 
-The top-level testbench ``lahti_bcd_tb`` drives ``lahti_bcd`` through its ports only and checks every output against the *Interface* document. It is built once with Verilator (``--binary --timing``) together with the RTL, the kit's SRAM models (with ``FUNCTIONAL`` defined) and the clock gate cell model, and is then run once for each line of ``tb/runs.txt``. ``make bench`` builds it into ``build/bench/`` and runs every line, and ``make bench-NAME`` runs the lines whose ``+test`` is ``NAME``. A run passes when its last line is ``BENCH PASS``. The first failed check prints ``BENCH FAIL`` with the core cycle and ends the run.
+The top-level testbench ``lahti_bcd_tb`` drives ``lahti_bcd`` through its ports only and checks every output against the *Interface* document. It runs with the RTL, the kit's SRAM models (with ``FUNCTIONAL`` defined) and the clock gate cell model, once for each line of ``tb/runs.txt``. The sign-off builds it once with Verilator (``--binary --timing``). ``make bench`` runs every line on the project's simulator, which compiles and runs each line in one call (``build/bench/``), and ``make bench-NAME`` runs the lines whose ``+test`` is ``NAME``. The testbench must pass on both. A run passes when its last line is ``BENCH PASS``. The first failed check prints ``BENCH FAIL`` with the core cycle and ends the run.
 
 Structure
 ---------
