@@ -1025,8 +1025,8 @@ Releases
      - ``84d87b1``
      - release 2.0 with ``STATUS[24]``, ``CONTROL[3]`` and a metal revision in ``ID`` (*Interface*, section *Beats*), made as a metal-only change on release 2.0's spare cells: 15 spares used, no cell added, removed, moved or resized. ``make eco-gds`` in a checkout of that commit builds it, and ``make release-2.1`` builds it and its views in ``build/release_2_1`` as the start of release 3.0's footprint checks
    * - 3.0
-     - this document
-     - a new layout in release 2.1's footprint with release 2.1's function in the RTL and a lower power draw, in progress
+     - ``4478343``
+     - a new layout in release 2.1's footprint with release 2.1's function in the RTL and the power plan of section *Power*. ``make gds`` builds it from this document's scripts
 
 Release 2.0 drops into the top level in place of release 1.1. It keeps the outline, the ports, the pin shapes, layers, positions and order, and behaves as release 1.1 cycle for cycle at every port. Its flow is that of release 1.0, the bank clock ECO after routing included, with the pins placed from release 1.0's table, the fence of section *Register port at its pins*, the repair targets of the register port and the spare cells. Its sign-off configuration holds the footprint with a ``[frozen]`` table whose start is release 1.0's finished DEF and which keeps the ports, pins, pin order and outline. Release 1.1's sign-off already held its own footprint to that of release 1.0. The supply pins are not part of the table. They come from the power grid script of release 1.0, which is unchanged.
 

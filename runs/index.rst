@@ -416,3 +416,13 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - 0 (DRC deck and router)
      - 1,110,266, 69,969 cells
      - *R40 whole sign-off run of release 3.0*
+   * - R41
+     - ``4478343``
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS for release 3.0 with the release bars, 32 checks; own checks and footprints pass; layout equal to R40's; the kit's extra DRC rules pass on its GDS
+     - +0.391
+     - 0.00
+     - +0.074
+     - 0
+     - 0 (main and extra rules)
+     - 1,110,266, 69,969 cells
+     - *R41 release 3.0 signed off from a clean checkout*

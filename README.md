@@ -8,7 +8,7 @@ The picture is the routed layout of release 3.0 (run R40, commit `0511dc7`), dra
 
 ## Status
 
-Release 3.0 is the block's power recovery: a new layout with release 2.1's function at every port, cycle for cycle, `ID` included, in release 2.1's footprint, so that it drops in for release 2.1 with new timing views. It draws 18.79 mW on the workload against release 2.1's 30.78 mW and 1.91 mW idle against 12.56 mW. Fourteen new clock gates stop the register groups that wait for an event and each decoding engine's whole clock branch between its jobs, and the LLR banks' inputs hold still between writes (*Lahti-BCD specification*, section *Power*). The figures below come from the whole sign-off run R40 and the project's own checks on the same layout, built from commit `0511dc7`. In R40 every check passed but the fault check, eight of whose older patches no longer applied to the gated scheduler. They were made again and pass. The release run from a clean checkout has not been made yet, so release 3.0 is not yet signed off, and release 2.1 (commit `84d87b1`, R30, R35) remains the latest signed-off release. Open items are listed in `tb/pending`.
+Release 3.0 is the block's power recovery: a new layout with release 2.1's function at every port, cycle for cycle, `ID` included, in release 2.1's footprint, so that it drops in for release 2.1 with new timing views. It draws 18.79 mW on the workload against release 2.1's 30.78 mW and 1.91 mW idle against 12.56 mW. Fourteen new clock gates stop the register groups that wait for an event and each decoding engine's whole clock branch between its jobs, and the LLR banks' inputs hold still between writes (*Lahti-BCD specification*, section *Power*). Release 3.0 is commit `4478343` (tag `v3.0` where tags are kept), signed off by one `make signoff` from a clean checkout of that commit (R41): SIGNOFF PASS with the release bars, 32 checks, every goal met, the project's own checks (the idle power among them) and the footprint comparisons with release 2.1 passing. The figures below come from the whole sign-off run R40 and the project's own checks on the same layout, which R41 rebuilt byte for byte and gave again. Later commits change only the documents and the run records. Open items are listed in `tb/pending`.
 
 | Target | Limit | Release 2.1 | Release 3.0 | Run |
 | --- | --- | --- | --- | --- |
@@ -30,7 +30,7 @@ Release 3.0 is the block's power recovery: a new layout with release 2.1's funct
 | NR decode of a 512-bit codeword, no stalls | <= 2,200 cycles | 1,967 at K = 96 | 1,967 at K = 96, 1,969 to the header | R28, R40 |
 | Spare cells | about 1% of the standard-cell area, kept to the end | 35 groups, 15 used | 32 groups, 864 cells, 10,741 um2, all unused | R29, R40 |
 | Cell count | about 30,000 (limit 90,000 logic cells) | 55,605 synthesized, 69,909 placed | 55,261 synthesized, 69,969 placed, about twice the estimate | R28, R40 |
-| DRC and LVS | no marker, no waiver | pass, main and extra rules | pass, main rules | R28, R32, R40 |
+| DRC and LVS | no marker, no waiver | pass, main and extra rules | pass, main and extra rules | R28, R32, R40, R41 |
 | Coverage | 90% lines and branches | 100%, 99.0% | 100%, 97.0% | R28, R40 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20, the same two survivors | R28, R40 |
 | Planted faults | each caught | 12 of 12 of the change | 53 of 53 after the eight were made again | R40 |
@@ -57,7 +57,7 @@ Each release is rebuilt from its own commit. The `make release-*` targets need t
 
 | Release | Commit | Command |
 | --- | --- | --- |
-| 3.0 | this commit | `make gds` and `make views` (layout and views, in `build/flow`), `make signoff` |
+| 3.0 | `4478343`, or this one | `make gds` and `make views` (layout and views, in `build/flow`), `make signoff` |
 | 2.1 | `84d87b1` | `make release-2.1` (release 2.0's layout, the metal-only change and its views, in `build/release_2_1/src`), or `make eco-gds` and `make eco-views` in a checkout of the commit |
 | 2.0 | `8c30a1d` | `make release-2.0` (layout and views, in `build/release_2_0/src`), or `make gds` and `make views` in a checkout of the commit |
 | 1.1 | `5f8d237` | `make eco-gds` in a checkout of the commit |
