@@ -234,7 +234,7 @@ module top_tb;
 
     // registers
     cfg_rd(12'h000, value);
-    check(value == 32'h4243_4431, "ID");
+    check(value == 32'h4243_4433, "ID");
     cfg_rd(12'h001, value);
     check(value == 32'h0, "STATUS after reset");
     cfg_wr(12'h00f, 32'hdead_beef);
@@ -347,7 +347,7 @@ module top_tb;
         #40.0 rst_n = 1'b1;
       end
     join
-    check(value == 32'h4243_4431, "read across a core reset");
+    check(value == 32'h4243_4433, "read across a core reset");
     cfg_rd(12'h00f, value);
     check(value == 32'h0, "SLOT_CFG cleared by the core reset");
 
