@@ -6,6 +6,24 @@ set_placement_padding -global -left $place_padding -right $place_padding
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# the placer pulls a synchronizer's stages towards their two domains, so each first stage is put on its second
+# stage's place and left to the legalizer, which keeps the wire between them short
+foreach inst [[block] getInsts] {
+  if {![regexp {^(.*\.)stage1\$} [$inst getName] -> prefix] || ![string match sg13g2_*dfr* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set second {}
+  foreach other [[block] getInsts] {
+    if {[string match "${prefix}stage2\$*" [$other getName]] && [string match sg13g2_*dfr* [[$other getMaster] getName]]} {
+      lappend second $other
+    }
+  }
+  if {[llength $second] != 1} {
+    error "synchronizer [$inst getName]: [llength $second] second stages"
+  }
+  $inst setLocation {*}[[lindex $second 0] getLocation]
+}
+
 # scan chains follow the placement
 source flow/scan_stitch.tcl
 
@@ -42,6 +60,7 @@ report_worst_slack -max
 source flow/spare_cells.tcl
 detailed_placement
 optimize_mirroring
+
 check_placement -verbose
 
 estimate_parasitics -placement
