@@ -6,7 +6,7 @@ Lahti-BCD is delivered as one flat hard macro of 2388.96 x 1194.48 um with seven
 Views
 -----
 
-``make gds`` builds the layout from a clean checkout, and ``make views`` writes every view that integration takes from the routed database into ``build/flow/views/``. A release's views are built from its own commit (see *Releases*), and at the head these targets build the layout of release 3.0. The folder is emptied and written again on each call, so all views in it belong to one layout. Timing views are written for the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C for the cells). The kit has no fast view of the SRAMs at -40 C, so the fast views use its SRAM views at 1.32 V, -55 C. Each corner loads the kit's Liberty of that corner for the cells and the SRAMs alike, so no view rests on the SRAMs' typical views.
+``make gds`` builds the layout from a clean checkout, and ``make views`` writes every view that integration takes from the routed database into ``build/flow/views/``. A release's views are built from its own commit (see *Releases*), and at the head these targets build the layout of the head's flow, which is not released (R42). The folder is emptied and written again on each call, so all views in it belong to one layout. Timing views are written for the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C for the cells). The kit has no fast view of the SRAMs at -40 C, so the fast views use its SRAM views at 1.32 V, -55 C. Each corner loads the kit's Liberty of that corner for the cells and the SRAMs alike, so no view rests on the SRAMs' typical views.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +208,7 @@ Every release keeps the outline, the ports and the pin shapes, layers, positions
      - ``4478343``
      - a new layout in release 2.1's footprint with release 2.1's function and a lower power draw
      - R40, R41
-     - ``make gds`` and ``make views`` in a checkout of the commit
+     - ``make gds`` and ``make views`` in a checkout of the commit, since the head's flow places the synchronizers differently (R42)
    * - 2.1
      - ``84d87b1``
      - a metal-only change on release 2.0's spare cells
@@ -333,7 +333,7 @@ Release 1.0 (tag ``v1.0`` where tags are kept) has the sources and layout script
 Status
 ------
 
-Release 3.0 (commit ``4478343``) is the latest signed-off release and the one to integrate. ``make signoff`` from a clean checkout of that commit (R41) rebuilt release 3.0's layout and views and release 2.1's finished layout, and ended in SIGNOFF PASS for release 3.0 with ``--release``, 32 checks, every goal met, with the project's own checks and the comparisons of the supply pins and the abstract with release 2.1's passing. The layout equals that of the whole sign-off run R40 byte for byte, so the figures are R40's. Release 3.0 keeps release 2.1's function at every port, cycle for cycle, and its footprint, and draws 18.79 mW on the workload and 1.91 mW idle against 30.78 and 12.56 mW. In R40 the worst setup slack was +0.391 ns (slow corner), the worst hold slack +0.074 ns (fast corner), the ``clk`` insertion delay 2.679 ns at most with a skew of 0.275 ns at the slow corner, and the static IR drop 0.035 % on the workload. The project's own checks, the idle power, the metal revision, the spare-cell census and the register port's timing model among them, and the comparisons of the supply pins and of the abstract with release 2.1's passed on the same layout. The open items are listed in ``tb/pending``.
+Release 3.0 (commit ``4478343``) is the latest signed-off release and the one to integrate. ``make signoff`` from a clean checkout of that commit (R41) rebuilt release 3.0's layout and views and release 2.1's finished layout, and ended in SIGNOFF PASS for release 3.0 with ``--release``, 32 checks, every goal met, with the project's own checks and the comparisons of the supply pins and the abstract with release 2.1's passing. The layout equals that of the whole sign-off run R40 byte for byte, so the figures are R40's. Release 3.0 keeps release 2.1's function at every port, cycle for cycle, and its footprint, and draws 18.79 mW on the workload and 1.91 mW idle against 30.78 and 12.56 mW. In R40 the worst setup slack was +0.391 ns (slow corner), the worst hold slack +0.074 ns (fast corner), the ``clk`` insertion delay 2.679 ns at most with a skew of 0.275 ns at the slow corner, and the static IR drop 0.035 % on the workload. The project's own checks, the idle power, the metal revision, the spare-cell census and the register port's timing model among them, and the comparisons of the supply pins and of the abstract with release 2.1's passed on the same layout. After the release CI found that the two stages of ``u_cfg_port.u_req_sync`` lie 111 um apart in release 3.0's layout, over the 100 um of the specification, which costs about 0.01 ns of the synchronizer's settling time in an 8.138 ns period (R42). The head's flow places them together, but its layout then misses the 2.7 ns insertion cap and is not released, so release 3.0 is built from its own commit. The open items are listed in ``tb/pending``.
 
 Release 2.1 was signed off by ``make signoff`` from a clean checkout (R30), which rebuilt release 2.0's layout, release 1.0's and release 2.1's metal-only change on release 2.0's finished layout, and ran the whole sign-off of each release with ``--release``: SIGNOFF PASS for both, 32 checks each, with nothing on a pending list. Release 2.1's run held the footprint, the placement, the clock tree and the base layers against release 2.0's finished layout, and passed its goals (no cell added, removed, moved or resized, 69,909 placed cells, 55 nets rerouted). The project's own checks, the spare-cell census with the used spares and the register port's timing model among them, the equivalence proof of the routed ECO netlist and the comparisons of the supply pins and of the abstract passed on the same layouts. Release 2.1's figures are those of release 2.0 within a few picoseconds: worst setup slack +0.203 ns (slow corner), worst hold slack +0.068 ns (fast corner), ``clk`` insertion delay 2.471 ns at most with a skew of 0.345 ns, and static IR drop 0.087 % on the workload at 30.78 mW. ``make signoff`` from a clean checkout of commit ``85939b4``, with the four bench parts of R34, ended the same way for both releases, with the same layouts and figures (R35). The kit's extra DRC rules found nothing in release 2.1's GDS (R32), nor in release 3.0's (R41).
 

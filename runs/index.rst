@@ -426,3 +426,13 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - 0 (main and extra rules)
      - 1,110,266, 69,969 cells
      - *R41 release 3.0 signed off from a clean checkout*
+   * - R42
+     - ``50a3d8b``, ``fda1a45``
+     - CI after release 3.0 fails the unit bench's ID and the synchronizer distance (111 um); with both fixed CI passes in 328 s, but the head's layout then reaches 2.739 ns of insertion delay, so it is not released
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - *R42 CI after release 3.0, and the head's placement of the synchronizers*

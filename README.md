@@ -8,7 +8,7 @@ The picture is the routed layout of release 3.0 (run R40, commit `0511dc7`), dra
 
 ## Status
 
-Release 3.0 is the block's power recovery: a new layout with release 2.1's function at every port, cycle for cycle, `ID` included, in release 2.1's footprint, so that it drops in for release 2.1 with new timing views. It draws 18.79 mW on the workload against release 2.1's 30.78 mW and 1.91 mW idle against 12.56 mW. Fourteen new clock gates stop the register groups that wait for an event and each decoding engine's whole clock branch between its jobs, and the LLR banks' inputs hold still between writes (*Lahti-BCD specification*, section *Power*). Release 3.0 is commit `4478343` (tag `v3.0` where tags are kept), signed off by one `make signoff` from a clean checkout of that commit (R41): SIGNOFF PASS with the release bars, 32 checks, every goal met, the project's own checks (the idle power among them) and the footprint comparisons with release 2.1 passing. The figures below come from the whole sign-off run R40 and the project's own checks on the same layout, which R41 rebuilt byte for byte and gave again. Later commits change only the documents and the run records. Open items are listed in `tb/pending`.
+Release 3.0 is the block's power recovery: a new layout with release 2.1's function at every port, cycle for cycle, `ID` included, in release 2.1's footprint, so that it drops in for release 2.1 with new timing views. It draws 18.79 mW on the workload against release 2.1's 30.78 mW and 1.91 mW idle against 12.56 mW. Fourteen new clock gates stop the register groups that wait for an event and each decoding engine's whole clock branch between its jobs, and the LLR banks' inputs hold still between writes (*Lahti-BCD specification*, section *Power*). Release 3.0 is commit `4478343` (tag `v3.0` where tags are kept), signed off by one `make signoff` from a clean checkout of that commit (R41): SIGNOFF PASS with the release bars, 32 checks, every goal met, the project's own checks (the idle power among them) and the footprint comparisons with release 2.1 passing. The figures below come from the whole sign-off run R40 and the project's own checks on the same layout, which R41 rebuilt byte for byte and gave again. Later commits change the documents, the run records, the top-level unit bench's expected `ID`, and the placement of the synchronizers' first stages. That last change answers a miss that CI found after the release: in release 3.0's layout the stages of `u_req_sync` lie 111 um apart, over the specification's 100 um. The head's layout with it reaches 2.739 ns of clock insertion delay against the 2.7 ns cap, so it is not released, and release 3.0 is rebuilt from its own commit (R42). Open items are listed in `tb/pending`.
 
 | Target | Limit | Release 2.1 | Release 3.0 | Run |
 | --- | --- | --- | --- | --- |
@@ -43,13 +43,13 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It starts one sign-off run of the lock, design, bench, coverage and mutant checks (`signoff run signoff/lahti_bcd.toml --only lock,design,bench,coverage,mutants`, on twelve cores) and runs `make ci-checks` beside it: the model's tests, the unit benches, the top-level bench on the simulator, the lock-step comparison with release 2.1's RTL (`make lockstep`), and the flow through global placement with its checks, the equivalence proof of the placed netlist and the early sign-off of the placed layout. CI is meant to finish within 20 minutes, and its clean-checkout runs are recorded in R26 and R31.
+It starts one sign-off run of the lock, design, bench, coverage and mutant checks (`signoff run signoff/lahti_bcd.toml --only lock,design,bench,coverage,mutants`, on twelve cores) and runs `make ci-checks` beside it: the model's tests, the unit benches, the top-level bench on the simulator, the lock-step comparison with release 2.1's RTL (`make lockstep`), and the flow through global placement with its checks, the equivalence proof of the placed netlist and the early sign-off of the placed layout. CI is meant to finish within 20 minutes, and its clean-checkout runs are recorded in R26, R31 and R42.
 
 The whole sign-off is
 
     make signoff
 
-It builds release 3.0's layout and views, builds release 2.1 from its commit (`make release-2.1`) as the start of the footprint checks, and then runs the whole sign-off with the release bars (`signoff run signoff/lahti_bcd.toml --release`), the project's own checks (`make signoff-scripts`: scan shift, unknown values, clock insertion and skew, utilization, reset reach, spare cells, the register port's model, the metal revision and the idle power), and the comparisons of the supply pins and die (`make footprint-supply`) and of the abstract (`make footprint-lef`) with release 2.1's.
+It builds the layout and views of the head's flow (release 3.0's at commit `4478343`), builds release 2.1 from its commit (`make release-2.1`) as the start of the footprint checks, and then runs the whole sign-off with the release bars (`signoff run signoff/lahti_bcd.toml --release`), the project's own checks (`make signoff-scripts`: scan shift, unknown values, clock insertion and skew, utilization, reset reach, spare cells, the register port's model, the metal revision and the idle power), and the comparisons of the supply pins and die (`make footprint-supply`) and of the abstract (`make footprint-lef`) with release 2.1's.
 
 Other targets: `bench` and `bench-NAME` (one run of `tb/runs.txt`), `lockstep` and `lockstep-NAME`, `idle-power`, `power-units`, `unit`, `model-test`, `cases`, `synth`, `floorplan`, `place`, `check`, `equivalence`, `early`, `cts`, `route`, `eco` (the bank clock ECO after routing), `gds`, `views`, `views-check`, `spare-trial`, `drc-extra-rules` (the kit's extra DRC rules, about an hour), `images`, `unit-placement`, `area-growth`, `worst-paths` and `exception-endpoints`.
 
@@ -57,7 +57,7 @@ Each release is rebuilt from its own commit. The `make release-*` targets need t
 
 | Release | Commit | Command |
 | --- | --- | --- |
-| 3.0 | `4478343`, or this one | `make gds` and `make views` (layout and views, in `build/flow`), `make signoff` |
+| 3.0 | `4478343` | `make gds`, `make views` and `make signoff` in a checkout of the commit; the head's flow differs in the synchronizers' placement and its layout is not released |
 | 2.1 | `84d87b1` | `make release-2.1` (release 2.0's layout, the metal-only change and its views, in `build/release_2_1/src`), or `make eco-gds` and `make eco-views` in a checkout of the commit |
 | 2.0 | `8c30a1d` | `make release-2.0` (layout and views, in `build/release_2_0/src`), or `make gds` and `make views` in a checkout of the commit |
 | 1.1 | `5f8d237` | `make eco-gds` in a checkout of the commit |
