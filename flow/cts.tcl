@@ -7,6 +7,13 @@ set_placement_padding -global -left $place_padding -right $place_padding
 # the scan enable stays free in the flow so that shift paths get hold repair too
 unset_case_analysis [get_ports scan_en]
 
+# an engine gate's own output would drive the first wires of its whole branch, so a strong buffer takes them over
+foreach gate {u_polar_gate u_viterbi_gate} {
+  set net [[[[block] findInst $gate.u_cell] findITerm GCLK] getNet]
+  insert_buffer -net [$net getName] -buffer_cell $cts_root_buffer -buffer_name ${gate}_drive -net_name ${gate}_branch
+}
+detailed_placement
+
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -max_skew $cts_max_skew
