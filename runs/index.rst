@@ -436,3 +436,13 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - not run
      - not run
      - *R42 CI after release 3.0, and the head's placement of the synchronizers*
+   * - R43
+     - ``f7f78c2``
+     - a buf_16 behind each engine gate: insertion 2.691 ns max, 0.325 ns skew; whole sign-off with ``--record`` passes, own checks, placement checks and footprints pass; 18.760 mW, idle 1.926 mW
+     - +0.473
+     - 0.00
+     - +0.073
+     - 0
+     - 0 (DRC deck and router)
+     - 1,109,500
+     - *R43 a strong first stage behind each engine gate*
