@@ -6,7 +6,7 @@ Lahti-BCD is delivered as one flat hard macro of 2388.96 x 1194.48 um with seven
 Views
 -----
 
-``make gds`` builds the layout from a clean checkout, and ``make views`` writes every view that integration takes from the routed database into ``build/flow/views/``. A release's views are built from its own commit (see *Releases*), and at the head these targets build the layout of the head's flow, which is not released (R42). The folder is emptied and written again on each call, so all views in it belong to one layout. Timing views are written for the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C for the cells). The kit has no fast view of the SRAMs at -40 C, so the fast views use its SRAM views at 1.32 V, -55 C. Each corner loads the kit's Liberty of that corner for the cells and the SRAMs alike, so no view rests on the SRAMs' typical views.
+``make gds`` builds the layout from a clean checkout, and ``make views`` writes every view that integration takes from the routed database into ``build/flow/views/``. A release's views are built from its own commit (see *Releases*), and at the head these targets build release 3.0's layout. The folder is emptied and written again on each call, so all views in it belong to one layout. Timing views are written for the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C for the cells). The kit has no fast view of the SRAMs at -40 C, so the fast views use its SRAM views at 1.32 V, -55 C. Each corner loads the kit's Liberty of that corner for the cells and the SRAMs alike, so no view rests on the SRAMs' typical views.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +93,7 @@ There are 223 signal pins. Every input is modelled as driven by ``sg13g2_buf_2``
 Clocks and port timing
 ----------------------
 
-The chip must balance the demodulator's and the mailbox's clocks to the block's insertion delay on ``clk``. On the layout of release 3.0 (run R40, extracted parasitics) the mean insertion delay is 2.513 ns at the slow corner, 1.593 ns typical and 1.050 ns fast, with a maximum of 2.679 ns and a skew of 0.275 ns at the slow corner, against the caps of 2.7 ns and 0.6 ns. Release 3.0's engines sit behind a gate at the root of their branch as well as behind their leaf gates, so its ``clk`` tree is about 0.2 ns longer than release 2.1's, which had 2.277 ns mean and 2.471 ns maximum with a skew of 0.345 ns (R25, R29). Release 1.0 gave 2.080 ns mean and 2.342 ns maximum at the slow corner (R13). ``cfg_clk`` drives only the front end of the register port, and its tree is short.
+The chip must balance the demodulator's and the mailbox's clocks to the block's insertion delay on ``clk``. On the layout of release 3.0 (run R43, extracted parasitics) the mean insertion delay is 2.529 ns at the slow corner, 1.605 ns typical and 1.064 ns fast, with a maximum of 2.691 ns and a skew of 0.325 ns at the slow corner, against the caps of 2.7 ns and 0.6 ns. Release 3.0's engines sit behind a gate at the root of their branch as well as behind their leaf gates, so its ``clk`` tree is about 0.2 ns longer than release 2.1's, which had 2.277 ns mean and 2.471 ns maximum with a skew of 0.345 ns (R25, R29). Release 1.0 gave 2.080 ns mean and 2.342 ns maximum at the slow corner (R13). ``cfg_clk`` drives only the front end of the register port, and its tree is short.
 
 The timing models carry the insertion delay of each clock as an early clock tree path (``min_clock_tree_path``) and a late one (``max_clock_tree_path``). At zero transition on the clock pin they are:
 
@@ -106,19 +106,19 @@ The timing models carry the insertion delay of each clock as an early clock tree
      - Release 2.1, early and late (ns)
    * - ``clk``
      - slow
-     - 2.116, 2.376
+     - 2.060, 2.358
      - 1.870, 2.198
    * - ``clk``
      - fast
-     - 0.869, 1.023
+     - 0.870, 1.032
      - 0.782, 0.919
    * - ``cfg_clk``
      - slow
-     - 0.378, 0.391
+     - 0.367, 0.377
      - 0.369, 0.383
    * - ``cfg_clk``
      - fast
-     - 0.165, 0.174
+     - 0.160, 0.170
      - 0.162, 0.171
 
 Both grow with the transition on the clock pin. The figures change with every new layout and are read from the models of that layout, so the chip must balance ``clk`` again for release 3.0. Releases 1.0 and 1.1 gave ``clk`` 1.802 and 2.159 ns and ``cfg_clk`` 0.670 and 0.676 ns at the slow corner. The ``cfg_clk`` tree of release 2.0 is about 0.3 ns shorter, because the front end of the register port now lies at its pins.
@@ -128,7 +128,7 @@ The port budgets are the delays allowed outside the block, counted from the mean
 Scan
 ----
 
-Every flop except the five synchronizer first stages and the spare flops is on one of eight scan chains, which are stitched after placement and are present in the netlist view. No chain inverts. On the layout of release 3.0 (run R40) the chains are:
+Every flop except the five synchronizer first stages and the spare flops is on one of eight scan chains, which are stitched after placement and are present in the netlist view. No chain inverts. On the layout of release 3.0 (run R43) the chains are:
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +158,7 @@ Resets
 IR drop
 -------
 
-The static IR drop limit is 3 % of the supply on each rail, and it is shared between the chip and the block because their drops add. The block's 3 % is counted from its TopMetal1 supply pins to its cells. The chip's own grid drop, from its supply to those pins, adds to it, and the chip must budget its grid so that the sum stays within its own limit. On the layout of release 3.0 the block's own drop is 0.035 % (0.42 mV) on the workload at 18.8 mW (run R40, static, fed over all TopMetal1 straps), against 0.087 % in releases 2.0 and 2.1 (R25, R28) and 0.049 % in release 1.0 (R13), so nearly all of a 3 % chip budget is left to the chip's grid.
+The static IR drop limit is 3 % of the supply on each rail, and it is shared between the chip and the block because their drops add. The block's 3 % is counted from its TopMetal1 supply pins to its cells. The chip's own grid drop, from its supply to those pins, adds to it, and the chip must budget its grid so that the sum stays within its own limit. On the layout of release 3.0 the block's own drop is 0.031 % (0.37 mV) on the workload at 18.8 mW (run R43, static, fed over all TopMetal1 straps), against 0.087 % in releases 2.0 and 2.1 (R25, R28) and 0.049 % in release 1.0 (R13), so nearly all of a 3 % chip budget is left to the chip's grid.
 
 Power
 -----
@@ -169,21 +169,21 @@ The sign-off measures power on the final netlist with its extracted parasitics a
    :header-rows: 1
 
    * - Figure
-     - Release 3.0 (R40)
+     - Release 3.0 (R43)
      - Release 2.1 (R28, R37)
    * - workload
-     - 18.79 mW
+     - 18.76 mW
      - 30.78 mW
    * - idle, both clocks running
-     - 1.91 mW
+     - 1.93 mW
      - 12.56 mW
 
-The chip's supply and thermal budgets can take release 3.0's figures. Between searches the block draws the idle figure, because every register group that waits for an event and each decoding engine's whole clock branch stop until the event. Most of what remains idle is the clock trunk (0.8 mW) and the spare flops with their branch (0.4 mW).
+The chip's supply and thermal budgets can take release 3.0's figures. Between searches the block draws the idle figure, because every register group that waits for an event and each decoding engine's whole clock branch stop until the event. Most of what remains idle is the clock trunk (0.9 mW) and the spare flops with their branch (0.4 mW).
 
 Register port timing
 --------------------
 
-From release 2.0 on the front end of the register port lies in a fence at the east edge, level with the ``cfg_*`` pins (*Lahti-BCD specification*, section *Register port at its pins*). The slow timing model of release 3.0's views gives at most 0.81 ns of setup at a ``cfg_*`` input and at most 1.03 ns of clock-to-output at a ``cfg_*`` output, read at the sharpest clock edge, data transitions up to 0.174 ns and a 20 fF load (``make port-model``, run R40). Release 2.0 gave 0.82 and 1.01 ns (R25). In releases 1.0 and 1.1 the same model gave ``cfg_req`` 3.40 ns and ``cfg_ack`` 2.98 ns. The 8 ns budgets stay as they were.
+From release 2.0 on the front end of the register port lies in a fence at the east edge, level with the ``cfg_*`` pins (*Lahti-BCD specification*, section *Register port at its pins*). The slow timing model of release 3.0's views gives at most 0.82 ns of setup at a ``cfg_*`` input and at most 1.05 ns of clock-to-output at a ``cfg_*`` output, read at the sharpest clock edge, data transitions up to 0.174 ns and a 20 fF load (``make port-model``, run R43). Release 2.0 gave 0.82 and 1.01 ns (R25). In releases 1.0 and 1.1 the same model gave ``cfg_req`` 3.40 ns and ``cfg_ack`` 2.98 ns. The 8 ns budgets stay as they were.
 
 Control processor
 -----------------
@@ -205,10 +205,10 @@ Every release keeps the outline, the ports and the pin shapes, layers, positions
      - Signed off
      - Built by
    * - 3.0
-     - ``4478343``
+     - ``997bacc``
      - a new layout in release 2.1's footprint with release 2.1's function and a lower power draw
-     - R40, R41
-     - ``make gds`` and ``make views`` in a checkout of the commit, since the head's flow places the synchronizers differently (R42)
+     - R43, R44
+     - ``make gds`` and ``make views``
    * - 2.1
      - ``84d87b1``
      - a metal-only change on release 2.0's spare cells
@@ -235,15 +235,15 @@ The ``make release-*`` targets extract the release commit into a folder of its o
 Release 3.0
 ~~~~~~~~~~~
 
-Release 3.0 is a new layout with release 2.1's function at every port, cycle for cycle, ``ID`` included (0x42434433), in release 2.1's footprint. It draws 18.8 mW on the workload against 30.8 mW and 1.9 mW idle against 12.6 mW (see *Power*). Fourteen new clock gates stop the scheduler's, result unit's, ingest's and register port's waiting register groups and each decoding engine's whole clock branch between its jobs, and the LLR banks' byte-mask and data inputs hold a beat write's values while no write is granted (*Lahti-BCD specification*, section *Power*). The plan was reviewed before the RTL changed (P1 to P10 in *Design review*, section *Review of the release 3.0 power plan*).
+Release 3.0 is a new layout with release 2.1's function at every port, cycle for cycle, ``ID`` included (0x42434433), in release 2.1's footprint. It draws 18.8 mW on the workload against 30.8 mW and 1.9 mW idle against 12.6 mW (see *Power*). Each engine gate drives its branch through a ``sg13g2_buf_16``, and each synchronizer's first stage is placed on its second stage (R42, R43). Fourteen new clock gates stop the scheduler's, result unit's, ingest's and register port's waiting register groups and each decoding engine's whole clock branch between its jobs, and the LLR banks' byte-mask and data inputs hold a beat write's values while no write is granted (*Lahti-BCD specification*, section *Power*). The plan was reviewed before the RTL changed (P1 to P10 in *Design review*, section *Review of the release 3.0 power plan*).
 
 Release 3.0 drops in for release 2.1: the outline, the ports, the pin shapes, layers, positions and order, the supply pins and the abstract LEF equal release 2.1's, and its power grid is the same. The chip must redo the following with release 3.0's views.
 
 * Timing at both corners. The ``clk`` tree is about 0.2 ns longer (see *Clocks and port timing*), so the port arcs, the clock tree paths and the minimum arcs all move.
-* Clock balance. The demodulator's and the mailbox's clocks must be balanced again to the new mean insertion delay on ``clk``, 2.513 ns at the slow corner against 2.277 ns.
+* Clock balance. The demodulator's and the mailbox's clocks must be balanced again to the new mean insertion delay on ``clk``, 2.529 ns at the slow corner against 2.277 ns.
 * Scan. The chains have new lengths and a new order, and the flop of ``STATUS[24]`` is now on a chain, so ``rdata_hold[24]`` no longer needs masking at capture. The scan description of the views gives the chains.
 
-``ID[3:1]`` still reads the metal revision 1. It is wired from a tie-high and a tie-low cell behind a wrapper, both kept with their nets to the finished layout, so a later metal-only change can step it by moving a wire (``make metal-revision`` checks the cells and the three gates that read them). The 32 spare-cell groups (864 cells) follow release 2.0's mix and grid, all unused and off the chains. The views were checked once against the flat block (R40): the pins agree with the GDS and every budgeted port agrees within 0.02 ns but the hold slack of ``llr_valid``, 0.044 ns lower in the slow model and 0.020 ns lower in the fast one, on the safe side.
+``ID[3:1]`` still reads the metal revision 1. It is wired from a tie-high and a tie-low cell behind a wrapper, both kept with their nets to the finished layout, so a later metal-only change can step it by moving a wire (``make metal-revision`` checks the cells and the three gates that read them). The 32 spare-cell groups (864 cells) follow release 2.0's mix and grid, all unused and off the chains. The views were checked once against the flat block (R43): the pins agree with the GDS and every budgeted port agrees within 0.02 ns but the hold slack of ``llr_valid`` at the slow corner, 0.034 ns lower in the model, on the safe side, as in every release.
 
 Release 2.1
 ~~~~~~~~~~~
@@ -333,9 +333,9 @@ Release 1.0 (tag ``v1.0`` where tags are kept) has the sources and layout script
 Status
 ------
 
-Release 3.0 (commit ``4478343``) is the latest signed-off release and the one to integrate. ``make signoff`` from a clean checkout of that commit (R41) rebuilt release 3.0's layout and views and release 2.1's finished layout, and ended in SIGNOFF PASS for release 3.0 with ``--release``, 32 checks, every goal met, with the project's own checks and the comparisons of the supply pins and the abstract with release 2.1's passing. The layout equals that of the whole sign-off run R40 byte for byte, so the figures are R40's. Release 3.0 keeps release 2.1's function at every port, cycle for cycle, and its footprint, and draws 18.79 mW on the workload and 1.91 mW idle against 30.78 and 12.56 mW. In R40 the worst setup slack was +0.391 ns (slow corner), the worst hold slack +0.074 ns (fast corner), the ``clk`` insertion delay 2.679 ns at most with a skew of 0.275 ns at the slow corner, and the static IR drop 0.035 % on the workload. The project's own checks, the idle power, the metal revision, the spare-cell census and the register port's timing model among them, and the comparisons of the supply pins and of the abstract with release 2.1's passed on the same layout. After the release CI found that the two stages of ``u_cfg_port.u_req_sync`` lie 111 um apart in release 3.0's layout, over the 100 um of the specification, which costs about 0.01 ns of the synchronizer's settling time in an 8.138 ns period (R42). The head's flow places them together, but its layout then misses the 2.7 ns insertion cap and is not released, so release 3.0 is built from its own commit. The open items are listed in ``tb/pending``.
+Release 3.0 (commit ``997bacc``) is the latest signed-off release and the one to integrate. ``make signoff`` from a clean checkout of that commit (R44) rebuilt release 3.0's layout and views and release 2.1's finished layout, and ended in SIGNOFF PASS for release 3.0 with ``--release``, 32 checks, every goal met, with the project's own checks and the comparisons of the supply pins and the abstract with release 2.1's passing. The layout equals that of the whole sign-off run R43 byte for byte, so the figures are R43's. Release 3.0 keeps release 2.1's function at every port, cycle for cycle, and its footprint, and draws 18.76 mW on the workload and 1.93 mW idle against 30.78 and 12.56 mW. In R43 the worst setup slack was +0.473 ns (slow corner), the worst hold slack +0.073 ns (fast corner), the ``clk`` insertion delay 2.691 ns at most with a skew of 0.325 ns at the slow corner, and the static IR drop 0.031 % on the workload. The project's own checks, the idle power, the metal revision, the spare-cell census and the register port's timing model among them, the placement checks and the comparisons of the supply pins and of the abstract with release 2.1's passed on the same layout. Release 3.0 was first signed off at commit ``4478343`` (R41), whose layout CI then found to hold the two stages of ``u_cfg_port.u_req_sync`` 111 um apart, over the specification's 100 um (R42). That layout is not to be integrated. The open items are listed in ``tb/pending``.
 
-Release 2.1 was signed off by ``make signoff`` from a clean checkout (R30), which rebuilt release 2.0's layout, release 1.0's and release 2.1's metal-only change on release 2.0's finished layout, and ran the whole sign-off of each release with ``--release``: SIGNOFF PASS for both, 32 checks each, with nothing on a pending list. Release 2.1's run held the footprint, the placement, the clock tree and the base layers against release 2.0's finished layout, and passed its goals (no cell added, removed, moved or resized, 69,909 placed cells, 55 nets rerouted). The project's own checks, the spare-cell census with the used spares and the register port's timing model among them, the equivalence proof of the routed ECO netlist and the comparisons of the supply pins and of the abstract passed on the same layouts. Release 2.1's figures are those of release 2.0 within a few picoseconds: worst setup slack +0.203 ns (slow corner), worst hold slack +0.068 ns (fast corner), ``clk`` insertion delay 2.471 ns at most with a skew of 0.345 ns, and static IR drop 0.087 % on the workload at 30.78 mW. ``make signoff`` from a clean checkout of commit ``85939b4``, with the four bench parts of R34, ended the same way for both releases, with the same layouts and figures (R35). The kit's extra DRC rules found nothing in release 2.1's GDS (R32), nor in release 3.0's (R41).
+Release 2.1 was signed off by ``make signoff`` from a clean checkout (R30), which rebuilt release 2.0's layout, release 1.0's and release 2.1's metal-only change on release 2.0's finished layout, and ran the whole sign-off of each release with ``--release``: SIGNOFF PASS for both, 32 checks each, with nothing on a pending list. Release 2.1's run held the footprint, the placement, the clock tree and the base layers against release 2.0's finished layout, and passed its goals (no cell added, removed, moved or resized, 69,909 placed cells, 55 nets rerouted). The project's own checks, the spare-cell census with the used spares and the register port's timing model among them, the equivalence proof of the routed ECO netlist and the comparisons of the supply pins and of the abstract passed on the same layouts. Release 2.1's figures are those of release 2.0 within a few picoseconds: worst setup slack +0.203 ns (slow corner), worst hold slack +0.068 ns (fast corner), ``clk`` insertion delay 2.471 ns at most with a skew of 0.345 ns, and static IR drop 0.087 % on the workload at 30.78 mW. ``make signoff`` from a clean checkout of commit ``85939b4``, with the four bench parts of R34, ended the same way for both releases, with the same layouts and figures (R35). The kit's extra DRC rules found nothing in release 2.1's GDS (R32), nor in the GDS of release 3.0's first signed-off layout (R41). They were not run on its final layout.
 
 Release 2.0 (commit ``8c30a1d``) was signed off by ``make signoff`` from a clean checkout (R25): the whole sign-off run with ``--release`` ended in SIGNOFF PASS with 32 checks passed, the footprint held against release 1.0's layout and nothing on a pending list, and the project's own checks, the spare-cell census and the register port's timing model among them, passed on the same layout. In that run the worst setup slack was +0.205 ns (slow corner), the worst hold slack +0.068 ns (fast corner), the ``clk`` insertion delay 2.471 ns at most with a skew of 0.345 ns at the slow corner, and the static IR drop 0.087 % (1.04 mV) on the workload at 30.8 mW. R30 and R35 signed it off again with the same layout and figures. The kit's extra DRC rules found nothing in its GDS (R32).
 

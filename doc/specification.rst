@@ -833,7 +833,7 @@ where ``job_type`` is the head entry's, which stays fixed while the job runs. An
 
 Gating is safe because an idle engine is a fixed point. At its own completion edge ``job_clear`` returns every engine register to its idle value, and from then on no input but the engine's own ``job_start`` moves any of them: the engine's requests, done flag and result are zero, its pipeline is drained before ``eng_done`` rises, its loads from ``eng_rdata`` happen only on its own requests, and a later ``job_clear`` of the other engine sets it to the values it already holds. An abort removes a head that has not started, so it needs no engine clock. A core reset clears ``running`` and the engines' registers asynchronously. The gates stay open while the reset is asserted and close at the edge at which it is released. A gate that stayed closed through the reset would change nothing in the hardware, whose flops clear on the level of their reset pin, but a simulator that applies an asynchronous reset only at a clock or reset edge then leaves the engine at its start values where the reset pin is low from time zero. In the sign-off's simulator that started the polar engine's path pointers and path metrics at zero, and the first NR list decode after reset of run ``random`` with seed 2 gave the wrong metric (run R39).
 
-The enable is launched by the scheduler's flops at a leaf of the tree and captured by the gate at the end of the trunk. At the slow corner with release 2.1's tree the difference is about 1.3 ns (2.3 ns against 1.0 ns), which leaves ``8.138 - 1.3 - 0.25 - 0.2 = 6.4 ns`` for the flops' clock-to-output, the five gate levels of ``start_now`` and the wire from the scheduler to the gate. The enable must keep at least 1.0 ns of setup slack at the slow corner after the tree is built.
+The enable is launched by the scheduler's flops at a leaf of the tree and captured by the gate at the end of the trunk. At the slow corner with release 2.1's tree the difference is about 1.3 ns (2.3 ns against 1.0 ns), which leaves ``8.138 - 1.3 - 0.25 - 0.2 = 6.4 ns`` for the flops' clock-to-output, the five gate levels of ``start_now`` and the wire from the scheduler to the gate. The enable must keep at least 1.0 ns of setup slack at the slow corner after the tree is built. On the release layout it keeps 1.278 ns (polar) and 1.420 ns (Viterbi) on the sign-off's parasitics (run R43).
 
 In scan shift ``scan_en`` opens every gate, old and new. In capture with ``scan_mode`` high and ``scan_en`` low each gate follows its enable, as the leaf gates of release 2.1 do. After a configuration reset nothing changes in the core domain.
 
@@ -853,12 +853,12 @@ What stays as it was
 Clock tree
 ~~~~~~~~~~
 
-The tree is built through the new gates, so a gated branch stops as a whole. The targets stay: 2.7 ns insertion delay and 0.6 ns skew at every sink, the macros included, and 0.2 ns between each bank's clock pin and its capture flops. The engine gates add one level to each engine's sinks. On the release layout (run R40, ``make clock-report`` on the sign-off's parasitics) the tree meets 2.679 ns of insertion delay at most, 2.513 ns on average, and 0.275 ns of skew at the slow corner, with the banks' clock pins within 0.059 and 0.139 ns of their capture flops, against 2.471, 2.277 and 0.345 ns in release 2.1. The maximum keeps 21 ps under its cap. The mean arrival, which the port budgets count from, is 0.24 ns later, and the chip balances to it with release 3.0's views. The flow's own estimate after routing, on the first layout of the plan (R38), was 2.453 ns at most, so the sign-off's extraction at the maximum RC reads about 0.2 ns longer.
+The tree is built through the new gates, so a gated branch stops as a whole. The targets stay: 2.7 ns insertion delay and 0.6 ns skew at every sink, the macros included, and 0.2 ns between each bank's clock pin and its capture flops. The engine gates add one level to each engine's sinks. An engine gate's own output drives the first wires of its branch slowly (0.30 ns at the slow corner), so each engine gate drives its branch through a ``sg13g2_buf_16`` put in before the tree is built. On the release layout (run R43, ``make clock-report`` on the sign-off's parasitics) the tree meets 2.691 ns of insertion delay at most, 2.529 ns on average, and 0.325 ns of skew at the slow corner, with the banks' clock pins within 0.064 and 0.135 ns of their capture flops, against 2.471, 2.277 and 0.345 ns in release 2.1. The maximum keeps only 9 ps under its cap, at bank 1's engine capture registers, which the bank clock ECO delays behind the bank's pin. The mean arrival, which the port budgets count from, is 0.25 ns later, and the chip balances to it with release 3.0's views. The flow's own estimate after routing, on the first layout of the plan (R38), was 2.453 ns at most, so the sign-off's extraction at the maximum RC reads about 0.2 ns longer.
 
 Power budget
 ~~~~~~~~~~~~
 
-Each unit's budget is its release 2.1 figure less what the plan stops, and gating can take from a unit at most what it saves idle. The release layout (run R40) gave the figures below, each unit with its clock branch and gates, from the sign-off's power check and ``make idle-power``. The first layout of the plan (R38) gave 18.98 and 1.97 mW.
+Each unit's budget is its release 2.1 figure less what the plan stops, and gating can take from a unit at most what it saves idle. The release layout (run R43) gave the figures below, each unit with its clock branch and gates, from the sign-off's power check and ``make idle-power``. The first layout of the plan (R38) gave 18.98 and 1.97 mW, and the first signed-off one (R40) 18.79 and 1.91 mW.
 
 .. list-table:: Power by unit (mW, typical corner)
    :header-rows: 1
@@ -870,19 +870,19 @@ Each unit's budget is its release 2.1 figure less what the plan stops, and gatin
      - Idle, 3.0
    * - polar engine and path memories
      - 10.80
-     - 11.25
+     - 11.23
      - 2.68
      - 0.01
    * - Viterbi engine and survivor memory
      - 1.29
      - 0.32
      - 0.64
-     - 0.00
+     - 0.01
    * - scheduler
      - 5.14
-     - 0.47
+     - 0.48
      - 3.23
-     - 0.25
+     - 0.26
    * - result unit
      - 2.78
      - 0.09
@@ -890,34 +890,34 @@ Each unit's budget is its release 2.1 figure less what the plan stops, and gatin
      - 0.06
    * - ingest
      - 1.30
-     - 0.69
+     - 0.67
      - 0.59
-     - 0.04
+     - 0.05
    * - register port
      - 0.71
      - 0.37
      - 0.44
-     - 0.20
+     - 0.21
    * - LLR banks and their ports
      - 5.64
-     - 4.17
+     - 4.15
      - 0.11
-     - 0.09
+     - 0.08
    * - trunk of ``clk``
      - 2.64
-     - 0.79
+     - 0.85
      - 2.64
-     - 0.79
+     - 0.85
    * - spare cells, resets and ties
      - 0.47
-     - 0.64
+     - 0.59
      - 0.27
-     - 0.45
+     - 0.40
    * - total
      - 30.78
-     - 18.79
+     - 18.76
      - 12.56
-     - 1.91
+     - 1.93
 
 The workload stays 7.2 mW under its 26.0 mW goal and the idle figure 4.4 mW under its 6.28 mW limit. The polar branch now carries the buffers that hung from the trunk above the polar engine's leaf gates, so it rose while the trunk fell. Bank 1's data pins follow the combiner's sum at every beat, which costs 0.19 mW, and the spare flops' branch is now a branch of its own. Either could be taken further, but neither target needs it.
 
@@ -1025,7 +1025,7 @@ Releases
      - ``84d87b1``
      - release 2.0 with ``STATUS[24]``, ``CONTROL[3]`` and a metal revision in ``ID`` (*Interface*, section *Beats*), made as a metal-only change on release 2.0's spare cells: 15 spares used, no cell added, removed, moved or resized. ``make eco-gds`` in a checkout of that commit builds it, and ``make release-2.1`` builds it and its views in ``build/release_2_1`` as the start of release 3.0's footprint checks
    * - 3.0
-     - ``4478343``
+     - ``997bacc``
      - a new layout in release 2.1's footprint with release 2.1's function in the RTL and the power plan of section *Power*. ``make gds`` builds it from this document's scripts
 
 Release 2.0 drops into the top level in place of release 1.1. It keeps the outline, the ports, the pin shapes, layers, positions and order, and behaves as release 1.1 cycle for cycle at every port. Its flow is that of release 1.0, the bank clock ECO after routing included, with the pins placed from release 1.0's table, the fence of section *Register port at its pins*, the repair targets of the register port and the spare cells. Its sign-off configuration holds the footprint with a ``[frozen]`` table whose start is release 1.0's finished DEF and which keeps the ports, pins, pin order and outline. Release 1.1's sign-off already held its own footprint to that of release 1.0. The supply pins are not part of the table. They come from the power grid script of release 1.0, which is unchanged.

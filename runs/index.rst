@@ -446,3 +446,13 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - 0 (DRC deck and router)
      - 1,109,500
      - *R43 a strong first stage behind each engine gate*
+   * - R44
+     - ``997bacc``
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS for release 3.0 with the release bars, 32 checks; own checks and footprints pass; layout equal to R43's
+     - +0.473
+     - 0.00
+     - +0.073
+     - 0
+     - 0 (DRC deck and router)
+     - 1,109,540, 70,018 cells
+     - *R44 release 3.0 signed off again from a clean checkout*
