@@ -195,7 +195,7 @@ def nr_channel_llrs(slot_words, slot_cfg):
 
 def f_min_sum(a, b):
     magnitude = min(abs(a), abs(b))
-    return -magnitude if (a < 0) != (b < 0) else magnitude
+    return saturate(-magnitude if (a < 0) != (b < 0) else magnitude)
 
 
 def g_sum(a, b, u):

@@ -130,13 +130,15 @@ module bcd_polar_path (
   end
 
   // leaf llr as sign and magnitude
-  logic [6:0] leaf_a_mag;
-  logic [6:0] leaf_b_mag;
+  logic [7:0] leaf_a_mag;
+  logic [7:0] leaf_b_mag;
+  logic [7:0] leaf_f_mag;
   logic [8:0] leaf_sum;
   logic [7:0] leaf_sum_mag;
 
-  assign leaf_a_mag = n2[0][7] ? 7'(-n2[0]) : n2[0][6:0];
-  assign leaf_b_mag = n2[1][7] ? 7'(-n2[1]) : n2[1][6:0];
+  assign leaf_a_mag = n2[0][7] ? -n2[0] : n2[0];
+  assign leaf_b_mag = n2[1][7] ? -n2[1] : n2[1];
+  assign leaf_f_mag = (leaf_a_mag < leaf_b_mag) ? leaf_a_mag : leaf_b_mag;
   assign leaf_sum = ps0[0] ? {n2[1][7], n2[1]} - {n2[0][7], n2[0]} : {n2[1][7], n2[1]} + {n2[0][7], n2[0]};
   assign leaf_sum_mag = leaf_sum[8] ? 8'(-leaf_sum) : leaf_sum[7:0];
 
@@ -146,7 +148,7 @@ module bcd_polar_path (
       leaf_mag = leaf_sum_mag[7] ? 7'd127 : leaf_sum_mag[6:0];
     end else begin
       leaf_sign = n2[0][7] ^ n2[1][7];
-      leaf_mag = (leaf_a_mag < leaf_b_mag) ? leaf_a_mag : leaf_b_mag;
+      leaf_mag = leaf_f_mag[7] ? 7'd127 : leaf_f_mag[6:0];
     end
   end
 

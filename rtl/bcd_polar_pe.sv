@@ -6,18 +6,20 @@ module bcd_polar_pe (
   output logic       [7:0] o
 );
 
-  logic [6:0] a_mag;
-  logic [6:0] b_mag;
-  logic [6:0] f_mag;
+  logic [7:0] a_mag;
+  logic [7:0] b_mag;
+  logic [7:0] f_mag;
+  logic [6:0] f_sat;
   logic [7:0] f_out;
   logic [8:0] sum;
   logic [7:0] g_out;
 
-  // min-sum f, zero counts as positive
-  assign a_mag = a[7] ? 7'(-a) : a[6:0];
-  assign b_mag = b[7] ? 7'(-b) : b[6:0];
+  // min-sum f, zero counts as positive, saturation to 127 for two -128s
+  assign a_mag = a[7] ? -a : a;
+  assign b_mag = b[7] ? -b : b;
   assign f_mag = (a_mag < b_mag) ? a_mag : b_mag;
-  assign f_out = (a[7] ^ b[7]) ? -{1'b0, f_mag} : {1'b0, f_mag};
+  assign f_sat = f_mag[7] ? 7'd127 : f_mag[6:0];
+  assign f_out = (a[7] ^ b[7]) ? -{1'b0, f_sat} : {1'b0, f_sat};
 
   // g with saturation to -127..127
   assign sum = u ? {b[7], b} - {a[7], a} : {b[7], b} + {a[7], a};

@@ -82,6 +82,22 @@ def test_nr_table_layout():
     assert model.parse_table(table, K) == (mask_bits, entries)
 
 
+# f with a -128 lane, written through the bank window: |-128| is 128 and the result saturates like g
+@pytest.mark.parametrize("a, b, f", [
+    (-128, 20, -20),
+    (20, -128, -20),
+    (-128, -20, 20),
+    (-128, -128, 127),
+    (-128, -127, 127),
+    (-127, -128, 127),
+    (127, -128, -127),
+    (-128, 127, -127),
+    (-128, 0, 0),
+])
+def test_f_min_sum_with_minus_128(a, b, f):
+    assert model.f_min_sum(a, b) == f
+
+
 # polar decoder against a direct recursion
 
 def direct_leaf_llr(llrs, decided):

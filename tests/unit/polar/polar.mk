@@ -15,7 +15,7 @@ polar_sources := \
 
 $(polar_build)/cases.hex: $(polar_unit)/polar_cases.py model/bcd_model.py $(wildcard tests/cases/*.case)
 	mkdir -p $(polar_build)
-	PYTHONDONTWRITEBYTECODE=1 python3 $(polar_unit)/polar_cases.py --random 12 --seed 1 --out $@ > $(polar_build)/cases.txt
+	PYTHONDONTWRITEBYTECODE=1 python3 $(polar_unit)/polar_cases.py --random 12 --seed 1 --minus-128 6 --out $@ > $(polar_build)/cases.txt
 
 # the same cases without and with a quarter of the edges frozen
 unit-polar: $(polar_build)/cases.hex

@@ -61,7 +61,7 @@ def decode(job):
     return model.polar_decode(llrs, mask_bits, entries, job["syndrome"])
 
 
-def random_job(rng, K, layout):
+def random_job(rng, K, layout, minus_128=0.0):
     if layout == "dense_low":
         positions = list(range(K))
     elif layout == "dense_high":
@@ -75,14 +75,17 @@ def random_job(rng, K, layout):
     rng.shuffle(order)
     entries = [(q, rng.getrandbits(24)) for q in order]
     lap_start = 8 * rng.randrange(0, 24) if rng.random() < 0.5 else 0
-    fill_end = rng.randrange(lap_start, 513) if rng.random() < 0.5 else 512
+    # with -128 lanes, most of the slot reaches the decoder, so that pairs of them meet in the first f
+    fill_end = rng.randrange(lap_start + (256 if minus_128 else 0), 513) if rng.random() < 0.5 else 512
     cfg = model.SlotConfig(lap_start, 512 - lap_start, fill_end, 0, 0)
     scale = rng.choice([20, 60, 127])
     words = []
     for _ in range(model.SLOT_WORDS):
         word = 0
         for j in range(8):
-            word |= (rng.randint(-scale, scale) & 0xFF) << (8 * j)
+            # -128 only comes from the register port's bank window, never from the ingest
+            value = -128 if minus_128 and rng.random() < minus_128 else rng.randint(-scale, scale)
+            word |= (value & 0xFF) << (8 * j)
         words.append(word)
     job = {"type": rng.randrange(2), "k": K, "syndrome": rng.getrandbits(24), "cfg": cfg,
            "words": words, "table": model.build_table(mask_bits, entries)}
@@ -97,11 +100,26 @@ def random_job(rng, K, layout):
     return job
 
 
+def uniform_job(K, value, d, lane_value):
+    """All lanes at value but the one of codeword position d, with a PBCH table and syndrome 0."""
+    words = [sum((value & 0xFF) << (8 * j) for j in range(8))] * model.SLOT_WORDS
+    words[d // 8] = words[d // 8] & ~(0xFF << 8 * (d % 8)) | (lane_value & 0xFF) << 8 * (d % 8)
+    mask_bits, entries = model.nr_table(K, 512)
+    return {"type": model.JOB_NR_PBCH, "k": K, "syndrome": 0, "cfg": model.SlotConfig(0, 512, 512, 0, 1),
+            "words": words, "table": model.build_table(mask_bits, entries)}
+
+
+def minus_128_pairs(job):
+    llrs = model.nr_channel_llrs(job["words"], job["cfg"])
+    return sum(1 for d in range(256) if llrs[d] == llrs[d + 256] == -128)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--cases", default=str(ROOT / "tests" / "cases"))
     parser.add_argument("--random", type=int, default=12)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--minus-128", type=int, default=6)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -124,6 +142,25 @@ def main():
         K = [32, 96, 33, 95][n % 4] if n < 8 else rng.randrange(32, 97)
         job = random_job(rng, K, layouts[n % 3])
         job["name"] = "random_{}".format(n)
+        jobs.append(job)
+
+    # one lane at -128 among +20s gives metric 128 (f(-128, 20) is -20, then a frozen bit costs 20),
+    # the same lane at -127 gives 127
+    for lane_value, metric in ((-128, 128), (-127, 127)):
+        job = uniform_job(96, 20, 301, lane_value)
+        job["name"] = "minus_{}_among_20".format(-lane_value)
+        if decode(job).metric != metric:
+            sys.exit("{}: model metric {}, expected {}".format(job["name"], decode(job).metric, metric))
+        jobs.append(job)
+
+    # random jobs dense in -128 lanes, with pairs of -128 that meet in the first f
+    for n in range(args.minus_128):
+        density = [0.5, 0.25, 0.75, 0.2, 0.9, 0.5][n % 6]
+        K = [96, 32, 64, 95, 33, 80][n % 6]
+        job = random_job(rng, K, layouts[n % 3], density)
+        if minus_128_pairs(job) == 0:
+            sys.exit("minus_128_{}: no pair of -128 meets in the first f".format(n))
+        job["name"] = "minus_128_{}_{}pct".format(n, round(100 * density))
         jobs.append(job)
 
     out = [str(len(jobs))]
