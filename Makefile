@@ -272,6 +272,7 @@ unit:
 	$(MAKE) unit-polar
 	$(MAKE) unit-viterbi
 	$(MAKE) unit-top
+	$(MAKE) unit-cfg-reset
 
 # continuous integration: the sign-off's bench checks with coverage and mutants side by side with the model, the
 # benches and the flow through global placement; the sign-off's build of the bench takes most of the time, so the

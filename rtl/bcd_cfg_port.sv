@@ -50,9 +50,12 @@ module bcd_cfg_port (
   end
 
   // a new request waits until the last one is acknowledged, also one that a
-  // configuration reset left unanswered
+  // configuration reset left unanswered. The two front-end resets both follow
+  // rst_n through synchronizers of their own that may release an edge apart,
+  // so a request is taken, and an acknowledge given, only while both are out
+  // of reset: otherwise a toggle still held in reset would read as idle
   assign link_idle = ack_sync == req_toggle;
-  assign take = cfg_rst_n & cfg_req & ~waiting & ~cfg_ack & link_idle;
+  assign take = cfg_rst_n & link_rst_n & cfg_req & ~waiting & ~cfg_ack & link_idle;
 
   // the held request follows the pins whenever the link is idle, on the core
   // reset only and with no dependence on take, so a configuration reset that
@@ -81,7 +84,7 @@ module bcd_cfg_port (
         cfg_rdata <= '0;
       end
     end else if (waiting) begin
-      if (ack_sync == req_toggle) begin
+      if (link_rst_n && ack_sync == req_toggle) begin
         waiting   <= 1'b0;
         cfg_ack   <= 1'b1;
         cfg_rdata <= held_write ? '0 : rdata_hold;
