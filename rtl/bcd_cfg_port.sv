@@ -1,6 +1,7 @@
 module bcd_cfg_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        bank_rst_n,
   input  logic        link_rst_n,
   input  logic        scan_en,
 
@@ -143,18 +144,25 @@ module bcd_cfg_port (
   always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       creq_valid <= 1'b0;
-      creq_write <= 1'b0;
-      creq_addr  <= '0;
-      creq_wdata <= '0;
       rdata_hold <= '0;
     end else if (accept) begin
       creq_valid <= 1'b1;
-      creq_write <= held_write;
-      creq_addr  <= held_addr;
-      creq_wdata <= held_wdata;
     end else if (creq_done) begin
       creq_valid <= 1'b0;
       rdata_hold <= creq_rdata;
+    end
+  end
+
+  // the bank window's address and data, on the bank drivers' reset
+  always_ff @(posedge request_clk) begin
+    if (!bank_rst_n) begin
+      creq_write <= 1'b0;
+      creq_addr  <= '0;
+      creq_wdata <= '0;
+    end else if (accept) begin
+      creq_write <= held_write;
+      creq_addr  <= held_addr;
+      creq_wdata <= held_wdata;
     end
   end
 

@@ -1,6 +1,7 @@
 module bcd_ingest (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         bank_rst_n,
   input  logic         scan_en,
 
   input  logic         llr_valid,
@@ -110,20 +111,27 @@ module bcd_ingest (
 
   always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
+      beat_slot  <= '0;
+      beat_pos   <= '0;
+      beat_first <= 1'b0;
+      beat_end   <= 1'b0;
+    end else if (llr_valid) begin
+      beat_slot  <= llr_slot;
+      beat_pos   <= position;
+      beat_first <= first;
+      beat_end   <= llr_end;
+    end
+  end
+
+  // the bank's address and sum, on the bank drivers' reset
+  always_ff @(posedge beat_clk) begin
+    if (!bank_rst_n) begin
       beat_data      <= '0;
-      beat_slot      <= '0;
-      beat_pos       <= '0;
-      beat_first     <= 1'b0;
       beat_overwrite <= 1'b0;
-      beat_end       <= 1'b0;
       beat_addr      <= '0;
     end else if (llr_valid) begin
       beat_data      <= llr_data;
-      beat_slot      <= llr_slot;
-      beat_pos       <= position;
-      beat_first     <= first;
       beat_overwrite <= first & ~keep[llr_slot];
-      beat_end       <= llr_end;
       beat_addr      <= {llr_slot[1:0], word};
     end
   end
@@ -131,15 +139,21 @@ module bcd_ingest (
   // read, capture and write stages
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      beat_mid <= '0;
+      discard  <= 1'b0;
+    end else begin
+      beat_mid <= beat_read;
+      discard  <= llr_valid & ~accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
       beat_read  <= '0;
-      beat_mid   <= '0;
       beat_write <= '0;
-      discard    <= 1'b0;
     end else begin
       beat_read  <= beat_now;
-      beat_mid   <= beat_read;
       beat_write <= beat_mid;
-      discard    <= llr_valid & ~accept;
     end
   end
 
@@ -220,18 +234,22 @@ module bcd_ingest (
   assign plan[1] = creq_window & ~window_issued & creq_bank & ~beat_now[1] & ~beat_read[1] & ~beat_mid[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_go        <= '0;
+    if (!rst_n)
       window_issued <= 1'b0;
-    end else begin
-      cfg_go        <= plan;
+    else
       window_issued <= window_issued ? creq_window : |plan;
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n)
+      cfg_go <= '0;
+    else
+      cfg_go <= plan;
   end
 
   // freeze, kept next to the pins because llr_valid is in its cone
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n)
       freeze <= 1'b0;
     else
       freeze <= own_next & (beat_now[bank_next] | beat_mid[bank_next] | plan[bank_next]);

@@ -1,6 +1,7 @@
 module bcd_llr_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        bank_rst_n,
   input  logic        scan_en,
   input  logic        freeze,
 
@@ -44,19 +45,22 @@ module bcd_llr_port (
   assign eng_write = eng_go & eng_wr;
 
   // a macro input that no access uses keeps the beat's value, so it moves only with the beat's sum
+  logic access_men;
+  logic access_wen;
+  logic access_ren;
 
   always_comb begin
     if (beat_go) begin
-      sram_men  = 1'b1;
-      sram_wen  = beat_write;
-      sram_ren  = beat_read;
+      access_men = 1'b1;
+      access_wen = beat_write;
+      access_ren = beat_read;
       sram_addr = {1'b0, beat_addr};
       sram_din  = beat_sum;
       sram_bm   = '1;
     end else if (cfg_go) begin
-      sram_men  = 1'b1;
-      sram_wen  = creq_write;
-      sram_ren  = ~creq_write;
+      access_men = 1'b1;
+      access_wen = creq_write;
+      access_ren = ~creq_write;
       sram_addr = creq_addr[9:1];
       if (creq_write) begin
         sram_din = {creq_wdata, creq_wdata};
@@ -66,14 +70,21 @@ module bcd_llr_port (
         sram_bm  = '1;
       end
     end else begin
-      sram_men  = eng_go;
-      sram_wen  = eng_write;
-      sram_ren  = eng_go & eng_rd;
+      access_men = eng_go;
+      access_wen = eng_write;
+      access_ren = eng_go & eng_rd;
       sram_addr = eng_go ? eng_addr : {1'b0, beat_addr};
       sram_din  = eng_write ? eng_wdata : beat_sum;
       sram_bm   = eng_write ? eng_bm : '1;
     end
   end
+
+  // every register behind these pins takes its reset at an edge. The enables
+  // also drop at the edge after the reset is asserted, because the drivers'
+  // inputs may have been clearing as they loaded at the edge before
+  assign sram_men = access_men & bank_rst_n;
+  assign sram_wen = access_wen & bank_rst_n;
+  assign sram_ren = access_ren & bank_rst_n;
 
   // the freeze must cover every edge that a beat or the register port takes,
   // or the running job's request at that edge is lost
@@ -108,13 +119,14 @@ module bcd_llr_port (
 
   bcd_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (capture_load),
+    .enable      (capture_load | ~bank_rst_n),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
 
-  always_ff @(posedge capture_clk or negedge rst_n) begin
-    if (!rst_n)
+  // the combiner's sum comes from the capture
+  always_ff @(posedge capture_clk) begin
+    if (!bank_rst_n)
       capture <= '0;
     else
       capture <= sram_dout;

@@ -1,6 +1,7 @@
 module bcd_polar (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         bank_rst_n,
   input  logic         scan_en,
   input  logic         freeze,
   input  logic         job_start,
@@ -77,6 +78,7 @@ module bcd_polar (
   bcd_polar_ctrl u_ctrl (
     .clk            (clk),
     .rst_n          (rst_n),
+    .bank_rst_n     (bank_rst_n),
     .scan_en        (scan_en),
     .freeze         (freeze),
     .job_start      (job_start),

@@ -1,6 +1,7 @@
 module bcd_polar_ctrl (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            bank_rst_n,
   input  logic            scan_en,
   input  logic            freeze,
   input  logic            job_start,
@@ -395,19 +396,11 @@ module bcd_polar_ctrl (
   assign fetch_entry = running && !e_llr && !fetch_mask && entry_index != entry_words
                      && (3'(entry_count) + 3'(entry_busy)) < 3'd2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // the bank request, on the bank drivers' reset
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
       bank_rd <= 1'b0;
       bank_addr <= '0;
-      tag0_valid <= 1'b0;
-      tag0_kind <= '0;
-      tag0_word <= '0;
-      tag1_valid <= 1'b0;
-      tag1_kind <= '0;
-      tag1_word <= '0;
-      tag2_valid <= 1'b0;
-      tag2_kind <= '0;
-      tag2_word <= '0;
     end else if (advance) begin
       bank_rd <= e_llr || fetch_mask || fetch_entry;
       if (e_llr)
@@ -418,6 +411,21 @@ module bcd_polar_ctrl (
         bank_addr <= job_table + 9'd8 + 9'(entry_index);
       else
         bank_addr <= '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag0_valid <= 1'b0;
+      tag0_kind <= '0;
+      tag0_word <= '0;
+      tag1_valid <= 1'b0;
+      tag1_kind <= '0;
+      tag1_word <= '0;
+      tag2_valid <= 1'b0;
+      tag2_kind <= '0;
+      tag2_word <= '0;
+    end else if (advance) begin
       tag0_valid <= e_llr || fetch_mask || fetch_entry;
       tag0_kind <= e_llr ? (e_llr_high ? TAG_HIGH : TAG_LOW) : fetch_mask ? TAG_MASK : TAG_ENTRY;
       tag0_word <= e_llr_word;

@@ -1,8 +1,11 @@
-module bcd_reset_sync (
+module bcd_reset_sync #(
+  parameter bit EDGE_COPY = 1'b0
+) (
   input  logic clk,
   input  logic async_rst_n,
   input  logic scan_mode,
-  output logic sync_rst_n
+  output logic sync_rst_n,
+  output logic edge_rst_n
 );
 
   logic stage1;
@@ -20,5 +23,19 @@ module bcd_reset_sync (
 
   // test mode hands the pin straight to the registers
   assign sync_rst_n = scan_mode ? async_rst_n : stage2;
+
+  // a copy that is asserted only at a clock edge, for registers that must not
+  // clear between edges. It samples the first stage beside the second, so both
+  // copies leave reset at the same edge, and test mode bypasses it alike
+  if (EDGE_COPY) begin : g_edge
+    logic edge_stage;
+
+    always_ff @(posedge clk)
+      edge_stage <= stage1;
+
+    assign edge_rst_n = scan_mode ? async_rst_n : edge_stage;
+  end else begin : g_no_edge
+    assign edge_rst_n = 1'b1;
+  end
 
 endmodule

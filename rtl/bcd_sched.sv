@@ -1,6 +1,7 @@
 module bcd_sched (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         bank_rst_n,
   input  logic         scan_en,
 
   input  logic         creq_valid,
@@ -72,7 +73,7 @@ module bcd_sched (
   assign write_desc_hi = reg_write & (creq_addr == 12'h005);
   assign write_slot = reg_write & (creq_addr[11:3] == 9'h001);
 
-  // queue, entry 0 is the head and the running job
+  // queue, the head entry holds the running job
   typedef struct packed {
     logic [23:0] syndrome;
     logic [8:0]  table_base;
@@ -82,7 +83,8 @@ module bcd_sched (
     logic [7:0]  tag;
   } job_t;
 
-  job_t [7:0]  queue;
+  job_t [7:1]  queue;
+  job_t        head;
   logic [3:0]  count;
   logic [28:0] desc_lo;
   logic [23:0] desc_hi;
@@ -130,12 +132,22 @@ module bcd_sched (
     if (!rst_n)
       queue <= '0;
     else
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 1; i < 8; i++) begin
         if (push && count_after_pop == 4'(i))
           queue[i] <= pushed;
         else if (pop && i < 7)
           queue[i] <= queue[i+1];
       end
+  end
+
+  // the head's slot picks the bank that the engine reads, so the head is on the bank drivers' reset
+  always_ff @(posedge queue_clk) begin
+    if (!bank_rst_n)
+      head <= '0;
+    else if (push && count_after_pop == 4'd0)
+      head <= pushed;
+    else if (pop)
+      head <= queue[1];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -231,13 +243,11 @@ module bcd_sched (
   assign slot_cfg = slot_word;
 
   // start and completion
-  job_t head;
   logic head_valid;
   logic running;
   logic start_now;
   logic complete_now;
 
-  assign head = queue[0];
   assign head_valid = count != 4'd0;
   assign start_now = head_valid & ~running & slot_ready[head.slot]
                    & ~beat_read[head.slot[2]] & ~beat_mid[head.slot[2]];

@@ -3,6 +3,7 @@ module bcd_viterbi #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         bank_rst_n,
   input  logic         scan_en,
   input  logic         freeze,
   input  logic         job_start,
@@ -595,8 +596,9 @@ module bcd_viterbi #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // the bank request, on the bank drivers' reset
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
       eng_rd <= 1'b0;
       eng_wr <= 1'b0;
       eng_addr <= '0;

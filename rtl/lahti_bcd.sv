@@ -37,31 +37,37 @@ module lahti_bcd (
 
   // resets, the register port's own ones also follow the other domain's pin
   logic rst_core_n;
+  logic rst_bank_n;
   logic rst_cfg_n;
   logic rst_link_n;
   logic either_rst_n;
 
   assign either_rst_n = rst_n & cfg_rst_n;
 
-  bcd_reset_sync u_core_reset (
+  // the registers that drive the llr banks take their reset only at an edge, so
+  // that a reset landing next to a bank write cannot change its address or data
+  bcd_reset_sync #(.EDGE_COPY(1'b1)) u_core_reset (
     .clk         (clk),
     .async_rst_n (rst_n),
     .scan_mode   (scan_mode),
-    .sync_rst_n  (rst_core_n)
+    .sync_rst_n  (rst_core_n),
+    .edge_rst_n  (rst_bank_n)
   );
 
   bcd_reset_sync u_cfg_reset (
     .clk         (cfg_clk),
     .async_rst_n (either_rst_n),
     .scan_mode   (scan_mode),
-    .sync_rst_n  (rst_cfg_n)
+    .sync_rst_n  (rst_cfg_n),
+    .edge_rst_n  ()
   );
 
   bcd_reset_sync u_link_reset (
     .clk         (cfg_clk),
     .async_rst_n (rst_n),
     .scan_mode   (scan_mode),
-    .sync_rst_n  (rst_link_n)
+    .sync_rst_n  (rst_link_n),
+    .edge_rst_n  ()
   );
 
   // register port
@@ -75,6 +81,7 @@ module lahti_bcd (
   bcd_cfg_port u_cfg_port (
     .clk              (clk),
     .rst_n            (rst_core_n),
+    .bank_rst_n       (rst_bank_n),
     .link_rst_n       (rst_link_n),
     .scan_en          (scan_en),
     .cfg_clk          (cfg_clk),
@@ -142,6 +149,7 @@ module lahti_bcd (
   bcd_sched u_sched (
     .clk             (clk),
     .rst_n           (rst_core_n),
+    .bank_rst_n      (rst_bank_n),
     .scan_en         (scan_en),
     .creq_valid      (creq_valid),
     .creq_write      (creq_write),
@@ -188,6 +196,7 @@ module lahti_bcd (
   bcd_ingest u_ingest (
     .clk            (clk),
     .rst_n          (rst_core_n),
+    .bank_rst_n     (rst_bank_n),
     .scan_en        (scan_en),
     .llr_valid      (llr_valid),
     .llr_data       (llr_data),
@@ -230,6 +239,7 @@ module lahti_bcd (
   bcd_llr_port u_llr_port0 (
     .clk        (clk),
     .rst_n      (rst_core_n),
+    .bank_rst_n (rst_bank_n),
     .scan_en    (scan_en),
     .freeze     (freeze),
     .beat_read  (beat_read[0]),
@@ -262,6 +272,7 @@ module lahti_bcd (
   bcd_llr_port u_llr_port1 (
     .clk        (clk),
     .rst_n      (rst_core_n),
+    .bank_rst_n (rst_bank_n),
     .scan_en    (scan_en),
     .freeze     (freeze),
     .beat_read  (beat_read[1]),
@@ -361,6 +372,7 @@ module lahti_bcd (
   bcd_polar u_polar (
     .clk             (polar_clk),
     .rst_n           (rst_core_n),
+    .bank_rst_n      (rst_bank_n),
     .scan_en         (scan_en),
     .freeze          (freeze),
     .job_start       (job_start & ~job_type[1]),
@@ -461,6 +473,7 @@ module lahti_bcd (
   ) u_viterbi (
     .clk             (viterbi_clk),
     .rst_n           (rst_core_n),
+    .bank_rst_n      (rst_bank_n),
     .scan_en         (scan_en),
     .freeze          (freeze),
     .job_start       (job_start & job_type[1]),

@@ -1,5 +1,5 @@
 CHECKS_BUILD := build/checks
-CHECKS := scan-shift xcheck clock-report utilization reset-reach spare-cells port-model metal-revision idle-power
+CHECKS := scan-shift xcheck clock-report utilization reset-reach bank-reset spare-cells port-model metal-revision idle-power
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_MODELS := \
 	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -23,6 +23,8 @@ UTILIZATION_NETLIST ?= build/flow/synth.v
 UTILIZATION_TARGET ?= 52.0
 UTILIZATION_TOLERANCE ?= 0.5
 REACH_NETLIST ?= build/flow/synth.v
+BANK_NETLIST ?= build/flow/final.v
+BANK_MACRO ?= RM_IHPSG13_1P_512x64_c2_bm_bist
 SPARE_DEF ?= build/flow/final.def
 SPARE_REFERENCE ?= build/flow/placed.def
 SPARE_USED ?=
@@ -117,6 +119,16 @@ reset-reach: check-models
 	  grep '^reach: ' $(CHECKS_BUILD)/reach.log || echo "reset-reach: no report, see $(CHECKS_BUILD)/reach.log"; \
 	  grep -q '^reach: PASS' $(CHECKS_BUILD)/reach.log && [ $$status = 0 ] || exit 1
 	@sed -n 's/^reach: PASS, //p' $(CHECKS_BUILD)/reach.log > $(CHECKS_BUILD)/reset-reach.summary
+
+# no asynchronous reset clear reaches an llr bank's inputs
+bank-reset: check-models
+	@rm -f $(CHECKS_BUILD)/bank-reset.summary
+	@STDCELL_SLOW_LIB=$(STDCELL_SLOW_LIB) SRAM_SLOW_LIBS="$(SRAM_SLOW_LIBS)" BANK_NETLIST=$(BANK_NETLIST) \
+	  BANK_MACRO=$(BANK_MACRO) BANK_SDC=$(FUNC_SDC) sta -no_init -no_splash -threads 1 -exit \
+	  scripts/bank_reset.tcl > $(CHECKS_BUILD)/bank.log 2>&1; status=$$?; \
+	  grep '^bank: ' $(CHECKS_BUILD)/bank.log | head -60 || echo "bank-reset: no report, see $(CHECKS_BUILD)/bank.log"; \
+	  grep -q '^bank: PASS' $(CHECKS_BUILD)/bank.log && [ $$status = 0 ] || exit 1
+	@sed -n 's/^bank: PASS, //p' $(CHECKS_BUILD)/bank.log > $(CHECKS_BUILD)/bank-reset.summary
 
 # every spare cell of the placed layout still in the finished one, whole, tied off and with its outputs open
 spare-cells: check-models

@@ -42,6 +42,7 @@ module tb_polar;
   bcd_polar u_dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .bank_rst_n      (rst_n),
     .scan_en         (1'b0),
     .freeze          (freeze),
     .job_start       (job_start),

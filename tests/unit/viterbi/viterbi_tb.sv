@@ -44,6 +44,7 @@ module viterbi_tb;
   bcd_viterbi #(.ACS_UNITS(ACS_UNITS)) dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .bank_rst_n      (rst_n),
     .scan_en         (1'b0),
     .freeze          (freeze),
     .job_start       (job_start),
