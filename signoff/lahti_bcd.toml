@@ -371,6 +371,26 @@ patch = "tests/faults/power/engine_write_data_held.patch"
 command = "make bench-test_mode"
 says = "FAIL  +test=test_mode"
 
+# a stored -128 in the polar decoder and two reset crossings
+[[fault]]
+name = "polar_minus_128_as_zero"
+patch = "tests/faults/input_and_reset/polar_minus_128_as_zero.patch"
+command = "make unit-polar"
+says = "FATAL: tests/unit/polar/tb_polar.sv"
+
+[[fault]]
+name = "take_in_link_reset"
+patch = "tests/faults/input_and_reset/take_in_link_reset.patch"
+command = "make unit-cfg-reset"
+says = "held requests across a core reset failed"
+
+[[fault]]
+name = "freeze_async_reset"
+patch = "tests/faults/input_and_reset/freeze_async_reset.patch"
+build = "make synth"
+command = "make bank-reset BANK_NETLIST=build/flow/synth.v"
+says = "bank: FAIL"
+
 # release 3.0 drops in for release 2.1, built from its release commit
 [frozen]
 start = "build/release_2_1/src/build/eco/flow/final.def"
