@@ -14,7 +14,8 @@ foreach gate {u_polar_gate u_viterbi_gate} {
 }
 detailed_placement
 
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+# the upper levels cross the die on long wires, so every level but the nets at the registers takes the wider rule
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -apply_ndr full \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -max_skew $cts_max_skew
 

@@ -90,7 +90,9 @@ set cts_cluster_diameter 60
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_max_skew 0.4
-set bank_skew_target 0.08
+# a bank's clock pin and its capture flops are kept within this of each other, inside the 0.2 ns limit. The bank
+# clock ECO's delay buffer adds about 0.12 ns, so a tighter aim overshot and put bank 1's capture flops last in the tree
+set bank_skew_target 0.12
 set bank_delay_buffer sg13g2_buf_1
 # setup is repaired past zero because sign-off times the routed wires at the maximum RC
 set setup_margin 0.15
@@ -129,12 +131,25 @@ proc read_libraries {{corners slow}} {
   foreach lib $fast_libs { read_liberty -corner fast $lib }
 }
 
+# the platform's RC script gives each via a tenth of the resistance per cut that the kit's technology LEF gives and
+# sign-off extracts with, which left the flow's clock tree about 0.25 ns earlier than sign-off's. Each stage puts
+# the kit's values back, for the estimates and for the extraction alike
+set via_resistance {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+proc wire_values {} {
+  global platform via_resistance
+  source $platform/setRC.tcl
+  dict for {layer ohms} $via_resistance {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
+}
+
 proc open_stage {name {corners slow}} {
-  global build_dir func_sdc dont_use_cells platform
+  global build_dir func_sdc dont_use_cells
   read_libraries $corners
   read_db $build_dir/$name.odb
   read_sdc $func_sdc
-  source $platform/setRC.tcl
+  wire_values
   hook estimates
   set_dont_use $dont_use_cells
 }

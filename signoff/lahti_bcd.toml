@@ -391,7 +391,7 @@ build = "make synth"
 command = "make bank-reset BANK_NETLIST=build/flow/synth.v"
 says = "bank: FAIL"
 
-# release 3.0 drops in for release 2.1, built from its release commit
+# releases 3.0 and 3.1 keep release 2.1's footprint, built from its release commit
 [frozen]
 start = "build/release_2_1/src/build/eco/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
