@@ -93,6 +93,8 @@ There are 223 signal pins. Every input is modelled as driven by ``sg13g2_buf_2``
 Clocks and port timing
 ----------------------
 
+``cfg_clk`` may stop between accesses, and ``clk`` while no beat, job, register access or result word is under way.
+
 The chip must balance the demodulator's and the mailbox's clocks to the block's insertion delay on ``clk``. On the layout of release 3.0 (run R43, extracted parasitics) the mean insertion delay is 2.529 ns at the slow corner, 1.605 ns typical and 1.064 ns fast, with a maximum of 2.691 ns and a skew of 0.325 ns at the slow corner, against the caps of 2.7 ns and 0.6 ns. Release 3.0's engines sit behind a gate at the root of their branch as well as behind their leaf gates, so its ``clk`` tree is about 0.2 ns longer than release 2.1's, which had 2.277 ns mean and 2.471 ns maximum with a skew of 0.345 ns (R25, R29). Release 1.0 gave 2.080 ns mean and 2.342 ns maximum at the slow corner (R13). ``cfg_clk`` drives only the front end of the register port, and its tree is short.
 
 The timing models carry the insertion delay of each clock as an early clock tree path (``min_clock_tree_path``) and a late one (``max_clock_tree_path``). At zero transition on the clock pin they are:

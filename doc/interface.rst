@@ -96,17 +96,17 @@ Ports
      - in
      - 1
      - ``cfg_clk``
-     - 1 for a write, 0 for a read, stable while ``cfg_req`` is high
+     - 1 for a write, 0 for a read, stable from the rise of ``cfg_req`` until ``cfg_ack`` is seen high
    * - ``cfg_addr``
      - in
      - 12
      - ``cfg_clk``
-     - 32-bit word address, stable while ``cfg_req`` is high
+     - 32-bit word address, stable from the rise of ``cfg_req`` until ``cfg_ack`` is seen high
    * - ``cfg_wdata``
      - in
      - 32
      - ``cfg_clk``
-     - write data, stable while ``cfg_req`` is high
+     - write data, stable from the rise of ``cfg_req`` until ``cfg_ack`` is seen high
    * - ``cfg_ack``
      - out
      - 1
@@ -204,7 +204,7 @@ Slot ``s`` lives in LLR bank ``s / 4`` at bank words ``64 (s mod 4)`` to ``64 (s
 Ready, lock and discards
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A slot becomes ready and locked at the write edge of its ``llr_end`` beat (three edges after the beat is captured). It stays locked until the job that decodes it completes, when ready and lock clear. Writing a 1 to its bit of ``CONTROL.unlock`` also clears both. A beat for a slot whose job is queued but not ready is accepted, so a job may be queued before its data.
+A slot becomes ready and locked at the write edge of its ``llr_end`` beat (three edges after the beat is captured). It stays locked until the job that decodes it completes, when ready and lock clear. Writing a 1 to its bit of ``CONTROL.unlock`` also clears both. A beat for a slot whose job is queued but not ready is accepted, so a job may be queued before its data. A beat captured at the edge at which an unlock is carried out still finds its slot locked. An unlock carried out at the edge at which its slot becomes ready leaves the slot ready and locked.
 
 A transmission is taken whole or not at all. Each slot has an accepting flag, clear after a core reset. A beat is accepted when its slot is not locked and either it carries ``llr_start`` or the flag is set. An accepted ``llr_start`` sets the flag. Every ``llr_end`` beat clears it, accepted or not, and so does a discarded ``llr_start``. A beat that is not accepted is discarded and counted in ``DISCARDS``. It uses no bank edge, freezes no job, moves no write position and makes no slot ready. So a transmission whose first beat found its slot locked is dropped to its end, even if the slot unlocks in between.
 
@@ -246,7 +246,7 @@ Addresses are 32-bit word addresses on ``cfg_addr``. A write to a read-only regi
    * - 0x003
      - ``DISCARDS``
      - RW
-     - [15:0] beats discarded since the last reset or clear, saturating at 65535. A write of any value clears it
+     - [15:0] beats discarded since the last reset or clear, saturating at 65535; [31:16] 0. A write of any value clears the count of the beats captured before the edge at which it is carried out. A beat captured at or after that edge is counted
    * - 0x004
      - ``DESC_LO``
      - RW
@@ -293,8 +293,11 @@ Descriptors and the queue
    * - ``DESC_HI``
      - 23:0
      - ``syndrome``: the expected CRC syndrome (NR: 24 bits; LTE: bits 15:0)
+   * - ``DESC_LO``, ``DESC_HI``
+     - 31:29, 31:24
+     - no field, read 0
 
-The queue holds eight descriptors, the running job included. Jobs run in queue order. A write to ``DESC_HI`` when the queue is full is dropped and sets ``STATUS[6]``. From release 1.1 a write to ``DESC_HI`` whose descriptor lies outside the ranges is dropped too (see *Rejected descriptors* below). The head job starts at the first edge after the completion edge of the job before it at which its slot is ready and no beat into its bank was captured at either of the two edges before, so that no read-modify-write is in flight in its bank. A job completes at the edge at which its packet is handed to the result unit, which is the first edge at which its decode has finished and the result unit's packet register is empty. The job is then removed from the queue and its slot's ready and lock flags clear.
+The queue holds eight descriptors, the running job included. Jobs run in queue order. A write to ``DESC_HI`` when the queue is full is dropped and sets ``STATUS[6]``. From release 1.1 a write to ``DESC_HI`` whose descriptor lies outside the ranges is dropped too (see *Rejected descriptors* below). The head job starts at the first edge after the completion edge of the job before it at which its slot is ready and no accepted beat into its bank was captured at either of the two edges before, so that no read-modify-write is in flight in its bank. A job completes at the edge at which its packet is handed to the result unit, which is the first edge at which its decode has finished and the result unit's packet register is empty. The job is then removed from the queue and its slot's ready and lock flags clear.
 
 ``CONTROL.abort`` names a job by ``abort_tag`` and removes it only if it is the head job and has not started: its header is handed to the result unit with the verdict ``aborted`` and no payload, and its slot's ready and lock flags clear. An abort whose tag is not the head's, one while the head job is running, and one with an empty queue have no effect. The head can change between a read of ``STATUS`` and the abort's write, and the tag keeps a late abort from removing the job behind the one it was meant for. Tags must therefore be unique among the queued jobs. An abort that waits for the packet register compares the tag again at the edge at which it acts. The abort is meant for a transmission that was cut off before its ``llr_end``.
 
@@ -344,7 +347,7 @@ The polar decoder is a CRC-aided successive-cancellation list decoder with four 
 
 *Kernel.* With ``sat(x)`` the saturation of ``x`` to -127..+127:
 
-* ``f(a, b) = sign(a) sign(b) min(|a|, |b|)``, where ``sign(0) = +1``
+* ``f(a, b) = sat(sign(a) sign(b) min(|a|, |b|))``, where ``sign(0) = +1``
 * ``g(a, b, u) = sat(b + a)`` for ``u = 0`` and ``sat(b - a)`` for ``u = 1``
 * the partial sums follow the kernel of section II: for a node of size ``2m`` with left bits ``x`` and right bits ``y``, the node's bits are ``x XOR y`` followed by ``y``.
 
@@ -368,7 +371,7 @@ The LTE code is the rate-1/3 tail-biting convolutional code of constraint length
 
 ``1 17 9 25 5 21 13 29 3 19 11 27 7 23 15 31 0 16 8 24 4 20 12 28 2 18 10 26 6 22 14 30``
 
-with the three interleaved streams read out one after the other and the dummy positions removed. The decoder writes ``d(i, t)`` to slot word ``32 + t / 2``, lane ``i`` for even ``t`` and lane ``4 + i`` for odd ``t``. The buffer is read from the slot words that hold it, as written by the ingest.
+with the three interleaved streams read out one after the other and the dummy positions removed. The decoder writes ``d(i, t)`` to slot word ``32 + t / 2``, lane ``i`` for even ``t`` and lane ``4 + i`` for odd ``t``. The buffer is read from the slot words that hold it, as written by the ingest. Buffer position ``n`` is read from slot word ``n / 8``, lane ``n mod 8``, whatever ``lap_start`` is.
 
 *Branch metrics.* For the three LLRs ``L0``, ``L1`` and ``L2`` of a step and an output triple ``(o0, o1, o2)``, the branch metric is the sum over ``i`` of ``min(|Li|, 63)`` for each ``i`` whose ``oi`` differs from the hard decision of ``Li`` (1 when ``Li < 0``). It lies in 0 to 189.
 
@@ -383,7 +386,7 @@ with the three interleaved streams read out one after the other and the dummy po
 Results
 -------
 
-Each job returns one packet on the result link: a header word followed by ``ceil(K / 64)`` payload words. An aborted job returns the header alone. A word is transferred in a cycle in which ``res_valid`` and ``res_ready`` are both high. ``res_first`` is high with the header and ``res_last`` with the packet's last word. ``res_valid`` stays high and ``res_data`` stable until the word is taken. The output buffer holds four words.
+Each job returns one packet on the result link: a header word followed by ``ceil(K / 64)`` payload words. An aborted job returns the header alone. A word is transferred in a cycle in which ``res_valid`` and ``res_ready`` are both high. ``res_first`` is high with the header and ``res_last`` with the packet's last word. ``res_valid`` stays high and ``res_data`` stable until the word is taken. The output buffer holds four words. It takes a word from the packet register only at an edge before which it holds fewer than four.
 
 .. list-table::
    :header-rows: 1

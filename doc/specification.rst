@@ -193,7 +193,7 @@ An LTE job takes ``9 ceil(3K/8) + (3K + 6) 64 / ACS_UNITS + 2K + 17`` engine edg
 Scheduler and result unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``bcd_sched`` keeps the queue as eight entries with the head, which is also the running job, in entry 0. ``job_start`` is raised before edge ``e`` when the queue is not empty, no job owns the decoder, the head's slot is ready and no beat into the head's bank was captured at ``e - 1`` or ``e - 2``. ``job_clear`` is raised for the completion edge, the first edge at which the job owns the decoder, ``eng_done`` is high, ``freeze`` is low and the result unit's packet register is empty. The head slot's ``lap_start``, ``lap_length`` and ``fill_end`` are copied from its ``SLOT_CFG`` at each edge after which no job owns the decoder, taking a write to that register at the same edge, so they stay fixed while the job runs. ``cycles`` is set to 1 at the start edge and counts every later edge while the job runs, and ``stolen`` counts the frozen ones. The header is assembled from the head entry and the engine outputs and loaded into the packet register at the completion edge. A ``CONTROL`` write with ``abort`` set records ``abort_tag``, and the abort acts at the first edge at which the head's tag equals it, the head has not started and is not starting, and the packet register is empty. It waits while the packet register is busy and is dropped as soon as the head starts or its tag differs.
+``bcd_sched`` keeps the queue as eight entries with the head, which is also the running job, in entry 0. ``job_start`` is raised before edge ``e`` when the queue is not empty, no job owns the decoder, the head's slot is ready and no accepted beat into the head's bank was captured at ``e - 1`` or ``e - 2``. ``job_clear`` is raised for the completion edge, the first edge at which the job owns the decoder, ``eng_done`` is high, ``freeze`` is low and the result unit's packet register is empty. The head slot's ``lap_start``, ``lap_length`` and ``fill_end`` are copied from its ``SLOT_CFG`` at each edge after which no job owns the decoder, taking a write to that register at the same edge, so they stay fixed while the job runs. ``cycles`` is set to 1 at the start edge and counts every later edge while the job runs, and ``stolen`` counts the frozen ones. The header is assembled from the head entry and the engine outputs and loaded into the packet register at the completion edge. A ``CONTROL`` write with ``abort`` set records ``abort_tag``, and the abort acts at the first edge at which the head's tag equals it, the head has not started and is not starting, and the packet register is empty. It waits while the packet register is busy and is dropped as soon as the head starts or its tag differs.
 
 ``bcd_result`` moves one word an edge from its three-word packet register into the four-word output buffer while the buffer has room, and ``res_*`` are driven from the buffer's oldest entry. The header is offered two edges after the completion edge when the buffer is empty.
 
