@@ -155,7 +155,7 @@ In shift mode both clocks run at 40 ns and ``scan_mode`` and ``scan_en`` are hig
 Resets
 ------
 
-``rst_n`` and ``cfg_rst_n`` are active low and are asserted asynchronously. Each is released synchronously inside the block through a two-stage synchronizer on its own clock, so the chip may drive them from any reset source and needs no synchronizer of its own. Both paths are bounded by a maximum delay of one ``clk`` period and carry no hold check. A core reset also clears both ends of the register port's crossing. A configuration reset alone clears only the front end's handshake, so an access already sent completes in the core and its acknowledge is ignored, and the next request waits until that acknowledge has returned. The clock of a domain must run while its reset is released. When the pin rises at least 1 ns away from a clock edge, the domain's registers act first at the third rising edge after it. A request on the register port needs both clocks running to complete. Either reset may be applied alone, with the outcome given in the interface's section *Clocks and resets*. In scan mode the synchronizers are bypassed and the pins reach the registers directly.
+``rst_n`` and ``cfg_rst_n`` are active low and are asserted asynchronously. Each is released synchronously inside the block through a two-stage synchronizer on its own clock, so the chip may drive them from any reset source and needs no synchronizer of its own. Both paths are bounded by a maximum delay of one ``clk`` period and carry no hold check. A core reset also clears both ends of the register port's crossing. A configuration reset alone clears only the front end's handshake, so an access already sent completes in the core and its acknowledge is ignored, and the next request waits until that acknowledge has returned. The clock of a domain must run while its reset is released. A core reset clears the registers that drive the LLR banks at the first ``clk`` edge after ``rst_n`` falls, and the banks take no access from that edge on, so a bank write that the reset cuts is either done with its own address and data or not done, and every other word keeps its contents. When the pin rises at least 1 ns away from a clock edge, the domain's registers act first at the third rising edge after it. A request on the register port needs both clocks running to complete. Either reset may be applied alone, with the outcome given in the interface's section *Clocks and resets*. In scan mode the synchronizers are bypassed and the pins reach the registers directly.
 
 IR drop
 -------

@@ -3,7 +3,7 @@ Interface
 
 Lahti-BCD is seen from outside through four interfaces: the LLR ingest port on the west edge, the result link and the register port on the east edge, and the scan port on the south edge. This document specifies what each port does, the registers, the memory layout that the control processor writes, the decoding arithmetic and the cycle counts, fully enough to verify the block from its ports. All numbers are decimal unless written with a ``0x`` prefix, and bit 0 is the least significant bit.
 
-Five releases share these ports. Release 1.1 adds the check of descriptor fields to release 1.0, and release 2.0, a new layout in the same footprint, behaves as release 1.1 cycle for cycle at every port. Release 2.1 adds ``STATUS[24]``, ``CONTROL[3]`` and the metal revision in ``ID``, and release 3.0, a new layout that draws less power, behaves as release 2.1 cycle for cycle at every port, ``ID`` included. Behaviour marked "release 1.1" or "release 2.1" below holds from that release on, the later ones included.
+Six releases share these ports. Release 1.1 adds the check of descriptor fields to release 1.0, and release 2.0, a new layout in the same footprint, behaves as release 1.1 cycle for cycle at every port. Release 2.1 adds ``STATUS[24]``, ``CONTROL[3]`` and the metal revision in ``ID``, and release 3.0, a new layout that draws less power, behaves as release 2.1 cycle for cycle at every port, ``ID`` included. Release 3.1, a new layout in the same footprint, behaves as release 3.0 cycle for cycle at every port, ``ID`` included, except where a stored lane that the polar decoder reads holds -128, which releases 1.0 to 3.0 take as 0 in ``f`` (see *NR polar decoding*). Behaviour marked "release 1.1" or "release 2.1" below holds from that release on, the later ones included.
 
 Ports
 -----
@@ -234,7 +234,7 @@ Addresses are 32-bit word addresses on ``cfg_addr``. A write to a read-only regi
    * - 0x000
      - ``ID``
      - RO
-     - 0x42434431 in releases 1.0 to 2.0 and 0x42434433 in releases 2.1 and 3.0. Bits 3:1 are the metal revision (0 in releases 1.0 to 2.0, 1 in releases 2.1 and 3.0), and the other bits never change, so firmware identifies the block by ``ID`` with bits 3:1 masked
+     - 0x42434431 in releases 1.0 to 2.0 and 0x42434433 in releases 2.1 to 3.1. Bits 3:1 are the metal revision (0 in releases 1.0 to 2.0, 1 in releases 2.1 to 3.1), and the other bits never change, so firmware identifies the block by ``ID`` with bits 3:1 masked
    * - 0x001
      - ``STATUS``
      - RO

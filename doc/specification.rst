@@ -43,7 +43,7 @@ The top level ``lahti_bcd`` instantiates every unit and all seven SRAM wrappers,
 Internal interfaces
 -------------------
 
-All internal signals are on ``clk`` except the front end of ``bcd_cfg_port``. Every core register is reset by the synchronized core reset ``rst_core_n``, the core end of the register-port crossing included (see *Reset of one domain*).
+All internal signals are on ``clk`` except the front end of ``bcd_cfg_port``. Every core register is reset by the synchronized core reset ``rst_core_n``, the core end of the register-port crossing included, except the registers that drive the LLR banks, which take its copy ``rst_bank_n`` at a clock edge (see *Reset of one domain*).
 
 Freeze
 ~~~~~~
@@ -104,7 +104,7 @@ The combiner and the register port share ``capture``. Their reads never fall on 
 Polar engine
 ~~~~~~~~~~~~
 
-The polar engine has four paths of four processing elements (``bcd_polar_pe``, min-sum ``f`` and saturating ``g`` on 8-bit LLRs). The channel LLRs of node size 512 are read from the job's LLR bank. Each path keeps the LLRs of node sizes 256 down to 32 in its own 64x64 path memory and node sizes 16 down to 2 in 240 bits of flops. A path memory word holds four operand pairs (``L[i]`` in bytes 0 to 3, ``L[i + m]`` in bytes 4 to 7), so one read feeds the four processing elements.
+The polar engine has four paths of four processing elements (``bcd_polar_pe``, min-sum ``f`` and ``g``, both saturating, on 8-bit LLRs). A stored lane may hold -128, which only the bank window can write, so the processing elements and the leaf take magnitudes in 8 bits and ``f`` of two -128s gives +127. The channel LLRs of node size 512 are read from the job's LLR bank. Each path keeps the LLRs of node sizes 256 down to 32 in its own 64x64 path memory and node sizes 16 down to 2 in 240 bits of flops. A path memory word holds four operand pairs (``L[i]`` in bytes 0 to 3, ``L[i + m]`` in bytes 4 to 7), so one read feeds the four processing elements.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +193,7 @@ An LTE job takes ``9 ceil(3K/8) + (3K + 6) 64 / ACS_UNITS + 2K + 17`` engine edg
 Scheduler and result unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``bcd_sched`` keeps the queue as eight entries with the head, which is also the running job, in entry 0. ``job_start`` is raised before edge ``e`` when the queue is not empty, no job owns the decoder, the head's slot is ready and no accepted beat into the head's bank was captured at ``e - 1`` or ``e - 2``. ``job_clear`` is raised for the completion edge, the first edge at which the job owns the decoder, ``eng_done`` is high, ``freeze`` is low and the result unit's packet register is empty. The head slot's ``lap_start``, ``lap_length`` and ``fill_end`` are copied from its ``SLOT_CFG`` at each edge after which no job owns the decoder, taking a write to that register at the same edge, so they stay fixed while the job runs. ``cycles`` is set to 1 at the start edge and counts every later edge while the job runs, and ``stolen`` counts the frozen ones. The header is assembled from the head entry and the engine outputs and loaded into the packet register at the completion edge. A ``CONTROL`` write with ``abort`` set records ``abort_tag``, and the abort acts at the first edge at which the head's tag equals it, the head has not started and is not starting, and the packet register is empty. It waits while the packet register is busy and is dropped as soon as the head starts or its tag differs.
+``bcd_sched`` keeps the queue as eight entries, the head entry ``head``, which is also the running job, and ``queue[1]`` to ``queue[7]`` behind it. ``job_start`` is raised before edge ``e`` when the queue is not empty, no job owns the decoder, the head's slot is ready and no accepted beat into the head's bank was captured at ``e - 1`` or ``e - 2``. ``job_clear`` is raised for the completion edge, the first edge at which the job owns the decoder, ``eng_done`` is high, ``freeze`` is low and the result unit's packet register is empty. The head slot's ``lap_start``, ``lap_length`` and ``fill_end`` are copied from its ``SLOT_CFG`` at each edge after which no job owns the decoder, taking a write to that register at the same edge, so they stay fixed while the job runs. ``cycles`` is set to 1 at the start edge and counts every later edge while the job runs, and ``stolen`` counts the frozen ones. The header is assembled from the head entry and the engine outputs and loaded into the packet register at the completion edge. A ``CONTROL`` write with ``abort`` set records ``abort_tag``, and the abort acts at the first edge at which the head's tag equals it, the head has not started and is not starting, and the packet register is empty. It waits while the packet register is busy and is dropped as soon as the head starts or its tag differs.
 
 ``bcd_result`` moves one word an edge from its three-word packet register into the four-word output buffer while the buffer has room, and ``res_*`` are driven from the buffer's oldest entry. The header is offered two edges after the completion edge when the buffer is empty.
 
@@ -751,7 +751,7 @@ The sign-off sums the endpoints covered by every path exception over both modes 
 Power
 -----
 
-Release 2.1 draws 30.78 mW on the workload and 12.56 mW idle at the typical corner (run R37). Release 3.0 must draw at most 26.0 mW on the workload, the sign-off's figure, and at most half of release 2.1's idle figure, 6.28 mW, by the project's own measurement (``make idle-power``: both clocks running after a finished job, with no beat, job or register access). It keeps release 2.1's function at every port, cycle for cycle, and its footprint.
+Release 2.1 draws 30.78 mW on the workload and 12.56 mW idle at the typical corner (run R37). Release 3.0, and release 3.1 after it, must draw at most 26.0 mW on the workload, the sign-off's figure, and at most half of release 2.1's idle figure, 6.28 mW, by the project's own measurement (``make idle-power``: both clocks running after a finished job, with no beat, job or register access). It keeps release 2.1's function at every port, cycle for cycle, and its footprint.
 
 In release 2.1 the clock runs where nothing loads. 2,358 flops sit on the free-running clock and draw 10.9 mW on the workload and 6.1 mW idle, because a flop's clock pin draws about 2.6 uW at 122.88 MHz whatever its data. Their enables are multiplexers in front of ``D``. The 87 clock gates sit at the leaves of the engines and the bank ports, so the trunk (2.64 mW) and each branch above them run every cycle. Bank 0 draws 4.0 mW on the workload, of which about 1.8 mW is its byte-mask and data inputs, which the bank port moves twice a beat whether or not the macro is enabled. The SRAMs draw no clock energy while ``A_MEN`` is low, so their enables are left as they are.
 
@@ -831,7 +831,7 @@ Each engine's whole clock branch, its leaf gates, ungated flops and its SRAMs' c
 
 where ``job_type`` is the head entry's, which stays fixed while the job runs. An engine's gate is therefore open at its start edge, at every edge of its job, frozen edges and the completion edge included, and closed from the edge after the completion edge to the next start edge of the same engine.
 
-Gating is safe because an idle engine is a fixed point. At its own completion edge ``job_clear`` returns every engine register to its idle value, and from then on no input but the engine's own ``job_start`` moves any of them: the engine's requests, done flag and result are zero, its pipeline is drained before ``eng_done`` rises, its loads from ``eng_rdata`` happen only on its own requests, and a later ``job_clear`` of the other engine sets it to the values it already holds. An abort removes a head that has not started, so it needs no engine clock. A core reset clears ``running`` and the engines' registers asynchronously. The gates stay open while the reset is asserted and close at the edge at which it is released. A gate that stayed closed through the reset would change nothing in the hardware, whose flops clear on the level of their reset pin, but a simulator that applies an asynchronous reset only at a clock or reset edge then leaves the engine at its start values where the reset pin is low from time zero. In the sign-off's simulator that started the polar engine's path pointers and path metrics at zero, and the first NR list decode after reset of run ``random`` with seed 2 gave the wrong metric (run R39).
+Gating is safe because an idle engine is a fixed point. At its own completion edge ``job_clear`` returns every engine register to its idle value, and from then on no input but the engine's own ``job_start`` moves any of them: the engine's requests, done flag and result are zero, its pipeline is drained before ``eng_done`` rises, its loads from ``eng_rdata`` happen only on its own requests, and a later ``job_clear`` of the other engine sets it to the values it already holds. An abort removes a head that has not started, so it needs no engine clock. A core reset clears ``running`` and the engines' registers asynchronously, and their bank requests at the next edge (see *Reset of one domain*). The gates stay open while the reset is asserted and close at the edge at which it is released. A gate that stayed closed through the reset would change nothing in the hardware, whose flops clear on the level of their reset pin, but a simulator that applies an asynchronous reset only at a clock or reset edge then leaves the engine at its start values where the reset pin is low from time zero. In the sign-off's simulator that started the polar engine's path pointers and path metrics at zero, and the first NR list decode after reset of run ``random`` with seed 2 gave the wrong metric (run R39).
 
 The enable is launched by the scheduler's flops at a leaf of the tree and captured by the gate at the end of the trunk. At the slow corner with release 2.1's tree the difference is about 1.3 ns (2.3 ns against 1.0 ns), which leaves ``8.138 - 1.3 - 0.25 - 0.2 = 6.4 ns`` for the flops' clock-to-output, the five gate levels of ``start_now`` and the wire from the scheduler to the gate. The enable must keep at least 1.0 ns of setup slack at the slow corner after the tree is built. On the release layout it keeps 1.278 ns (polar) and 1.420 ns (Viterbi) on the sign-off's parasitics (run R43).
 
@@ -942,7 +942,11 @@ What each reset does at the ports is given in the section *Clocks and resets* of
    * - ``u_core_reset`` (``rst_core_n``)
      - ``clk``
      - ``rst_n``
-     - every core register, including the core end of the register port (``u_req_sync``, ``req_seen``, ``ack_toggle``, ``creq_*`` and ``rdata_hold``)
+     - every core register but the bank drivers, including the core end of the register port (``u_req_sync``, ``req_seen``, ``ack_toggle``, ``creq_valid`` and ``rdata_hold``)
+   * - ``u_core_reset`` (``rst_bank_n``)
+     - ``clk``
+     - ``rst_n``, at the next edge
+     - the bank drivers, synchronously: the ingest's ``beat_read``, ``beat_write``, ``beat_addr``, ``beat_data``, ``beat_overwrite``, ``cfg_go`` and ``freeze``, each bank port's ``capture``, ``creq_write``, ``creq_addr`` and ``creq_wdata``, the queue's head entry and each engine's bank request
    * - ``u_link_reset`` (``rst_link_n``)
      - ``cfg_clk``
      - ``rst_n``
@@ -952,7 +956,11 @@ What each reset does at the ports is given in the section *Clocks and resets* of
      - ``rst_n`` or ``cfg_rst_n``
      - the front end's handshake: ``waiting``, ``cfg_ack`` and ``cfg_rdata``, and the take of a new request
 
-A core reset alone clears both ends of the toggle handshake, so the front end forgets an access in flight. A request that the master still holds is taken again at the first ``cfg_clk`` edge after ``rst_cfg_n`` is released and carried out once the core end leaves reset. A configuration reset alone clears the front end's handshake and blocks new requests while it lasts, but it reaches neither toggle, the held request nor anything in ``clk``. An access whose toggle was sent is carried out with the held address and data, and its acknowledge returns to a front end that is no longer waiting. The front end takes no new request until the acknowledge toggle equals the request toggle again, so the held request cannot change under an access that the core has not taken. The held registers follow only the core reset, so they are never unknown after reset and a configuration reset cannot reach them. In scan mode all three synchronizers are bypassed and the registers follow the pins.
+A core reset alone clears both ends of the toggle handshake, so the front end forgets an access in flight. A request that the master still holds is taken again at the first ``cfg_clk`` edge after both ``rst_cfg_n`` and ``rst_link_n`` are released and carried out once the core end leaves reset. The two synchronizers sample the rising pin through their own first stages and may release an edge apart, and a toggle still held in reset would read as an idle link, so the front end takes a request and raises ``cfg_ack`` only while ``rst_link_n`` is released as well. A configuration reset alone clears the front end's handshake and blocks new requests while it lasts, but it reaches neither toggle, the held request nor anything in ``clk``. An access whose toggle was sent is carried out with the held address and data, and its acknowledge returns to a front end that is no longer waiting. The front end takes no new request until the acknowledge toggle equals the request toggle again, so the held request cannot change under an access that the core has not taken. The held registers follow only the core reset, so they are never unknown after reset and a configuration reset cannot reach them. In scan mode all three synchronizers are bypassed and the registers follow the pins.
+
+The LLR banks have no reset and keep their contents through a core reset, so no input of a bank may change between two edges. Every register in the combinational fan-in of a bank's enable, write enable, address, data and mask pins (the bank drivers in the table) is reset synchronously by ``rst_bank_n``. That copy of the core reset comes from a flop without a reset that samples the first stage of ``u_core_reset`` beside its second stage, so it is asserted at the first edge after ``rst_n`` falls and released at the same edge as ``rst_core_n``, and ``scan_mode`` bypasses it too. The bank ports also AND their enables with ``rst_bank_n``. The drivers still load at the edge before it falls, from logic that the asynchronous reset may be clearing just then, and the values they take at that edge never reach an enabled bank. A write that the reset cuts is therefore either done with its own address and data or not done. The argument assumes that the falling pin reaches the flop of ``rst_bank_n`` through the first stage earlier than it reaches the drivers' inputs through ``rst_core_n``, its reset tree and the cleared registers. The layout gives that, since one path is a local net and the other a buffered tree, but no timing check holds it. At the edges between the assertion of ``rst_core_n`` and that of ``rst_bank_n`` the drivers load values that no port and no other register uses while the core is in reset.
+
+A zero-delay simulation has no reset skew, so the rule is checked on the netlist. ``make bank-reset`` traces every timing path from ``rst_n`` and ``cfg_rst_n``, through logic and the clear arcs of registers, to the 280 input pins of the two banks and fails when one arrives. On the synthesized netlist of release 3.0 every one of the 280 pins was reached.
 
 Scan and test
 -------------
@@ -1026,7 +1034,10 @@ Releases
      - release 2.0 with ``STATUS[24]``, ``CONTROL[3]`` and a metal revision in ``ID`` (*Interface*, section *Beats*), made as a metal-only change on release 2.0's spare cells: 15 spares used, no cell added, removed, moved or resized. ``make eco-gds`` in a checkout of that commit builds it, and ``make release-2.1`` builds it and its views in ``build/release_2_1`` as the start of release 3.0's footprint checks
    * - 3.0
      - ``997bacc``
-     - a new layout in release 2.1's footprint with release 2.1's function in the RTL and the power plan of section *Power*. ``make gds`` builds it from this document's scripts
+     - a new layout in release 2.1's footprint with release 2.1's function in the RTL and the power plan of section *Power*. ``make gds`` in a checkout of that commit builds it
+   * - 3.1
+     - this one
+     - a new layout in the same footprint with release 3.0's RTL, mended for a stored -128 in the polar decoder (section *Polar engine*), the release of the register port's two front-end resets and the reset of the bank drivers (section *Reset of one domain*). ``make gds`` builds it from this document's scripts
 
 Release 2.0 drops into the top level in place of release 1.1. It keeps the outline, the ports, the pin shapes, layers, positions and order, and behaves as release 1.1 cycle for cycle at every port. Its flow is that of release 1.0, the bank clock ECO after routing included, with the pins placed from release 1.0's table, the fence of section *Register port at its pins*, the repair targets of the register port and the spare cells. Its sign-off configuration holds the footprint with a ``[frozen]`` table whose start is release 1.0's finished DEF and which keeps the ports, pins, pin order and outline. Release 1.1's sign-off already held its own footprint to that of release 1.0. The supply pins are not part of the table. They come from the power grid script of release 1.0, which is unchanged.
 

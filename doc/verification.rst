@@ -441,3 +441,16 @@ Each of the fourteen new clock gates has a planted fault in ``tests/faults/power
 ``make idle-power`` runs one LTE job on the routed netlist, checks its header and payload, waits 400 cycles and weighs 2,500 idle cycles with both clocks running at the typical corner, and fails above half of release 2.1's figure by the same script. ``make metal-revision`` finds the metal revision's tie cells in the finished netlist with their nets and the three gates that read them. Each was seen to fail on a bad input: the idle script on a missing or truncated parasitics file, a wrong payload word, a dump without activity and the wrong scope (R37), and the revision check on a netlist without the high tie cell and on one whose low net has no reader.
 
 Coverage falls from 99.0 % to 97.0 % of branches (R40). Behind a new gate each register keeps its own load condition in front of ``D``, and the gate passes an edge only where that condition or the core reset holds, so the condition's false arm is never reached at an edge. Ten such arms, one for each gated group whose register holds an ``if``, are now unreached, and so is the idle Viterbi engine's wait for ``job_start``, which its gate no longer clocks. Lines stay at 100 %. The mutation check caught 29 of 30 mutants over all modules and 19 of 20 in control logic, with the two survivors of every release (``n_lvl`` and ``reorder_write``), and none of its mutants lies in a new enable, so the new enables are covered by the planted faults and the lock-step run alone.
+
+Release 3.1
+-----------
+
+Release 3.1 mends three faults of release 3.0 and keeps its function at every port otherwise: the polar decoder took a stored lane of -128 as 0, the register port's front end could acknowledge a held access that never reached the core when its two copies of the core reset were released an edge apart, and a core reset next to a bank write could write a wrong bank word. The locked testbench is unchanged and passes. Each mend has a test of its own outside it, and each test was seen to fail on release 3.0's RTL and to pass on release 3.1's.
+
+* The polar unit bench (``make unit-polar``) adds eight jobs whose slot words hold -128 lanes, checked bit for bit against the reference model: one -128 among lanes of +20 (metric 128 in the model, 108 in release 3.0), its twin at -127 (metric 127 in both), and six seeded random jobs with 20 to 90 % of their lanes at -128, each with pairs of -128 that meet in the first ``f``. On release 3.0's processing element six of the eight failed, and the one whose metric sits at 4095 either way passed. The leaf's magnitudes take only processing-element outputs, which never hold -128, so their mend cannot be seen at any port.
+* The register port's reset-order bench (``make unit-cfg-reset``) runs the whole block's RTL and holds a write of ``SLOT_CFG[0]``, a read of ``ID`` and a read of a bank-window word across a core reset of four ``cfg_clk`` cycles. It releases the two front-end synchronizers on one edge or an edge apart in either order, by forcing one first stage low for one more edge, and the core synchronizer before, between or after them, 27 cases in all. Each access must be carried out exactly once, before its acknowledge, with the master's address and data, and the register must read back its new value. On release 3.0's front end the nine cases that release the configuration copy first failed: the write was acknowledged and not done, and both reads returned 0.
+* ``make bank-reset`` checks the netlist, in the manner of ``make reset-reach``: every timing path from ``rst_n`` and ``cfg_rst_n``, through logic and the clear arcs of registers, that ends at an enable, write enable, address, data or mask pin of either LLR bank fails it. It also fails when it finds no path from ``rst_n`` through a clear arc at all, or when a bank or a pin group is missing. On release 3.0's synthesized netlist it reached all 280 pins, and on release 3.1's none.
+
+The sign-off configuration plants one fault for each in ``tests/faults/input_and_reset/``, 56 faults in all: the processing element's 7-bit magnitudes, the take without the link reset, and the freeze register back on the asynchronous reset. No simulation checks the bank enables' drop at the edge after a reset is asserted, because a zero-delay simulation has no reset skew, and no timing check holds the order of the two reset paths that it relies on (*Lahti-BCD specification*, section *Reset of one domain*).
+
+The lock-step run against release 2.1's RTL stays in ``make ci``. The two releases now differ where a stored lane is -128 and the polar decoder reads it, which no run of the locked testbench writes, and the run finds no difference.
