@@ -150,7 +150,7 @@ Every flop except the five synchronizer first stages and the spare flops is on o
 
 The 8,389 flops on the chains include the flop of ``STATUS[24]``, which release 2.1 kept off them. The 64 spare flops (*Lahti-BCD specification*, section *Spare cells*) are on no chain, with ``SCE``, ``SCD`` and ``D`` tied low and ``RESET_B`` tied high. The stitching follows the placement, so the lengths and the order of the flops can change with every layout. ``make views`` therefore traces the chains again from the netlist view and writes the scan description for the tester, ``lahti_bcd_scan.json``. It is a generated JSON file and is not edited by hand. For each chain it gives the scan-in and scan-out ports, the clock port and its active edge, the length, whether the chain inverts, and the flops in shift order from the scan-in port. For each mode it gives the clock periods and the ports held by case analysis, read from the constraints views, and for shift mode the ports that the tester holds.
 
-In shift mode both clocks run at 40 ns and ``scan_mode`` and ``scan_en`` are high. ``scan_en`` opens all 101 clock gates, the engine gates among them, and ``scan_mode`` bypasses the reset synchronizers, so the tester drives ``rst_n`` and ``cfg_rst_n`` directly and holds both high while it shifts. Chain 7 must be shifted with ``cfg_clk``. Capture with ``scan_mode`` high and ``scan_en`` low has no constraints of its own and is not timed. In functional operation ``scan_mode`` and ``scan_en`` must be held low. The SRAMs are not in the chains and their BIST ports are tied inactive inside the block.
+In shift mode both clocks run at 40 ns and ``scan_mode`` and ``scan_en`` are high. ``scan_en`` opens all 101 clock gates, the engine gates among them, and ``scan_mode`` bypasses the reset synchronizers, so the tester drives ``rst_n`` and ``cfg_rst_n`` directly and holds both high while it shifts. The registers that drive the LLR banks take the core reset only at a ``clk`` edge, so a pattern that needs them at their reset values holds ``rst_n`` low over one ``clk`` edge with ``scan_en`` low. Chain 7 must be shifted with ``cfg_clk``. Capture with ``scan_mode`` high and ``scan_en`` low has no constraints of its own and is not timed. In functional operation ``scan_mode`` and ``scan_en`` must be held low. The SRAMs are not in the chains and their BIST ports are tied inactive inside the block.
 
 Resets
 ------

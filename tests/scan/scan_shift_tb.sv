@@ -9,6 +9,7 @@ module scan_shift_tb;
   logic cfg_clk = 1'b0;
   logic rst_n = 1'b0;
   logic cfg_rst_n = 1'b0;
+  logic scan_en = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
@@ -40,7 +41,7 @@ module scan_shift_tb;
     .cfg_wdata(32'd0),
     .cfg_ack(cfg_ack),
     .cfg_rdata(cfg_rdata),
-    .scan_en(1'b1),
+    .scan_en(scan_en),
     .scan_mode(1'b1),
     .scan_in(scan_in),
     .scan_out(scan_out)
@@ -73,11 +74,17 @@ module scan_shift_tb;
     return edge_number[0];
   endfunction
 
-  // resets pulse with the clocks stopped, and in scan mode every flop follows the pins
+  // in scan mode every flop follows the reset pins, the bank drivers at a clk edge, so the core reset is held
+  // over one clk pulse in capture before shifting starts
   initial begin
-    #10;
+    #4;
+    clk = 1'b1;
+    #4;
+    clk = 1'b0;
+    #2;
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
+    scan_en = 1'b1;
   end
 
   // cfg_clk starts six edges late and 10 ns out of phase, so a chain on the wrong clock misses its length
@@ -117,13 +124,14 @@ module scan_shift_tb;
     end
 
     always @(posedge chain_clock) begin
-      edges <= edges + 1;
+      if (scan_en)
+        edges <= edges + 1;
     end
 
     // check the output of the last edge, then present the next bit
     always @(negedge chain_clock) begin
       automatic logic expected;
-      if (!done[chain]) begin
+      if (scan_en && !done[chain]) begin
         expected = (edges < length[chain]) ? invert[chain] : pattern(edges - length[chain] + 1) ^ invert[chain];
         if (arrival[chain] == 0 && scan_out[chain] === !invert[chain]) begin
           arrival[chain] = edges;
