@@ -956,9 +956,9 @@ What each reset does at the ports is given in the section *Clocks and resets* of
      - ``rst_n`` or ``cfg_rst_n``
      - the front end's handshake: ``waiting``, ``cfg_ack`` and ``cfg_rdata``, and the take of a new request
 
-A core reset alone clears both ends of the toggle handshake, so the front end forgets an access in flight. A request that the master still holds is taken again at the first ``cfg_clk`` edge after both ``rst_cfg_n`` and ``rst_link_n`` are released and carried out once the core end leaves reset. The two synchronizers sample the rising pin through their own first stages and may release an edge apart, and a toggle still held in reset would read as an idle link, so the front end takes a request and raises ``cfg_ack`` only while ``rst_link_n`` is released as well. A configuration reset alone clears the front end's handshake and blocks new requests while it lasts, but it reaches neither toggle, the held request nor anything in ``clk``. An access whose toggle was sent is carried out with the held address and data, and its acknowledge returns to a front end that is no longer waiting. The front end takes no new request until the acknowledge toggle equals the request toggle again, so the held request cannot change under an access that the core has not taken. The held registers follow only the core reset, so they are never unknown after reset and a configuration reset cannot reach them. In scan mode all three synchronizers are bypassed and the registers follow the pins.
+A core reset alone clears both ends of the toggle handshake, so the front end forgets an access in flight. A request that the master still holds is taken again at the first ``cfg_clk`` edge after both ``rst_cfg_n`` and ``rst_link_n`` are released and carried out once the core end leaves reset. The two synchronizers sample the rising pin through their own first stages and may release an edge apart, and a toggle still held in reset would read as an idle link, so the front end takes a request only while ``rst_link_n`` is released as well. A configuration reset alone clears the front end's handshake and blocks new requests while it lasts, but it reaches neither toggle, the held request nor anything in ``clk``. An access whose toggle was sent is carried out with the held address and data, and its acknowledge returns to a front end that is no longer waiting. The front end takes no new request until the acknowledge toggle equals the request toggle again, so the held request cannot change under an access that the core has not taken. The held registers follow only the core reset, so they are never unknown after reset and a configuration reset cannot reach them. In scan mode all three synchronizers are bypassed and the registers follow the pins.
 
-The LLR banks have no reset and keep their contents through a core reset, so no input of a bank may change between two edges. Every register in the combinational fan-in of a bank's enable, write enable, address, data and mask pins (the bank drivers in the table) is reset synchronously by ``rst_bank_n``. That copy of the core reset comes from a flop without a reset that samples the first stage of ``u_core_reset`` beside its second stage, so it is asserted at the first edge after ``rst_n`` falls and released at the same edge as ``rst_core_n``, and ``scan_mode`` bypasses it too. The bank ports also AND their enables with ``rst_bank_n``. The drivers still load at the edge before it falls, from logic that the asynchronous reset may be clearing just then, and the values they take at that edge never reach an enabled bank. A write that the reset cuts is therefore either done with its own address and data or not done. The argument assumes that the falling pin reaches the flop of ``rst_bank_n`` through the first stage earlier than it reaches the drivers' inputs through ``rst_core_n``, its reset tree and the cleared registers. The layout gives that, since one path is a local net and the other a buffered tree, but no timing check holds it. At the edges between the assertion of ``rst_core_n`` and that of ``rst_bank_n`` the drivers load values that no port and no other register uses while the core is in reset.
+The LLR banks have no reset and keep their contents through a core reset, so no input of a bank may change between two edges. Every register in the combinational fan-in of a bank's enable, write enable, address, data and mask pins (the bank drivers in the table) is reset synchronously by ``rst_bank_n``. A flop without a reset, ``edge_stage``, follows the last stage of ``u_core_reset`` one edge later. ``rst_bank_n`` is the OR of the two, so it falls at the first edge after ``rst_n`` falls and rises at the same edge as ``rst_core_n``, and the bank ports AND their enables with ``edge_stage`` alone (``bank_open``). Both are bypassed by ``scan_mode``. The drivers still load at the first edge after the pin falls, from logic that the asynchronous reset may be clearing just then, and ``bank_open`` keeps the values they take at that edge from an enabled bank. A write that the reset cuts is therefore either done with its own address and data or not done. The argument needs ``edge_stage``, which samples the last stage directly, to see the stage fall earlier than the drivers' inputs see the registers behind the stage's reset tree clear. That holds by the structure, by the tree's delay and a clear-to-output delay, but no timing check holds it. At the edges between the assertion of ``rst_core_n`` and that of ``rst_bank_n`` the drivers load values that no port and no other register uses while the core is in reset. The first stage feeds the second alone, as the sign-off's crossing check requires.
 
 A zero-delay simulation has no reset skew, so the rule is checked on the netlist. ``make bank-reset`` traces every timing path from ``rst_n`` and ``cfg_rst_n``, through logic and the clear arcs of registers, to the 280 input pins of the two banks and fails when one arrives. On the synthesized netlist of release 3.0 every one of the 280 pins was reached.
 

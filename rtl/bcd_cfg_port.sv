@@ -53,8 +53,8 @@ module bcd_cfg_port (
   // a new request waits until the last one is acknowledged, also one that a
   // configuration reset left unanswered. The two front-end resets both follow
   // rst_n through synchronizers of their own that may release an edge apart,
-  // so a request is taken, and an acknowledge given, only while both are out
-  // of reset: otherwise a toggle still held in reset would read as idle
+  // so a request is taken only while both are out of reset: otherwise a toggle
+  // still held in reset would read as idle and acknowledge the request at once
   assign link_idle = ack_sync == req_toggle;
   assign take = cfg_rst_n & link_rst_n & cfg_req & ~waiting & ~cfg_ack & link_idle;
 
@@ -85,7 +85,7 @@ module bcd_cfg_port (
         cfg_rdata <= '0;
       end
     end else if (waiting) begin
-      if (link_rst_n && ack_sync == req_toggle) begin
+      if (ack_sync == req_toggle) begin
         waiting   <= 1'b0;
         cfg_ack   <= 1'b1;
         cfg_rdata <= held_write ? '0 : rdata_hold;

@@ -2,6 +2,7 @@ module bcd_llr_port (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        bank_rst_n,
+  input  logic        bank_open,
   input  logic        scan_en,
   input  logic        freeze,
 
@@ -82,9 +83,9 @@ module bcd_llr_port (
   // every register behind these pins takes its reset at an edge. The enables
   // also drop at the edge after the reset is asserted, because the drivers'
   // inputs may have been clearing as they loaded at the edge before
-  assign sram_men = access_men & bank_rst_n;
-  assign sram_wen = access_wen & bank_rst_n;
-  assign sram_ren = access_ren & bank_rst_n;
+  assign sram_men = access_men & bank_open;
+  assign sram_wen = access_wen & bank_open;
+  assign sram_ren = access_ren & bank_open;
 
   // the freeze must cover every edge that a beat or the register port takes,
   // or the running job's request at that edge is lost

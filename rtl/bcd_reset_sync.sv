@@ -5,7 +5,8 @@ module bcd_reset_sync #(
   input  logic async_rst_n,
   input  logic scan_mode,
   output logic sync_rst_n,
-  output logic edge_rst_n
+  output logic edge_rst_n,
+  output logic edge_open
 );
 
   logic stage1;
@@ -25,17 +26,21 @@ module bcd_reset_sync #(
   assign sync_rst_n = scan_mode ? async_rst_n : stage2;
 
   // a copy that is asserted only at a clock edge, for registers that must not
-  // clear between edges. It samples the first stage beside the second, so both
-  // copies leave reset at the same edge, and test mode bypasses it alike
+  // clear between edges. A flop without a reset follows the last stage one
+  // edge later, so the copy falls at the first edge after the pin and, ORed
+  // with the last stage, rises at the same edge as it. The flop alone says
+  // when the registers' values may be used
   if (EDGE_COPY) begin : g_edge
     logic edge_stage;
 
     always_ff @(posedge clk)
-      edge_stage <= stage1;
+      edge_stage <= stage2;
 
-    assign edge_rst_n = scan_mode ? async_rst_n : edge_stage;
+    assign edge_rst_n = scan_mode ? async_rst_n : (edge_stage | stage2);
+    assign edge_open = scan_mode ? async_rst_n : edge_stage;
   end else begin : g_no_edge
     assign edge_rst_n = 1'b1;
+    assign edge_open = 1'b1;
   end
 
 endmodule

@@ -38,6 +38,7 @@ module lahti_bcd (
   // resets, the register port's own ones also follow the other domain's pin
   logic rst_core_n;
   logic rst_bank_n;
+  logic bank_open;
   logic rst_cfg_n;
   logic rst_link_n;
   logic either_rst_n;
@@ -51,7 +52,8 @@ module lahti_bcd (
     .async_rst_n (rst_n),
     .scan_mode   (scan_mode),
     .sync_rst_n  (rst_core_n),
-    .edge_rst_n  (rst_bank_n)
+    .edge_rst_n  (rst_bank_n),
+    .edge_open   (bank_open)
   );
 
   bcd_reset_sync u_cfg_reset (
@@ -59,7 +61,8 @@ module lahti_bcd (
     .async_rst_n (either_rst_n),
     .scan_mode   (scan_mode),
     .sync_rst_n  (rst_cfg_n),
-    .edge_rst_n  ()
+    .edge_rst_n  (),
+    .edge_open   ()
   );
 
   bcd_reset_sync u_link_reset (
@@ -67,7 +70,8 @@ module lahti_bcd (
     .async_rst_n (rst_n),
     .scan_mode   (scan_mode),
     .sync_rst_n  (rst_link_n),
-    .edge_rst_n  ()
+    .edge_rst_n  (),
+    .edge_open   ()
   );
 
   // register port
@@ -240,6 +244,7 @@ module lahti_bcd (
     .clk        (clk),
     .rst_n      (rst_core_n),
     .bank_rst_n (rst_bank_n),
+    .bank_open  (bank_open),
     .scan_en    (scan_en),
     .freeze     (freeze),
     .beat_read  (beat_read[0]),
@@ -273,6 +278,7 @@ module lahti_bcd (
     .clk        (clk),
     .rst_n      (rst_core_n),
     .bank_rst_n (rst_bank_n),
+    .bank_open  (bank_open),
     .scan_en    (scan_en),
     .freeze     (freeze),
     .beat_read  (beat_read[1]),
