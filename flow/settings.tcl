@@ -88,7 +88,8 @@ set spare_group {
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_root_buffer sg13g2_buf_16
-set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# the upper levels drive long wires across the die and took about 0.29 ns a stage with sg13g2_buf_8 at their head
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_max_skew 0.4
 # a bank's clock pin and its capture flops are kept within this of each other, inside the 0.2 ns limit. The bank
 # clock ECO's delay buffer adds about 0.12 ns, so a tighter aim overshot and put bank 1's capture flops last in the tree
