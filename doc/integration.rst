@@ -95,7 +95,7 @@ Clocks and port timing
 
 ``cfg_clk`` may stop between accesses, and ``clk`` while no beat, job, register access or result word is under way.
 
-The chip must balance the demodulator's and the mailbox's clocks to the block's insertion delay on ``clk``. On the layout of release 3.0 (run R43, extracted parasitics) the mean insertion delay is 2.529 ns at the slow corner, 1.605 ns typical and 1.064 ns fast, with a maximum of 2.691 ns and a skew of 0.325 ns at the slow corner, against the caps of 2.7 ns and 0.6 ns. Release 3.0's engines sit behind a gate at the root of their branch as well as behind their leaf gates, so its ``clk`` tree is about 0.2 ns longer than release 2.1's, which had 2.277 ns mean and 2.471 ns maximum with a skew of 0.345 ns (R25, R29). Release 1.0 gave 2.080 ns mean and 2.342 ns maximum at the slow corner (R13). ``cfg_clk`` drives only the front end of the register port, and its tree is short.
+The chip must balance the demodulator's and the mailbox's clocks to the block's insertion delay on ``clk``. On the layout of release 3.1 (run R47, extracted parasitics) the mean insertion delay is 2.383 ns at the slow corner, 1.526 ns typical and 1.024 ns fast, with a maximum of 2.488 ns and a skew of 0.201 ns at the slow corner, against the caps of 2.7 ns and 0.6 ns. Release 3.0 had 2.529 ns mean, 2.691 ns maximum and 0.325 ns skew (R43), and release 2.1 2.277 ns mean, 2.471 ns maximum and 0.345 ns skew (R25, R29). Release 1.0 gave 2.080 ns mean and 2.342 ns maximum at the slow corner (R13). ``cfg_clk`` drives only the front end of the register port, and its tree is short.
 
 The timing models carry the insertion delay of each clock as an early clock tree path (``min_clock_tree_path``) and a late one (``max_clock_tree_path``). At zero transition on the clock pin they are:
 
@@ -104,26 +104,26 @@ The timing models carry the insertion delay of each clock as an early clock tree
 
    * - Clock
      - Corner
+     - Release 3.1, early and late (ns)
      - Release 3.0, early and late (ns)
-     - Release 2.1, early and late (ns)
    * - ``clk``
      - slow
+     - 1.971, 2.168
      - 2.060, 2.358
-     - 1.870, 2.198
    * - ``clk``
      - fast
+     - 0.857, 0.991
      - 0.870, 1.032
-     - 0.782, 0.919
    * - ``cfg_clk``
      - slow
+     - 0.345, 0.353
      - 0.367, 0.377
-     - 0.369, 0.383
    * - ``cfg_clk``
      - fast
+     - 0.154, 0.162
      - 0.160, 0.170
-     - 0.162, 0.171
 
-Both grow with the transition on the clock pin. The figures change with every new layout and are read from the models of that layout, so the chip must balance ``clk`` again for release 3.0. Releases 1.0 and 1.1 gave ``clk`` 1.802 and 2.159 ns and ``cfg_clk`` 0.670 and 0.676 ns at the slow corner. The ``cfg_clk`` tree of release 2.0 is about 0.3 ns shorter, because the front end of the register port now lies at its pins.
+Both grow with the transition on the clock pin. The figures change with every new layout and are read from the models of that layout, so the chip must balance ``clk`` again for release 3.1. Releases 1.0 and 1.1 gave ``clk`` 1.802 and 2.159 ns and ``cfg_clk`` 0.670 and 0.676 ns at the slow corner. The ``cfg_clk`` tree of release 2.0 is about 0.3 ns shorter, because the front end of the register port now lies at its pins.
 
 The port budgets are the delays allowed outside the block, counted from the mean clock arrival at the block's registers. The chip may take up to 3.3 ns to the ``llr_*`` inputs and 4.1 ns at ``res_*`` in both directions on ``clk``, and 8.0 ns at ``cfg_*`` in both directions on ``cfg_clk``. The scan inputs allow 3.3 ns and the scan outputs 4.1 ns against their chain's clock. The block closes its own paths in the rest of the period, and the specification's section *Port budgets* lists every port.
 
@@ -160,7 +160,7 @@ Resets
 IR drop
 -------
 
-The static IR drop limit is 3 % of the supply on each rail, and it is shared between the chip and the block because their drops add. The block's 3 % is counted from its TopMetal1 supply pins to its cells. The chip's own grid drop, from its supply to those pins, adds to it, and the chip must budget its grid so that the sum stays within its own limit. On the layout of release 3.0 the block's own drop is 0.031 % (0.37 mV) on the workload at 18.8 mW (run R43, static, fed over all TopMetal1 straps), against 0.087 % in releases 2.0 and 2.1 (R25, R28) and 0.049 % in release 1.0 (R13), so nearly all of a 3 % chip budget is left to the chip's grid.
+The static IR drop limit is 3 % of the supply on each rail, and it is shared between the chip and the block because their drops add. The block's 3 % is counted from its TopMetal1 supply pins to its cells. The chip's own grid drop, from its supply to those pins, adds to it, and the chip must budget its grid so that the sum stays within its own limit. On the layout of release 3.1 the block's own drop is 0.036 % (0.44 mV) on the workload at 19.5 mW (run R47, static, fed over all TopMetal1 straps), against 0.031 % in release 3.0 (R43), 0.087 % in releases 2.0 and 2.1 (R25, R28) and 0.049 % in release 1.0 (R13), so nearly all of a 3 % chip budget is left to the chip's grid.
 
 Power
 -----
@@ -171,21 +171,24 @@ The sign-off measures power on the final netlist with its extracted parasitics a
    :header-rows: 1
 
    * - Figure
+     - Release 3.1 (R47)
      - Release 3.0 (R43)
      - Release 2.1 (R28, R37)
    * - workload
+     - 19.45 mW
      - 18.76 mW
      - 30.78 mW
    * - idle, both clocks running
+     - 2.05 mW
      - 1.93 mW
      - 12.56 mW
 
-The chip's supply and thermal budgets can take release 3.0's figures. Between searches the block draws the idle figure, because every register group that waits for an event and each decoding engine's whole clock branch stop until the event. Most of what remains idle is the clock trunk (0.9 mW) and the spare flops with their branch (0.4 mW).
+The chip's supply and thermal budgets can take release 3.1's figures. Between searches the block draws the idle figure, because every register group that waits for an event and each decoding engine's whole clock branch stop until the event. In release 3.0 most of what remained idle was the clock trunk (0.9 mW) and the spare flops with their branch (0.4 mW). Release 3.1's split by unit was not measured.
 
 Register port timing
 --------------------
 
-From release 2.0 on the front end of the register port lies in a fence at the east edge, level with the ``cfg_*`` pins (*Lahti-BCD specification*, section *Register port at its pins*). The slow timing model of release 3.0's views gives at most 0.82 ns of setup at a ``cfg_*`` input and at most 1.05 ns of clock-to-output at a ``cfg_*`` output, read at the sharpest clock edge, data transitions up to 0.174 ns and a 20 fF load (``make port-model``, run R43). Release 2.0 gave 0.82 and 1.01 ns (R25). In releases 1.0 and 1.1 the same model gave ``cfg_req`` 3.40 ns and ``cfg_ack`` 2.98 ns. The 8 ns budgets stay as they were.
+From release 2.0 on the front end of the register port lies in a fence at the east edge, level with the ``cfg_*`` pins (*Lahti-BCD specification*, section *Register port at its pins*). The slow timing model of release 3.1's views gives at most 0.98 ns of setup at a ``cfg_*`` input and at most 0.97 ns of clock-to-output at a ``cfg_*`` output, read at the sharpest clock edge, data transitions up to 0.174 ns and a 20 fF load (``make port-model``, run R47). Release 3.0 gave 0.82 and 1.05 ns (R43) and release 2.0 0.82 and 1.01 ns (R25). In releases 1.0 and 1.1 the same model gave ``cfg_req`` 3.40 ns and ``cfg_ack`` 2.98 ns. The 8 ns budgets stay as they were.
 
 Control processor
 -----------------
@@ -206,11 +209,16 @@ Every release keeps the outline, the ports and the pin shapes, layers, positions
      - Made as
      - Signed off
      - Built by
+   * - 3.1
+     - this one
+     - a new layout in release 2.1's footprint with release 3.0's function, mended for a stored -128 and two reset crossings
+     - R47
+     - ``make gds`` and ``make views``
    * - 3.0
      - ``997bacc``
      - a new layout in release 2.1's footprint with release 2.1's function and a lower power draw
      - R43, R44
-     - ``make gds`` and ``make views``
+     - ``make gds`` and ``make views`` in a checkout of the commit
    * - 2.1
      - ``84d87b1``
      - a metal-only change on release 2.0's spare cells
@@ -233,6 +241,19 @@ Every release keeps the outline, the ports and the pin shapes, layers, positions
      - ``make release-1.0``, or ``make gds`` and ``make views`` in a checkout of the commit
 
 The ``make release-*`` targets extract the release commit into a folder of its own (``build/release_2_1/src`` for release 2.1) and build there, so they need the clone's history. ``make release-2.1`` runs ``make eco-views`` in release 2.1's tree, which builds release 2.0's layout, the metal-only change and its views (in ``build/release_2_1/src/build/eco/flow/views/``). ``make release-2.0`` writes release 2.0's views into ``build/release_2_0/src/build/flow/views/``, and ``make release-1.0`` builds release 1.0's layout alone. ``make signoff`` in a checkout of ``84d87b1`` or ``5f8d237`` signs off that release together with the one it was made on.
+
+Release 3.1
+~~~~~~~~~~~
+
+Release 3.1 is a new layout in release 2.1's footprint, which release 3.0 kept, with release 3.0's function at every port, cycle for cycle, ``ID`` included (0x42434433), except where a stored lane that the polar decoder reads holds -128. Such a lane is written only through the bank window. Releases 1.0 to 3.0 took its magnitude as 0 in ``f``, and release 3.1 decodes it as *Interface*, section *NR polar decoding*, defines, with ``f`` saturated. Two reset faults are mended with no change at the ports in ordinary operation. After a core reset the register port takes a held request only once both of its copies of the core reset are released, so the request is carried out once, however the two synchronizers release. The registers that drive the LLR banks take the core reset at the first ``clk`` edge after ``rst_n`` falls, and the banks take no access from that edge on, so a bank write that the reset cuts is done with its own address and data or not at all (*Lahti-BCD specification*, section *Reset of one domain*). In test mode those registers reset only at a ``clk`` edge (see *Scan*).
+
+Release 3.1 drops in for release 3.0 as release 3.0 did for release 2.1: the outline, the ports, the pin shapes, layers, positions and order, the supply pins and the abstract LEF equal release 2.1's, and its power grid is the same. The chip must redo the following with release 3.1's views.
+
+* Timing at both corners. The ``clk`` tree is about 0.15 ns shorter than release 3.0's (see *Clocks and port timing*), so the port arcs, the clock tree paths and the minimum arcs all move.
+* Clock balance. The demodulator's and the mailbox's clocks must be balanced again to the new mean insertion delay on ``clk``, 2.383 ns at the slow corner against 2.529 ns.
+* Scan. The chains have new lengths and a new order, and one more flop (six chains of 1,187 and one of 1,185 on ``clk``, 83 on ``cfg_clk``). The scan description of the views gives the chains.
+
+The 36 spare-cell groups (972 cells) follow release 2.0's mix and grid, all unused and off the chains. The views were checked once against the flat block (R47): the pins agree with the GDS and every budgeted port agrees within 0.02 ns at both corners, ``llr_valid`` included.
 
 Release 3.0
 ~~~~~~~~~~~
@@ -335,7 +356,9 @@ Release 1.0 (tag ``v1.0`` where tags are kept) has the sources and layout script
 Status
 ------
 
-Release 3.0 (commit ``997bacc``) is the latest signed-off release and the one to integrate. ``make signoff`` from a clean checkout of that commit (R44) rebuilt release 3.0's layout and views and release 2.1's finished layout, and ended in SIGNOFF PASS for release 3.0 with ``--release``, 32 checks, every goal met, with the project's own checks and the comparisons of the supply pins and the abstract with release 2.1's passing. The layout equals that of the whole sign-off run R43 byte for byte, so the figures are R43's. Release 3.0 keeps release 2.1's function at every port, cycle for cycle, and its footprint, and draws 18.76 mW on the workload and 1.93 mW idle against 30.78 and 12.56 mW. In R43 the worst setup slack was +0.473 ns (slow corner), the worst hold slack +0.073 ns (fast corner), the ``clk`` insertion delay 2.691 ns at most with a skew of 0.325 ns at the slow corner, and the static IR drop 0.031 % on the workload. The project's own checks, the idle power, the metal revision, the spare-cell census and the register port's timing model among them, the placement checks and the comparisons of the supply pins and of the abstract with release 2.1's passed on the same layout. Release 3.0 was first signed off at commit ``4478343`` (R41), whose layout CI then found to hold the two stages of ``u_cfg_port.u_req_sync`` 111 um apart, over the specification's 100 um (R42). That layout is not to be integrated. The open items are listed in ``tb/pending``.
+Release 3.1's layout passed the whole sign-off with ``--record`` (R47, commit ``ba79f2e``): SIGNOFF PASS, 31 checks, all 56 planted faults caught, with the project's own checks, the placement checks, the comparisons of the supply pins and of the abstract with release 2.1's and the views check passing. In R47 the worst setup slack was +0.295 ns (slow corner), the worst hold slack +0.085 ns (fast corner), the ``clk`` insertion delay 2.488 ns at most with a skew of 0.201 ns at the slow corner, the workload power 19.45 mW, the idle power 2.05 mW and the static IR drop 0.036 %. It is signed off as a release once ``make signoff`` on a clean checkout of its commit ends in SIGNOFF PASS with the release bars. Until then release 3.0 is the latest release signed off so. The open items are listed in ``tb/pending``.
+
+Release 3.0 (commit ``997bacc``) was signed off by ``make signoff`` from a clean checkout of that commit (R44), which rebuilt release 3.0's layout and views and release 2.1's finished layout, and ended in SIGNOFF PASS for release 3.0 with ``--release``, 32 checks, every goal met, with the project's own checks and the comparisons of the supply pins and the abstract with release 2.1's passing. The layout equals that of the whole sign-off run R43 byte for byte, so the figures are R43's. In R43 the worst setup slack was +0.473 ns (slow corner), the worst hold slack +0.073 ns (fast corner), the ``clk`` insertion delay 2.691 ns at most with a skew of 0.325 ns at the slow corner, and the static IR drop 0.031 % on the workload. Release 3.0 was first signed off at commit ``4478343`` (R41), whose layout CI then found to hold the two stages of ``u_cfg_port.u_req_sync`` 111 um apart, over the specification's 100 um (R42). That layout is not to be integrated. Release 3.0 has the three faults that release 3.1 mends.
 
 Release 2.1 was signed off by ``make signoff`` from a clean checkout (R30), which rebuilt release 2.0's layout, release 1.0's and release 2.1's metal-only change on release 2.0's finished layout, and ran the whole sign-off of each release with ``--release``: SIGNOFF PASS for both, 32 checks each, with nothing on a pending list. Release 2.1's run held the footprint, the placement, the clock tree and the base layers against release 2.0's finished layout, and passed its goals (no cell added, removed, moved or resized, 69,909 placed cells, 55 nets rerouted). The project's own checks, the spare-cell census with the used spares and the register port's timing model among them, the equivalence proof of the routed ECO netlist and the comparisons of the supply pins and of the abstract passed on the same layouts. Release 2.1's figures are those of release 2.0 within a few picoseconds: worst setup slack +0.203 ns (slow corner), worst hold slack +0.068 ns (fast corner), ``clk`` insertion delay 2.471 ns at most with a skew of 0.345 ns, and static IR drop 0.087 % on the workload at 30.78 mW. ``make signoff`` from a clean checkout of commit ``85939b4``, with the four bench parts of R34, ended the same way for both releases, with the same layouts and figures (R35). The kit's extra DRC rules found nothing in release 2.1's GDS (R32), nor in the GDS of release 3.0's first signed-off layout (R41). They were not run on its final layout.
 

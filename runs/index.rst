@@ -456,3 +456,33 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - 0 (DRC deck and router)
      - 1,109,540, 70,018 cells
      - *R44 release 3.0 signed off again from a clean checkout*
+   * - R45
+     - ``f26870b``
+     - RTL mends of a stored -128, the register port's take under both resets and the bank drivers' reset; each new test fails on release 3.0's RTL and passes; locked bench and lock-step pass
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 55,165 cells synthesized
+     - *R45 three mends of release 3.0 at the RTL, with a test for each*
+   * - R46
+     - ``d24a0f6`` to ``ba79f2e``
+     - clock tree against its 2.7 ns cap: 2.713 ns on release 3.0's flow; the kit's via resistances in the flow, 2.666 ns; after the RTL change 2.728 ns; ``sg13g2_buf_16`` in the tree, 2.488 ns
+     - +0.29 (K)
+     - 0.00
+     - +0.08 (K)
+     - 0
+     - 0 (router)
+     - 72,694 cells (K)
+     - *R46 the first layouts of release 3.1 and the clock tree's insertion cap*
+   * - R47
+     - ``ba79f2e``
+     - whole sign-off with ``--record`` passes, 31 checks, 56 faults; own checks (10), placement checks, footprints and views check pass; 19.45 mW, idle 2.05 mW
+     - +0.295
+     - 0.00
+     - +0.085
+     - 0
+     - 0 (DRC deck and router)
+     - 1,140,760, 72,694 cells
+     - *R47 the whole sign-off of release 3.1's layout*
