@@ -210,9 +210,9 @@ Every release keeps the outline, the ports and the pin shapes, layers, positions
      - Signed off
      - Built by
    * - 3.1
-     - this one
+     - ``0aa4f76``
      - a new layout in release 2.1's footprint with release 3.0's function, mended for a stored -128 and two reset crossings
-     - R47
+     - R47, R48
      - ``make gds`` and ``make views``
    * - 3.0
      - ``997bacc``
@@ -356,7 +356,7 @@ Release 1.0 (tag ``v1.0`` where tags are kept) has the sources and layout script
 Status
 ------
 
-Release 3.1's layout passed the whole sign-off with ``--record`` (R47, commit ``ba79f2e``): SIGNOFF PASS, 31 checks, all 56 planted faults caught, with the project's own checks, the placement checks, the comparisons of the supply pins and of the abstract with release 2.1's and the views check passing. In R47 the worst setup slack was +0.295 ns (slow corner), the worst hold slack +0.085 ns (fast corner), the ``clk`` insertion delay 2.488 ns at most with a skew of 0.201 ns at the slow corner, the workload power 19.45 mW, the idle power 2.05 mW and the static IR drop 0.036 %. It is signed off as a release once ``make signoff`` on a clean checkout of its commit ends in SIGNOFF PASS with the release bars. Until then release 3.0 is the latest release signed off so. The open items are listed in ``tb/pending``.
+Release 3.1's layout passed the whole sign-off with ``--record`` (R47, commit ``ba79f2e``, the sources of ``0aa4f76``): SIGNOFF PASS, 31 checks, all 56 planted faults caught, with the project's own checks, the placement checks, the comparisons of the supply pins and of the abstract with release 2.1's and the views check passing. In R47 the worst setup slack was +0.295 ns (slow corner), the worst hold slack +0.085 ns (fast corner), the ``clk`` insertion delay 2.488 ns at most with a skew of 0.201 ns at the slow corner, the workload power 19.45 mW, the idle power 2.05 mW and the static IR drop 0.036 %. Release 3.1 (commit ``0aa4f76``) is the latest signed-off release and the one to integrate. ``make signoff`` from a clean checkout of that commit (R48) rebuilt its layout, equal to R47's byte for byte, and release 2.1's finished layout, and ended in SIGNOFF PASS with ``--release``, 32 checks, every goal met, with the project's own checks and both footprint comparisons passing. The kit's extra DRC rules passed on its GDS (R48). The open items are listed in ``tb/pending``.
 
 Release 3.0 (commit ``997bacc``) was signed off by ``make signoff`` from a clean checkout of that commit (R44), which rebuilt release 3.0's layout and views and release 2.1's finished layout, and ended in SIGNOFF PASS for release 3.0 with ``--release``, 32 checks, every goal met, with the project's own checks and the comparisons of the supply pins and the abstract with release 2.1's passing. The layout equals that of the whole sign-off run R43 byte for byte, so the figures are R43's. In R43 the worst setup slack was +0.473 ns (slow corner), the worst hold slack +0.073 ns (fast corner), the ``clk`` insertion delay 2.691 ns at most with a skew of 0.325 ns at the slow corner, and the static IR drop 0.031 % on the workload. Release 3.0 was first signed off at commit ``4478343`` (R41), whose layout CI then found to hold the two stages of ``u_cfg_port.u_req_sync`` 111 um apart, over the specification's 100 um (R42). That layout is not to be integrated. Release 3.0 has the three faults that release 3.1 mends.
 

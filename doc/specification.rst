@@ -1036,7 +1036,7 @@ Releases
      - ``997bacc``
      - a new layout in release 2.1's footprint with release 2.1's function in the RTL and the power plan of section *Power*. ``make gds`` in a checkout of that commit builds it
    * - 3.1
-     - this one
+     - ``0aa4f76``
      - a new layout in the same footprint with release 3.0's RTL, mended for a stored -128 in the polar decoder (section *Polar engine*), the release of the register port's two front-end resets and the reset of the bank drivers (section *Reset of one domain*). ``make gds`` builds it from this document's scripts
 
 Release 2.0 drops into the top level in place of release 1.1. It keeps the outline, the ports, the pin shapes, layers, positions and order, and behaves as release 1.1 cycle for cycle at every port. Its flow is that of release 1.0, the bank clock ECO after routing included, with the pins placed from release 1.0's table, the fence of section *Register port at its pins*, the repair targets of the register port and the spare cells. Its sign-off configuration holds the footprint with a ``[frozen]`` table whose start is release 1.0's finished DEF and which keeps the ports, pins, pin order and outline. Release 1.1's sign-off already held its own footprint to that of release 1.0. The supply pins are not part of the table. They come from the power grid script of release 1.0, which is unchanged.

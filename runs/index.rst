@@ -486,3 +486,13 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - 0 (DRC deck and router)
      - 1,140,760, 72,694 cells
      - *R47 the whole sign-off of release 3.1's layout*
+   * - R48
+     - ``0aa4f76``
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS for release 3.1 with the release bars, 32 checks; own checks and footprints pass; layout equal to R47's; the kit's extra DRC rules pass on R47's GDS
+     - +0.295
+     - 0.00
+     - +0.085
+     - 0
+     - 0 (DRC deck, extra rules and router)
+     - 1,140,760, 72,694 cells
+     - *R48 release 3.1 signed off from a clean checkout*

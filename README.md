@@ -10,7 +10,7 @@ The picture is the routed layout of release 3.1 (run R47, commit `ba79f2e`), dra
 
 Release 3.1 mends three faults of release 3.0 in a new layout of the same footprint, release 2.1's, and keeps release 3.0's function at every port, cycle for cycle, `ID` included, except where a stored lane that the polar decoder reads holds -128. The polar decoder now takes |-128| as 128 and saturates `f` (*Interface*, section *NR polar decoding*). The register port takes a request only once both of its copies of the core reset are released, so a held access is carried out once after a core reset however the two copies release. The registers that drive the LLR banks take the core reset at a clock edge and the banks' enables drop with it, so a core reset next to a bank write can no longer write a wrong word (*Lahti-BCD specification*, section *Reset of one domain*). The flow now times with the kit's via resistances and gives the clock tree stronger buffers on its upper levels, which brought the tree well under its cap (R46).
 
-The figures below come from the whole sign-off run R47 and the project's own checks on the same layout (commit `ba79f2e`): SIGNOFF PASS, 31 checks, all 56 planted faults caught, and the project's own checks, the placement checks, the footprint comparisons with release 2.1 and the views check passing. Release 3.0 (commit `997bacc`, tag `v3.0` where tags are kept, R44) is the last release signed off from a clean checkout, with the release bars. Release 3.1 is signed off the same way only once `make signoff` on a clean checkout of its commit ends in SIGNOFF PASS, and its commit and run are then named in *Integration notes*, section *Releases*. Open items are listed in `tb/pending`.
+Release 3.1 is commit `0aa4f76` (tag `v3.1` where tags are kept), signed off by one `make signoff` from a clean checkout of that commit (R48): SIGNOFF PASS with the release bars, 32 checks, every goal met, and the project's own checks (the bank reset check and the idle power among them) and the footprint comparisons with release 2.1 passing. The figures below come from the whole sign-off run R47 and the project's own checks, placement checks and views check on the same layout (commit `ba79f2e`), which R48 rebuilt byte for byte. The kit's extra DRC rules passed on the same layout. Open items are listed in `tb/pending`.
 
 | Target | Limit | Release 3.0 | Release 3.1 | Run |
 | --- | --- | --- | --- | --- |
@@ -32,7 +32,7 @@ The figures below come from the whole sign-off run R47 and the project's own che
 | NR decode of a 512-bit codeword, no stalls | <= 2,200 cycles | 1,967 at K = 96 | 1,967 at K = 96, 1,969 to the header | R43, R47 |
 | Spare cells | about 1% of the standard-cell area, kept to the end | 32 groups, 864 cells | 36 groups, 972 cells, all unused | R43, R47 |
 | Cell count | about 30,000 (limit 90,000 logic cells) | 55,261 synthesized, 70,018 placed | 56,820 synthesized, 72,694 placed, about twice the estimate | R43, R47 |
-| DRC and LVS | no marker, no waiver | pass, main rules | pass, main rules (the extra rules not yet run on this layout) | R43, R47 |
+| DRC and LVS | no marker, no waiver | pass, main rules | pass, main and extra rules | R43, R47, R48 |
 | Coverage | 90% lines and branches | 100%, 97.0% | 100%, 96.8% | R43, R47 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20, the same two survivors | R43, R47 |
 | Planted faults | each caught | 53 of 53 | 56 of 56 | R43, R47 |
@@ -59,7 +59,7 @@ Each release is rebuilt from its own commit. The `make release-*` targets need t
 
 | Release | Commit | Command |
 | --- | --- | --- |
-| 3.1 | this one | `make gds`, `make views`, `make signoff` |
+| 3.1 | `0aa4f76`, or this one | `make gds`, `make views`, `make signoff` |
 | 3.0 | `997bacc` | `make gds`, `make views`, `make signoff` in a checkout of the commit |
 | 2.1 | `84d87b1` | `make release-2.1` (release 2.0's layout, the metal-only change and its views, in `build/release_2_1/src`), or `make eco-gds` and `make eco-views` in a checkout of the commit |
 | 2.0 | `8c30a1d` | `make release-2.0` (layout and views, in `build/release_2_0/src`), or `make gds` and `make views` in a checkout of the commit |
