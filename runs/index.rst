@@ -496,3 +496,13 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - 0 (DRC deck, extra rules and router)
      - 1,140,760, 72,694 cells
      - *R48 release 3.1 signed off from a clean checkout*
+   * - R49
+     - ``1e2a125``
+     - CI (``.ci/run``) on a clean checkout passes in 274 s
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - placed only
+     - *R49 CI on a clean checkout of release 3.1's record*

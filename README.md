@@ -45,7 +45,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It starts one sign-off run of the lock, design, bench, coverage and mutant checks (`signoff run signoff/lahti_bcd.toml --only lock,design,bench,coverage,mutants`, on twelve cores) and runs `make ci-checks` beside it: the model's tests, the unit benches, the top-level bench on the simulator, the lock-step comparison with release 2.1's RTL (`make lockstep`), and the flow through global placement with its checks, the equivalence proof of the placed netlist and the early sign-off of the placed layout. CI is meant to finish within 20 minutes, and its clean-checkout runs are recorded in R26, R31 and R42.
+It starts one sign-off run of the lock, design, bench, coverage and mutant checks (`signoff run signoff/lahti_bcd.toml --only lock,design,bench,coverage,mutants`, on twelve cores) and runs `make ci-checks` beside it: the model's tests, the unit benches, the top-level bench on the simulator, the lock-step comparison with release 2.1's RTL (`make lockstep`), and the flow through global placement with its checks, the equivalence proof of the placed netlist and the early sign-off of the placed layout. CI is meant to finish within 20 minutes, and its clean-checkout runs are recorded in R26, R31, R42 and R49 (274 s).
 
 The whole sign-off is
 
